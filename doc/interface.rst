@@ -1,0 +1,415 @@
+.. =====================================================================
+.. interface.rst  Ports, packets, registers and result words
+.. =====================================================================
+
+=================================
+Pielinen-SRE interface datasheet
+=================================
+
+1. Overview
+===========
+
+Pielinen-SRE captures a window of raw read-channel samples from the 16
+tracks of a tape head into 16 sample banks, and replays the window through
+four replay engines when the codeword decoder rejects a data set. The
+format controller drives the block through a command link and reads
+detected bits, per-track metrics and status words from a result link.
+
+The block has two levels. The top level (``pielinen_sre``) holds lane
+capture, the sample banks, the bank crossbar, the scheduler and both
+links. Each of the four replay engines (``replay_engine``, instances
+``u_engine0`` to ``u_engine3``) is a hardened partition.
+
+All times below are in core cycles of ``core_clk`` (120 MHz, 8.333 ns)
+unless another clock is named.
+
+2. Top-level ports
+==================
+
+The top-level ports are listed below. Every signal pin is on the south
+edge. Lane inputs are sampled on the rising edge of their own lane clock,
+every other input on the rising edge of ``core_clk``.
+
+======================  =====  =====  ========  ==============================================
+Port                    Dir    Width  Clock     Function
+======================  =====  =====  ========  ==============================================
+``rx_clk0..3``          in     1      (clock)   Lane clock forwarded by the front end, 80 MHz
+``lane0_data..3``       in     24     rx_clkN   Four 6-bit samples, track t in bits [6t+5:6t]
+``lane0_frame..3``      in     1      rx_clkN   Frame strobe, high for the first sample of a frame
+``core_clk``            in     1      (clock)   Core clock, 120 MHz
+``rst_n``               in     1      core_clk  Synchronous reset, active low
+``cmd_valid``           in     1      core_clk  Command word valid
+``cmd_data``            in     32     core_clk  Command word
+``cmd_ready``           out    1      core_clk  Command word accepted when high with cmd_valid
+``res_valid``           out    1      core_clk  Result word valid
+``res_data``            out    32     core_clk  Result word
+``res_ready``           in     1      core_clk  Result word accepted when high with res_valid
+``scan_mode``           in     1      static    Scan mode, selects core_clk for the lane domains
+``scan_en``             in     1      core_clk  Scan shift enable
+``scan_in``             in     12     core_clk  Scan chain inputs
+``scan_out``            out    12     core_clk  Scan chain outputs
+======================  =====  =====  ========  ==============================================
+
+Sample t of lane N is global track 4N+t. Samples are two's complement.
+The codes +31 and -32 are the ADC's overrange codes.
+
+Both links transfer one word in each cycle in which valid and ready are
+high together. A sender never withdraws valid or changes the word until
+it is accepted. ``cmd_ready`` is low while the core domain is in reset,
+so no command is accepted then, and ``res_valid`` is low in reset.
+
+In functional mode ``scan_mode`` and ``scan_en`` are low. In scan shift
+mode both are high and the lane domains are clocked from ``core_clk``.
+
+3. Command link
+===============
+
+3.1 Command words
+-----------------
+
+Every command is one 32-bit word. Bits [31:28] hold the opcode. Unused
+bits must be zero and are ignored. The commands are listed below.
+
+======  ===============  =================================================================
+Code    Command          Fields
+======  ===============  =================================================================
+0x1     ``CFG_WRITE``    [23:16] register address, [15:0] value
+0x2     ``SEED_WRITE``   [26:24] seed index, [23:0] seed value
+0x3     ``ARM``          none
+0x4     ``START``        [18:16] seed index, [15:0] track mask (bit t selects track t)
+0x5     ``ABORT``        none
+0x6     ``LANE_RESET``   [3:0] lane mask (bit N resets lane N)
+0x7     ``STATUS``       none
+other   (refused)        a ``CMD_REFUSED`` status word with reason 1
+======================  =================================================================
+
+3.2 Acceptance rules
+--------------------
+
+The block is in one of four states: idle, capture (from an accepted
+``ARM`` to the ``CAPTURE_END`` word), pass (from an accepted ``START`` to
+the acceptance of its ``PASS_DONE`` or ``ABORT_DONE`` word at the result
+link) and abort (from an accepted ``ABORT`` to the acceptance of its
+``ABORT_DONE`` word). A command that is accepted but not carried out is
+answered by a ``CMD_REFUSED`` status word with a reason code.
+
+The outcome of each command in each state is listed below.
+
+===============  ==============  ==============  ==============  ==============
+Command          Idle            Capture         Pass            Abort
+===============  ==============  ==============  ==============  ==============
+``CFG_WRITE``    written         written         written         written
+``SEED_WRITE``   written         written         written         written
+``ARM``          capture         refused (2)     refused (3)     refused (7)
+``START``        pass (4, 5)     refused (2)     refused (3)     refused (7)
+``ABORT``        abort           abort           abort           no effect
+``LANE_RESET``   lane reset      lane reset      lane reset      lane reset
+``STATUS``       status word     status word     status word     status word
+===============  ==============  ==============  ==============  ==============
+
+``START`` is also refused with reason 4 when the banks hold no valid
+capture (after reset, after an aborted capture or a capture that found no
+frame) and with reason 5 when its track mask is zero. Register and seed
+writes always take effect in the next cycle, but a pass uses only the
+copies taken when its ``START`` was accepted, so a write during a pass
+applies to the next pass. ``FRAME_WAIT`` is copied at ``ARM`` in the same
+way.
+
+Each command word is decoded in the order in which it was accepted. The
+status words that answer commands leave in the same order. ``cmd_ready``
+is low while the status queue (4 words) has fewer than 2 free entries.
+
+4. Configuration registers
+==========================
+
+The registers are 16 bits wide and are written with ``CFG_WRITE``. They
+cannot be read back. A write to an address that is not listed has no
+effect. The registers are listed below.
+
+=========  ===============  =========  =================================================
+Address    Name             Reset      Function
+=========  ===============  =========  =================================================
+0x00-0x0D  ``TAP_INIT[n]``  see below  [11:0] initial equalizer tap n, two's complement
+0x10       ``LMS_STEP``     0x0008     [3:0] LMS step exponent (step is 2^-value)
+0x11       ``ERR_LIMIT``    0x0010     [7:0] equalizer error magnitude counted as an error
+0x12       ``FRAME_WAIT``   0x0400     [15:0] wait for lane 0's strobe, in units of 16 cycles
+=========  ===============  =========  =================================================
+
+``TAP_INIT[4]`` resets to 0x100 (1.0 in the tap format) and the other taps
+to zero. An engine uses ``TAP_INIT[0]`` to ``TAP_INIT[EQ_TAPS-1]``.
+
+The seed table holds 8 entries of 24 bits, written with ``SEED_WRITE``.
+Every entry resets to 0x000048. The fields of a seed are listed below.
+
+=======  ==================  ==================================================
+Bits     Field               Function
+=======  ==================  ==================================================
+[23:16]  ``PHASE``           initial interpolator phase, unsigned fraction of a sample
+[15:8]   ``FREQ``            initial loop integrator, two's complement
+[7:4]    ``KP_SHIFT``        proportional gain exponent (gain 2^-value)
+[3:0]    ``KI_SHIFT``        integral gain exponent (gain 2^-value)
+=======  ==================  ==================================================
+
+The arithmetic that uses these fields is given in the engine datasheet.
+
+5. Capture
+==========
+
+5.1 Normal capture
+------------------
+
+An accepted ``ARM`` clears the valid-capture flag and arms the capture.
+The capture starts on the first frame strobe of lane 0, as seen at the
+core side of its lane FIFO, after the ``ARM``. Each other lane starts on
+its own strobe when that strobe is seen within 4 cycles before or after
+lane 0's. Every lane's core-side stream is delayed by 4 cycles so that a
+strobe up to 4 cycles ahead of lane 0's is kept.
+
+From its strobe sample on, each lane writes 5,120 samples of each of its
+four tracks into the track's bank. Word w of a bank holds samples 10w to
+10w+9 of the window. The format of a bank word is listed below.
+
+=======  ===================================================
+Bits     Content
+=======  ===================================================
+[6i+5:6i]  sample i of the word (i = 0 to 9), oldest at i = 0
+[60]     overrange in samples 0 to 4
+[61]     overrange in samples 5 to 9
+[62]     dropout in samples 0 to 4
+[63]     dropout in samples 5 to 9
+=======  ===================================================
+
+A sample is overrange when it holds +31 or -32. A half word is dropout
+when any of its samples did not arrive from the lane, and those samples
+are written as zero.
+
+When every lane has written its 512 words, the block sends
+``CAPTURE_END`` with no fault bits and sets the valid-capture flag. At
+80 MS/s a window takes 5,120 lane cycles, which is 7,680 core cycles.
+
+5.2 Lane faults
+---------------
+
+A fault ends the capture of that lane alone. The other lanes fill their
+windows. The faulted lane writes every remaining word of its four tracks
+with the samples it has and both dropout flags set as needed, so no bank
+word keeps data of an earlier capture. The faults are listed below.
+
+======  =========================================================================
+Reason  Fault
+======  =========================================================================
+1       the lane's strobe was not seen within 4 cycles of lane 0's
+2       the lane did not fill its window within 8,192 cycles of lane 0's strobe
+3       the lane was reset (``LANE_RESET``) while its capture was open
+======  =========================================================================
+
+The capture still ends with ``CAPTURE_END``, whose fault fields name each
+lane and its reason, and the valid-capture flag is set, because every
+word is either captured or flagged.
+
+When lane 0's strobe does not come within ``FRAME_WAIT`` x 16 cycles of
+the ``ARM``, no bank is written, ``CAPTURE_END`` reports ``NO_FRAME``
+and the valid-capture flag stays clear.
+
+5.3 Abort during capture
+------------------------
+
+``ABORT`` ends a capture at once. Bank writes stop, ``CAPTURE_END``
+reports ``ABORTED``, then ``ABORT_DONE`` follows. The valid-capture flag
+stays clear, so every ``START`` is refused with reason 4 until a new
+capture has completed.
+
+6. Replay pass
+==============
+
+6.1 Track assignment
+--------------------
+
+An accepted ``START`` takes the next pass number (0 after reset, then
+counting modulo 16), copies the configuration registers and the chosen
+seed into shadow registers, and assigns the tracks of its mask to the
+engines. The k-th selected track in ascending order goes to engine k mod
+4. Each engine runs its tracks one after another, in ascending order, so
+two engines never read one bank at the same time. Every track of the pass
+uses the same seed.
+
+A pass of all 16 tracks gives each engine four tracks of 5,120 samples.
+The pass takes at most 21,000 cycles from the accepted ``START`` to the
+acceptance of ``PASS_DONE``, with ``res_ready`` held high.
+
+6.2 Result words
+----------------
+
+Every result word carries its kind in bits [31:30]. Words of kinds 0 to
+2 come from the engines and carry the track in [29:26] and the pass
+number in [25:22]. The kinds are listed below.
+
+=====  ===========  ==================================================================
+Kind   Name         Fields
+=====  ===========  ==================================================================
+0      ``DATA``     [21:16] zero, [15:0] 16 detected bits, the oldest in bit 0
+1      ``METRIC``   [21:16] metric number, [15:0] value
+2      ``TRAILER``  [21:16] flags, [15:0] number of timing slips
+3      ``STATUS``   [29:24] status code, [23:0] detail
+=====  ===========  ==================================================================
+
+Each track gives exactly 320 data words (5,120 detected bits, one for
+each sample of the window), then metrics 0 to 3, then one trailer. The
+metrics are listed below. Counts saturate at 0xFFFF.
+
+======  =============================================================
+Metric  Value
+======  =============================================================
+0       samples whose equalizer error magnitude exceeds ``ERR_LIMIT``
+1       half words with an overrange flag
+2       half words with a dropout flag
+3       loop integrator at the end of the track, two's complement
+======  =============================================================
+
+Trailer flag bit 16 is set when the track was ended by ``ABORT``. The
+order of words within a track is kept. Words of different tracks may
+interleave in any order. After the trailers of every track of the pass
+have been accepted, the block sends ``PASS_DONE``, which is the last word
+of the pass.
+
+6.3 Abort during a pass
+-----------------------
+
+``ABORT`` stops every engine. An engine that is running a track stops
+reading, sends the metrics of what it has processed and a trailer with
+flag bit 16 set. Tracks that have not started send nothing. Every result
+word already produced is delivered, never dropped. When all engines are
+idle and their words have been accepted, the block sends ``ABORT_DONE``,
+and only then accepts ``START`` or ``ARM`` again. The pass sends no
+``PASS_DONE``.
+
+6.4 Status words
+----------------
+
+Status words have kind 3. Their codes are listed below.
+
+======  ==================  ===================================================================
+Code    Name                Detail
+======  ==================  ===================================================================
+0x01    ``CMD_REFUSED``     [23:20] opcode of the refused command, [19:16] reason
+0x02    ``CAPTURE_END``     [15:8] reason of lane N in bits [2N+9:2N+8], [17] NO_FRAME, [16] ABORTED
+0x03    ``PASS_DONE``       [19:16] pass number, [15:0] track mask
+0x04    ``ABORT_DONE``      none
+0x05    ``STATUS``          see below
+======  ==================  ===================================================================
+
+The refusal reasons are 1 (unknown opcode), 2 (capture open), 3 (pass
+open), 4 (no valid capture), 5 (empty track mask) and 7 (abort open).
+
+The ``STATUS`` word holds [3:0] lanes in reset, [7:4] lanes whose reset
+handshake has waited for more than 64 cycles (their lane clock is taken
+as stopped), [8] capture open, [9] pass open, [10] abort open, [11]
+valid capture and [15:12] the next pass number.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is sampled by ``core_clk``. A low sample resets the whole core
+domain, clears the valid-capture flag and requests a reset of every lane.
+The block stretches each reset to at least 16 cycles. The engines leave
+reset first, and the links of the top leave it 4 cycles after them, so no
+word in flight between an engine and the top survives the reset.
+``cmd_ready`` stays low until the links have left reset. The bank
+contents are kept, but cannot be replayed until a new capture completes.
+
+7.2 Lane reset
+--------------
+
+Each lane's reset is a four-phase handshake between the core side and
+the lane side. The core side holds its FIFO read side in reset and keeps
+its request low until the returned status has read low for 4 cycles in a
+row. It then raises the request and waits for the status to rise, drops
+the request and waits for the status to fall, and only then releases its
+read side. The lane side enters reset on its synchronized request and
+returns that reset state as its status. Each side forwards only its own
+reset source.
+
+A lane whose clock is stopped stays in reset, and ``STATUS`` names it.
+The command link is never stalled by a lane. Samples that arrive while a
+lane is in reset are never written. A lane reset during a pass has no
+effect on the pass.
+
+8. Replay engine ports
+======================
+
+The ports of ``replay_engine`` are listed below. Every input is captured
+by a flop next to its pin and every output is driven by a flop.
+
+=================  =====  =====  =====  ==================================================
+Port               Dir    Width  Edge   Function
+=================  =====  =====  =====  ==================================================
+``core_clk``       in     1      south  Core clock
+``rst_n``          in     1      south  Synchronous reset, active low, from a top flop
+``scan_en``        in     1      south  Scan shift enable
+``scan_in``        in     2      south  Scan chain inputs
+``scan_out``       out    2      south  Scan chain outputs
+``job_valid``      in     1      south  Job word valid
+``job_data``       in     32     south  Job word
+``job_credit``     out    1      south  One pulse for each job word removed from the buffer
+``job_abort``      in     1      south  Abort, a one-cycle pulse
+``out_valid``      out    1      south  Result word valid
+``out_data``       out    32     south  Result word
+``out_credit``     in     1      south  One pulse for each result word the top removed
+``rd_req``         out    1      north  Bank read request
+``rd_bank``        out    4      north  Bank (track) to read
+``rd_addr``        out    9      north  Word address
+``rd_valid``       in     1      north  Read word valid
+``rd_word``        in     64     north  Read word
+=================  =====  =====  =====  ==================================================
+
+8.1 Job link
+------------
+
+The top holds 4 job credits for each engine. It sends a job word only
+while it holds a credit, and each ``job_credit`` pulse returns one. A job
+is ten words, sent in the order listed below. The job starts when its
+last word has arrived.
+
+====  ==============================================================================
+Word  Content
+====  ==============================================================================
+0     ``{4'h1, track[3:0], pass[3:0], 20'h0}``
+1     ``{4'h2, 4'h0, seed[23:0]}``
+2     ``{4'h3, 12'h0, ERR_LIMIT[7:0], 4'h0, LMS_STEP[3:0]}``
+3-9   ``{4'h4, p[3:0], TAP_INIT[2p+1][11:0], TAP_INIT[2p][11:0]}`` for p = 0 to 6
+====  ==============================================================================
+
+8.2 Result link
+---------------
+
+The engine holds 4 result credits, sends ``out_valid`` with a word only
+while it holds a credit, and regains one with each ``out_credit`` pulse.
+Its words are those of section 6.2.
+
+8.3 Abort
+---------
+
+A ``job_abort`` pulse ends the running track as section 6.3 states and
+discards every queued job and every job word received up to and
+including the cycle in which the pulse is captured. A credit is returned
+for each discarded word. The top sends no job word after the pulse. The
+engine answers every abort with exactly one trailer whose flag bit 16 is
+set. When no track was running, that trailer also has flag bit 17 set
+and zero track and pass fields, and the top consumes it without passing
+it on.
+
+8.4 Bank read link
+------------------
+
+A request reads word ``rd_addr`` of bank ``rd_bank``. Its word returns
+with ``rd_valid`` at the engine's pins exactly 5 cycles after the
+request was at its pins (a request in cycle n returns in cycle n+5), in
+request order. The engine may request once per cycle. The engine
+issues a request only while its word buffer has room for every word in
+flight. When two engines request one bank in the same cycle, the lower
+engine number's address is read and both receive that word. The
+scheduler never assigns one bank to two engines, so this happens only
+through a fault.

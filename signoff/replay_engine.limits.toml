@@ -1,0 +1,26 @@
+# replay_engine: the specification's limits for the partition
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+# functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
