@@ -1,0 +1,191 @@
+.. =====================================================================
+.. design_review.rst  Review findings and their coverage
+.. =====================================================================
+
+========================
+Design review findings
+========================
+
+1. First review of the plan
+===========================
+
+The plan was reviewed against the requirements before design work
+started. Each finding below gives the failing case that was worked
+through the plan, its severity, the change or the reason for none, and
+the testbench run or flow run that exercises it. Testbench runs are named
+as in the testbench datasheet (``test=NAME``).
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A one-cycle ``rst_n`` pulse can fall between two edges of a lane
+       clock. The core side resets its pointers and releases at once,
+       then reads stale FIFO entries again. A stopped lane clock leaves
+       the lane side unreset.
+     - serious
+     - Four-phase lane reset handshake, each side forwarding only its own
+       reset source (interface datasheet, section 7.2).
+     - ``test=core_reset`` (one-cycle pulse), ``test=rx_stop`` (stopped
+       lane clock), ``test=lane_reset``
+   * - R2
+     - A lane clock stops after 300 of 512 words. The capture stays open
+       for ever and every ``START`` is refused until ``rst_n``.
+     - serious
+     - Frame wait and window bounded by core-cycle counters, a fault
+       naming the lane, dropout flags on unwritten words, and ``ABORT``.
+     - ``test=rx_stop``
+   * - R3
+     - Lane 3 is reset in mid-capture with words in its FIFO and a
+       partly packed word. Tracks 12 to 15 shift against the others by
+       an unknown amount.
+     - serious
+     - A lane reset ends that lane's capture, its remaining words are
+       flagged as dropout and ``CAPTURE_END`` names the lane.
+     - ``test=lane_reset``
+   * - R4
+     - The strobes of one frame reach the four read sides about four
+       core cycles apart. An ``ARM`` inside that spread starts lane 3 on
+       this frame and lane 0 on the next, unreported.
+     - serious
+     - The frame is chosen on lane 0. Other lanes start on their own
+       strobe within 4 cycles of it, with their streams delayed by 4
+       cycles. A strobe outside the window is a lane fault.
+     - ``test=arm_sweep``, also with the random-delay synchronizer model
+   * - R5
+     - A seed write at cycle 8,000 of a 16-track pass applies to the
+       jobs that start later, so half the tracks run another seed.
+     - serious
+     - Configuration and seed table are copied at the accepted
+       ``START``, and writes during a pass apply to the next pass.
+     - ``test=multipass``
+   * - R6
+     - Results tagged only with the track let a new pass's track 5
+       overtake old track 5 words under back-pressure.
+     - minor
+     - The pass number joins the tag, each track ends with a trailer,
+       and ``START`` is refused until ``PASS_DONE`` is accepted.
+     - ``test=refused``, ``test=backpressure``
+   * - R7
+     - With registered partition boundaries, valid/ready between the
+       result mux and an engine takes a word twice or drops one when
+       ready falls.
+     - serious
+     - Job and result links between the top and the engines are credit
+       links. The bank read link has a fixed latency and requests are
+       bounded by free buffer space.
+     - ``test=backpressure``, word by word against the model
+   * - R8
+     - Port flops clocked at 4.5 ns put ``res_valid`` at the pin at
+       5.4 ns against a required 3.88 ns, while a budget from the mean
+       arrival shows positive slack.
+     - serious
+     - Every top port budget is measured against the clock pin. The
+       port flops stand on an early branch of the tree and their inputs
+       get hold delay.
+     - sign-off timing run of ``pielinen_sre``, mode func
+   * - R9
+     - A 60 um bank pin channel gives about 250 tracks for 216 to 280
+       wires before pin access and tie-offs.
+     - serious
+     - Pin channels of about 100 um with one write bus for each pair of
+       banks. The die grows to about 3,980 by 1,850 um.
+     - global route congestion of ``pielinen_sre``
+   * - R10
+     - The SRAM read margin is 8.333 - 0.25 - 1.05 x 6.73 = 1.02 ns,
+       less about 0.3 ns of scan flop setup, so 0.7 ns and not 0.9 ns.
+     - minor
+     - The plan carries 0.7 ns and the bank clock tap is sized from it.
+     - sign-off timing run of ``pielinen_sre``, bank read paths
+   * - R11
+     - A path at -0.42 ns after placement may get worse with the tree
+       and routing after the RTL is frozen.
+     - serious
+     - Not changed. The gate judges the trial netlist only. Setup reads
+       worse at global route than after the tree on this kit, and
+       repair follows placement. A path that still fails after routing
+       is a reason from a report for an RTL change after freeze.
+     - first full layout of both levels
+   * - R12
+     - A first count of 15,500 cells at 10 taps would move
+       ``EQ_TAPS`` to 14, which looks like logic added to reach a size.
+     - serious
+     - Not changed. Every length from 8 to 14 taps serves the
+       equalizer. ``EQ_TAPS`` is set once from the first count and the
+       counts tried are recorded.
+     - cell-count record of the first synthesis
+
+2. Second review of the plan
+============================
+
+A second review read the plan and the requirements again and worked the
+cases below through them. Each case that held is listed with its
+outcome.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The banks hold data set A and a capture of set B ends early on a
+       fault in lane 2. If every lane stops, lanes 0, 1 and 3 keep set A
+       with clean flags, and the next ``START`` replays it as set B. An
+       aborted capture does the same to all tracks.
+     - serious
+     - A lane fault ends only that lane's capture, and the other lanes
+       fill their windows. After an aborted capture, ``START`` is
+       refused until a new capture has completed.
+     - ``test=lane_fault``, ``test=abort``
+   * - S2
+     - ``ABORT`` during a pass has no path into the engines. Either the
+       last result word never comes and every later ``START`` is
+       refused, or an ``ARM`` lets capture writes meet engine reads at
+       a single-port bank.
+     - serious
+     - The engines get ``job_abort``. Each ends its track with an
+       aborted trailer, queued results are drained, and ``ABORT_DONE``
+       follows. ``START`` and ``ARM`` are accepted only after it.
+     - ``test=abort``
+   * - S3
+     - In scan capture all five domains run from ``core_clk``. A FIFO
+       word flop on a short lane tree feeds a core flop clocked about
+       2.5 ns later, a hold failure that no mode times, because func
+       cuts hold on crossings and shift deselects functional inputs.
+     - serious
+     - A capture timing mode (``scan_mode`` 1, ``scan_en`` 0,
+       ``core_clk`` at 40 ns) without the crossing exceptions, timed for
+       setup and hold at both corners, with hold repair in the flow.
+     - timing run of ``pielinen_sre``, mode capture
+   * - S4
+     - A one-cycle ``rst_n`` pulse resets the top's result buffer before
+       the engine sees it. A word sent in between is stored after reset
+       and its credit lifts the engine's count to depth plus one, so a
+       result is later lost under back-pressure.
+     - serious
+     - The sampled reset is stretched to at least 16 cycles. The engines
+       leave reset first and the top's link ends 4 cycles later, with
+       ``cmd_ready`` low until then.
+     - ``test=core_reset`` followed by ``test=backpressure`` traffic in
+       the same run
+   * - S5
+     - A lane clock that starts after power-up can find an unreset
+       status flop at 1. The core side takes it as the answer and drops
+       its request, so the lane side is never reset and random FIFO
+       words are read.
+     - serious
+     - Each handshake begins with the request low and the read side in
+       reset, and raises the request only after the status has read low
+       for 4 cycles in a row.
+     - ``test=rx_stop`` (lane clock started after reset), gate-level
+       runs from random start states
