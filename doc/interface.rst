@@ -87,7 +87,7 @@ other   (refused)        a ``CMD_REFUSED`` status word with reason 1
 --------------------
 
 The block is in one of four states: idle, capture (from an accepted
-``ARM`` to the ``CAPTURE_END`` word), pass (from an accepted ``START`` to
+``ARM`` until its ``CAPTURE_END`` word enters the status queue), pass (from an accepted ``START`` to
 the acceptance of its ``PASS_DONE`` or ``ABORT_DONE`` word at the result
 link) and abort (from an accepted ``ABORT`` to the acceptance of its
 ``ABORT_DONE`` word). A command that is accepted but not carried out is
@@ -116,8 +116,18 @@ applies to the next pass. ``FRAME_WAIT`` is copied at ``ARM`` in the same
 way.
 
 Each command word is decoded in the order in which it was accepted. The
-status words that answer commands leave in the same order. ``cmd_ready``
-is low while the status queue (4 words) has fewer than 2 free entries.
+status words that answer commands leave in the same order. Event words
+(``CAPTURE_END``, ``PASS_DONE`` and ``ABORT_DONE``) share the status
+queue of 4 words, and an event enters it only while one entry stays free
+for a command accepted in the same cycle. ``cmd_ready`` is low while the
+queue has fewer than 2 free entries.
+
+A ``LANE_RESET`` for a lane whose handshake is still running has no
+further effect on that lane. When ``ABORT`` arrives while ``PASS_DONE``
+is already queued, ``PASS_DONE`` is delivered and is followed by
+``ABORT_DONE``. When ``START`` is both without a valid capture and
+without tracks, the reason is 4. The busy reasons 2, 3 and 7 take
+precedence over 4 and 5.
 
 4. Configuration registers
 ==========================
@@ -162,8 +172,8 @@ An accepted ``ARM`` clears the valid-capture flag and arms the capture.
 The capture starts on the first frame strobe of lane 0, as seen at the
 core side of its lane FIFO, after the ``ARM``. Each other lane starts on
 its own strobe when that strobe is seen within 4 cycles before or after
-lane 0's. Every lane's core-side stream is delayed by 4 cycles so that a
-strobe up to 4 cycles ahead of lane 0's is kept.
+lane 0's. Every lane's core-side stream is delayed so that a strobe up to
+4 cycles ahead of lane 0's is kept.
 
 From its strobe sample on, each lane writes 5,120 samples of each of its
 four tracks into the track's bank. Word w of a bank holds samples 10w to
@@ -208,8 +218,14 @@ lane and its reason, and the valid-capture flag is set, because every
 word is either captured or flagged.
 
 When lane 0's strobe does not come within ``FRAME_WAIT`` x 16 cycles of
-the ``ARM``, no bank is written, ``CAPTURE_END`` reports ``NO_FRAME``
-and the valid-capture flag stays clear.
+the ``ARM`` (a strobe at exactly that count is late, and a value of 0
+gives ``NO_FRAME`` at once), no bank is written, ``CAPTURE_END`` reports
+``NO_FRAME`` and the valid-capture flag stays clear.
+
+Reason 3 is given to a lane that is reset while it waits for its strobe
+or takes samples. Such a lane still fills its window with dropout words
+once the capture starts. ``NO_FRAME`` and ``ABORTED`` keep the lane
+reasons recorded before them.
 
 5.3 Abort during capture
 ------------------------
@@ -279,7 +295,9 @@ of the pass.
 reading, sends the metrics of what it has processed and a trailer with
 flag bit 16 set. Tracks that have not started send nothing. Every result
 word already produced is delivered, never dropped. When all engines are
-idle and their words have been accepted, the block sends ``ABORT_DONE``,
+idle and their words have been accepted, the block sends ``ABORT_DONE``
+(also when ``ABORT`` arrives in idle or during a capture, because every
+engine acknowledges every abort),
 and only then accepts ``START`` or ``ARM`` again. The pass sends no
 ``PASS_DONE``.
 
@@ -317,8 +335,10 @@ domain, clears the valid-capture flag and requests a reset of every lane.
 The block stretches each reset to at least 16 cycles. The engines leave
 reset first, and the links of the top leave it 4 cycles after them, so no
 word in flight between an engine and the top survives the reset.
-``cmd_ready`` stays low until the links have left reset. The bank
-contents are kept, but cannot be replayed until a new capture completes.
+``cmd_ready`` stays low until the links have left reset. A command
+accepted in the cycle in which ``rst_n`` is first sampled low is
+discarded. The bank contents are kept, but cannot be replayed until a
+new capture completes.
 
 7.2 Lane reset
 --------------
