@@ -23,20 +23,27 @@ datasheet.
 2. Levels and sizes
 ===================
 
-The block has two levels, listed below with their planned sizes.
+The block has two levels. They are listed below with the size planned
+from the requirements and the size of the first synthesis.
 
-===========  ==================  ===============================  ===============  ==========================================
-Level        Module              Instances                        Own cells        Memories
-===========  ==================  ===============================  ===============  ==========================================
-top          ``pielinen_sre``    1                                15,000           16 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each      none
-===========  ==================  ===============================  ===============  ==========================================
+===========  ==================  ===============================  ===========  ============  ==========================================
+Level        Module              Instances                        Planned      Synthesized   Memories
+===========  ==================  ===============================  ===========  ============  ==========================================
+top          ``pielinen_sre``    1                                15,000       22,667        16 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each  23,544 each   none
+===========  ==================  ===============================  ===========  ============  ==========================================
 
-The equalizer length ``EQ_TAPS`` is a parameter of ``replay_engine`` with
-its default set in the RTL, because the top instantiates the partition
-without an override. Every value from 8 to 14 serves the equalizer. The
-value was set once, from the cell counts of the first synthesis, which
-are recorded under ``runs/``.
+The synthesized counts are the own cells of each level at the slow
+corner, before scan and repair. The equalizer length ``EQ_TAPS`` is a
+parameter of ``replay_engine`` with its default set in the RTL, because
+the top instantiates the partition without an override. Every value
+from 8 to 14 serves the equalizer. Each tap costs about 1,500 cells, so
+even 8 taps lie 38% above the planned 17,000. ``EQ_TAPS`` is therefore
+8, the value nearest the plan, and the planned sizes are corrected to
+the counts above instead of adding or removing function. The counts of
+every value are recorded under ``runs/``. The top's own logic is 51%
+above its estimate, mostly in the four packers (5,071 cells), the
+crossbar (4,687) and the lane capture units (4,647).
 
 3. Clocks, modes and resets
 ===========================
