@@ -1,0 +1,53 @@
+# ======================================================================
+# tools.mk  Tool commands and the recipes that call them
+# ======================================================================
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# Versions go into every stage stamp, so a new tool release reruns the flow.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; \
+                         $(EQUIV) --version 2>&1 | head -1)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# $(call synth_step,TOP,OUT_DIR,SDC,RTL_FILES)
+define synth_step
+	@mkdir -p $(2)/logs
+	@echo "synthesis  $(1)"
+	@THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) \
+	  > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
+	@grep -h 'Note: \[FLOW-040\]' $(2)/logs/1_synth.log || true
+endef
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+# $(call pnr_step,SCRIPT,RESULTS_DIR,SDC,LOG_NAME,EXTRA_ENVIRONMENT)
+define pnr_step
+	@mkdir -p $(2)/logs
+	@echo "layout     $(4)"
+	@RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2))/reports SDC_FILE=$(abspath $(3)) $(5) \
+	  $(PNR) -threads $(THREADS) -exit $(1) > $(2)/logs/$(4).log 2>&1 \
+	  || { tail -30 $(2)/logs/$(4).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+# $(call equiv_step,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,SCAN_OUTPUTS)
+define equiv_step
+	@echo "equivalence $(3)"
+	@THREADS=$(THREADS) tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5) "$(6)" "$(7)"
+endef
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+# $(call sim_step,FILE_LIST,TOP,SEED)
+define sim_step
+	$(SIM) sim -f $(1) --top $(2) --seed $(3)
+endef
