@@ -1,0 +1,257 @@
+.. =====================================================================
+.. flow.rst  Replay engine partition floorplan and layout flow
+.. =====================================================================
+
+======================================
+Replay engine partition layout flow
+======================================
+
+1. Design
+=========
+
+The replay engine (``replay_engine``) is hardened once and placed four
+times at the top level. Its layout is built by ``make`` from the RTL
+list in ``designs/replay_engine.json`` with the functional constraints
+``constraints/replay_engine_func.sdc``. The scripts are in
+``flow/replay_engine/`` and use the small library in ``flow/lib/``,
+which the top level shares. The tools that run each step are named in
+``tools/README.rst``.
+
+Every size below is derived by ``flow/replay_engine/floorplan.tcl`` from
+the netlist and the kit's views. No coordinate is typed into a script,
+so the outline follows the RTL when its cell count changes.
+
+2. Outline
+==========
+
+2.1 Core area
+-------------
+
+The core is sized from the area that the cells will have once placed.
+Synthesis maps plain flops, and every flop is swapped for its scan twin
+before the outline is derived, so the netlist area already holds the
+scan cost (14.5 um^2 a flop, from 49.0 to 63.5 um^2). Placement then adds port buffers,
+fanout trees for the constant and scan enable nets and timing repair.
+These came to 3.3% of the cell area on the first placements, so the
+area is grown by 3% before it is divided by the planned utilization.
+
+The derivation is listed below with the figures of the current netlist
+(``EQ_TAPS`` = 8).
+
+=============================  ===========================  ==============
+Quantity                       Rule                         Value
+=============================  ===========================  ==============
+netlist area with scan twins   sum of the cells' LEF areas  383,475 um^2
+placement growth               3%                           11,504 um^2
+utilization                    58%
+core area                      (area x 1.03) / 0.58         681,000 um^2
+aspect ratio (height / width)  670 / 900                    0.744
+core width                     sqrt(area / 0.744)           1993 sites
+core height                    area / width                 188 rows
+=============================  ===========================  ==============
+
+The width is rounded to whole sites of 0.48 um and the height to whole
+rows of 3.78 um. The core is surrounded by one row (3.78 um) at the
+south and north edges and by ten sites (4.80 um) at the west and east
+edges, so the die is a whole number of tracks in both directions and
+its corner lies at the origin.
+
+2.2 Resulting outline
+---------------------
+
+The outline of the current netlist is listed below.
+
+==============  ======================  ======================
+Item            Width                   Height
+==============  ======================  ======================
+core            956.64 um (1993 sites)  710.64 um (188 rows)
+die             966.24 um               718.20 um
+==============  ======================  ======================
+
+The plan assumed 17,000 cells and a partition of 900 x 670 um. The
+engine synthesizes to about 23,900 cells at ``EQ_TAPS`` = 8, so the
+partition is about 7% wider and taller than planned at the same
+utilization and aspect ratio. The placed utilization is held to 58%
+within 2 points by the floorplan check (section 7).
+
+3. Pins
+=======
+
+Every pin is on the south or the north edge, on Metal4, as listed below.
+
+=================================================================  ======  ==========================
+Ports                                                              Edge    Faces
+=================================================================  ======  ==========================
+``job_*``, ``out_*``, ``core_clk``, ``rst_n``, ``scan_*``          south   scheduler and result link
+``rd_req``, ``rd_bank``, ``rd_addr``, ``rd_valid``, ``rd_word``    north   crossbar band
+=================================================================  ======  ==========================
+
+The pins of each edge are spread over its whole length, without 10 um at
+each corner. The least spacing is that length over the pin count of the
+busier edge (79 pins on the north edge), rounded down to whole tracks of
+0.48 um, which gives 11.52 um. Within that spacing the pins are
+ordered by the placement of the cells that they feed.
+
+4. Layers and power grid
+========================
+
+4.1 Routing layers
+------------------
+
+Signals route on Metal2 to Metal4, and Metal1 is used inside cells and
+for pin access alone. Metal5 carries only the grid, so the top can cross
+the partition with its own supply straps. Routing tracks on Metal1 to
+Metal5 have a pitch of 0.48 um in x and 0.42 um in y, which lines them up
+with the sites and rows. The global router holds back 65% of Metal2 and
+15% of Metal3 and Metal4, because a crowded Metal2 slows detailed routing
+on this kit.
+
+4.2 Grid
+--------
+
+The grid is listed below. Each strap set holds one ``VDD`` and one
+``VSS`` strap per pitch.
+
+=======  ===============  ========  ========  =====================================
+Layer    Shape            Width     Pitch     Role
+=======  ===============  ========  ========  =====================================
+Metal1   rails on rows    0.44 um   3.78 um   cell supply
+Metal4   upright straps   1.20 um   50.40 um  joins the rails to Metal5
+Metal5   flat straps      2.00 um   37.80 um  supply pins, joined by the top from
+                                              TopMetal1
+=======  ===============  ========  ========  =====================================
+
+The Metal4 straps take about 7 of every 105 Metal4 tracks (6.5%).
+
+4.3 Static drop
+---------------
+
+The partition's share of the IR-drop limit is 1.5%, which is 18 mV at
+1.2 V. The timer's power estimate of the routed partition at the slow
+corner, with its default activity, is 30 mW. The drop below is worked
+for 40 mW (33 mA at 1.2 V), which is spread over the core at 0.049
+uA/um^2. The Metal5 straps are taken as fed along their length, since
+the top joins them at every TopMetal1 strap.
+
+=============================  ==========================================  ==========
+Segment                        Rule                                        Drop
+=============================  ==========================================  ==========
+Metal1 rail (0.307 ohm/um)     7.56 um band, 25.2 um to the next strap     0.04 mV
+Metal4 strap (0.086 ohm/um)    50.4 um band, 18.9 um to the next strap     0.04 mV
+via stack Metal1 to Metal4     18.5 uA a crossing, about 30 ohm            0.55 mV
+Via4 array                     92 uA a crossing, about 5 ohm               0.46 mV
+total                                                                      1.1 mV
+=============================  ==========================================  ==========
+
+The estimate is 0.09% of the supply, so the grid is sized by pin access
+for the top and by the Metal4 tracks it takes, not by drop. The largest
+strap currents (46 uA on 1.2 um of Metal4, 9 uA on a rail) lie far below
+the LEF current limits of 2 mA/um and 1 mA/um.
+
+5. Port budgets
+===============
+
+Every input of the partition is captured by a flop next to its pin and
+every output is driven from a flop. The constraints therefore give the
+partition a short window at each port and leave the rest of the cycle to
+the top. The budgets count from the mean clock arrival at the
+partition's registers (the sign-off helper ``at_mean_arrival``), so they
+stay the same before and after the clock tree is built, and the top
+allows for the partition's insertion delay when it balances its tree.
+
+The functional budgets are listed below for a period of 8.333 ns and a
+setup uncertainty of 0.25 ns.
+
+=============================  ==========  ==========  ===================================
+Ports                          Max delay   Min delay   Time left inside the partition
+=============================  ==========  ==========  ===================================
+every input but ``core_clk``   6.00 ns     0.00 ns     2.08 ns to the pin flop's setup
+every output                   5.50 ns     0.00 ns     2.58 ns from the flop's clock pin
+=============================  ==========  ==========  ===================================
+
+At the first routed layout, an input took 0.11 ns through its port
+buffer and 0.33 ns of setup at its scan flop, and an output took 0.62 ns
+from the clock pin of its flop and 0.32 ns through its buffer, so either
+window holds its path with over 1 ns to spare. The top then has 6.0 ns
+from its launching flop to an engine input and 5.5 ns from an engine
+output to its capturing flop, enough to cross the die with repeaters. The
+minimum delays of 0.0 ns leave hold at the ports to the top.
+
+In scan shift (40 ns) every port has 10 ns in and out, as at the top.
+Every input is driven by ``sg13g2_buf_2`` and every output has a load
+of 20 fF, as the top's limits give for its own ports.
+
+``scan_en`` is left free in the functional constraints, so that the
+flow times the shift paths at the functional clock and repairs their
+hold. The sign-off shift mode holds it at 1 by case analysis.
+
+6. Scan
+=======
+
+Every flop is swapped for its scan twin after the floorplan, before the
+grid, and its scan enable is tied to ``scan_en``. The twins are listed
+below. The engine has no synchronizer, so no flop is left out.
+
+=====================  ======================
+Flop                   Scan twin
+=====================  ======================
+``sg13g2_dfrbp_1``     ``sg13g2_sdfrbp_1``
+``sg13g2_dfrbp_2``     ``sg13g2_sdfrbp_2``
+``sg13g2_dfrbpq_1``    ``sg13g2_sdfrbpq_1``
+``sg13g2_dfrbpq_2``    ``sg13g2_sdfrbpq_2``
+=====================  ======================
+
+After the first global placement the flops are split by x into two
+chains of equal length. Each chain is ordered in a serpentine of four
+upright columns, which starts and ends at the south edge, and runs from
+``scan_in[c]`` to ``scan_out[c]``. Each scan output gets a buffer of its
+own in place of the constant that the RTL drives. The cells are then
+placed again from where they stand, and repair builds the buffer tree of
+``scan_en``. Clock gates are instances of ``clock_gate`` in the RTL,
+with their test enable on ``scan_en``.
+
+7. Stages
+=========
+
+The stages are listed below. Each writes a database, a DEF and a netlist
+to ``build/replay_engine/``.
+
+======  ===================  ========================  ===========================================
+Stage   Make target          Output                    Work
+======  ===================  ========================  ===========================================
+1       synth-replay_engine  ``1_synth.v``             synthesis at the slow corner
+2.1     floorplan-...        ``2_1_floorplan``         scan swap, outline, tracks, pins
+2.2     pdn-...              ``2_2_pdn``               supply nets and grid
+3.1     gplace-...           ``3_1_global_place``      placement, scan chains, port buffers,
+                                                       design repair
+3.2     place-...            ``3_2_place``             detailed placement, stage checks
+4       cts-...              ``4_cts``                 clock tree, setup and hold repair
+5       route-...            ``5_route``               global and detailed routing, fill,
+                                                       extraction
+======  ===================  ========================  ===========================================
+
+A stage runs again only when the content of its inputs changes: the
+upstream result, its script, the library, the constraints and the tool
+versions. Their hashes are kept in a stamp file beside each result. All
+tools run with 4 threads, so a run repeats exactly.
+
+Stage 3.2 stops the flow on an unconstrained endpoint or another gap in
+the constraints, an illegal placement or a supply pin off its net. Every
+stage stops on a constraint that names nothing.
+
+The placed partition is checked as listed below. Each target is a step
+of ``.ci/flow_check.sh``.
+
+=======================  ========================================================================
+Target                   Check
+=======================  ========================================================================
+place-replay_engine      the flow through stage 3.2, with its stage checks
+check-replay_engine      utilization, keep-outs, pin edges, macro orientation, scan chains,
+                         routing layers, against ``flow/replay_engine/targets.tcl``
+equiv-replay_engine      the placed netlist against the RTL, with ``scan_en`` at 0
+early-replay_engine      early sign-off of the placed DEF (constraints in both modes)
+=======================  ========================================================================
+
+The floorplan check is seen to fail on a copy of the placed database in
+which ``rd_req`` is moved to the south edge
+(``tests/cases/wrong_pin_edge.tcl``).

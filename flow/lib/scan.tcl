@@ -1,0 +1,156 @@
+# ======================================================================
+# scan.tcl  Scan flop swap and chain stitching by location
+# ======================================================================
+
+set ::scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ----------------------------------------------------------------------
+# Flop swap
+# ----------------------------------------------------------------------
+# Replaces every flop by its scan twin, keeping its name and nets, and
+# ties the twin's scan enable to the enable port. Instances that match a
+# pattern of skip (synchronizer first stages) stay plain. It runs before
+# the grid, whose global connection then joins the twins' supply pins.
+proc scan_swap {enable_port {skip {}}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::scan_twins $master]} {
+      continue
+    }
+    set name [$inst getName]
+    set kept 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      continue
+    }
+
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $::scan_twins $master]] ${name}__scan]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    [$twin findITerm SCE] connect $enable
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr swapped
+  }
+  return $swapped
+}
+
+# ----------------------------------------------------------------------
+# Chain stitching
+# ----------------------------------------------------------------------
+# Orders flops in a serpentine of upright columns from west to east. An
+# even number of columns starts and ends each chain on the south edge,
+# next to its scan pins.
+proc scan_order {flops columns} {
+  set xs {}
+  foreach flop $flops {
+    lappend xs [lindex [$flop getLocation] 0]
+  }
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [expr {[tcl::mathfunc::max {*}$xs] + 1}]
+  set step [expr {double($east - $west) / $columns}]
+
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set column [expr {int(($x - $west) / $step)}]
+    set height [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $height [$flop getName] $flop]
+  }
+  set keyed [lsort -dictionary -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 3}]
+}
+
+# Connects one ordered list of flops from scan_in to scan_out. The
+# scan output gets a buffer of its own, and whatever tied it low before
+# is removed.
+proc scan_stitch_chain {flops in_port out_port buffer} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  set previous [[$block findBTerm $in_port] getNet]
+  foreach flop $flops {
+    [$flop findITerm SCD] connect $previous
+    set q [$flop findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "[$flop getName]__scan_q"]
+    }
+    set previous [$q getNet]
+  }
+
+  set port [$block findBTerm $out_port]
+  set out_net [$port getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        set others 0
+        foreach other [$driver getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            incr others
+          }
+        }
+        if {$others == 0} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+  }
+  if {[llength [$out_net getBTerms]] > 1} {
+    $port disconnect
+    set out_net [odb::dbNet_create $block "${out_port}__scan"]
+    $port connect $out_net
+  }
+
+  set tail [odb::dbInst_create $block [$db findMaster $buffer] "scan_out_buffer_[string map {[ _ ] {}} $out_port]"]
+  [$tail findITerm A] connect $previous
+  [$tail findITerm X] connect $out_net
+  lassign [[lindex $flops end] getLocation] x y
+  $tail setLocation $x $y
+  $tail setPlacementStatus PLACED
+}
+
+# Splits the scan flops by x into equal chains, orders each by location
+# and stitches it between scan_in[c] and scan_out[c].
+proc scan_stitch {chains in_base out_base columns buffer} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops [list [lindex [$inst getLocation] 0] [$inst getName] $inst]
+    }
+  }
+  set flops [lsort -integer -index 0 [lsort -dictionary -index 1 $flops]]
+  set total [llength $flops]
+
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set members [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
+    set ordered [scan_order $members $columns]
+    scan_stitch_chain $ordered "${in_base}\[$chain\]" "${out_base}\[$chain\]" $buffer
+    lappend lengths [llength $ordered]
+  }
+  return $lengths
+}

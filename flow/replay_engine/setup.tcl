@@ -1,0 +1,41 @@
+# ======================================================================
+# setup.tcl  Replay engine partition settings
+# ======================================================================
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+foreach library {kit stage report scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+set design      replay_engine
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set sdc_file    $::env(SDC_FILE)
+file mkdir $reports_dir
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+set utilization  0.58
+set growth       0.03
+set aspect_ratio [expr {670.0 / 900.0}]
+set core_margin  {3.78 3.78 4.80 4.80}
+set south_pins   {job_* out_* core_clk rst_n scan_*}
+set north_pins   {rd_*}
+set pin_layer    Metal4
+
+# ----------------------------------------------------------------------
+# Routing and grid
+# ----------------------------------------------------------------------
+set signal_layers Metal2-Metal4
+set supply_layer  Metal5
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+set scan_chains   2
+set scan_columns  4
+set scan_skip     {}
+set scan_buffer   sg13g2_buf_2
