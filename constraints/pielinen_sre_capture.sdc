@@ -1,0 +1,43 @@
+# ======================================================================
+# pielinen_sre_capture.sdc  Top-level constraints, scan capture
+# ======================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------
+# Scan controls
+# ----------------------------------------------------------------------
+# Capture: every lane clock mux passes core_clk and every scan flop takes
+# its functional input. The lane crossings are then paths of one clock
+# and keep no exception, so their setup and hold are checked in full.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------
+# Port electrical environment
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+# The tester drives and strobes every port on core_clk. Capture has no
+# port budget of its own, so its delays count from the mean clock
+# arrival at the registers.
+set tester_edge [at_mean_arrival core_clk]
+set test_inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk* scan_mode scan_en}]]
+set_input_delay  {*}$tester_edge -max 10.0 $test_inputs
+set_input_delay  {*}$tester_edge -min 0.0  $test_inputs
+set_output_delay {*}$tester_edge -max 10.0 [all_outputs]
+set_output_delay {*}$tester_edge -min 0.0  [all_outputs]

@@ -1,0 +1,130 @@
+# ======================================================================
+# pielinen_sre_func.sdc  Top-level constraints, functional mode
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------
+# rx_clk0 to rx_clk3
+# ----------------------------------------------------------------------
+foreach lane {0 1 2 3} {
+  create_clock -name rx_clk$lane -period 12.5 [get_ports rx_clk$lane]
+}
+set_clock_uncertainty -setup 0.40 [get_clocks rx_clk*]
+set_clock_uncertainty -hold  0.05 [get_clocks rx_clk*]
+
+# ----------------------------------------------------------------------
+# Scan controls
+# ----------------------------------------------------------------------
+# Functional clocking: each lane clock mux passes its own rx clock.
+set_case_analysis 0 [get_ports scan_mode]
+
+# The clock network search ignores that constant and would hang core_clk
+# on the lane flops too, so the mux's core_clk arc is cut as well.
+set_disable_timing -from A1 -to X [get_cells *u_clock_mux.u_cell]
+
+# Shift enable is low in functional operation. Only sign-off holds it
+# there; the flow leaves it free so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # With the enable free the flow times shift paths too. scan_en settles
+  # within one shift cycle of 40 ns, so it is given four core periods.
+  set_multicycle_path 4 -setup -from [get_ports scan_en]
+  set_multicycle_path 3 -hold  -from [get_ports scan_en]
+
+  # Shift paths into the lane domains exist only in the test modes,
+  # where the lane flops run on core_clk, so the flow does not time them
+  # against the lane clocks.
+  set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk*]
+  set lane_scan_inputs [get_pins -quiet -of_objects [all_registers -clock [get_clocks rx_clk*]] \
+                          -filter "name == SCD"]
+  if {[llength $lane_scan_inputs] > 0} {
+    set_false_path -from [get_clocks core_clk] -to $lane_scan_inputs
+  }
+}
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------
+# Port electrical environment
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------
+foreach lane {0 1 2 3} {
+  set lane_inputs [get_ports "lane${lane}_data[*] lane${lane}_frame"]
+  set_input_delay -clock rx_clk$lane -max 6.5 $lane_inputs
+  set_input_delay -clock rx_clk$lane -min 2.0 $lane_inputs
+}
+
+# ----------------------------------------------------------------------
+# Command link, result link, reset and scan
+# ----------------------------------------------------------------------
+set core_inputs  [get_ports {rst_n cmd_valid cmd_data[*] res_ready scan_en scan_in[*]}]
+set core_outputs [get_ports {cmd_ready res_valid res_data[*] scan_out[*]}]
+set_input_delay  -clock core_clk -max 3.75 $core_inputs
+set_input_delay  -clock core_clk -min 0.0  $core_inputs
+set_output_delay -clock core_clk -max 4.2  $core_outputs
+set_output_delay -clock core_clk -min 0.0  $core_outputs
+
+# The top's own chains end on lane flops, whose outputs reach scan_out
+# in every mode. Those outputs are read only in shift, where the lane
+# flops run on core_clk, so the lane clocks are cut from them.
+set_false_path -from [get_clocks rx_clk*] -to [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------
+# Lane crossings
+# ----------------------------------------------------------------------
+# Gray pointers, the lane reset request and its status cross through
+# sync_2ff, whose first stage is named stage1. The source flops are
+# found from those stages.
+set sync_inputs  [get_pins -of_objects [get_cells *.stage1*] -filter "name == D"]
+set sync_sources [get_fanin -to $sync_inputs -startpoints_only -only_cells -flat]
+
+# The FIFO words are rx-domain flops that the core domain reads through
+# the read mux, once the synchronized write pointer shows them stable.
+# Their ends are the core flops reached from an rx flop, other than the
+# synchronizers.
+set rx_registers [all_registers -clock [get_clocks rx_clk*]]
+set rx_outputs   [get_pins -of_objects $rx_registers -filter "direction == output"]
+set core_ends    [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -data_pins] {
+  dict set core_ends [get_full_name $pin] 1
+}
+foreach pin $sync_inputs {
+  dict unset core_ends [get_full_name $pin]
+}
+set word_ends {}
+foreach pin [get_fanout -from $rx_outputs -endpoints_only -flat] {
+  if {[dict exists $core_ends [get_full_name $pin]]} {
+    lappend word_ends $pin
+  }
+}
+set rx_cells [dict create]
+foreach cell $rx_registers {
+  dict set rx_cells [get_full_name $cell] 1
+}
+set word_sources {}
+foreach cell [get_fanin -to $word_ends -startpoints_only -only_cells -flat] {
+  if {[dict exists $rx_cells [get_full_name $cell]]} {
+    lappend word_sources $cell
+  }
+}
+
+# Both kinds of crossing are asynchronous. Their delay is bounded within
+# one core period less margin, from source flop to destination pin
+# without clock latency, and hold does not apply.
+set_max_delay 8.0 -ignore_clock_latency -from $sync_sources -to $sync_inputs
+set_false_path -hold -from $sync_sources -to $sync_inputs
+set_max_delay 8.0 -ignore_clock_latency -from $word_sources -to $word_ends
+set_false_path -hold -from $word_sources -to $word_ends

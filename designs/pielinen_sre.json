@@ -1,0 +1,108 @@
+{
+  "top": "pielinen_sre",
+  "files": [
+    "rtl/pielinen_sre.sv",
+    "rtl/bank_crossbar.sv",
+    "rtl/cmd_decoder.sv",
+    "rtl/lane_capture.sv",
+    "rtl/lane_packer.sv",
+    "rtl/lane_reset_control.sv",
+    "rtl/replay_scheduler.sv",
+    "rtl/reset_control.sv",
+    "rtl/result_mux.sv",
+    "rtl/replay_engine.sv",
+    "rtl/engine_bit_packer.sv",
+    "rtl/engine_job_receiver.sv",
+    "rtl/engine_result_sender.sv",
+    "rtl/engine_track_control.sv",
+    "rtl/engine_word_reader.sv",
+    "rtl/equalizer_fir.sv",
+    "rtl/equalizer_lms.sv",
+    "rtl/timing_error_detector.sv",
+    "rtl/timing_front_end.sv",
+    "rtl/timing_interpolator.sv",
+    "rtl/timing_loop_filter.sv",
+    "rtl/viterbi_detector.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sample_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pielinen_sre_tb",
+    "files": [
+      "tb/pielinen_sre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=multipass",
+      "+test=config",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=rx_stop",
+      "+test=arm_sweep",
+      "+test=backpressure",
+      "+test=refused",
+      "+test=abort",
+      "+test=lane_fault"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/block.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "replay_engine"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

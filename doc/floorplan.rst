@@ -1,0 +1,229 @@
+.. =====================================================================
+.. floorplan.rst  Top-level floorplan, clocking and budgets
+.. =====================================================================
+
+==================================
+Pielinen-SRE top-level floorplan
+==================================
+
+1. Design
+=========
+
+The top level ``pielinen_sre`` holds 16 sample banks
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um, every signal
+pin on one long edge), four copies of the hardened partition
+``replay_engine`` and the top's own logic. The data flow sets the plan.
+Samples enter at the south edge, cross to ``core_clk`` in the lane FIFOs,
+travel north to the packers and are written into the banks at the north
+edge. The engines read the banks through the crossbar, which lies between
+the banks and the engines, and send their results south to the result
+link.
+
+Every size below is derived by ``flow/pielinen_sre/floorplan.tcl`` from
+the LEF views of the bank and the partition and from the settings in
+``flow/pielinen_sre/setup.tcl``. No coordinate is typed into the scripts.
+
+2. Bands
+========
+
+The die is built in four bands from the south edge to the north edge.
+They are listed below with the heights of the current layout.
+
+================  ==========  ================================================================================
+Band              Height      Contents
+================  ==========  ================================================================================
+south band        181.44 um   pins, port flops, lane capture and FIFOs (west), command and result links (east)
+partition row     718.20 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
+crossbar band     170.10 um   packers, bank write control, crossbar and its pipeline registers
+bank row          784.48 um   16 banks turned by 90 degrees, in 8 facing pairs
+north margin      28.22 um    placement blockage
+================  ==========  ================================================================================
+
+The die is 4014.24 x 1882.44 um for a partition of 966.24 x 718.20 um.
+The bands are stacked from their settings (180 um, the partition's
+height, 170 um, the bank's length and 25 um) and each edge is rounded up
+to whole rows of 3.78 um. The die is as wide as the wider of the bank row
+and the partition row with their side margins. With the partition at its
+planned 900 x 670 um, the die would be 3979.68 x 1837.08 um.
+
+3. Bank row
+===========
+
+Each bank is turned so that it stands 191.34 um wide and 784.48 um tall,
+with its pin edge upright. Bank t holds track t and the banks stand west
+to east in track order, so lane N feeds the four banks above
+``u_engineN``. In each pair the even bank is placed R90 (pins east) and
+the odd bank MXR90 (pins west). Both banks of a pair face one pin
+channel, and every pin of the odd bank lies at the same height as the
+same pin of the even bank, so the shared write bus crosses the channel
+straight.
+
+The width of the row is derived below.
+
+========================  ==========  ====================
+Item                      Count       Width
+========================  ==========  ====================
+bank depth (191.34 um)    16          3061.44 um
+pin channel (100 um)      8           800.00 um
+back-to-back gap (10 um)  7           70.00 um
+bank row                              3931.44 um
+side margins (24 um)      2           48.00 um
+bank row with margins                 3979.44 um
+========================  ==========  ====================
+
+The partition row sets the width at present. Four partitions of
+966.24 um on a pitch of 996.00 um and two side margins of 30 um give
+4014.24 um, so the bank row is centred with 41.4 um at each side.
+
+A pin channel carries the write bus of its pair (64 data, 9 address and
+the write enables), two read buses of 64 bits from the DOUT registers at
+the pins, and two read addresses with their enables, about 230 wires in
+all. Vertical wires run on Metal2 and Metal4 at a pitch of 0.48 um, which
+gives 416 tracks in 100 um, so the channel is used at about 55%. The back
+gap of 10 um is covered by the 5 um halos of both banks and holds no
+cell.
+
+4. Partition row and channels
+=============================
+
+The partitions stand on a pitch of the partition width plus 30 um,
+rounded down to the site grid, so each channel is 29.76 um wide and
+never wider than 30 um. The row is centred, which leaves 30 um at each
+side of the die at the present partition width (145 um at the planned
+900 um). The channels and the side margins are the only way
+from the south band to the crossbar band. Lane samples travel north
+through them in the core domain, 26 wires a lane, on Metal2 and Metal4.
+A channel offers 124 vertical tracks, of which a 5 um halo on each side
+leaves 20 um for repeaters.
+
+The partitions route on Metal1 to Metal4 and have their grid on Metal5,
+so the top crosses them with power only.
+
+5. Crossbar band
+================
+
+The crossbar band carries the horizontal traffic between the pin
+channels and the partitions' north edges on Metal3 and Metal5, at a
+pitch of 0.42 um. Its 170 um give about 405 tracks on each layer. The
+read data of 16 banks (64 bits each) reach the crossbar, and four read
+words of 64 bits, with their bank and address, leave it for the engines.
+
+6. Pins
+=======
+
+Every signal pin is on the south edge, on Metal2, every 4.8 um within a
+group. The groups are listed below from west to east.
+
+=============  =============================================================  ==========================================
+Group          Order within the group                                         Centre
+=============  =============================================================  ==========================================
+lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each on its own eighth of the west half
+               ``laneN_frame``
+links          ``core_clk``, ``rst_n``, ``cmd_*``, ``res_*``, ``scan_mode``,   three quarters of the die width
+               ``scan_en``, ``scan_in``/``scan_out`` pairs by chain
+=============  =============================================================  ==========================================
+
+The flops wired straight to a port are held in a strip 40 um tall over
+their pins, 40 um wider than the group at each side. Other cells may not
+enter these strips, so they are drawn no larger than the flops need.
+
+7. Clocks and timing budgets
+============================
+
+7.1 Clocks
+----------
+
+The clocks are listed below with the insertion targets of the tree.
+
+============  ==========  ===================  ======================================
+Clock         Period      Insertion            Skew
+============  ==========  ===================  ======================================
+core_clk      8.333 ns    5.1 ns at most       0.8 ns at most across the four engines
+rx_clk0..3    12.5 ns     2.7 ns at most       0.5 ns at most
+============  ==========  ===================  ======================================
+
+Within each lane, data arrival at the capture flops against the lane
+clock may spread by 0.6 ns at most. The capture flops therefore stand in
+their strip over the lane's pins, on a short lane tree.
+
+7.2 Port budgets
+----------------
+
+Port budgets are measured against the clock pin, so the tree's insertion
+counts against the outputs. The budgets are listed below at the slow
+corner.
+
+=====================  ========  ==========================================================
+Ports                  Budget    Consequence
+=====================  ========  ==========================================================
+``res_*``, cmd_ready   4.2 ns    data at the pin by 8.333 - 4.2 - 0.25 = 3.88 ns
+``cmd_*``, res_ready,  3.75 ns   input captured one period after the pin edge, plus insertion
+rst_n
+lanes                  6.5/2.0   setup 12.5 - 6.5 - 0.4 = 5.6 ns plus insertion
+=====================  ========  ==========================================================
+
+The output port flops stand on an early branch of the ``core_clk`` tree
+with 3.0 ns of insertion or less. Their clock-to-output time of about
+0.6 ns and the output buffer leave about 0.2 ns for the wire to the pin.
+The input port flops on the same branch gain the insertion on setup and
+lose it on hold, so their inputs receive hold delay. A lane input
+arrives 2.0 ns after its clock at the earliest, and the lane tree of
+up to 2.7 ns needs about 0.8 ns of hold delay on each lane input.
+
+7.3 Bank read margin
+--------------------
+
+The read access of a bank is 6.42 to 6.73 ns at the slow corner. With the
+5% derate and the setup uncertainty, 8.333 - 0.25 - 1.05 x 6.73 = 1.02 ns
+remain, and the setup time of a scan flop (about 0.3 ns) leaves 0.7 ns.
+The DOUT register therefore stands at the pin with no logic in between,
+and the bank clock pins are fed from an earlier tap of the tree than
+their registers. The early tap also helps hold into the bank inputs,
+whose hold requirement reaches 1.4 ns at the slow corner.
+
+7.4 Crossings
+-------------
+
+Every lane crossing is bounded by 8.0 ns from the source flop to the
+first synchronizer stage or to the reading flop, without clock latency,
+and has no hold check in the functional mode. In scan capture all five
+domains run on ``core_clk`` and the crossings are ordinary paths. A FIFO
+word flop on a short lane tree (about 2.5 ns) can then reach a core flop
+clocked up to 5 ns later, so hold is repaired in that mode too. The hold
+delay added there is well within the 8.0 ns bound of the functional
+mode.
+
+8. Power
+========
+
+The static IR-drop limit of 3% of each rail is split into 1.5% in the
+partition and 1.5% in the top, which is 18 mV at 1.2 V. The top's grid
+is listed below.
+
+=============  ===========================  =========================================
+Layer          Shape                        Purpose
+=============  ===========================  =========================================
+Metal1         rails, 0.44 um               standard cell rows
+TopMetal1      4.0 um every 50.4 um         upright straps, reach banks and partitions
+TopMetal2      4.0 um every 50.4 um         flat straps, supply pins of the top
+Metal5         on each bank supply pin      bank grid
+=============  ===========================  =========================================
+
+A turned bank has its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) running east to west, 2.81 um wide every 5.62 um, power and
+ground in turn. Metal5 straps lie on each of them and are joined to them
+along their length. The TopMetal1 straps cross these Metal5 straps and
+reach them by short stacks. ``VDDARRAY!`` joins ``VDD`` at the top. A
+partition's supply pins are its Metal5 straps, which the TopMetal1 straps
+reach in the same way. Metal2 to Metal5 stay free for signals but for
+the vias of the stacks from Metal1 to TopMetal1.
+
+9. Scan
+=======
+
+The top's flops form chains 8 to 11. The core flops are split by x into
+four equal parts and each part is ordered in a serpentine of four
+columns. The lane flops of lane c then end chain 8 + c behind a lockup
+latch (``sg13g2_dllrq_1``), which holds the last core bit for half a
+clock. First synchronizer stages are not scan flops, so no chain ends on
+one.

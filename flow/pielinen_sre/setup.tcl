@@ -1,0 +1,80 @@
+# ======================================================================
+# setup.tcl  Top-level settings and views
+# ======================================================================
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+foreach library {kit stage report scan top_floorplan top_scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+set design      pielinen_sre
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set sdc_file    $::env(SDC_FILE)
+file mkdir $reports_dir
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------
+# The engine views are those written from the placed partition, one
+# Liberty file per corner.
+set bank_cell   RM_IHPSG13_1P_512x64_c2_bm_bist
+set engine_cell replay_engine
+set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set engine_dir  $::env(ENGINE_VIEWS)
+
+set macro_views [list \
+  $sram_dir/lef/$bank_cell.lef \
+  $sram_dir/lib/${bank_cell}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${bank_cell}_fast_1p32V_m55C.lib \
+  $engine_dir/$engine_cell.lef \
+  $engine_dir/${engine_cell}_slow_1p08V_125C.lib \
+  $engine_dir/${engine_cell}_fast_1p32V_m40C.lib]
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+set south_band       180.0
+set crossbar_band    170.0
+set north_margin     25.0
+set bank_side_margin 24.0
+set engine_side_margin 30.0
+set bank_pin_channel 100.0
+set bank_back_gap    10.0
+set engine_channel   30.0
+set bank_halo        5.0
+set engine_halo      5.0
+set bank_count       16
+
+set port_strip_height 40.0
+set port_strip_margin 40.0
+
+set pin_layer        Metal2
+set pin_pitch        4.80
+
+# ----------------------------------------------------------------------
+# Routing and grid
+# ----------------------------------------------------------------------
+set signal_layers    Metal2-Metal5
+set grid_pitch       50.40
+set grid_width       4.00
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# First synchronizer stages stay plain, so no chain can end on one.
+# Chains 0 to 7 belong to the engines, 8 to 11 to the top.
+set scan_skip        {*.stage1*}
+set scan_first_chain 8
+set scan_chains      4
+set scan_columns     4
+set scan_buffer      sg13g2_buf_2
+set scan_lockup      sg13g2_dllrq_1
+set scan_tie         sg13g2_tiehi
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+set place_density    0.55
