@@ -51,3 +51,10 @@ endef
 define sim_step
 	$(SIM) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# Netlist and short four-state checks: specify blocks off, so the kit's
+# SRAM model times nothing, and the thread count of the flow.
+# $(call sim_check_step,FILE_LIST,TOP,SEED)
+define sim_check_step
+	$(SIM) sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(THREADS)
+endef
