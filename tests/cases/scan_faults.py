@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# ======================================================================
+# scan_faults.py  Netlists with a broken, swapped or reordered chain
+# ======================================================================
+#
+# Generates cases for the scan shift check, which must fail on each:
+#   broken     the scan data pin of one flop is tied low
+#   swapped    two scan outputs of the top trade places
+#   reordered  the two chain inputs of one engine trade places
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def broken(text, args):
+    pattern = re.compile(r"(\.SCD\()([^()]+)(\))")
+    matches = list(pattern.finditer(text))
+    if len(matches) <= args.index:
+        sys.exit(f"case: the netlist has only {len(matches)} scan data pins")
+    match = matches[args.index]
+    print(f"case: scan data pin {args.index} tied low, was {match.group(2).strip()}")
+    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
+
+
+def swapped(text, args):
+    first, second = (f"scan_out[{bit}]" for bit in args.bits)
+    body = text.index(";", text.index("module"))
+    marker = "\0"
+    tail = text[body:].replace(f"({first})", marker).replace(f"({second})", f"({first})").replace(marker, f"({second})")
+    if tail == text[body:]:
+        sys.exit(f"case: no connection to {first} or {second}")
+    print(f"case: {first} and {second} trade drivers")
+    return text[:body] + tail
+
+
+def reordered(text, args):
+    start = text.index(f" {args.instance} (")
+    end = text.index(";", start)
+    instance = text[start:end]
+    match = re.search(r"\.scan_in\(\{([^,{}]+),([^,{}]+)\}\)", instance)
+    if not match:
+        sys.exit(f"case: {args.instance} has no two-bit scan_in connection")
+    changed = instance[:match.start()] + f".scan_in({{{match.group(2).strip()}, {match.group(1).strip()}}})" \
+        + instance[match.end():]
+    print(f"case: the scan inputs of {args.instance} trade places")
+    return text[:start] + changed + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["broken", "swapped", "reordered"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--index", type=int, default=2000)
+    parser.add_argument("--bits", type=int, nargs=2, default=[9, 10])
+    parser.add_argument("--instance", default="u_engine1")
+    args = parser.parse_args()
+    text = Path(args.netlist).read_text()
+    text = {"broken": broken, "swapped": swapped, "reordered": reordered}[args.fault](text, args)
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+
+
+if __name__ == "__main__":
+    main()
