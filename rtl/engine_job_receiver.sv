@@ -101,8 +101,26 @@ module engine_job_receiver (
           err_limit <= word[15:8];
           lms_step  <= word[3:0];
         end
-        default: begin
-          taps[(index - 4'd3) * 24 +: 24] <= {word[23:12], word[11:0]};
+        4'd3: begin
+          taps[23:0] <= word[23:0];
+        end
+        4'd4: begin
+          taps[47:24] <= word[23:0];
+        end
+        4'd5: begin
+          taps[71:48] <= word[23:0];
+        end
+        4'd6: begin
+          taps[95:72] <= word[23:0];
+        end
+        4'd7: begin
+          taps[119:96] <= word[23:0];
+        end
+        4'd8: begin
+          taps[143:120] <= word[23:0];
+        end
+        4'd9: begin
+          taps[167:144] <= word[23:0];
         end
       endcase
     end
