@@ -47,6 +47,9 @@ endef
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
+# $(call sim_command,FILE_LIST,TOP,SEED) gives the command alone
+sim_command = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
 # $(call sim_step,FILE_LIST,TOP,SEED)
 define sim_step
 	$(SIM) sim -f $(1) --top $(2) --seed $(3)
