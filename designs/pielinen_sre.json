@@ -83,7 +83,8 @@
       "+test=backpressure",
       "+test=refused",
       "+test=abort",
-      "+test=lane_fault"
+      "+test=lane_fault",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,3 +57,53 @@ reason = "every flop becomes a scan flop after the floorplan and both chains are
 # the sample banks stand in the top's RTL around this level's bench
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# The top feeds the Metal5 straps from TopMetal1 straps at a pitch of
+# 50.4 um. Only one crossing in four is given here, so the drop is read
+# on Metal5 segments four times longer than at the top.
+[power]
+sources.VDD = [
+  ["Metal5",   25.2,  32.13], ["Metal5",  226.8,  32.13], ["Metal5",  428.4,  32.13], ["Metal5",  630.0,  32.13], ["Metal5",  831.6,  32.13],
+  ["Metal5",   25.2,  69.93], ["Metal5",  226.8,  69.93], ["Metal5",  428.4,  69.93], ["Metal5",  630.0,  69.93], ["Metal5",  831.6,  69.93],
+  ["Metal5",   25.2, 107.73], ["Metal5",  226.8, 107.73], ["Metal5",  428.4, 107.73], ["Metal5",  630.0, 107.73], ["Metal5",  831.6, 107.73],
+  ["Metal5",   25.2, 145.53], ["Metal5",  226.8, 145.53], ["Metal5",  428.4, 145.53], ["Metal5",  630.0, 145.53], ["Metal5",  831.6, 145.53],
+  ["Metal5",   25.2, 183.33], ["Metal5",  226.8, 183.33], ["Metal5",  428.4, 183.33], ["Metal5",  630.0, 183.33], ["Metal5",  831.6, 183.33],
+  ["Metal5",   25.2, 221.13], ["Metal5",  226.8, 221.13], ["Metal5",  428.4, 221.13], ["Metal5",  630.0, 221.13], ["Metal5",  831.6, 221.13],
+  ["Metal5",   25.2, 258.93], ["Metal5",  226.8, 258.93], ["Metal5",  428.4, 258.93], ["Metal5",  630.0, 258.93], ["Metal5",  831.6, 258.93],
+  ["Metal5",   25.2, 296.73], ["Metal5",  226.8, 296.73], ["Metal5",  428.4, 296.73], ["Metal5",  630.0, 296.73], ["Metal5",  831.6, 296.73],
+  ["Metal5",   25.2, 334.53], ["Metal5",  226.8, 334.53], ["Metal5",  428.4, 334.53], ["Metal5",  630.0, 334.53], ["Metal5",  831.6, 334.53],
+  ["Metal5",   25.2, 372.33], ["Metal5",  226.8, 372.33], ["Metal5",  428.4, 372.33], ["Metal5",  630.0, 372.33], ["Metal5",  831.6, 372.33],
+  ["Metal5",   25.2, 410.13], ["Metal5",  226.8, 410.13], ["Metal5",  428.4, 410.13], ["Metal5",  630.0, 410.13], ["Metal5",  831.6, 410.13],
+  ["Metal5",   25.2, 447.93], ["Metal5",  226.8, 447.93], ["Metal5",  428.4, 447.93], ["Metal5",  630.0, 447.93], ["Metal5",  831.6, 447.93],
+  ["Metal5",   25.2, 485.73], ["Metal5",  226.8, 485.73], ["Metal5",  428.4, 485.73], ["Metal5",  630.0, 485.73], ["Metal5",  831.6, 485.73],
+  ["Metal5",   25.2, 523.53], ["Metal5",  226.8, 523.53], ["Metal5",  428.4, 523.53], ["Metal5",  630.0, 523.53], ["Metal5",  831.6, 523.53],
+  ["Metal5",   25.2, 561.33], ["Metal5",  226.8, 561.33], ["Metal5",  428.4, 561.33], ["Metal5",  630.0, 561.33], ["Metal5",  831.6, 561.33],
+  ["Metal5",   25.2, 599.13], ["Metal5",  226.8, 599.13], ["Metal5",  428.4, 599.13], ["Metal5",  630.0, 599.13], ["Metal5",  831.6, 599.13],
+  ["Metal5",   25.2, 636.93], ["Metal5",  226.8, 636.93], ["Metal5",  428.4, 636.93], ["Metal5",  630.0, 636.93], ["Metal5",  831.6, 636.93],
+  ["Metal5",   25.2, 674.73], ["Metal5",  226.8, 674.73], ["Metal5",  428.4, 674.73], ["Metal5",  630.0, 674.73], ["Metal5",  831.6, 674.73],
+  ["Metal5",   25.2, 712.53], ["Metal5",  226.8, 712.53], ["Metal5",  428.4, 712.53], ["Metal5",  630.0, 712.53], ["Metal5",  831.6, 712.53],
+]
+sources.VSS = [
+  ["Metal5",   25.2,  13.23], ["Metal5",  226.8,  13.23], ["Metal5",  428.4,  13.23], ["Metal5",  630.0,  13.23], ["Metal5",  831.6,  13.23],
+  ["Metal5",   25.2,  51.03], ["Metal5",  226.8,  51.03], ["Metal5",  428.4,  51.03], ["Metal5",  630.0,  51.03], ["Metal5",  831.6,  51.03],
+  ["Metal5",   25.2,  88.83], ["Metal5",  226.8,  88.83], ["Metal5",  428.4,  88.83], ["Metal5",  630.0,  88.83], ["Metal5",  831.6,  88.83],
+  ["Metal5",   25.2, 126.63], ["Metal5",  226.8, 126.63], ["Metal5",  428.4, 126.63], ["Metal5",  630.0, 126.63], ["Metal5",  831.6, 126.63],
+  ["Metal5",   25.2, 164.43], ["Metal5",  226.8, 164.43], ["Metal5",  428.4, 164.43], ["Metal5",  630.0, 164.43], ["Metal5",  831.6, 164.43],
+  ["Metal5",   25.2, 202.23], ["Metal5",  226.8, 202.23], ["Metal5",  428.4, 202.23], ["Metal5",  630.0, 202.23], ["Metal5",  831.6, 202.23],
+  ["Metal5",   25.2, 240.03], ["Metal5",  226.8, 240.03], ["Metal5",  428.4, 240.03], ["Metal5",  630.0, 240.03], ["Metal5",  831.6, 240.03],
+  ["Metal5",   25.2, 277.83], ["Metal5",  226.8, 277.83], ["Metal5",  428.4, 277.83], ["Metal5",  630.0, 277.83], ["Metal5",  831.6, 277.83],
+  ["Metal5",   25.2, 315.63], ["Metal5",  226.8, 315.63], ["Metal5",  428.4, 315.63], ["Metal5",  630.0, 315.63], ["Metal5",  831.6, 315.63],
+  ["Metal5",   25.2, 353.43], ["Metal5",  226.8, 353.43], ["Metal5",  428.4, 353.43], ["Metal5",  630.0, 353.43], ["Metal5",  831.6, 353.43],
+  ["Metal5",   25.2, 391.23], ["Metal5",  226.8, 391.23], ["Metal5",  428.4, 391.23], ["Metal5",  630.0, 391.23], ["Metal5",  831.6, 391.23],
+  ["Metal5",   25.2, 429.03], ["Metal5",  226.8, 429.03], ["Metal5",  428.4, 429.03], ["Metal5",  630.0, 429.03], ["Metal5",  831.6, 429.03],
+  ["Metal5",   25.2, 466.83], ["Metal5",  226.8, 466.83], ["Metal5",  428.4, 466.83], ["Metal5",  630.0, 466.83], ["Metal5",  831.6, 466.83],
+  ["Metal5",   25.2, 504.63], ["Metal5",  226.8, 504.63], ["Metal5",  428.4, 504.63], ["Metal5",  630.0, 504.63], ["Metal5",  831.6, 504.63],
+  ["Metal5",   25.2, 542.43], ["Metal5",  226.8, 542.43], ["Metal5",  428.4, 542.43], ["Metal5",  630.0, 542.43], ["Metal5",  831.6, 542.43],
+  ["Metal5",   25.2, 580.23], ["Metal5",  226.8, 580.23], ["Metal5",  428.4, 580.23], ["Metal5",  630.0, 580.23], ["Metal5",  831.6, 580.23],
+  ["Metal5",   25.2, 618.03], ["Metal5",  226.8, 618.03], ["Metal5",  428.4, 618.03], ["Metal5",  630.0, 618.03], ["Metal5",  831.6, 618.03],
+  ["Metal5",   25.2, 655.83], ["Metal5",  226.8, 655.83], ["Metal5",  428.4, 655.83], ["Metal5",  630.0, 655.83], ["Metal5",  831.6, 655.83],
+  ["Metal5",   25.2, 693.63], ["Metal5",  226.8, 693.63], ["Metal5",  428.4, 693.63], ["Metal5",  630.0, 693.63], ["Metal5",  831.6, 693.63],
+]

@@ -1,0 +1,196 @@
+.. =====================================================================
+.. testbench.rst  Top-level testbench runs and checks
+.. =====================================================================
+
+=============================
+Pielinen-SRE testbench
+=============================
+
+1. Design
+=========
+
+The testbench ``pielinen_sre_tb`` (``tb/pielinen_sre_tb.sv``) holds the
+block as ``dut`` and drives it only through its ports. It is written from
+the interface datasheet and is self-checking: every result word and every
+status word is compared against expectations that ``model/gen_cases.py``
+writes into ``tests/cases/``. The generator runs the block model
+(``model/block.py``) for commands, captures, passes and status words, and
+the engine model (``model/engine.py``) for the result stream of every
+track.
+
+A run is chosen with ``+test=NAME`` and reads its files from
+``tests/cases/NAME/`` with ``$readmemh``. The core clock period is taken
+from ``+period_ns`` (8.333 ns by default). The testbench uses no DPI,
+writes no file and overrides no parameter of the design. It runs in
+Verilator (``--binary --timing``) and in the four-state simulator.
+
+Each run is a script of steps, such as a command, a wait, a wait for a
+number of status words, a core reset, a lane clock stop or start, or the
+start of a pass's expectations. Commands are driven and ``res_ready`` is
+set on the falling edge of ``core_clk``, and every port is sampled on the
+rising edge.
+
+2. Stimulus
+===========
+
+Each lane sends four tracks of a synthetic read-back signal from
+``model/channel.py``: random NRZ data through the EPR4 response
+(1 + D - D^2 - D^3) with one unit equal to 6 sample LSBs, a fractional
+delay and a frequency offset applied by interpolation, additive noise,
+dropout bursts and overrange stretches, quantized to 6-bit two's
+complement. The streams are stored once in ``tests/cases/lanes.hex``.
+
+Two streams are used. They are listed below.
+
+=========  ========  ==============  ==================================================
+Stream     Length    Strobes         Use
+=========  ========  ==============  ==================================================
+periodic   2,048     sample 0        every run but ``arm_sweep``; every frame gives one window
+alternate  4,096     0 and 2,048     ``arm_sweep``; the two frames differ
+=========  ========  ==============  ==================================================
+
+The symbol sequence of a track repeats after its stream length plus a
+slip of -1, 0 or +1 symbols, so the stream stays continuous where it
+wraps. Because every frame of the periodic stream holds the same samples,
+the expected bank contents do not depend on which strobe a capture
+takes.
+
+Lane data change 3 ns after the rising edge of the lane clock, or 1 ns
+after the rising edge of ``core_clk`` in ``scan_clock``. The lane
+clock phases and strobe offsets are listed below. A positive offset sends
+the lane's strobe earlier than lane 0's.
+
+================  ========================  ============================  ======================
+Runs              Phases (ns)               Strobe offset (lane cycles)   Strobe against lane 0
+================  ========================  ============================  ======================
+most runs         1.0, 4.1, 7.2, 10.3       0, +1, 0, 0                   0, -1.1, +0.7, +1.1
+``arm_sweep``     5.0, 9.167, 7.5, 0.833    0, -1, 0, +1                  0, +2.0, +0.3, -2.0
+``lane_fault``    1.0, 4.1, 7.2, 10.3       0, +21, -20, 0                0, -31.1, +30.7, +1.1
+================  ========================  ============================  ======================
+
+The last column is in core cycles, positive where the lane's strobe comes
+later than lane 0's.
+
+A stopped lane clock keeps its sample count running, so its strobes stay
+aligned with the other lanes after it restarts.
+
+3. Checks in every run
+======================
+
+The checks below apply in every run.
+
+=================================  ==========================================================================
+Check                              Rule
+=================================  ==========================================================================
+Result words                       Each word equals the next expected word of its track. Tracks may interleave.
+Status words                       Each equals the next expected status word, in order.
+End of a pass                      At ``PASS_DONE`` or ``ABORT_DONE`` every track of the pass is complete.
+Result protocol                    ``res_valid`` is never withdrawn and ``res_data`` never changes before acceptance.
+Reset                              ``cmd_ready`` and ``res_valid`` are low from the third to the 15th cycle after
+                                   the last low sample of ``rst_n``.
+Unknown values                     After the first reset, ``cmd_ready``, ``res_valid`` and ``scan_out`` are never
+                                   unknown, nor ``res_data`` while ``res_valid`` is high.
+Watchdog                           Every run ends within 700,000 cycles, and every wait has its own limit.
+=================================  ==========================================================================
+
+Where the datasheet leaves a timing free, the expectation of a track is a
+set of candidate streams and the track must match one of them exactly.
+Tracks of one group must match the same candidate. The candidates are:
+
+* the number of samples that a faulted lane delivered before a lane reset
+  (29 values) or a stopped lane clock (5 values),
+* the number of datapath cycles that a track ran before an ``ABORT``
+  (192 values),
+* the frame that a capture took in ``arm_sweep`` (two values, one group
+  for all tracks of the pass).
+
+The testbench prints the chosen candidate as a ``NOTE`` line.
+
+4. Runs
+=======
+
+The runs are listed below with the design review findings that they
+cover. Findings R8 and R10 are covered by the sign-off timing run, not
+by this testbench.
+
+================  ==================================================================================  ==============
+Run               Content                                                                             Findings
+================  ==================================================================================  ==============
+``workload``      Four lanes at different phases, then one 16-track pass with ``res_ready`` high.     throughput
+                  Prints ``FIGURE pass_cycles N`` and fails above 21,000 cycles.
+``multipass``     A 16-track pass, then retries of the six and three tracks with the most errors,     R5
+                  each with another seed. Seed and register writes during each pass apply only
+                  to the next pass.
+``config``        Non-default taps, ``LMS_STEP``, ``ERR_LIMIT`` and seeds, writes to unused           R5
+                  addresses, bits above each field, ``STATUS`` words in each state, writes
+                  accepted in the cycle before ``START``, and an LMS step of 1.
+``core_reset``    ``rst_n`` for 3 cycles in mid-capture with ``START`` held across it (refused, 4),   R1, S4
+                  a one-cycle pulse in mid-pass with ``STATUS`` held across it, registers back at
+                  their reset values, then a pass under back-pressure.
+``lane_reset``    Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
+                  as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
+                  with ``ARM`` in the next cycle.
+``rx_stop``       Lane 3 clock starting after the reset, lane 2 clock stopped in mid-capture          R1, R2, S5
+                  (fault 2), ``STATUS`` naming the stuck lane after its ``LANE_RESET``, lane 1 clock
+                  stopped across a core reset and started later.
+``arm_sweep``     ``ARM`` at ten offsets across the strobe spread of four lanes about four cycles     R4
+                  apart. Every capture must take all lanes from one frame. The replayed tracks
+                  are chosen so that each engine reads banks that a full pass gives to others.
+``backpressure``  An 8-track pass with ``res_ready`` low for stretches of up to 2,048 cycles and a    R6, R7
+                  refused ``START`` during it, then a 2-track pass with ``res_ready`` high a quarter
+                  of the time.
+``refused``       Every refusal reason in order, ``NO_FRAME``, ``FRAME_WAIT`` copied at ``ARM``,      R6
+                  ``START`` while ``PASS_DONE`` waits at the result link, an aborted capture, and
+                  ``STATUS`` commands with the result link stopped.
+``abort``         ``ABORT`` in idle, in capture and in a pass, commands while ``ABORT_DONE`` waits,   S1, S2
+                  and the pass number counted round to 15 and back to 0.
+``lane_fault``    Lane 1 strobe 31 cycles early and lane 2 strobe 31 cycles late (fault 1), their     S1
+                  tracks replayed as dropout.
+``scan_clock``    ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
+                  sending one sample every core cycle. A capture and a pass must give the same
+                  results as in functional mode.
+================  ==================================================================================  ==============
+
+With the result link stopped, at least 3 and at most 8 ``STATUS``
+commands may be accepted before ``cmd_ready`` falls. The lower bound
+follows from the 4-word status queue and its 2-entry margin. The upper
+bound only limits the words that the result link can hold beyond the
+queue.
+
+5. Crossing simulation
+======================
+
+``tb/sync_2ff_random.sv`` replaces ``rtl/sync_2ff.sv`` in the runs
+``workload`` and ``arm_sweep``. Each change of an output bit is delayed by
+one more cycle at random, after "Research on verification method of
+signal clock domain crossing transmission based on SoC", section 1.3, and
+"SystemVerilog CDC verification in practice: MTBF calculation and
+assertion checks for three synchronizers", section 4.2. The seed is set
+with ``BENCH_SEED``.
+
+6. Files and targets
+====================
+
+The files of a run are listed below. Each starts with a line saying that
+``model/gen_cases.py`` wrote it.
+
+==================  =================================================================
+File                Content
+==================  =================================================================
+``script.hex``      steps: code [63:56], lane or mode [55:48], count [47:32], value [31:0]
+``status.hex``      expected status words: don't-care mask [63:32], word [31:0]
+``tracks.hex``      per pass and track: group [31:26], candidates [25:16], first [15:0]
+``candidates.hex``  prefix start [63:44], prefix length [43:32], tail start [31:12], tail length [11:0]
+``words.hex``       expected result words
+==================  =================================================================
+
+The make targets are listed below (``mk/bench.mk``).
+
+=======================  =================================================================
+Target                   Action
+=======================  =================================================================
+``cases``                regenerates ``tests/cases/`` (about a minute on 4 processes)
+``bench``                builds the testbench in Verilator and runs every run
+``bench-poppy``          runs every run in the four-state simulator
+``bench-random-sync``    runs ``workload`` and ``arm_sweep`` with the random-delay synchronizer
+=======================  =================================================================

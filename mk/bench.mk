@@ -1,0 +1,86 @@
+# ======================================================================
+# bench.mk  Testbench cases, builds and runs
+# ======================================================================
+
+PYTHON       ?= python3
+VERILATOR    ?= verilator
+BENCH_JOBS   ?= 4
+BENCH_SEED   ?= 1
+BENCH_PERIOD ?= 8.333
+
+BENCH_DIR    := build/bench
+BENCH_TOP    := pielinen_sre_tb
+BENCH_RUNS   := workload multipass config core_reset lane_reset rx_stop arm_sweep backpressure refused abort lane_fault scan_clock
+SYNC_RUNS    := workload arm_sweep
+
+SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS  := tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_2.sv
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+BENCH_FILES  := tb/pielinen_sre_tb.sv
+SYNC_FILES   := $(filter-out rtl/sync_2ff.sv,$(RTL_FILES)) tb/sync_2ff_random.sv
+
+VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                   -DFUNCTIONAL --x-initial unique --x-assign unique -O2
+
+.PHONY: cases bench bench-four-state bench-random-sync
+
+## cases                     regenerate the testbench cases from the models
+## bench                     every testbench run in Verilator
+## bench-four-state               every testbench run in the four-state simulator
+## bench-random-sync         workload and ARM sweep with the random-delay synchronizer
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# ----------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------
+
+# run_bench(binary, folder, runs)
+define run_bench
+	@failed=0; for run in $(3); do \
+	  start=$$(date +%s%N); \
+	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD) > $(2)/$$run.log 2>&1; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { print (end - start) / 1e9 }'); \
+	  figure=$$(grep -h '^FIGURE' $(2)/$$run.log | tr '\n' ' '); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(2)/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log; then \
+	    printf '%-14s PASS %6.1f s  %s\n' $$run $$seconds "$$figure"; \
+	  else \
+	    printf '%-14s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+endef
+
+$(BENCH_DIR)/verilator/Vpielinen_sre_tb: $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(BENCH_DIR)/random_sync/Vpielinen_sre_tb: $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) tb/sync_2ff_random.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) $(SRAM_MODELS) $(CELL_MODELS) $(SYNC_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || (tail -n 30 $(@D)/build.log; exit 1)
+
+bench: $(BENCH_DIR)/verilator/Vpielinen_sre_tb
+	$(call run_bench,$<,$(BENCH_DIR)/verilator,$(BENCH_RUNS))
+
+bench-random-sync: $(BENCH_DIR)/random_sync/Vpielinen_sre_tb
+	$(call run_bench,$< +verilator+seed+$(BENCH_SEED),$(BENCH_DIR)/random_sync,$(SYNC_RUNS))
+
+# ----------------------------------------------------------------------
+# Four-state simulator
+# ----------------------------------------------------------------------
+
+$(BENCH_DIR)/four_state/files.f: $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+bench-four-state: $(BENCH_DIR)/four_state/files.f
+	$(call run_bench,$(call sim_command,$<,$(BENCH_TOP),$(BENCH_SEED)),$(BENCH_DIR)/four_state,$(BENCH_RUNS))
