@@ -86,6 +86,7 @@ Result words                       Each word equals the next expected word of it
 Status words                       Each equals the next expected status word, in order.
 End of a pass                      At ``PASS_DONE`` or ``ABORT_DONE`` every track of the pass is complete.
 Result protocol                    ``res_valid`` is never withdrawn and ``res_data`` never changes before acceptance.
+                                   Words are taken from the third cycle of the first reset on.
 Reset                              ``cmd_ready`` and ``res_valid`` are low from the third to the 15th cycle after
                                    the last low sample of ``rst_n``.
 Unknown values                     After the first reset, ``cmd_ready``, ``res_valid`` and ``scan_out`` are never
@@ -102,9 +103,26 @@ Tracks of one group must match the same candidate. The candidates are:
 * the number of datapath cycles that a track ran before an ``ABORT``
   (192 values),
 * the frame that a capture took in ``arm_sweep`` (two values, one group
-  for all tracks of the pass).
+  for all tracks of the pass),
+* for an ``ABORT`` soon after ``START``, no words at all or one of the
+  first 16 abort points (17 values),
+* for an ``ABORT`` while the result link is stopped at the end of a
+  track, the whole track with or without trailer flag bit 16, or one of
+  its last 16 abort points (18 values).
 
 The testbench prints the chosen candidate as a ``NOTE`` line.
+
+The design's crossing assertions are switched off at time 0 and on
+again 64 cycles after ``cmd_ready`` first rises. Until then the FIFO
+pointers can hold power-up values, because the lane handshakes only
+start as the links leave reset, and a running lane finishes its
+handshake within the 64 cycles after which ``STATUS`` reports it as
+stopped. A lane clock that is stopped from power-up and started later
+(lane 3 in ``rx_stop``) runs from an unknown lane state until its
+synchronized reset request arrives, at most 11 lane cycles in the worst
+case seen from random starts. The assertions are held off over the first
+32 lane cycles after such a start. The testbench prints ``NOTE
+assertions on`` each time they return.
 
 4. Runs
 =======
@@ -130,20 +148,26 @@ Run               Content                                                       
 ``lane_reset``    Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
                   as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
                   with ``ARM`` in the next cycle.
-``rx_stop``       Lane 3 clock starting after the reset, lane 2 clock stopped in mid-capture          R1, R2, S5
-                  (fault 2), ``STATUS`` naming the stuck lane after its ``LANE_RESET``, lane 1 clock
-                  stopped across a core reset and started later.
+``rx_stop``       Lane 3 clock starting after the reset, lane 2 and lane 3 clocks stopped in          R1, R2, S5
+                  mid-capture (fault 2), ``STATUS`` naming the stuck lanes after their
+                  ``LANE_RESET``, lane 1 clock stopped across a core reset with ``STATUS`` in every
+                  cycle across its 64-cycle stall limit, and lane 3 clock stopped four lane cycles
+                  after a ``LANE_RESET``, so that its lane side stays in reset across a core reset.
 ``arm_sweep``     ``ARM`` at ten offsets across the strobe spread of four lanes about four cycles     R4
                   apart. Every capture must take all lanes from one frame. The replayed tracks
                   are chosen so that each engine reads banks that a full pass gives to others.
 ``backpressure``  An 8-track pass with ``res_ready`` low for stretches of up to 2,048 cycles and a    R6, R7
-                  refused ``START`` during it, then a 2-track pass with ``res_ready`` high a quarter
-                  of the time.
+                  refused ``START`` during it, a 2-track pass with ``res_ready`` high a quarter
+                  of the time, and a 4-track pass whose result link stops as the tracks end,
+                  with an ``ABORT`` that meets one engine in its report and three idle.
 ``refused``       Every refusal reason in order, ``NO_FRAME``, ``FRAME_WAIT`` copied at ``ARM``,      R6
-                  ``START`` while ``PASS_DONE`` waits at the result link, an aborted capture, and
-                  ``STATUS`` commands with the result link stopped.
-``abort``         ``ABORT`` in idle, in capture and in a pass, commands while ``ABORT_DONE`` waits,   S1, S2
-                  and the pass number counted round to 15 and back to 0.
+                  ``START`` while ``PASS_DONE`` waits at the result link, a strobe 4 cycles after
+                  the ``FRAME_WAIT`` limit (``NO_FRAME``), an aborted capture, and ``STATUS``
+                  commands with the result link stopped.
+``abort``         ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
+                  commands while ``ABORT_DONE`` waits, a pass after the aborted one with taps 5 to 7
+                  set, and the pass number counted round to 15 and back to 0 by one-track passes
+                  aborted 0 to 39 cycles after ``START``.
 ``lane_fault``    Lane 1 strobe 31 cycles early and lane 2 strobe 31 cycles late (fault 1), their     S1
                   tracks replayed as dropout.
 ``scan_clock``    ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
@@ -168,7 +192,83 @@ signal clock domain crossing transmission based on SoC", section 1.3, and
 assertion checks for three synchronizers", section 4.2. The seed is set
 with ``BENCH_SEED``.
 
-6. Files and targets
+6. Sign-off results
+===================
+
+6.1 Gate-level runs
+-------------------
+
+Every run is repeated on the netlists from three random starts and from
+all ones. The results are listed below.
+
+==================  ==========================  ==========================================
+Level               Synthesis netlist           Final netlist
+==================  ==========================  ==========================================
+``pielinen_sre``    12 of 12 runs pass          not run, the netlist cannot be read
+``replay_engine``   12 of 12 runs pass          12 of 12 runs pass
+==================  ==========================  ==========================================
+
+The final netlist of the top holds a clock tap buffer and its output net
+under one name (``g_bank[0].u_bank_clock_tap``), which Yosys refuses
+when it flattens the netlist.
+
+6.2 Coverage
+------------
+
+All runs together give the coverage below.
+
+==================  ===========  ===========  ==========================================
+Level               Lines        Branches     Not reached
+==================  ===========  ===========  ==========================================
+``pielinen_sre``    99.8 %       99.6 %       ``replay_scheduler.sv`` lines 147 to 149
+``replay_engine``   100 %        100 %        none
+==================  ===========  ===========  ==========================================
+
+Lines 147 to 149 of ``replay_scheduler.sv`` are reached only when an
+``ABORT`` is decoded in the cycle in which ``CAPTURE_END`` waits for a
+free slot of the status queue. No run aims a command at that cycle.
+
+The points that no input can reach are excluded in both sign-off
+configurations. They are listed below.
+
+========================  ==================================  ===================================================
+Module                    Code                                Reason
+========================  ==================================  ===================================================
+``engine_track_control``  ``default`` of the state case       only five of the eight state codes are ever loaded
+``equalizer_lms``         clamp of the error to 11 bits       the difference stays within -607 to 608
+``timing_interpolator``   clamp of the sample to 9 bits       6-bit samples give at most 160 in magnitude
+========================  ==================================  ===================================================
+
+6.3 Mutants
+-----------
+
+The mutant draws catch the fractions below.
+
+==================  ================  ================
+Level               All (bar 26)      Control (bar 14)
+==================  ================  ================
+``pielinen_sre``    26 of 30          18 of 20
+``replay_engine``   27 of 30          19 of 20
+==================  ================  ================
+
+The surviving mutants are listed below with the reason that no run
+shows them at the block's ports.
+
+==================================  ================================================================
+Mutant                              Reason it is not seen
+==================================  ================================================================
+overrange count, bit 13             a track counts at most 1,024 overrange half words
+interpolator clamp at 255           the sample never exceeds 160 in magnitude
+bit packer, clear of held bits      every held bit is rewritten before the word that uses it
+engine release at once              the top holds every engine input at rest until its own release
+LMS tap 5 clamp at the clear        needs a tap at -8.0 frozen by an ``ABORT`` during an update
+equalizer line, clear of entry 4    the kept sample leaves the line before the first valid error
+result word at reset, bit 5         the top reads the engine's word only while it is valid
+LMS line at the clear (two)         the line is refilled before the first valid error uses it
+bank address while not requesting   the banks read the address only with a request
+==================================  ================================================================
+
+7. Files and targets
 ====================
 
 The files of a run are listed below. Each starts with a line saying that
@@ -191,6 +291,6 @@ Target                   Action
 =======================  =================================================================
 ``cases``                regenerates ``tests/cases/`` (about a minute on 4 processes)
 ``bench``                builds the testbench in Verilator and runs every run
-``bench-poppy``          runs every run in the four-state simulator
+``bench-four-state``     runs every run in the four-state simulator
 ``bench-random-sync``    runs ``workload`` and ``arm_sweep`` with the random-delay synchronizer
 =======================  =================================================================

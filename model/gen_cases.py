@@ -172,10 +172,10 @@ class Case:
             for answer in self.block.command(held):
                 self.expect(answer, mask)
 
-    def query(self, in_reset=0, stuck=0):
+    def query(self, in_reset=0, stuck=0, mask=0):
         self.block.command(model.status())
         self.op(OP_CMD, 0, 0, model.status())
-        self.expect(self.block.status_word(in_reset, stuck))
+        self.expect(self.block.status_word(in_reset, stuck), mask)
 
     def end(self):
         self.op(OP_END, 0, 0, len(self.status))
@@ -294,6 +294,28 @@ def abort_options(running, abort_range):
         for track in running:
             streams = [block.aborted_jobs({track: cycles})[track] for cycles in abort_range]
             options[track] = Option(streams, base=block.track_job(track))
+        return options
+    return build
+
+
+def early_abort_options(track, abort_range):
+    """The track sends nothing when the abort reaches its engine first, else it ends at an abort point."""
+    def build(block):
+        streams = [[]] + [block.aborted_jobs({track: cycles})[track] for cycles in abort_range]
+        return {track: Option(streams, base=block.track_job(track))}
+    return build
+
+
+def report_abort_options(tracks, abort_range):
+    """An abort that meets a track's report flags its trailer; one that meets its data ends it there."""
+    def build(block):
+        options = {}
+        for track in tracks:
+            whole = block.track_job(track)
+            words = list(resolve([whole])[0])
+            flagged = words[:-1] + [words[-1] | 1 << 16]
+            streams = [whole, flagged] + [block.aborted_jobs({track: cycles})[track] for cycles in abort_range]
+            options[track] = Option(streams, base=whole)
         return options
     return build
 
@@ -495,6 +517,12 @@ def run_lane_reset(streams):
     return case
 
 
+STOP_CUT = 1850
+STALL_LIMIT = 64
+STALL_BURST_WAIT = 50
+STALL_BURST = 24
+
+
 def run_rx_stop(streams):
     case = Case("rx_stop", streams, stopped=(3,))
 
@@ -504,28 +532,41 @@ def run_rx_stop(streams):
     case.op(OP_RX_START, 3)
     case.poll()
 
-    # lane 2 clock stops in mid-capture
-    cut = 1200
+    # lane 2 and lane 3 clocks stop in mid-capture
+    cuts = {2: 1200, 3: STOP_CUT}
     case.arm()
-    case.wait_lane(2, cut)
-    case.op(OP_RX_STOP, 2)
+    for lane, cut in cuts.items():
+        case.wait_lane(lane, cut)
+        case.op(OP_RX_STOP, lane)
     case.wait(2000)
     case.command(model.status())
-    case.capture(faults={2: (model.FAULT_WINDOW, cut)})
+    case.capture(faults={lane: (model.FAULT_WINDOW, cut) for lane, cut in cuts.items()})
 
-    case.command(model.lane_reset(1 << 2))
+    case.command(model.lane_reset(0xC))
     case.wait(300)
-    case.query(in_reset=0x4, stuck=0x4)
-    case.query(in_reset=0x4, stuck=0x4)
+    case.query(in_reset=0xC, stuck=0xC)
+    case.query(in_reset=0xC, stuck=0xC)
     case.op(OP_RX_START, 2)
+    case.op(OP_RX_START, 3)
     case.poll()
-    received = range(cut - 4, cut + 1)
-    case.start(0x8421, 0, options=cut_options(case, 2, [10], received, 32))
+    stopped = [cut_options(case, lane, [5 * lane], range(cut - 4, cut + 1), 30 + lane) for lane, cut in cuts.items()]
+    case.start(0x8421, 0, options=lambda block: {track: option for build in stopped
+                                                 for track, option in build(block).items()})
     case.finish_pass()
 
     # lane 1 clock stopped across a core reset
     case.op(OP_RX_STOP, 1)
     case.reset(2)
+    # STATUS in every cycle across lane 1's 64-cycle stall limit, counted
+    # from the rise of cmd_ready, with two cycles either side left free
+    case.wait(STALL_BURST_WAIT)
+    for waited in range(STALL_BURST_WAIT + 1, STALL_BURST_WAIT + 1 + STALL_BURST):
+        if waited < STALL_LIMIT - 1:
+            case.query(in_reset=0x2)
+        elif waited > STALL_LIMIT + 3:
+            case.query(in_reset=0x2, stuck=0x2)
+        else:
+            case.query(in_reset=0x2, mask=0x20)
     case.wait(300)
     case.query(in_reset=0x2, stuck=0x2)
     case.op(OP_RX_START, 1)
@@ -534,6 +575,24 @@ def run_rx_stop(streams):
     case.capture()
     case.start(0x8421, 0)
     case.finish_pass()
+
+    # Lane 3 runs four lane cycles after its LANE_RESET, so its clock stops
+    # with the lane side in reset, and a core reset follows.
+    case.op(OP_RX_STOP, 3)
+    case.command(model.lane_reset(1 << 3))
+    case.wait(100)
+    case.wait_lane(3, 1000)
+    case.op(OP_RX_START, 3)
+    case.wait_lane(3, 1004)
+    case.op(OP_RX_STOP, 3)
+    case.wait(100)
+    case.reset(2)
+    case.wait(300)
+    case.query(in_reset=0x8, stuck=0x8)
+    case.op(OP_RX_START, 3)
+    case.poll()
+    case.arm()
+    case.capture()
     case.end()
     return case
 
@@ -572,6 +631,12 @@ def run_arm_sweep(streams):
     return case
 
 
+# The result link stops about 20 cycles before the tracks of a 4-track
+# pass end their data, so the engines run out of credits in their reports.
+REPORT_STALL = 5148
+REPORT_ABORTS = range(5104, 5120)
+
+
 def run_backpressure(streams):
     case = Case("backpressure", streams)
     case.poll()
@@ -588,8 +653,24 @@ def run_backpressure(streams):
     case.start(0x0180, 6)
     case.finish_pass(timeout=60000)
     case.ready(READY_HIGH)
+
+    # ABORT while the last words of every engine wait at a stopped result link
+    case.start(0x000F, 0, options=report_abort_options(range(4), REPORT_ABORTS))
+    case.wait(REPORT_STALL)
+    case.ready(READY_LOW)
+    case.wait(300)
+    case.command(model.abort())
+    case.wait(300)
+    case.ready(READY_HIGH)
+    case.finish_abort()
     case.end()
     return case
+
+
+# A lead of 64 samples brings lane 0's strobe to the scheduler about 101
+# cycles after ARM, 4 cycles past the limit of 96 that FRAME_WAIT 6 gives.
+LATE_FRAME_WAIT = 0x0006
+LATE_LEAD = 64
 
 
 def run_refused(streams):
@@ -639,6 +720,12 @@ def run_refused(streams):
     case.op(OP_FRAMES, 0, 0, 1)
     case.command(model.start(0xFFFF))
 
+    # lane 0's strobe a few cycles after the FRAME_WAIT limit is late
+    case.command(model.cfg_write(model.FRAME_WAIT, LATE_FRAME_WAIT))
+    case.arm(lead=LATE_LEAD)
+    case.expect(case.block.capture_no_frame())
+    case.sync()
+
     # aborted capture
     case.command(model.cfg_write(model.FRAME_WAIT, 0x0400))
     case.arm()
@@ -657,6 +744,7 @@ def run_refused(streams):
 
 ABORT_WAIT = 3000
 ABORT_CANDIDATES = 192
+EARLY_ABORTS = range(0, 16)
 
 
 def run_abort(streams):
@@ -673,6 +761,11 @@ def run_abort(streams):
     case.command(model.abort())
     case.finish_abort()
     case.command(model.start(0xFFFF))
+
+    # abort while the capture waits for lane 0's strobe
+    case.arm()
+    case.command(model.abort())
+    case.finish_abort()
 
     # commands while ABORT_DONE waits at the result link
     case.ready(READY_HOLD_DONE)
@@ -700,16 +793,26 @@ def run_abort(streams):
     case.wait(ABORT_WAIT)
     case.command(model.abort())
     case.finish_abort()
+
+    # The abort leaves samples in every engine's equalizer line, which
+    # taps 5 to 7 would carry into the next track if the line were kept.
+    for number, value in ((5, 0x180), (6, 0xF40), (7, 0x0C0)):
+        case.command(model.cfg_write(model.TAP_INIT + number, value))
     case.start(0x00F0, 0)
     case.finish_pass()
 
-    # An ABORT in the cycle after START lands before the ten job words
-    # have reached any engine, so no track starts. This runs the pass
-    # number round to 15 and back to 0.
+    # The ABORT follows START by 0 to 39 cycles, so it lands while the job
+    # words arrive, while the engine waits to start the track, or in the
+    # track's first cycles. This runs the pass number round to 15 and back
+    # to 0.
+    delay = 0
     while case.block.next_pass != 0:
-        case.start(0x0001 << case.block.next_pass, 0, options=abort_options(set(), ()))
+        track = case.block.next_pass
+        case.start(0x0001 << track, 0, options=early_abort_options(track, EARLY_ABORTS))
+        case.wait(delay)
         case.command(model.abort())
         case.finish_abort()
+        delay += 3
     case.command(model.status())
     case.start(0x8000, 0)
     case.finish_pass()

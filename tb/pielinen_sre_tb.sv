@@ -399,6 +399,7 @@ module pielinen_sre_tb;
   int          commands_accepted = 0;
   int          reset_first       = -1000;
   int          reset_last        = -1000;
+  bit          reset_acted       = 1'b0;
   bit          checking          = 1'b0;
   bit          presented         = 1'b0;
   logic [31:0] presented_word;
@@ -417,6 +418,7 @@ module pielinen_sre_tb;
       reset_last = cycle;
     end
     if (cycle >= reset_first + 3 && cycle <= reset_last + 15) begin
+      reset_acted = 1'b1;
       if (cmd_ready !== 1'b0) begin
         fail($sformatf("cmd_ready is %b in reset, cycle %0d", cmd_ready, cycle));
       end
@@ -447,23 +449,78 @@ module pielinen_sre_tb;
       end
     end
 
-    // result link, a presented word stays until taken
+    // result link once the first reset has acted, a presented word stays
+    // until taken
     if (presented && cycle > reset_last + 3) begin
       if (res_valid !== 1'b1) begin
-        fail($sformatf("res_valid withdrawn accepted_before word %08x was accepted", presented_word));
+        fail($sformatf("res_valid withdrawn before word %08x was accepted", presented_word));
       end else if (res_data !== presented_word) begin
-        fail($sformatf("res_data changed from %08x to %08x accepted_before it was accepted", presented_word, res_data));
+        fail($sformatf("res_data changed from %08x to %08x before it was accepted", presented_word, res_data));
       end
     end
-    presented = res_valid === 1'b1 && !res_ready;
+    presented = reset_acted && res_valid === 1'b1 && !res_ready;
     presented_word = res_data;
-    if (res_valid === 1'b1 && res_ready) begin
+    if (reset_acted && res_valid === 1'b1 && res_ready) begin
       if (res_data[31:30] == 2'b11) begin
         take_status(res_data);
       end else begin
         take_track_word(res_data);
       end
     end
+  end
+
+  // --------------------------------------------------------------------
+  // Assertion window
+  // --------------------------------------------------------------------
+
+  // The design's crossing assertions judge FIFO pointers that keep their
+  // power-up values until the core reset and every lane's reset handshake
+  // have acted. The handshakes start as the links leave reset, and a
+  // running lane ends its own within 64 cycles or STATUS reports its clock
+  // as stopped, so the assertions stay off until 64 cycles after cmd_ready
+  // first rises.
+  localparam int HANDSHAKE_CYCLES = 64;
+
+  // A lane clock that is stopped from power-up starts from an unknown lane
+  // state, which lasts until the synchronized request has put the lane side
+  // in reset, about 11 lane cycles in the worst case. The assertions are
+  // held off over the first 32 lane cycles after such a start.
+  localparam int LANE_START_CYCLES = 32;
+
+  int assertion_holds = 1;
+  bit lane_ran [4];
+
+  task automatic release_assertions();
+    assertion_holds--;
+    if (assertion_holds == 0) begin
+      $asserton;
+      $display("NOTE assertions on at cycle %0d", cycle);
+    end
+  endtask
+
+  task automatic start_lane(input int lane);
+    lane_stopped[lane] = 1'b0;
+    if (!lane_ran[lane]) begin
+      lane_ran[lane] = 1'b1;
+      assertion_holds++;
+      $assertoff;
+      fork
+        begin
+          int started = lane;
+          for (int edges = 0; edges < LANE_START_CYCLES; edges++) begin
+            @(posedge rx_clk[started]);
+          end
+          release_assertions();
+        end
+      join_none
+    end
+  endtask
+
+  initial begin
+    $assertoff;
+    wait (checking);
+    repeat (HANDSHAKE_CYCLES) @(posedge core_clk);
+    release_assertions();
   end
 
   // --------------------------------------------------------------------
@@ -638,7 +695,7 @@ module pielinen_sre_tb;
     for (int line = 0; line < SCRIPT_DEPTH && !failed; line++) begin
       logic [63:0] operation = script_memory[line];
       logic [7:0]  code      = operation[63:56];
-      logic [7:0]  selector     = operation[55:48];
+      logic [7:0]  selector  = operation[55:48];
       logic [15:0] extent    = operation[47:32];
       logic [31:0] value     = operation[31:0];
       case (code)
@@ -661,14 +718,19 @@ module pielinen_sre_tb;
         end
         OP_RESET: core_reset(int'(extent), selector[0], value);
         OP_RX_STOP: lane_stopped[selector[1:0]] = 1'b1;
-        OP_RX_START: lane_stopped[selector[1:0]] = 1'b0;
+        OP_RX_START: start_lane(int'(selector[1:0]));
         OP_WAIT_LANE: wait_lane(int'(selector[1:0]), int'(extent), int'(value));
         OP_FRAMES: lane_frames[selector[1:0]] = value[0];
         OP_LANE: begin
           lane_phase[selector[1:0]] = real'(extent) / 1000.0;
           lane_offset[selector[1:0]] = int'(value);
         end
-        OP_GO: lanes_go = 1'b1;
+        OP_GO: begin
+          for (int lane = 0; lane < 4; lane++) begin
+            lane_ran[lane] = !lane_stopped[lane] || scan_mode;
+          end
+          lanes_go = 1'b1;
+        end
         OP_POLL: poll_lanes(value);
         OP_WAIT_PENDING: wait_pending(int'(selector));
         OP_FLOOD: flood_status(value);
