@@ -148,6 +148,19 @@ for the top and by the Metal4 tracks it takes, not by drop. The largest
 strap currents (46 uA on 1.2 um of Metal4, 9 uA on a rail) lie far below
 the LEF current limits of 2 mA/um and 1 mA/um.
 
+Sign-off feeds the Metal5 straps at one TopMetal1 crossing in four,
+every 201.6 um along each strap (``[power]`` in
+``signoff/replay_engine.toml``). With the workload of the top's bench at
+the typical corner it read the figures below.
+
+==========================  ================
+Figure                      Sign-off
+==========================  ================
+power                       26.4 mW
+static drop on VDD          1.09 mV (0.091%)
+static drop on VSS          1.02 mV (0.085%)
+==========================  ================
+
 5. Port budgets
 ===============
 
@@ -225,9 +238,16 @@ Stage   Make target          Output                    Work
 3.1     gplace-...           ``3_1_global_place``      placement, scan chains, port buffers,
                                                        design repair
 3.2     place-...            ``3_2_place``             detailed placement, stage checks
-4       cts-...              ``4_cts``                 clock tree, setup and hold repair
-5       route-...            ``5_route``               global and detailed routing, fill,
-                                                       extraction
+4       cts-...              ``4_cts``                 port flops to their pins, clock tree,
+                                                       setup and hold repair
+5       route-...            ``5_route``               global routing, repair, antenna diodes,
+                                                       detailed routing, fill
+5e      eco-...              ``5_route_eco``           timing round on the routed design, only
+                                                       when ``RE_ROUTED`` names it
+6       final-...            ``6_final``               final database, DEF and netlist
+6g      gds-...              ``6_final.gds``           cell layouts merged into the DEF
+6v      abstract-...         ``abstract/``             LEF, Liberty of each corner and GDS for
+                                                       the top
 ======  ===================  ========================  ===========================================
 
 A stage runs again only when the content of its inputs changes: the
@@ -255,3 +275,151 @@ early-replay_engine      early sign-off of the placed DEF (constraints in both m
 The floorplan check is seen to fail on a copy of the placed database in
 which ``rd_req`` is moved to the south edge
 (``tests/cases/wrong_pin_edge.tcl``).
+
+8. Clock tree
+=============
+
+8.1 Plan
+--------
+
+``core_clk`` is one domain of 2,985 scan flops and one clock gate
+(``sg13g2_slgcp_1``). The top drives the clock pins of four copies of
+the partition from one trunk and must keep its whole insertion delay
+under 5.1 ns, so the tree inside the partition is kept short and is the
+same in every copy. The targets are listed below.
+
+=============================  ===============  =========================================
+Quantity                       Target           Reason
+=============================  ===============  =========================================
+insertion delay, slow corner   about 1.5 ns     leaves 3.6 ns of the 5.1 ns to the top
+skew at the registers          under 0.15 ns    the top balances the copies on one latency
+sinks per leaf buffer          8 at most        the Liberty fanout limit binds clocks too
+clock pin slew, typical        under 0.15 ns    sign-off limit
+=============================  ===============  =========================================
+
+With eight sinks a leaf, 2,985 sinks need at least 374 leaf buffers and
+four levels above them. The leaf clusters are also held to 60 um across,
+so the tree has about 540 leaves and nine levels across the 966 um die.
+The root is ``sg13g2_buf_16`` and the tree uses ``sg13g2_buf_4``,
+``_8`` and ``_16``. The skew bound of 0.15 ns keeps the tree builder from
+spending skew on timing, which would make the latency of a copy depend
+on its data paths. Sign-off read a mean insertion delay of 1.49 ns at the
+slow corner (0.94 ns at typical, 0.63 ns at fast) and a skew of
+0.065 ns.
+
+Global placement pulls the port flops toward the logic that they feed,
+and left most of them 50 to 950 um from their pins. Before the tree is
+built, each functional port's buffer and flop are therefore moved to the
+edge row beside its pin and legalized, so that the port windows hold
+only the pin's buffer and the long wires lie on whole cycles inside. The
+scan ports are left where they are, because the last flop of a chain can
+also be a functional port flop, and the scan windows are 10 ns long.
+The distances that result are listed below.
+
+==================  ============  ==================  ==================
+Port flops          Count         Before the move     After the move
+==================  ============  ==================  ==================
+input flops         93            up to 948 um        up to 35 um
+output flops        48            up to 458 um        up to 97 um
+==================  ============  ==================  ==================
+
+The port flops are clocked from the same balanced tree, so their clock
+arrival lies within the skew bound of the mean arrival that the port
+budgets count from. ``scan_en`` gets its own buffer tree from design
+repair in placement (11 levels, no net over 8 loads).
+
+8.2 Repair after the tree
+-------------------------
+
+Once the tree stands, ``::clock_tree_built`` is set and the constraints
+are read again, so that the port budgets count from the mean arrival of
+the built tree. Setup and hold are then repaired in one pass over both
+corners (setup at slow, hold at fast) and the cells are legalized again.
+
+=================  ==========  =====================================================
+Margin             Value       Reason
+=================  ==========  =====================================================
+setup, at tree     0.05 ns     setup reads worse at global route than after the tree
+setup, at route    0.02 ns     the extracted wires come out better than the estimate
+hold               0.06 ns     0.03 ns was used up by sign-off's extraction on this kit
+=================  ==========  =====================================================
+
+9. Routing
+==========
+
+Signals route on Metal2 to Metal4, with Metal1 for pin access, and no
+signal or clock net reaches Metal5. The global router holds back 65% of
+Metal2 and 15% of Metal3 and Metal4. Metal3 is not held back further,
+because without signals on Metal5 it carries most of the flat wiring.
+
+After global routing, design repair buffers the long nets, setup and
+hold are repaired on the global routes and antenna diodes
+(``sg13g2_antennanp``) are placed with a margin of 30% below the ratio
+limit. The detailed router then runs to zero violations and cures the
+antenna violations that remain with metal jumpers.
+
+Fill uses ``sg13g2_fill_1`` to ``_8`` alone. Decap cells are not used,
+because they break rule M1.b of the kit's deck. The database and DEF are
+written before extraction, which drops the router's patches. The
+routing figures of the current layout are listed below.
+
+==========================  ===========
+Figure                      Value
+==========================  ===========
+wire length                 986 mm
+vias                        179,952
+router violations           0
+antenna violations          0
+antenna diodes              0
+antenna jumpers             13
+cell utilization            60.4%
+==========================  ===========
+
+An ECO round on the routed database (``flow/replay_engine/eco.tcl``)
+repairs timing on extracted wires, reroutes the touched nets and fills
+again. The current layout meets timing without it, so stage 6 reads
+``5_route`` (``RE_ROUTED``).
+
+10. GDS
+=======
+
+The GDS is written by KLayout from ``6_final.def`` with the kit's
+technology LEF and cell LEF. The LEF views of the cells are then
+replaced by the kit's cell layouts, and unused cells are pruned so that
+``replay_engine`` is the only top cell. The platform's layer map puts
+pin shapes on the drawing layer too (Metal4 at 50/0 and 50/2, Metal5 at
+67/0 and 67/2), with their labels at datatype 25, so the top's wires
+join them in metal. The DEF is read from its own folder, because a DEF
+read from elsewhere loses its vias with only a warning.
+
+11. Views for the top
+=====================
+
+The top's make reads the views listed below from
+``build/replay_engine/abstract/``.
+
+=====================================  ==============================================
+File                                   Content
+=====================================  ==============================================
+``replay_engine.lef``                  abstract with pins, antenna data and
+                                       obstructions
+``replay_engine_slow_1p08V_125C.lib``  timing view at the slow corner
+``replay_engine_typ_1p20V_25C.lib``    timing view at the typical corner
+``replay_engine_fast_1p32V_m40C.lib``  timing view at the fast corner
+``replay_engine.gds``                  copy of ``6_final.gds``
+=====================================  ==============================================
+
+Each timing view is written in a session of its own with only that
+corner's library loaded. With several corners loaded, the fast view
+takes the slow clock-to-output and hides hold misses at the top. The
+views are written from a copy of the functional constraints without
+their ``set_driving_cell`` lines, because the model would otherwise count
+the driving cell into every arc. Timing uses the extracted wires of
+``6_final`` with the clock propagated, so the views carry the
+partition's insertion delay.
+
+``make abstract-placed-replay_engine`` writes the same LEF and Liberty
+files from ``3_2_place`` to ``build/replay_engine/abstract_placed/``,
+with an ideal clock and estimated wires, so that the top can start
+before the partition is routed. Those views have no insertion delay, and
+the top must not balance its tree on them.

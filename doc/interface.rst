@@ -391,7 +391,8 @@ Port               Dir    Width  Edge   Function
 The top holds 4 job credits for each engine. It sends a job word only
 while it holds a credit, and each ``job_credit`` pulse returns one. A job
 is ten words, sent in the order listed below. The job starts when its
-last word has arrived.
+last word has arrived. The engine takes each word's meaning from its
+place in the job and does not read the type code in bits 31 to 28.
 
 ====  ==============================================================================
 Word  Content

@@ -20,12 +20,18 @@ RE_STAMP   = $(call content_stamp,$(1),$(TOOL_VERSIONS) $(RE_KIT) $(2))
 ## cts-replay_engine         clock tree (4_cts)
 ## route-replay_engine       routing (5_route)
 ## eco-replay_engine         timing round on the routed design (5_route_eco)
+## final-replay_engine       final database, DEF and netlist (6_final)
+## gds-replay_engine         GDS merged with the cell layouts (6_final.gds)
+## abstract-replay_engine    LEF, Liberty of each corner and GDS for the top (abstract/)
+## abstract-placed-replay_engine  the same LEF and Liberty from the placed stage (abstract_placed/)
+## picture-replay_engine     layout picture of the final DEF (6_final.png)
 ## equiv-replay_engine       placed netlist against the RTL
 ## early-replay_engine       early sign-off of the placed DEF
 ## check-replay_engine       floorplan and scan targets of the placed DEF
 .PHONY: synth-replay_engine floorplan-replay_engine pdn-replay_engine gplace-replay_engine \
-        place-replay_engine cts-replay_engine route-replay_engine eco-replay_engine equiv-replay_engine \
-        early-replay_engine check-replay_engine script-replay_engine clean-replay_engine
+        place-replay_engine cts-replay_engine route-replay_engine eco-replay_engine final-replay_engine \
+        gds-replay_engine abstract-replay_engine abstract-placed-replay_engine picture-replay_engine \
+        equiv-replay_engine early-replay_engine check-replay_engine script-replay_engine clean-replay_engine
 
 synth-replay_engine:     $(RE_DIR)/1_synth.v
 floorplan-replay_engine: $(RE_DIR)/2_1_floorplan.odb
@@ -35,6 +41,9 @@ place-replay_engine:     $(RE_DIR)/3_2_place.def
 cts-replay_engine:       $(RE_DIR)/4_cts.odb
 route-replay_engine:     $(RE_DIR)/5_route.odb
 eco-replay_engine:       $(RE_DIR)/5_route_eco.odb
+final-replay_engine:     $(RE_DIR)/6_final.def
+gds-replay_engine:       $(RE_DIR)/6_final.gds
+picture-replay_engine:   $(RE_DIR)/6_final.png
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -77,7 +86,7 @@ $(RE_DIR)/3_2_place.def $(RE_DIR)/3_2_place.v: $(RE_DIR)/3_2_place.odb
 	@test -s $@
 
 $(RE_DIR)/4_cts.inputs: $(RE_DIR)/3_2_place.odb FORCE
-	$(call RE_STAMP,$< $(RE_SDCS) $(RE_LIB) flow/replay_engine/cts.tcl)
+	$(call RE_STAMP,$< $(RE_SDCS) $(RE_LIB) flow/lib/port_flops.tcl flow/replay_engine/cts.tcl)
 
 $(RE_DIR)/4_cts.odb: $(RE_DIR)/4_cts.inputs
 	$(call pnr_step,flow/replay_engine/cts.tcl,$(RE_DIR),$(RE_SDC),4_cts)
@@ -93,6 +102,76 @@ $(RE_DIR)/5_route_eco.inputs: $(RE_DIR)/5_route.odb FORCE
 
 $(RE_DIR)/5_route_eco.odb: $(RE_DIR)/5_route_eco.inputs
 	$(call pnr_step,flow/replay_engine/eco.tcl,$(RE_DIR),$(RE_SDC),5_route_eco)
+
+# The final stage takes the routed database, or the ECO round's where
+# one was needed.
+RE_ROUTED ?= 5_route
+
+$(RE_DIR)/6_final.inputs: $(RE_DIR)/$(RE_ROUTED).odb FORCE
+	$(call RE_STAMP,$< $(RE_SDCS) $(RE_LIB) flow/replay_engine/finish.tcl,$(RE_ROUTED))
+
+$(RE_DIR)/6_final.odb: $(RE_DIR)/6_final.inputs
+	$(call pnr_step,flow/replay_engine/finish.tcl,$(RE_DIR),$(RE_SDC),6_final,ROUTED_STAGE=$(RE_ROUTED))
+
+$(RE_DIR)/6_final.def $(RE_DIR)/6_final.v: $(RE_DIR)/6_final.odb
+	@test -s $@
+
+# ----------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------
+RE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+RE_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+RE_LEFS     := $(RE_PLATFORM)/lef/sg13g2_tech.lef $(RE_PLATFORM)/lef/sg13g2_stdcell.lef
+
+$(RE_DIR)/6_final_gds.inputs: $(RE_DIR)/6_final.def FORCE
+	$(call RE_STAMP,$< flow/lib/gds.py $(RE_CELL_GDS) $(RE_LEFS))
+
+$(RE_DIR)/6_final.gds: $(RE_DIR)/6_final_gds.inputs
+	@echo "gds        6_final"
+	@klayout -zz -r flow/lib/gds.py -rd def_file=$(RE_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(RE_PLATFORM)/sg13g2.lyt -rd lef_files="$(RE_LEFS)" -rd cell_gds="$(RE_CELL_GDS)" \
+	  > $(RE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(RE_DIR)/logs/6_gds.log; exit 1; }
+
+$(RE_DIR)/6_final.png: $(RE_DIR)/6_final.def flow/lib/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(RE_DIR)/logs/6_picture.log 2>&1 \
+	  || { tail -20 $(RE_DIR)/logs/6_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------
+# Each Liberty view is written in a session of its own, from the
+# constraints without their set_driving_cell lines. The top's make reads
+# abstract/, or abstract_placed/ to start before the partition is routed.
+RE_VIEWS    := .lef _slow_1p08V_125C.lib _typ_1p20V_25C.lib _fast_1p32V_m40C.lib
+RE_VIEW_SDC := $(RE_DIR)/views.sdc
+
+$(RE_VIEW_SDC): $(RE_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+# $(call re_views,FOLDER,STAGE)
+define re_views
+$(RE_DIR)/$(1)/views.inputs: $(RE_DIR)/$(2).odb $(RE_VIEW_SDC) FORCE
+	$$(call RE_STAMP,$$< $(RE_VIEW_SDC) /opt/signoff/sdc.tcl $(RE_LIB) flow/replay_engine/abstract.tcl,$(2))
+
+$(RE_DIR)/$(1)/replay_engine.lef: $(RE_DIR)/$(1)/views.inputs
+	$$(call pnr_step,flow/replay_engine/abstract.tcl,$(RE_DIR),$(RE_VIEW_SDC),$(1)_lef,\
+	  ABSTRACT_STAGE=$(2) ABSTRACT_VIEW=lef ABSTRACT_DIR=$$(abspath $(RE_DIR)/$(1)))
+
+$(RE_DIR)/$(1)/replay_engine_%.lib: $(RE_DIR)/$(1)/views.inputs
+	$$(call pnr_step,flow/replay_engine/abstract.tcl,$(RE_DIR),$(RE_VIEW_SDC),$(1)_$$(firstword $$(subst _, ,$$*)),\
+	  ABSTRACT_STAGE=$(2) ABSTRACT_VIEW=$$(firstword $$(subst _, ,$$*)) ABSTRACT_DIR=$$(abspath $(RE_DIR)/$(1)))
+endef
+
+$(eval $(call re_views,abstract,6_final))
+$(eval $(call re_views,abstract_placed,3_2_place))
+
+$(RE_DIR)/abstract/replay_engine.gds: $(RE_DIR)/6_final.gds
+	@cp $< $@
+
+abstract-replay_engine: $(addprefix $(RE_DIR)/abstract/replay_engine,$(RE_VIEWS) .gds)
+abstract-placed-replay_engine: $(addprefix $(RE_DIR)/abstract_placed/replay_engine,$(RE_VIEWS))
 
 # ----------------------------------------------------------------------
 # Checks of the placed partition

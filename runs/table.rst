@@ -27,9 +27,57 @@ Run   RTL             Stage        WNS (ns)  TNS      Hold      Overflow  DRC   
 4     EQ_TAPS 8       3_2_place    +0.209    0.000    +0.087    --        --     400,545       58.9%
 4     EQ_TAPS 8       4_cts        +0.205    0.000    +0.031    --        --     408,833       60.1%
 4     EQ_TAPS 8       5_route      +0.319    0.000    +0.075    0         0      408,832       60.1%
+5     EQ_TAPS 8       4_cts        +0.205    0.000    +0.064    --        --     408,924       60.2%
+5     EQ_TAPS 8       5_1_grt      +0.155    0.000    +0.055    0         --     408,924       60.2%
+5     EQ_TAPS 8       6_final      +0.247    0.000    +0.086    0         0      411,486       60.5%
+6     job receiver    3_2_place    -0.069    -0.543   +0.087    --        --     397,439       58.5%
+6     job receiver    4_cts        +0.221    0.000    +0.060    --        --     408,316       60.1%
+6     job receiver    5_1_grt      +0.039    0.000    +0.041    0         --     408,316       60.1%
+6     job receiver    6_final      +0.329    0.000    +0.067    0         0      409,964       60.3%
+7     job receiver    4_cts        +0.158    0.000    +0.061    --        --     411,071       60.5%
+7     job receiver    5_1_grt      +0.099    0.000    +0.047    0         --     411,071       60.5%
+7     job receiver    6_final      +0.288    0.000    +0.082    0         0      410,281       60.4%
 ====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
 
 The synthesized netlist had 29,763 cells and 3,400 registers in run 1,
 and 23,856 cells and 2,985 registers in runs 2 to 4. Run 3 added the
 placement growth to the outline, and run 4 spread the pins over the
 whole of each edge. Both are described in ``replay_engine_outline.rst``.
+
+Run 5 kept the placement of run 4 and rebuilt the back end with a hold
+margin of 0.06 ns, antenna diodes and the final stage, GDS and views.
+Run 6 is the whole flow again on the RTL in which the job receiver
+writes the tap words by constant slices (23,831 cells, 2,985 registers,
+the same outline). Run 7 keeps the placement of run 6 and moves the
+port flops beside their pins before the tree. Runs 5 to 7 are described
+in ``replay_engine_route.rst``, and run 7 was signed off as summarized in
+``replay_engine_signoff.rst``.
+
+2. Top-level runs
+=================
+
+Each run of the top-level flow is listed below, with the same corners,
+derates and uncertainty as above. Hold at the top is repaired in the
+func, shift and capture modes together and reported at its worst over
+them. Area is that of the top's own cells, without the banks and the
+partitions (5,177,453 um^2), and utilization counts all of them over
+the die of 4014.24 x 1882.44 um.
+
+====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
+Run   Engine views    Stage        WNS (ns)  TNS      Hold      Overflow  DRC    Area (um^2)   Util
+====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
+T1    placed          3_2_place    +0.606    0.000    -0.289    --        --     --            --
+T1    placed          5_1_grt      -0.945    -2.464   --        5,249     --     --            --
+T2    routed          4_cts        -0.218    -0.942   +0.080    --        --     735,638       78.3%
+T2    routed          5_1_grt      -0.244    -1.185   +0.080    0         --     754,250       78.5%
+T2    routed          5_2_route    -0.303    -18.604  +0.056    0         0      754,250       78.5%
+T2    routed          6_final      -0.106    -0.222   +0.096    0         0      761,997       78.6%
+====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
+
+Run T1 was the trial placement with ideal clocks and the partition's
+routing reserve, whose global route is described in
+``pielinen_sre_route.rst``. Run T2 is the whole top-level flow on the
+routed partition views, with the clock plan, the scan ports below each
+partition, the smaller routing reserve and the ECO round on the routed
+layout. The last failing ends of T2 are the partitions' scan outputs.
+Its sign-off is summarized in ``pielinen_sre_signoff.rst``.

@@ -55,6 +55,14 @@ stage = "layout"
 reason = "every flop becomes a scan flop after the floorplan and both chains are stitched after global placement"
 
 # the sample banks stand in the top's RTL around this level's bench
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["job_data[28]", "job_data[29]", "job_data[30]", "job_data[31]"]
+reason = "the engine takes a job word's meaning from its place in the ten-word job, so the type code in bits 31 to 28 serves only observers of the link"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -107,3 +115,21 @@ sources.VSS = [
   ["Metal5",   25.2, 655.83], ["Metal5",  226.8, 655.83], ["Metal5",  428.4, 655.83], ["Metal5",  630.0, 655.83], ["Metal5",  831.6, 655.83],
   ["Metal5",   25.2, 693.63], ["Metal5",  226.8, 693.63], ["Metal5",  428.4, 693.63], ["Metal5",  630.0, 693.63], ["Metal5",  831.6, 693.63],
 ]
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+[[coverage.exclude]]
+module = "engine_track_control"
+text = ["default: begin"]
+reason = "the state register takes only the five enum codes from reset on, so no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "equalizer_lms"
+text = ["difference > 12'sd1023", "difference < -12'sd1024"]
+reason = "the target is at most 96 and the equalizer output at most 512 in magnitude, so the difference stays within -607 to 608 and the 11-bit clamp never acts"
+
+[[coverage.exclude]]
+module = "timing_interpolator"
+text = ["rounded > 14'sd255", "rounded < -14'sd256"]
+reason = "6-bit samples through the cubic weights give at most 160 in magnitude (mu = 113, all samples at a rail), so the 9-bit clamp never acts"

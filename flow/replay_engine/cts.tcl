@@ -4,13 +4,30 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+source $flow_dir/lib/port_flops.tcl
 load_stage 3_2_place
+
+# ----------------------------------------------------------------------
+# Port flops
+# ----------------------------------------------------------------------
+# Placement pulls port flops toward their logic, up to 900 um from their
+# pins. They are moved beside their pins before the tree is built, so
+# that the port windows hold only the pin's buffer and the tree reaches
+# them at the edges. The long wires move inside, onto whole cycles. The
+# scan ports are left out, because a chain's last flop can also be a
+# functional port flop.
+set moved [place_port_flops {core_clk scan_*}]
+puts "ports: $moved flops and buffers moved beside their pins"
+detailed_placement
+check_placement
 
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
-# The fanout limit of 8 in Liberty binds the tree as well, so clusters
-# stay at 8 sinks.
+# The fanout limit of 8 in Liberty binds the tree too, so no leaf buffer
+# drives more than 8 sinks. The skew bound keeps the builder from
+# spending skew on timing, since the top balances four copies on the
+# latency of one.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 global_connect
@@ -24,10 +41,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
+# Both corners are repaired in one pass. A hold margin of 0.03 ns was
+# used up by sign-off's extraction on this kit, so 0.06 ns is kept.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.06
 detailed_placement
 check_placement
 global_connect
@@ -35,3 +54,5 @@ global_connect
 estimate_parasitics -placement
 save_stage 4_cts
 report_stage 4_cts
+report_clock_latency -scenes slow > $reports_dir/4_cts.latency
+report_clock_latency -scenes fast >> $reports_dir/4_cts.latency
