@@ -3,7 +3,7 @@
 # ======================================================================
 
 SHELL         := /bin/bash
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 THREADS       ?= 4
@@ -22,8 +22,11 @@ define content_stamp
 	  && if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
-.PHONY: FORCE help
+.PHONY: FORCE all help
 FORCE:
+
+## all                every level to GDS and the hand-off views
+all: handoff
 
 help:
 	@echo "Targets:"

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ======================================================================
+# signoff_steps.sh  Every level to GDS, sign-off and own checks
+# ======================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "== $name"
+  "$@" || failed+=("$name")
+}
+
+# The verdict is the last line of a sign-off run.
+signoff_level() {
+  local level=$1
+  signoff run signoff/$level.toml -j 8 > build/signoff-$level.log 2>&1
+  tail -n 40 build/signoff-$level.log
+  tail -n 1 build/signoff-$level.log | grep -q '^SIGNOFF PASS'
+}
+
+# Partition first, since the top reads its views and its report
+run "partition layout"     make --no-print-directory gds-replay_engine abstract-replay_engine
+run "partition sign-off"   signoff_level replay_engine
+run "partition checks"     make --no-print-directory checks-replay_engine
+
+run "top layout"           make --no-print-directory pielinen_sre
+run "top sign-off"         signoff_level pielinen_sre
+run "top checks"           make --no-print-directory checks-pielinen_sre
+
+run "hand-off views"       make --no-print-directory handoff
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "signoff: not signed off; failed steps: ${failed[*]}"
+  exit 1
+fi
+echo "signoff: every level gave SIGNOFF PASS and every own check passed"
