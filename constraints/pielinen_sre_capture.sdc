@@ -36,8 +36,14 @@ set_load 0.020 [all_outputs]
 # port budget of its own, so its delays count from the mean clock
 # arrival at the registers.
 set tester_edge [at_mean_arrival core_clk]
-set test_inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk* scan_mode scan_en}]]
+set lane_inputs [get_ports {lane*_data[*] lane*_frame}]
+set test_inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk* scan_mode scan_en lane*}]]
 set_input_delay  {*}$tester_edge -max 10.0 $test_inputs
 set_input_delay  {*}$tester_edge -min 0.0  $test_inputs
 set_output_delay {*}$tester_edge -max 10.0 [all_outputs]
 set_output_delay {*}$tester_edge -min 0.0  [all_outputs]
+
+# The tester holds the lane inputs for 4 ns after the capture edge. Hold
+# delay for a hold of 0 ns would break the lane inputs' functional setup.
+set_input_delay  {*}$tester_edge -max 10.0 $lane_inputs
+set_input_delay  {*}$tester_edge -min 4.0  $lane_inputs

@@ -33,20 +33,21 @@ set_disable_timing -from A1 -to X [get_cells *u_clock_mux.u_cell]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # With the enable free the flow times shift paths too. scan_en settles
-  # within one shift cycle of 40 ns, so it is given four core periods.
-  set_multicycle_path 4 -setup -from [get_ports scan_en]
-  set_multicycle_path 3 -hold  -from [get_ports scan_en]
-
   # Shift paths into the lane domains exist only in the test modes,
   # where the lane flops run on core_clk, so the flow does not time them
   # against the lane clocks.
   set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk*]
-  set lane_scan_inputs [get_pins -quiet -of_objects [all_registers -clock [get_clocks rx_clk*]] \
-                          -filter "name == SCD"]
-  if {[llength $lane_scan_inputs] > 0} {
-    set_false_path -from [get_clocks core_clk] -to $lane_scan_inputs
-  }
+}
+
+# The lockup latch at the end of each top chain hands the last core bit
+# to the first lane flop's scan input. That path carries data only in
+# shift, where both run on core_clk, so here it is bounded like the lane
+# crossings.
+set lane_scan_inputs [get_pins -quiet -of_objects [all_registers -clock [get_clocks rx_clk*]] \
+                        -filter "name == SCD"]
+if {[llength $lane_scan_inputs] > 0} {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_scan_inputs
+  set_false_path -hold -from [get_clocks core_clk] -to $lane_scan_inputs
 }
 
 set_timing_derate -early 0.95

@@ -119,9 +119,14 @@ Group          Order within the group                                         Ce
 =============  =============================================================  ==========================================
 lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each on its own eighth of the west half
                ``laneN_frame``
-links          ``core_clk``, ``rst_n``, ``cmd_*``, ``res_*``, ``scan_mode``,   three quarters of the die width
-               ``scan_en``, ``scan_in``/``scan_out`` pairs by chain
+partition E    ``scan_in``/``scan_out`` pairs of chains 2E and 2E+1           below the scan pins of ``u_engineE``
+links          ``core_clk``, ``rst_n``, ``cmd_*``, ``res_*``, ``scan_mode``,   three quarters of the die width, or just
+               ``scan_en``, ``scan_in``/``scan_out`` pairs of chains 8 to 11  east of the last partition group
 =============  =============================================================  ==========================================
+
+A partition drives its scan outputs 2.3 to 2.6 ns after its clock pin at
+the slow corner, which leaves no time for the 2 to 3 mm to the link
+group. Its scan ports therefore stand right below its own scan pins.
 
 The flops wired straight to a port are held in a strip 40 um tall over
 their pins, 40 um wider than the group at each side. Other cells may not
@@ -218,6 +223,11 @@ partition's supply pins are its Metal5 straps, which the TopMetal1 straps
 reach in the same way. Metal2 to Metal5 stay free for signals but for
 the vias of the stacks from Metal1 to TopMetal1.
 
+Sign-off's static analysis of the routed top, with the workload's
+activity and each partition at the power of its own run, gives a worst
+drop of 1.42 mV on ``VDD`` (0.12%), well inside the top's share of
+18 mV.
+
 9. Scan
 =======
 
@@ -227,3 +237,101 @@ columns. The lane flops of lane c then end chain 8 + c behind a lockup
 latch (``sg13g2_dllrq_1``), which holds the last core bit for half a
 clock. First synchronizer stages are not scan flops, so no chain ends on
 one.
+
+``scan_en`` is timed in the layout flow as a plain input of ``core_clk``
+with the port budget of 3.75 ns, so it receives a buffer tree and hold
+delay like any other input. No multicycle path is set on it.
+
+10. Clock trees
+===============
+
+10.1 Construction
+-----------------
+
+The tree builder makes one tree for ``core_clk`` and one for each lane
+clock. Four groups of sinks are treated apart, as listed below.
+
+=====================  ==============================================================
+Sinks                  Treatment
+=====================  ==============================================================
+bank clock pins        off the tree while it is built, then hung through a buffer of
+                       their own on the tap that leads the bank's DOUT registers by
+                       1.0 ns
+lane mux test inputs   off the tree while it is built, then hung on the tap where
+                       the lane registers in scan modes land at the mean arrival of
+                       the core registers
+link and reset flops   one branch behind a buffer of their own, which is moved to a
+                       tap at 2.5 ns once the tree stands
+partition clock pins   on the tree, balanced by the builder against the insertion
+                       of the partition's view
+=====================  ==============================================================
+
+The builder would put the banks on one macro tree with the partitions,
+and would build the lane trees from ``core_clk`` through the test input
+of each clock mux, so those pins are disconnected during the build.
+Clock gates are not copied by the builder, so the port branch keeps one
+root. A tap is a net of the tree whose driver's clock edge arrives in
+time and which has room for one more load under the fanout limit of 8.
+
+10.2 Targets
+------------
+
+The targets at the slow corner are listed below.
+
+=============================  ===========================  ================================
+Group                          Insertion                    Spread
+=============================  ===========================  ================================
+partition flops (pin + view)   5.1 ns at most               0.8 ns at most over the four
+link and reset flops           3.0 ns at most
+bank clock pins                about 1.0 ns before DOUT
+rx_clk0 to rx_clk3 registers   2.7 ns at most               0.5 ns at most
+lane capture window            data minus clock             0.6 ns at most in each lane
+=============================  ===========================  ================================
+
+10.3 Repair in the test modes
+-----------------------------
+
+Setup and hold are repaired in the func, shift and capture modes
+together, at the slow and fast corners. In capture the lane registers
+run from ``core_clk`` through the mux, so the lane crossings are timed as
+plain paths and get hold delay there. That delay stays far inside the
+8.0 ns bound of the functional mode. The hold margin is 0.08 ns, since
+hold into the banks needed a margin of about 0.1 ns on this kit.
+
+In capture the tester is taken to hold the lane inputs for 4 ns after
+the clock edge, because the lane capture flops then run on the core
+tree and hold delay for a hold of 0 ns would break their functional
+setup. The lockup latch at the end of each top chain feeds the scan
+input of a lane flop. In the functional mode that path is bounded like
+the lane crossings.
+
+10.4 Lane capture window
+------------------------
+
+Hold repair in the test modes pads the lane inputs unevenly. The last
+timing round on the routed layout takes padding off each lane input as
+far as its hold slack in every mode allows, and then pads the other bits
+of a lane with the smallest delay cell to within 0.45 ns of the lane's
+latest bit.
+
+11. Routing
+===========
+
+Signals route on Metal2 to Metal5. The supply uses TopMetal1 and
+TopMetal2, with Metal5 only on the bank straps.
+
+The partition views carry no antenna areas, so a net that crosses a
+partition edge can break the antenna rule while the checker passes. An
+``sg13g2_antennanp`` is therefore placed beside each partition input pin
+and beside each gate that a partition output drives, before global
+routing.
+
+The global router keeps no reserve on Metal2 to Metal5 over most of the
+die, because the bank pin channels and the crossbar band need every
+track. With the usual reserve (65% of Metal2, 50% of Metal3, 15% above)
+6,080 gcell edges overflowed, almost all upright in the bank pin
+channels near the crossbar band and flat in the north margin, where
+wires detoured over the banks. The south band and the partition row
+keep 20% of Metal2 for the detailed router. Global routing then ends
+without overflow.
+

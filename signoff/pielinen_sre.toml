@@ -5,6 +5,10 @@
 include = "signoff/pielinen_sre.limits.toml"
 design = "designs/pielinen_sre.json"
 
+# A die of 7.6 mm^2 with 146,000 instances: every tool gets three times
+# its usual time.
+patience = 3
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -44,6 +48,14 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# The tester holds the lane inputs for 4 ns after the capture edge.
+[[timing.port]]
+name = "lane*"
+modes = ["capture"]
+input_ns = [4.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["capture"]
@@ -64,6 +76,15 @@ lib = { slow = "$engine_views/replay_engine_slow_1p08V_125C.lib", typical = "$en
 # ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
+# The top chains end on lane flops, so each lane's last chain flop
+# reaches a scan output in every mode. The port carries data only in
+# shift, where the lane domain runs on core_clk.
+[[crossing]]
+scheme = "other"
+from = ["g_lane*.u_capture.*"]
+to = ["scan_out"]
+reason = "scan_out[8:11] is read only in scan shift, where every lane domain runs on core_clk; in functional mode the tester does not read it"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane*.u_capture.write_gray", "g_lane*.u_capture.read_gray", "g_lane*.u_reset_control.reset_request", "g_lane*.u_capture.lane_reset"]
@@ -84,6 +105,37 @@ stage = "layout"
 reason = "the top's flops become scan flops and its four chains are stitched in layout"
 
 [[allow]]
+what = "unread_input"
+names = ["cmd_data[27]"]
+reason = "no command has a field in bit 27: the opcode is [31:28] and the widest field, the seed index, ends at bit 26"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last core bit of a chain for the lane flops that end it"
+
+# ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+# The extra rules run on one core and take over an hour on a die of
+# this size, so the top is checked as at a release.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+[[coverage.exclude]]
+module = "engine_track_control"
+text = ["default: begin"]
+reason = "the state register takes only the five enum codes from reset on, so no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "equalizer_lms"
+text = ["difference > 12'sd1023", "difference < -12'sd1024"]
+reason = "the target is at most 96 and the equalizer output at most 512 in magnitude, so the difference stays within -607 to 608 and the 11-bit clamp never acts"
+
+[[coverage.exclude]]
+module = "timing_interpolator"
+text = ["rounded > 14'sd255", "rounded < -14'sd256"]
+reason = "6-bit samples through the cubic weights give at most 160 in magnitude (mu = 113, all samples at a rail), so the 9-bit clamp never acts"

@@ -75,16 +75,27 @@ proc place_south_pins {ports x_start pitch layer} {
   }
 }
 
-# Flops whose data input or output is wired straight to one of ports.
+# Flops whose data input or output is wired straight to one of ports,
+# or through the buffer that a port gets in placement.
 proc port_flops {ports} {
   set block [ord::get_db_block]
   set flops {}
   foreach name $ports {
-    set net [[$block findBTerm $name] getNet]
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin in {D Q} && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-        lappend flops [$iterm getInst]
+    set nets [list [[$block findBTerm $name] getNet]]
+    foreach iterm [[lindex $nets 0] getITerms] {
+      set inst [$iterm getInst]
+      set pins [lmap term [$inst getITerms] {[$term getMTerm] getName}]
+      if {[lsort $pins] eq {A VDD VSS X} && [[$iterm getMTerm] getName] in {A X}} {
+        set other [expr {[[$iterm getMTerm] getName] eq "A" ? "X" : "A"}]
+        lappend nets [[$inst findITerm $other] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {D Q} && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+          lappend flops [$iterm getInst]
+        }
       }
     }
   }
@@ -131,4 +142,12 @@ proc supply_stripes {master_name layer power ground} {
   set pitch   [expr {$second_power - $first_power}]
   set spacing [expr {$first_ground - $first_power_end}]
   return [list $first_power $width $spacing $pitch]
+}
+
+# x of the middle of a block pin on the die, for a block placed R0.
+proc block_pin_x {inst pin_name} {
+  set mterm [[$inst getMaster] findMTerm $pin_name]
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  lassign [$inst getLocation] x y
+  return [microns [expr {$x + ([$box xMin] + [$box xMax]) / 2}]]
 }

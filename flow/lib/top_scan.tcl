@@ -78,8 +78,8 @@ proc top_scan_stitch {first_chain chains columns buffer latch_cell tie_cell} {
 
       set latch [odb::dbInst_create $block [$db findMaster $latch_cell] "scan_lockup_$port"]
       set tie [odb::dbInst_create $block [$db findMaster $tie_cell] "scan_lockup_tie_$port"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$port"]
-      set held [odb::dbNet_create $block "scan_lockup_$port"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${port}_net"]
+      set held [odb::dbNet_create $block "scan_lockup_${port}_net"]
       [$latch findITerm D] connect $shifted
       [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect $tie_net

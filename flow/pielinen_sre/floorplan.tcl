@@ -119,6 +119,23 @@ foreach lane {0 1 2 3} {
   set lane_x [expr {$lane_x + $half / 4}]
 }
 
+# A partition's scan output reaches its pin late in the cycle, so the
+# partition's chains have their ports right below its scan pins.
+set scan_end 0
+foreach engine $engines {
+  regexp {(\d+)} [$engine getName] -> index
+  set group {}
+  foreach chain [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+    lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set pin_x [block_pin_x $engine "scan_out\[0\]"]
+  set start [snap_down [expr {$pin_x - ([llength $group] - 1) * $pin_pitch / 2}] $site_width]
+  place_south_pins $group $start $pin_pitch $pin_layer
+  set scan_end [expr {$start + [llength $group] * $pin_pitch}]
+}
+
+# The link group is centred on three quarters of the width, or starts
+# past the last partition's scan ports.
 set group {core_clk rst_n cmd_valid}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend group "cmd_data\[$bit\]"
@@ -128,10 +145,13 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend group "res_data\[$bit\]"
 }
 lappend group res_ready scan_mode scan_en
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
   lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set start [snap_down [expr {1.5 * $half - ([llength $group] - 1) * $pin_pitch / 2}] $site_width]
+if {$start < $scan_end + $pin_pitch} {
+  set start [snap_up [expr {$scan_end + $pin_pitch}] $site_width]
+}
 place_south_pins $group $start $pin_pitch $pin_layer
 set link_ports $group
 

@@ -3,7 +3,7 @@
 # ======================================================================
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach library {kit stage report scan top_floorplan top_scan} {
+foreach library {kit stage report scan top_floorplan top_scan top_clock top_modes top_route} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -23,7 +23,7 @@ set_thread_count 4
 set bank_cell   RM_IHPSG13_1P_512x64_c2_bm_bist
 set engine_cell replay_engine
 set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set engine_dir  $::env(ENGINE_VIEWS)
+set engine_dir  $::env(ENGINE_DIR)
 
 set macro_views [list \
   $sram_dir/lef/$bank_cell.lef \
@@ -78,3 +78,31 @@ set scan_tie         sg13g2_tiehi
 # Placement
 # ----------------------------------------------------------------------
 set place_density    0.55
+
+# ----------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_diameter 60
+set cts_max_skew         0.3
+set bank_clock_lead      1.0
+set port_clock_buffer    sg13g2_buf_8
+set port_clock_target    2.5
+set clock_fanout         8
+set engine_clock_target  1.0
+set bank_clock_buffer    sg13g2_buf_8
+set test_modes           {shift capture}
+set setup_margin         0.05
+set hold_margin          0.08
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+set antenna_cell     sg13g2_antennanp
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The bank pin channels and the crossbar band need every track of
+# Metal2 to Metal5, so the usual reserve for the detailed router is kept
+# on Metal2 in the south band and the partition row alone.
+set layer_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set logic_adjustment {Metal2 0.2}

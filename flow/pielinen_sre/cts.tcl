@@ -1,0 +1,137 @@
+# ======================================================================
+# cts.tcl  Top-level clock trees and timing repair
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_2_place $macro_views
+
+# ----------------------------------------------------------------------
+# Bank and test clock pins off the tree
+# ----------------------------------------------------------------------
+# The tree builder would put the banks on one macro tree with the
+# partitions, and would build the lane trees from core_clk through the
+# test input of each lane clock mux. Both are hung on the register tree
+# once it stands.
+set block [ord::get_db_block]
+set banks [instances_by_index $bank_cell]
+foreach bank $banks {
+  [$bank findITerm A_CLK] disconnect
+}
+set lane_muxes {}
+foreach inst [$block getInsts] {
+  if {[string match {*u_clock_mux.u_cell} [$inst getName]]} {
+    [$inst findITerm A1] disconnect
+    lappend lane_muxes $inst
+  }
+}
+
+# ----------------------------------------------------------------------
+# Port flop branch
+# ----------------------------------------------------------------------
+# The flops of the links and the reset get a branch of their own, which
+# is moved to an early tap once the tree stands.
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] port_clock_root]
+set port_net [odb::dbNet_create $block port_clock]
+$port_net setSigType CLOCK
+set port_registers [link_port_registers]
+[$port_root findITerm A] connect [[[lindex $port_registers 0] findITerm CLK] getNet]
+[$port_root findITerm X] connect $port_net
+foreach flop $port_registers {
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $port_net
+}
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found x y
+$port_root setLocation $x [dbu $port_strip_height]
+$port_root setPlacementStatus PLACED
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# The fanout limit of 8 in Liberty binds the tree too. The partitions'
+# clock pins are balanced against their own insertion from the views.
+# Gates are not copied, so the port branch keeps a single root.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -no_gate_clones
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Bank clock taps
+# ----------------------------------------------------------------------
+# Each bank is clocked from a tap that leads its DOUT register by
+# bank_clock_lead, so the read access gains that much and hold into the
+# bank inputs eases by the same amount.
+foreach bank $banks {
+  regexp {^(.*)\.u_macro$} [$bank getName] -> wrapper
+  set gate [$block findInst $wrapper.u_dout_gate.u_cell]
+  set registers [get_pins -of_objects [get_cells $wrapper.read_data*] -filter "name == CLK"]
+  set target [expr {[mean_arrival $registers slow] - $bank_clock_lead}]
+  set tap [clock_tap [[$gate findITerm CLK] getNet] $target slow]
+  hang_clock_pin [$bank findITerm A_CLK] $tap $bank_clock_buffer ${wrapper}_clock_tap
+}
+
+# ----------------------------------------------------------------------
+# Early port branch
+# ----------------------------------------------------------------------
+set port_pins [lmap flop $port_registers {get_pins [$flop getName]/CLK}]
+set branch [expr {[mean_arrival $port_pins slow] - [clock_arrival [get_pins port_clock_root/A] slow]}]
+set tap [clock_tap [[$port_root findITerm A] getNet] [expr {$port_clock_target - $branch}] slow]
+[$port_root findITerm A] disconnect
+[$port_root findITerm A] connect $tap
+puts [format "clock: port branch %.3f ns below its root, hung on %s" $branch [$tap getName]]
+
+# ----------------------------------------------------------------------
+# Lane test clock taps
+# ----------------------------------------------------------------------
+# In the scan modes a lane runs from core_clk through its mux. The test
+# input is hung where the lane registers then land near the core
+# registers, which spares hold cells on the crossings in capture.
+set core_mean [mean_arrival [core_register_pins] slow]
+foreach mux $lane_muxes {
+  regexp {g_lane\\?\[(\d+)\\?\]} [$mux getName] -> lane
+  set lane_latency [expr {[mean_arrival [all_registers -clock rx_clk$lane -clock_pins] slow] \
+                          - [clock_arrival [get_pins [$mux getName]/A0] slow]}]
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_capture\\.u_write_pointer_sync\\." [$inst getName]]} {
+      set anchor [[$inst findITerm CLK] getNet]
+      break
+    }
+  }
+  set tap [clock_tap $anchor [expr {$core_mean - $lane_latency}] slow]
+  [$mux findITerm A1] connect $tap
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------
+# Port budgets count from the clock pin, so the constraints are read
+# again with the tree built. Scan capture is timed beside func, because
+# the lane crossings are plain paths of core_clk there.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+read_test_modes
+
+estimate_parasitics -placement
+report_top_clocks $reports_dir/4_1_tree.clocks
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+save_stage 4_cts
+report_stage 4_cts
+report_test_modes 4_cts
+report_top_clocks $reports_dir/4_cts.clocks

@@ -1,0 +1,110 @@
+# ======================================================================
+# eco.tcl  Top-level timing round on the routed design
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 5_2_route $macro_views
+set ::clock_tree_built 1
+read_test_modes
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+set hold_cell_delay 0.25
+
+# ----------------------------------------------------------------------
+# Repair and reroute
+# ----------------------------------------------------------------------
+remove_fillers
+set_routing_adjustments
+global_route -start_incremental
+
+# Lane input hold cells
+# Repair at global route padded the lane inputs for a hold need that
+# later rounds took away, and the padding now costs their setup. Cells
+# are taken off each chain as far as the least hold slack over all
+# scenes allows, at the delay of a cell at the fast corner.
+set spare_cells {}
+foreach port [get_ports {lane*_data[*] lane*_frame}] {
+  set chain {}
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $loads]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength [get_pins -of_objects $cell -filter "direction == input"]] != 1 || [llength $outputs] != 1} {
+      break
+    }
+    if {[string match hold* [get_full_name $cell]]} {
+      lappend chain [get_full_name $cell]
+    }
+    set net [get_nets -of_objects $outputs]
+  }
+  set ends [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $chain] == 0 || [llength $ends] != 1} {
+    continue
+  }
+  set slack [get_property $ends slack_min]
+  set count [expr {min([llength $chain], int(floor(($slack - $hold_margin) / $hold_cell_delay)))}]
+  if {$count > 0} {
+    lappend spare_cells {*}[lrange $chain 0 [expr {$count - 1}]]
+  }
+}
+puts "eco: [llength $spare_cells] hold cells taken off the lane inputs"
+if {[llength $spare_cells] > 0} {
+  remove_buffers {*}$spare_cells
+}
+
+# Sign-off's extraction reads a few long nets over their slew and load
+# limits where the estimate does not, so repair keeps a margin.
+repair_design -slew_margin 20 -cap_margin 20
+
+# Sign-off's extraction read a register path 0.03 ns short that the
+# flow saw met by its margin of 0.05 ns, so this round aims further.
+repair_timing -setup -setup_margin 0.12
+repair_timing -hold -hold_margin $hold_margin
+
+# Lane capture windows
+# Each bit of a lane is padded to within lane_window of the lane's
+# latest bit, so the source-synchronous window stays narrow. It comes
+# after hold repair, whose cells would widen the window again, and its
+# small delay cell keeps a padded bit from passing the latest one.
+set lane_window 0.45
+set lane_pad_cell sg13g2_dlygate4sd1_1
+set padded 0
+foreach lane {0 1 2 3} {
+  set windows {}
+  foreach pin [get_fanout -from [get_ports "lane${lane}_*"] -endpoints_only -flat] {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      lappend windows [list $pin $clock_pin [expr {[clock_arrival $pin slow] - [clock_arrival $clock_pin slow]}]]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $windows {lindex $entry 2}]]
+  foreach entry $windows {
+    lassign $entry pin clock_pin window
+    for {set step 0} {$step < 20 && $window < $latest - $lane_window} {incr step} {
+      insert_buffer -buffer_cell $lane_pad_cell -load_pins $pin -buffer_name lane_pad -net_name lane_pad_net
+      incr padded
+      set window [expr {[clock_arrival $pin slow] - [clock_arrival $clock_pin slow]}]
+    }
+  }
+}
+puts "eco: $padded delay cells pad the lane inputs"
+
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt
+filler_placement $fill_cells
+global_connect
+check_antennas
+
+extract_parasitics -for_timing
+save_stage 5_3_eco
+report_stage 5_3_eco
+report_test_modes 5_3_eco
+report_top_clocks $reports_dir/5_3_eco.clocks

@@ -1,0 +1,140 @@
+.. =====================================================================
+.. pielinen_sre_route.rst  Top-level clock tree, routing and ECO runs
+.. =====================================================================
+
+==============================================
+Top-level clock tree, routing and ECO runs
+==============================================
+
+1. Clock tree
+=============
+
+The first tree was built with every sink on ``core_clk``. The builder
+followed ``core_clk`` through the test input of each lane clock mux, so
+the 980 lane registers became sinks of ``core_clk`` and each lane clock
+reached its mux alone::
+
+    [INFO CTS-0010]  Clock net "core_clk" has 7271 sinks.
+    [INFO CTS-0010]  Clock net "rx_clk0" has 1 sinks.
+
+The mux test inputs and the bank clock pins are now taken off the net
+before the build and hung on taps afterwards. The link and reset flops
+sit behind a buffer of their own, and the builder is told not to copy
+gates, since it had copied that buffer into every leaf cluster and left
+no branch to move.
+
+Three ways of clocking the partitions earlier were tried, to help the
+partitions' scan outputs (section 3). Each pin was moved up the tree
+until it arrived by 1.0 ns, once directly and once limited to two
+levels. The direct move hung all four pins on the root and made the
+whole tree 0.44 ns later. A buffer and a delay cell in front of each pin,
+taken out after the build, made the pins later, not earlier. The
+partition pins are therefore left where the builder balances them.
+
+The tree of the final layout is listed below (slow corner, extracted).
+
+=============================  =======  ========  ========  ========
+Group                          Pins     Min (ns)  Max (ns)  Spread
+=============================  =======  ========  ========  ========
+core_clk registers             6,299    1.831     3.015     1.184
+link and reset flops           71       2.298     2.341     0.043
+partition clock pins           4        1.192     1.248     0.057
+partition flops (pin + 1.369)  4        2.560     2.617     0.057
+bank clock pins                16       1.831     2.098     0.267
+DOUT registers                 1,024    2.704     2.979     0.275
+rx_clk0 registers              245      1.066     1.079     0.012
+rx_clk1 registers              245      1.090     1.149     0.059
+rx_clk2 registers              245      1.376     1.385     0.009
+rx_clk3 registers              245      1.569     1.580     0.011
+=============================  =======  ========  ========  ========
+
+2. Global routing
+=================
+
+With the partition's reserve (65% of Metal2, 50% of Metal3, 15% of
+Metal4 and Metal5) global routing ended with overflow::
+
+    [INFO GRT-9010] 6080 gcell edges exceed the adjusted capacity by 12379 tracks; all have free tracks.
+
+Of the 12,379 tracks, 9,164 were upright in the bank pin channels, most
+within 300 um of the crossbar band, and 1,457 flat in the north margin,
+where wires detoured over the banks. A region reserve over the bank row
+only cut capacity further. A smaller reserve over the whole die was
+tried next, judged by the overflow of a global route of the placed tree.
+
+=====================================================  ===================
+Reserve                                                Edges over capacity
+=====================================================  ===================
+0.65, 0.5, 0.15, 0.15 (Metal2 to Metal5)               6,052
+0.3, 0.3, 0.15, 0.15                                   2,307
+0.1, 0.15, 0.1, 0.1                                    764
+none above the partition row, 0.2 of Metal2 below      1
+none                                                   0
+=====================================================  ===================
+
+The flow keeps the fourth setting. In the flow's own global route it
+left no overflow, and the router finished with no violation in about a
+minute.
+
+3. Timing after routing
+=======================
+
+The ECO round on the routed layout first met 85 failing ends. Most were
+lane inputs, which repair at global route had padded with up to eleven
+delay cells for a hold need in the test modes that later rounds took
+away. The round now takes hold cells off each lane input as far as the
+least hold slack over all scenes allows. After its hold repair it pads
+the other bits of each lane to within 0.45 ns of the lane's latest bit,
+with the smallest delay cell. The capture windows (late data arrival
+less the clock arrival at the capture flops, slow corner) are listed
+below.
+
+=====  ============  ===============  ===============  ===============
+Lane   Trimmed only  0.65 ns cell,    Small cell,      Small cell,
+                     before repair    before repair    after repair
+=====  ============  ===============  ===============  ===============
+lane0  1.741 ns      0.292 ns         0.979 ns         0.462 ns
+lane1  1.868 ns      0.375 ns         0.452 ns         0.475 ns
+lane2  0.529 ns      0.631 ns         0.505 ns         0.498 ns
+lane3  0.812 ns      0.631 ns         0.466 ns         0.452 ns
+=====  ============  ===============  ===============  ===============
+
+The first column is from the layout before the last change of the
+functional constraints, the others from run T2. Padding before hold
+repair left the windows to the repair's own cells, and the 0.65 ns cell
+can overshoot the latest bit.
+
+Sign-off on the first ECO layout found a path that the flow had
+excluded::
+
+    fail setup/func/slow_1p08V_125C: -3.8011 ns (at least 0), scan_lockup_9/Q to
+         g_lane[1].u_capture.capture_data[0]$_DFF_P_/SCD
+
+The lockup latch on ``core_clk`` feeds the scan input of a lane flop. The
+flow's false path on it stood only outside sign-off, so the path now
+carries the crossing bound of 8.0 ns in both. The same run found four
+pins over their slew or load limit on long nets, and the ECO's design
+repair keeps a margin of 20% since.
+
+The stages of the final run are compared below (slow setup, fast hold).
+
+==========  =========  =========  ========  ========  ===========
+Stage       WNS (ns)   TNS (ns)   Hold      Overflow  Router DRC
+==========  =========  =========  ========  ========  ===========
+4_cts       -0.218     -0.942     +0.080    --        --
+5_1_grt     -0.244     -1.185     +0.080    0         --
+5_2_route   -0.303     -18.604    +0.056    0         0
+6_final     -0.106     -0.222     +0.096    0         0
+==========  =========  =========  ========  ========  ===========
+
+The last failing ends are the partitions' scan outputs. A partition
+drives ``scan_out`` 2.3 to 2.6 ns after its clock pin, and the top's
+budget ends 3.88 ns after the clock pin, so the partition's pin would
+have to be clocked within about 1.1 ns. The tree gives 1.19 to 1.25 ns.
+
+4. Not checked
+==============
+
+The figures above are the flow's own extraction. The partition views
+are those of the routed partition at the time of the run, written by
+the partition's own target.
