@@ -157,8 +157,8 @@ the typical corner it read the figures below.
 Figure                      Sign-off
 ==========================  ================
 power                       26.4 mW
-static drop on VDD          1.09 mV (0.091%)
-static drop on VSS          1.02 mV (0.085%)
+static drop on VDD          1.13 mV (0.094%)
+static drop on VSS          0.98 mV (0.081%)
 ==========================  ================
 
 5. Port budgets
@@ -214,14 +214,58 @@ Flop                   Scan twin
 ``sg13g2_dfrbpq_2``    ``sg13g2_sdfrbpq_2``
 =====================  ======================
 
-After the first global placement the flops are split by x into two
-chains of equal length. Each chain is ordered in a serpentine of four
-upright columns, which starts and ends at the south edge, and runs from
-``scan_in[c]`` to ``scan_out[c]``. Each scan output gets a buffer of its
-own in place of the constant that the RTL drives. The cells are then
-placed again from where they stand, and repair builds the buffer tree of
-``scan_en``. Clock gates are instances of ``clock_gate`` in the RTL,
-with their test enable on ``scan_en``.
+After the first global placement the last flop of each chain is chosen
+first. It is the flop nearest the ``scan_out[c]`` pin whose output has a
+single load, and never a functional port flop, because those are moved
+to pins of their own before the tree. The other flops are split by x
+into two chains of equal length. Each chain is ordered in a serpentine
+of four upright columns, which starts and ends at the south edge, and
+runs from ``scan_in[c]`` through the serpentine and the chosen flop to
+``scan_out[c]``. Each scan output is driven by a ``sg13g2_buf_8`` of its
+own in place of the constant that the RTL drives. The port buffer that
+placement puts on every output is taken off the scan outputs, and the
+scan output buffers are marked dont_touch, so that repair keeps their
+size. The cells are then placed again from where they stand, and repair
+builds the buffer tree of ``scan_en``. Clock gates are instances of
+``clock_gate`` in the RTL, with their test enable on ``scan_en``.
+
+6.1 Scan outputs at the top
+---------------------------
+
+At the top, every port is held to an output delay of 4.2 ns in the
+functional mode, and that includes the top's ``scan_out[7:0]``, which
+come straight from the engines' scan outputs. The partition's share of
+that path is derived below for the slow corner.
+
+==========================================  ==========
+Quantity                                    Value
+==========================================  ==========
+period                                      8.333 ns
+top output delay                            4.20 ns
+setup uncertainty                           0.25 ns
+top clock pin to the top's port             3.88 ns
+top insertion delay to ``core_clk``         1.45 ns
+top wire and buffer to the port             0.30 ns
+partition ``core_clk`` to ``scan_out``      2.13 ns
+==========================================  ==========
+
+The partition must therefore stay under 2.1 ns, and aims at 1.9 ns to
+leave the top a margin for its own estimates. For that the chain's last
+flop and its buffer are moved beside the ``scan_out`` pin together with
+the functional port flops (section 8.1). The arcs of the timing views
+for a clock slew of 0.1 ns and a load of 20 fF are listed below.
+
+===============  ===========  ===========
+Arc              Slow         Fast
+===============  ===========  ===========
+``scan_out[0]``  1.84 ns      0.78 ns
+``scan_out[1]``  1.88 ns      0.80 ns
+===============  ===========  ===========
+
+The last flop keeps its leaf of the balanced tree. A branch one level
+earlier would take about 0.17 ns off the slow arc, but also 0.06 ns off
+the hold slack at the fast corner, where the scan outputs have the
+closest output hold of the partition (0.14 ns at sign-off).
 
 7. Stages
 =========
@@ -303,24 +347,25 @@ so the tree has about 540 leaves and nine levels across the 966 um die.
 The root is ``sg13g2_buf_16`` and the tree uses ``sg13g2_buf_4``,
 ``_8`` and ``_16``. The skew bound of 0.15 ns keeps the tree builder from
 spending skew on timing, which would make the latency of a copy depend
-on its data paths. Sign-off read a mean insertion delay of 1.49 ns at the
-slow corner (0.94 ns at typical, 0.63 ns at fast) and a skew of
-0.065 ns.
+on its data paths. Sign-off read a mean insertion delay of 1.43 ns at the
+slow corner (0.91 ns at typical, 0.61 ns at fast) and a skew of
+0.045 ns.
 
 Global placement pulls the port flops toward the logic that they feed,
 and left most of them 50 to 950 um from their pins. Before the tree is
 built, each functional port's buffer and flop are therefore moved to the
 edge row beside its pin and legalized, so that the port windows hold
 only the pin's buffer and the long wires lie on whole cycles inside. The
-scan ports are left where they are, because the last flop of a chain can
-also be a functional port flop, and the scan windows are 10 ns long.
-The distances that result are listed below.
+last flop of each scan chain and its scan output buffer are moved to the
+``scan_out`` pin in the same way. The distances that result are listed
+below.
 
 ==================  ============  ==================  ==================
 Port flops          Count         Before the move     After the move
 ==================  ============  ==================  ==================
-input flops         93            up to 948 um        up to 35 um
-output flops        48            up to 458 um        up to 97 um
+input flops         97            up to 958 um        up to 37 um
+output flops        48            up to 460 um        up to 90 um
+scan output flops   2             up to 64 um         up to 23 um
 ==================  ============  ==================  ==================
 
 The port flops are clocked from the same balanced tree, so their clock
@@ -366,13 +411,13 @@ routing figures of the current layout are listed below.
 ==========================  ===========
 Figure                      Value
 ==========================  ===========
-wire length                 986 mm
-vias                        179,952
+wire length                 981 mm
+vias                        179,698
 router violations           0
 antenna violations          0
-antenna diodes              0
-antenna jumpers             13
-cell utilization            60.4%
+antenna diodes              1
+antenna jumpers             9
+cell utilization            60.7%
 ==========================  ===========
 
 An ECO round on the routed database (``flow/replay_engine/eco.tcl``)

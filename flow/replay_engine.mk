@@ -8,7 +8,7 @@ RE_SDC    := constraints/replay_engine_func.sdc
 RE_SDCS   := $(RE_SDC) /opt/signoff/sdc.tcl
 RE_RTL    ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                $(RE_JSON) 2>/dev/null)
-RE_LIB    := $(addprefix flow/lib/,kit.tcl stage.tcl report.tcl scan.tcl) flow/replay_engine/setup.tcl
+RE_LIB    := $(addprefix flow/lib/,kit.tcl stage.tcl report.tcl scan.tcl port_flops.tcl) flow/replay_engine/setup.tcl
 RE_KIT    := $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2 threads=$(THREADS)
 RE_STAMP   = $(call content_stamp,$(1),$(TOOL_VERSIONS) $(RE_KIT) $(2))
 
@@ -86,7 +86,7 @@ $(RE_DIR)/3_2_place.def $(RE_DIR)/3_2_place.v: $(RE_DIR)/3_2_place.odb
 	@test -s $@
 
 $(RE_DIR)/4_cts.inputs: $(RE_DIR)/3_2_place.odb FORCE
-	$(call RE_STAMP,$< $(RE_SDCS) $(RE_LIB) flow/lib/port_flops.tcl flow/replay_engine/cts.tcl)
+	$(call RE_STAMP,$< $(RE_SDCS) $(RE_LIB) flow/replay_engine/cts.tcl)
 
 $(RE_DIR)/4_cts.odb: $(RE_DIR)/4_cts.inputs
 	$(call pnr_step,flow/replay_engine/cts.tcl,$(RE_DIR),$(RE_SDC),4_cts)

@@ -37,6 +37,10 @@ Run   RTL             Stage        WNS (ns)  TNS      Hold      Overflow  DRC   
 7     job receiver    4_cts        +0.158    0.000    +0.061    --        --     411,071       60.5%
 7     job receiver    5_1_grt      +0.099    0.000    +0.047    0         --     411,071       60.5%
 7     job receiver    6_final      +0.288    0.000    +0.082    0         0      410,281       60.4%
+8     job receiver    3_2_place    -0.070    -0.672   +0.088    --        --     398,179       58.6%
+8     job receiver    4_cts        +0.165    0.000    +0.067    --        --     412,103       60.6%
+8     job receiver    5_1_grt      +0.196    0.000    +0.054    0         --     412,103       60.6%
+8     job receiver    6_final      +0.322    0.000    +0.084    0         0      412,682       60.7%
 ====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
 
 The synthesized netlist had 29,763 cells and 3,400 registers in run 1,
@@ -50,7 +54,10 @@ Run 6 is the whole flow again on the RTL in which the job receiver
 writes the tap words by constant slices (23,831 cells, 2,985 registers,
 the same outline). Run 7 keeps the placement of run 6 and moves the
 port flops beside their pins before the tree. Runs 5 to 7 are described
-in ``replay_engine_route.rst``, and run 7 was signed off as summarized in
+in ``replay_engine_route.rst``. Run 8 repeats the flow from the
+floorplan on the netlist of run 6 and ends each scan chain on a flop
+beside its ``scan_out`` pin, as ``replay_engine_scan_out.rst``
+describes. It was signed off as summarized in
 ``replay_engine_signoff.rst``.
 
 2. Top-level runs

@@ -58,6 +58,36 @@ proc port_cells {bterm} {
   return $cells
 }
 
+# Names of the flops that place_port_flops moves beside their pins.
+proc port_flop_names {skip} {
+  set names {}
+  foreach bterm [port_terms $skip] {
+    foreach inst [port_cells $bterm] {
+      if {[port_flop $inst]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Signal ports but those that match a pattern of skip.
+proc port_terms {skip} {
+  set terms {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set skipped [expr {[$bterm getSigType] ne "SIGNAL"}]
+    foreach pattern $skip {
+      if {[string match $pattern [$bterm getName]]} {
+        set skipped 1
+      }
+    }
+    if {!$skipped} {
+      lappend terms $bterm
+    }
+  }
+  return $terms
+}
+
 # Moves the cells of every port but those that match a pattern of skip
 # to its pin, on the row at the core's edge, for detailed placement to
 # legalize.
@@ -65,16 +95,7 @@ proc place_port_flops {skip} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved 0
-  foreach bterm [$block getBTerms] {
-    set skipped [expr {[$bterm getSigType] ne "SIGNAL"}]
-    foreach pattern $skip {
-      if {[string match $pattern [$bterm getName]]} {
-        set skipped 1
-      }
-    }
-    if {$skipped} {
-      continue
-    }
+  foreach bterm [port_terms $skip] {
     lassign [$bterm getFirstPinLocation] found x y
     foreach inst [port_cells $bterm] {
       set master [$inst getMaster]

@@ -131,9 +131,45 @@ proc scan_stitch_chain {flops in_port out_port buffer} {
   $tail setPlacementStatus PLACED
 }
 
+# Picks the flop that ends the chain at out_port: the one nearest its
+# pin whose output has a single load, outside fixed. Flops named in
+# fixed are moved to pins of their own later.
+proc scan_tail {flops out_port fixed} {
+  lassign [[[ord::get_db_block] findBTerm $out_port] getFirstPinLocation] found pin_x pin_y
+  set tail ""
+  foreach flop $flops {
+    if {[$flop getName] in $fixed} {
+      continue
+    }
+    set loads 0
+    set net [[$flop findITerm Q] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {$loads != 1} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$tail eq "" || $distance < $best} {
+      set tail $flop
+      set best $distance
+    }
+  }
+  if {$tail eq ""} {
+    error "scan: no flop can end the chain at $out_port"
+  }
+  return $tail
+}
+
 # Splits the scan flops by x into equal chains, orders each by location
-# and stitches it between scan_in[c] and scan_out[c].
-proc scan_stitch {chains in_base out_base columns buffer} {
+# and stitches it between scan_in[c] and scan_out[c]. The last flop of
+# each chain is taken first, from all flops, so that it stands near its
+# scan_out pin, and the chains keep their lengths.
+proc scan_stitch {chains in_base out_base columns buffer {fixed {}}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
@@ -143,12 +179,19 @@ proc scan_stitch {chains in_base out_base columns buffer} {
   set flops [lsort -integer -index 0 [lsort -dictionary -index 1 $flops]]
   set total [llength $flops]
 
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set tail [scan_tail [lmap entry $flops {lindex $entry 2}] "${out_base}\[$chain\]" $fixed]
+    lappend tails $tail
+    set flops [lsearch -all -inline -not -index 1 -exact $flops [$tail getName]]
+  }
+
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set first [expr {$chain * $total / $chains - $chain}]
+    set last [expr {($chain + 1) * $total / $chains - $chain - 2}]
     set members [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
-    set ordered [scan_order $members $columns]
+    set ordered [concat [scan_order $members $columns] [list [lindex $tails $chain]]]
     scan_stitch_chain $ordered "${in_base}\[$chain\]" "${out_base}\[$chain\]" $buffer
     lappend lengths [llength $ordered]
   }

@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-source $flow_dir/lib/port_flops.tcl
 load_stage 3_2_place
 
 # ----------------------------------------------------------------------
@@ -13,10 +12,10 @@ load_stage 3_2_place
 # Placement pulls port flops toward their logic, up to 900 um from their
 # pins. They are moved beside their pins before the tree is built, so
 # that the port windows hold only the pin's buffer and the tree reaches
-# them at the edges. The long wires move inside, onto whole cycles. The
-# scan ports are left out, because a chain's last flop can also be a
-# functional port flop.
-set moved [place_port_flops {core_clk scan_*}]
+# them at the edges. The long wires move inside, onto whole cycles. Each
+# chain's last flop and its scan output buffer go to the scan_out pin in
+# the same way.
+set moved [place_port_flops {core_clk scan_in* scan_en}]
 puts "ports: $moved flops and buffers moved beside their pins"
 detailed_placement
 check_placement

@@ -3,7 +3,7 @@
 # ======================================================================
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach library {kit stage report scan} {
+foreach library {kit stage report scan port_flops} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -38,4 +38,4 @@ set supply_layer  Metal5
 set scan_chains   2
 set scan_columns  4
 set scan_skip     {}
-set scan_buffer   sg13g2_buf_2
+set scan_buffer   sg13g2_buf_8
