@@ -189,3 +189,31 @@ outcome.
        for 4 cycles in a row.
      - ``test=rx_stop`` (lane clock started after reset), gate-level
        runs from random start states
+
+3. Changes after the reviews
+============================
+
+One change to the plan was made during layout. It was worked through in
+the same way and is listed below.
+
+.. list-table:: Changes made during layout
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - With every scan port east of the links, an engine's ``scan_out``
+       crosses up to 3 mm of the south band. The functional output
+       budget of 4.2 ns against the clock pin, which the limits apply
+       to every port, was missed by 0.35 ns on these ports.
+     - serious
+     - The ports of each partition's two chains stand below that
+       partition, and each chain ends on a flop beside its
+       ``scan_out`` pin. The lane groups keep their order and the other
+       ports follow them.
+     - top floorplan check (``engine_scan_pins``, ``pin_order``),
+       sign-off timing run of ``pielinen_sre``

@@ -31,8 +31,11 @@ Per-lane skew report                        ``build/handoff/lane_skew.rpt``
 Every signal pin is on the south edge. The lane groups come first from
 the west, in the pad ring's order with lane 0 at the west end and each
 lane's clock in the middle of its group. Then follow ``core_clk``,
-``rst_n``, the command link, the result link and the scan ports, in the
-format controller's pin order. The lane clocks and their data must be
+``rst_n``, the command link, the result link, ``scan_mode``, ``scan_en``
+and the ports of the top's chains 8 to 11, in the format controller's
+pin order. The ports of the partitions' chains 0 to 7 stand apart,
+four below each partition, between and beside the lane groups, because
+a partition's scan output reaches its pin late in the cycle. The lane clocks and their data must be
 routed to the block as matched groups, because the lane skew budget of
 0.6 ns is spent inside the block.
 
