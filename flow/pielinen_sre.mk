@@ -165,11 +165,13 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.inputs
 	  -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt -rd lef_files="$(TOP_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
 	  > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
+# The README shows the picture, so it is kept to 64 colours.
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def flow/pielinen_sre/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1000 \
 	  PICTURE_LEFS="$(wordlist 3,4,$(TOP_LEFS))" \
 	  openroad -no_init -exit flow/pielinen_sre/picture.tcl > $(TOP_DIR)/logs/6_picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/6_picture.log; exit 1; }
+	@convert $@ -colors 64 PNG8:$@
 
 # Hand-off views, each Liberty file in a session of its own and from
 # the constraints without their set_driving_cell lines.

@@ -76,9 +76,13 @@ foreach bank $banks {
 # ----------------------------------------------------------------------
 # Early port branch
 # ----------------------------------------------------------------------
+# The branch is hung a little ahead of the mean arrival of the core
+# registers, because sign-off holds every port register within 0.5 ns
+# of that mean. A tap lands up to one tree level ahead of its target.
+set core_mean [mean_arrival [core_register_pins] slow]
 set port_pins [lmap flop $port_registers {get_pins [$flop getName]/CLK}]
 set branch [expr {[mean_arrival $port_pins slow] - [clock_arrival [get_pins port_clock_root/A] slow]}]
-set tap [clock_tap [[$port_root findITerm A] getNet] [expr {$port_clock_target - $branch}] slow]
+set tap [clock_tap [[$port_root findITerm A] getNet] [expr {$core_mean - $port_clock_lead - $branch}] slow]
 [$port_root findITerm A] disconnect
 [$port_root findITerm A] connect $tap
 puts [format "clock: port branch %.3f ns below its root, hung on %s" $branch [$tap getName]]
@@ -89,7 +93,6 @@ puts [format "clock: port branch %.3f ns below its root, hung on %s" $branch [$t
 # In the scan modes a lane runs from core_clk through its mux. The test
 # input is hung where the lane registers then land near the core
 # registers, which spares hold cells on the crossings in capture.
-set core_mean [mean_arrival [core_register_pins] slow]
 foreach mux $lane_muxes {
   regexp {g_lane\\?\[(\d+)\\?\]} [$mux getName] -> lane
   set lane_latency [expr {[mean_arrival [all_registers -clock rx_clk$lane -clock_pins] slow] \

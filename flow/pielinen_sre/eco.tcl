@@ -65,7 +65,112 @@ repair_design -slew_margin 20 -cap_margin 20
 # Sign-off's extraction read a register path 0.03 ns short that the
 # flow saw met by its margin of 0.05 ns, so this round aims further.
 repair_timing -setup -setup_margin 0.12
+
+# Weak drivers on long nets
+# The flow reads about a tenth less wire capacitance than sign-off, and
+# a size-1 or size-2 cell on a long net turns that into delay (0.56 ns on
+# one crossbar path). Slow drivers near failing paths go to size 4 where
+# the library has it. The second pass takes the cells that now drive
+# the larger inputs.
+set drive_slew  0.5
+set drive_slack 1.0
+set sizes {}
+foreach lib_cell [get_lib_cells */sg13g2_*] {
+  set name [get_name $lib_cell]
+  if {[regexp {^(sg13g2_.+)_([0-9]+)$} $name -> base size]
+      && ![llength [lmap pattern $::dont_use_cells {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+    dict set sizes $base $size 1
+  }
+}
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set sized 0
+foreach pass {1 2} {
+  set changes {}
+  foreach pin [get_pins -of_objects [get_cells -filter "is_hierarchical == 0"] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    if {$slew eq "" || $slack eq "" || $slew < $drive_slew || $slack > $drive_slack} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set inst [[ord::get_db_block] findInst $name]
+    if {[dict exists $registers $name] || [$inst isDoNotTouch]
+        || ![regexp {^(sg13g2_.+)_([0-9]+)$} [get_property $cell ref_name] -> base size]
+        || ![dict exists $sizes $base]} {
+      continue
+    }
+    set larger [lsort -integer [lmap option [dict keys [dict get $sizes $base]] {
+      if {$option > $size} {set option} else continue
+    }]]
+    if {![llength $larger]} {
+      continue
+    }
+    set target [lindex $larger end]
+    foreach option $larger {
+      if {$option >= 4} {
+        set target $option
+        break
+      }
+    }
+    dict set changes $name ${base}_$target
+  }
+  dict for {name lib_cell} $changes {
+    replace_cell $name $lib_cell
+  }
+  incr sized [dict size $changes]
+}
+puts "eco: $sized weak drivers sized up"
+
 repair_timing -hold -hold_margin $hold_margin
+
+# Output hold cells
+# Hold repair pads the outputs for capture, whose budgets count from the
+# mean clock arrival. Sign-off reads their setup about 0.2 ns worse and
+# their capture hold about 0.1 ns better than the flow, so the padding
+# is taken back to output_hold_margin, counted at the fast corner.
+set output_slack 0.5
+set output_hold_margin 0.03
+set trimmed {}
+foreach port [get_ports -filter "direction == output" *] {
+  set slack [get_property $port slack_min]
+  if {$slack eq "" || [get_property $port slack_max] > $output_slack} {
+    continue
+  }
+  set cells {}
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] > 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    if {[string match hold* [get_full_name $cell]]} {
+      lappend cells [list [get_full_name $cell] \
+        [expr {[get_property $driver arrival_min] - [get_property $inputs arrival_min]}]]
+    }
+    set net [get_nets -of_objects $inputs]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $cells] {
+    lassign $entry name delay
+    if {$slack - $delay >= $output_hold_margin} {
+      lappend trimmed $name
+      set slack [expr {$slack - $delay}]
+    }
+  }
+}
+puts "eco: [llength $trimmed] hold cells taken off the outputs"
+if {[llength $trimmed] > 0} {
+  remove_buffers {*}$trimmed
+}
 
 # Lane capture windows
 # Each bit of a lane is padded to within lane_window of the lane's

@@ -88,7 +88,7 @@ set cts_cluster_diameter 60
 set cts_max_skew         0.3
 set bank_clock_lead      1.0
 set port_clock_buffer    sg13g2_buf_8
-set port_clock_target    2.5
+set port_clock_lead      0.2
 set clock_fanout         8
 set engine_clock_target  1.0
 set bank_clock_buffer    sg13g2_buf_8
