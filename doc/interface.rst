@@ -81,7 +81,7 @@ Code    Command          Fields
 0x6     ``LANE_RESET``   [3:0] lane mask (bit N resets lane N)
 0x7     ``STATUS``       none
 other   (refused)        a ``CMD_REFUSED`` status word with reason 1
-======================  =================================================================
+======  ===============  =================================================================
 
 3.2 Acceptance rules
 --------------------
@@ -179,15 +179,15 @@ From its strobe sample on, each lane writes 5,120 samples of each of its
 four tracks into the track's bank. Word w of a bank holds samples 10w to
 10w+9 of the window. The format of a bank word is listed below.
 
-=======  ===================================================
-Bits     Content
-=======  ===================================================
-[6i+5:6i]  sample i of the word (i = 0 to 9), oldest at i = 0
-[60]     overrange in samples 0 to 4
-[61]     overrange in samples 5 to 9
-[62]     dropout in samples 0 to 4
-[63]     dropout in samples 5 to 9
-=======  ===================================================
+===========  ===================================================
+Bits         Content
+===========  ===================================================
+[6i+5:6i]    sample i of the word (i = 0 to 9), oldest at i = 0
+[60]         overrange in samples 0 to 4
+[61]         overrange in samples 5 to 9
+[62]         dropout in samples 0 to 4
+[63]         dropout in samples 5 to 9
+===========  ===================================================
 
 A sample is overrange when it holds +31 or -32. A half word is dropout
 when any of its samples did not arrive from the lane, and those samples
