@@ -96,8 +96,13 @@ through them in the core domain, 26 wires a lane, on Metal2 and Metal4.
 A channel offers 124 vertical tracks, of which a 5 um halo on each side
 leaves 20 um for repeaters.
 
-The partitions route on Metal1 to Metal4 and have their grid on Metal5,
-so the top crosses them with power only.
+The partitions route on Metal1 to Metal4 and have their grid on Metal5.
+Their views obstruct only the shapes that they hold, so the top's router
+also takes free Metal4 and Metal5 tracks over a partition (152 nets in
+the signed-off layout). The router keeps only the least spacing to these
+obstructions, while the rule deck asks for 0.24 um beside a wide shape
+on Metal4, so such wires must be kept off the partitions or the
+obstructions widened.
 
 5. Crossbar band
 ================
@@ -120,13 +125,17 @@ Group          Order within the group                                         Ce
 lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each on its own eighth of the west half
                ``laneN_frame``
 partition E    ``scan_in``/``scan_out`` pairs of chains 2E and 2E+1           below the scan pins of ``u_engineE``
-links          ``core_clk``, ``rst_n``, ``cmd_*``, ``res_*``, ``scan_mode``,   three quarters of the die width, or just
-               ``scan_en``, ``scan_in``/``scan_out`` pairs of chains 8 to 11  east of the last partition group
+links          ``core_clk``, ``rst_n``, ``cmd_*``, ``res_*``,                 three quarters of the die width, or just
+               ``scan_mode``, ``scan_en``, ``scan_in``/``scan_out``           east of the last partition group
+               pairs of chains 8 to 11
 =============  =============================================================  ==========================================
 
-A partition drives its scan outputs 2.3 to 2.6 ns after its clock pin at
-the slow corner, which leaves no time for the 2 to 3 mm to the link
-group. Its scan ports therefore stand right below its own scan pins.
+A partition ends each scan chain on a flop beside its ``scan_out`` pin
+and drives the pin 1.84 to 1.90 ns after its clock pin at the slow
+corner. With the pin clocked about 1.4 ns into the tree, that leaves
+about 0.6 ns of the output budget, which is too little for the 2 to 3 mm
+to the link group. Its scan ports therefore stand right below its own
+scan pins.
 
 The flops wired straight to a port are held in a strip 40 um tall over
 their pins, 40 um wider than the group at each side. Other cells may not
@@ -225,8 +234,8 @@ the vias of the stacks from Metal1 to TopMetal1.
 
 Sign-off's static analysis of the routed top, with the workload's
 activity and each partition at the power of its own run, gives a worst
-drop of 1.42 mV on ``VDD`` (0.12%), well inside the top's share of
-18 mV.
+drop of 1.42 mV on ``VDD`` and 1.43 mV on ``VSS`` (0.12%), well inside
+the top's share of 18 mV.
 
 9. Scan
 =======
@@ -261,7 +270,8 @@ lane mux test inputs   off the tree while it is built, then hung on the tap wher
                        the lane registers in scan modes land at the mean arrival of
                        the core registers
 link and reset flops   one branch behind a buffer of their own, which is moved to a
-                       tap at 2.5 ns once the tree stands
+                       tap 0.2 ns ahead of the core registers' mean arrival once the
+                       tree stands
 partition clock pins   on the tree, balanced by the builder against the insertion
                        of the partition's view
 =====================  ==============================================================
@@ -282,7 +292,7 @@ The targets at the slow corner are listed below.
 Group                          Insertion                    Spread
 =============================  ===========================  ================================
 partition flops (pin + view)   5.1 ns at most               0.8 ns at most over the four
-link and reset flops           3.0 ns at most
+link and reset flops           within 0.5 ns of core mean
 bank clock pins                about 1.0 ns before DOUT
 rx_clk0 to rx_clk3 registers   2.7 ns at most               0.5 ns at most
 lane capture window            data minus clock             0.6 ns at most in each lane
@@ -305,7 +315,20 @@ setup. The lockup latch at the end of each top chain feeds the scan
 input of a lane flop. In the functional mode that path is bounded like
 the lane crossings.
 
-10.4 Lane capture window
+10.4 Output hold in capture
+---------------------------
+
+Capture counts the output budgets from the mean clock arrival, while
+the output flops stand on the early port branch. Hold repair therefore
+pads every link output and scan output in that mode, and the padding
+costs the same outputs their functional setup. Sign-off reads the port
+branch about 0.2 ns later at the slow corner than the flow's extraction
+does, and reads the capture hold of the outputs about 0.1 ns better.
+The last timing round therefore takes hold cells off each output with
+less than 0.5 ns of setup slack, down to 0.03 ns of hold slack in the
+flow's own view.
+
+10.5 Lane capture window
 ------------------------
 
 Hold repair in the test modes pads the lane inputs unevenly. The last
@@ -335,3 +358,14 @@ wires detoured over the banks. The south band and the partition row
 keep 20% of Metal2 for the detailed router. Global routing then ends
 without overflow.
 
+12. Timing after routing
+========================
+
+The flow's extraction reads about a tenth less wire capacitance than
+sign-off's. A size-1 or size-2 cell on a long net turns that difference
+into its own delay, and one crossbar path that the flow saw met by
+0.53 ns failed sign-off by 0.03 ns. The last timing round therefore
+takes every driver whose slew exceeds 0.5 ns at the slow corner, on a
+path with less than 1.0 ns of setup slack, to the smallest size of 4 or
+more that the library holds, or else to its largest size. Registers and
+cells that are not to be touched keep their size.

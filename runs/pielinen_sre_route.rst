@@ -132,7 +132,53 @@ drives ``scan_out`` 2.3 to 2.6 ns after its clock pin, and the top's
 budget ends 3.88 ns after the clock pin, so the partition's pin would
 have to be clocked within about 1.1 ns. The tree gives 1.19 to 1.25 ns.
 
-4. Not checked
+4. Runs on the final partition views
+====================================
+
+Runs T3 to T5 take the partition views in which each scan chain ends
+beside its ``scan_out`` pin. The ECO round of these runs adds two steps,
+each described in ``pielinen_sre_signoff.rst``: weak drivers on slow
+nets near failing paths are sized up (28 to 53 cells), and hold cells
+are taken off the outputs with little setup slack (46 in T4 and 8 in
+T5). In T5 the port branch hangs 0.2 ns ahead of the core registers'
+mean arrival in place of a fixed tap at 2.5 ns.
+
+The tree of T5 is listed below (slow corner, the flow's extraction).
+
+=============================  =======  ========  ========  ========
+Group                          Pins     Min (ns)  Max (ns)  Spread
+=============================  =======  ========  ========  ========
+core_clk registers             6,299    1.826     3.152     1.326
+link and reset flops           71       2.618     2.661     0.043
+partition clock pins           4        1.331     1.404     0.073
+partition flops (pin + 1.313)  4        2.644     2.717     0.073
+bank clock pins                16       1.826     2.164     0.338
+DOUT registers                 1,024    2.728     3.142     0.414
+rx_clk0 registers              245      0.857     0.865     0.008
+rx_clk1 registers              245      1.150     1.169     0.019
+rx_clk2 registers              245      1.458     1.465     0.008
+rx_clk3 registers              245      1.587     1.622     0.035
+=============================  =======  ========  ========  ========
+
+Sign-off reads the same tree later. The core registers arrive at
+2.96 ns on average, and the link and reset flops lie 0.27 ns ahead of
+them at most. The capture windows of T5 are 0.437, 0.475, 0.465 and
+0.471 ns for lanes 0 to 3. The stages of T5 are listed below.
+
+==========  =========  =========  ========  ========  ===========
+Stage       WNS (ns)   TNS (ns)   Hold      Overflow  Router DRC
+==========  =========  =========  ========  ========  ===========
+4_cts       +0.012     0.000      +0.053    --        --
+5_1_grt     +0.056     0.000      +0.078    0         --
+5_2_route   -0.455     -12.264    +0.005    0         0
+6_final     +0.168     0.000      +0.043    0         0
+==========  =========  =========  ========  ========  ===========
+
+The incremental global route of the ECO round ended with 26 gcell edges
+over their adjusted capacity by 26 tracks in all, each within the raw
+capacity, and the router then finished without a violation.
+
+5. Not checked
 ==============
 
 The figures above are the flow's own extraction. The partition views

@@ -79,6 +79,15 @@ T2    routed          4_cts        -0.218    -0.942   +0.080    --        --    
 T2    routed          5_1_grt      -0.244    -1.185   +0.080    0         --     754,250       78.5%
 T2    routed          5_2_route    -0.303    -18.604  +0.056    0         0      754,250       78.5%
 T2    routed          6_final      -0.106    -0.222   +0.096    0         0      761,997       78.6%
+T3    final           4_cts        +0.013    0.000    0.000     --        --     740,021       78.3%
+T3    final           5_1_grt      -0.001    -0.001   +0.002    0         --     758,003       78.5%
+T3    final           5_2_route    -0.206    -2.913   -0.063    0         0      758,003       78.5%
+T3    final           6_final      +0.202    0.000    +0.090    0         0      778,116       78.8%
+T4    final           6_final      +0.202    0.000    +0.031    0         0      777,706       78.8%
+T5    final           4_cts        +0.012    0.000    +0.053    --        --     742,998       78.3%
+T5    final           5_1_grt      +0.056    0.000    +0.078    0         --     767,475       78.7%
+T5    final           5_2_route    -0.455    -12.264  +0.005    0         0      767,475       78.7%
+T5    final           6_final      +0.168    0.000    +0.043    0         0      775,784       78.8%
 ====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
 
 Run T1 was the trial placement with ideal clocks and the partition's
@@ -87,4 +96,12 @@ routing reserve, whose global route is described in
 routed partition views, with the clock plan, the scan ports below each
 partition, the smaller routing reserve and the ECO round on the routed
 layout. The last failing ends of T2 are the partitions' scan outputs.
-Its sign-off is summarized in ``pielinen_sre_signoff.rst``.
+
+Runs T3 to T5 use the final partition views, in which each chain ends
+on a flop beside its ``scan_out`` pin. Run T3 is the whole flow with the
+sizing of weak drivers in the ECO round. Run T4 repeats the ECO round
+and takes hold cells off the outputs, down to 0.03 ns of hold in the
+flow's view, which explains its lower hold figure. Run T5 hangs the port
+branch 0.2 ns ahead of the core registers' mean arrival and is the
+signed-off layout. The sign-off of T2 and T5 is summarized in
+``pielinen_sre_signoff.rst``.
