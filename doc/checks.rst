@@ -140,7 +140,10 @@ Item                           Limit         Measured at
 =============================  ============  ==================================================
 
 Insertion is the latest rising clock arrival from the port, and skew the
-spread of those arrivals. The lane spread takes the latest data arrival
+spread of those arrivals. The first flop of a lane pin is the first
+register that the pin reaches. Antenna diodes and other loads that are
+not registers are passed over, and a pin that reaches no register fails
+the check. The lane spread takes the latest data arrival
 and the earliest one, rise or fall, each against the clock at its own
 flop. The lane skew report, pin by pin, is written to
 ``build/checks/pielinen_sre/flat/lane_skew_CORNER.rpt``.
@@ -201,11 +204,15 @@ TopVia1, TopVia2       1.4 and 10 mA per cut
 TopMetal1, TopMetal2   15 and 16 mA/um
 =====================  ======================
 
-Each cell's supply pin is joined to its rail by a short segment inside
-the cell that no grid shape holds. Such segments are taken at the
-narrowest grid wire of their layer. A segment that matches no shape
-fails the check. The currents are those of the sign-off workload at the
-typical corner, and the limits are for average current only.
+The banks' own Metal4 supply pins and the partitions' Metal5 supply pins
+carry segments of the top's grid too. Such a segment is matched to the
+pin's shape in the instance and held to the pin's width, but only where
+no grid wire holds it. Each cell's supply pin is joined to its rail by a
+short segment inside the cell that no grid shape holds. Such segments
+are taken at the narrowest grid wire of their layer. A segment that
+matches no shape fails the check. The currents are those of the sign-off
+workload at the typical corner, and the limits are for average current
+only.
 
 4. Bad inputs
 =============
@@ -214,28 +221,34 @@ Every check is seen to fail on a bad input by ``make checks-bad-cases``.
 The cases are generated from the layout at hand by the scripts in
 ``tests/cases/``, and are listed below with the item that must fail.
 
-====================  ===============================  ===================================================
-Case                  Generator                        Fault and failing item
-====================  ===============================  ===================================================
-``scan_broken``       ``scan_faults.py broken``        one scan data pin tied low, ``shift/chainN``
-``scan_swapped``      ``scan_faults.py swapped``       ``scan_out[9]`` and ``[10]`` exchanged,
-                                                       ``trace/chain9`` and ``trace/chain10``
-``scan_reordered``    ``scan_faults.py reordered``     chain inputs of ``u_engine1`` exchanged,
-                                                       ``order/chain2`` and ``order/chain3``
-``reset_lost``        ``lost_reset.py``                no reset of the result stage count,
-                                                       ``unknown_cycles``
-``flat_slow_input``   ``slow_pin.py``                  12 delay cells behind ``job_valid`` of the
-                                                       partition, ``boundary/setup/slow``
-``lane_slow_pin``     ``slow_pin.py``                  2 delay cells behind ``lane0_data[5]``,
-                                                       ``lane0/spread``
-``clock_no_tree``     none                             the placed stage, ``tree/slow`` and ``tree/fast``
-``utilization_thin``  ``thin_partition.tcl``           a third of the cells removed, ``utilization``
-``channel_moved``     ``moved_partition.tcl``          ``u_engine1`` 12 um east, its channel to
-                                                       ``u_engine0``
-``grid_overload``     ``grid_overload.py``             three times the limit on a Metal4 strap,
-                                                       ``VDD/Metal4``
-``ir_over``           ``ir_reports.py``                drops of 1.2% and 2.0%, ``sum/VDD``
-====================  ===============================  ===================================================
+========================  =================================  ===================================================
+Case                      Generator                          Fault and failing item
+========================  =================================  ===================================================
+``scan_broken``           ``scan_faults.py broken``          one scan data pin tied low, ``shift/chainN``
+``scan_swapped``          ``scan_faults.py swapped``         ``scan_out[9]`` and ``[10]`` exchanged,
+                                                             ``trace/chain9`` and ``trace/chain10``
+``scan_reordered``        ``scan_faults.py reordered``       chain inputs of ``u_engine1`` exchanged,
+                                                             ``order/chain2`` and ``order/chain3``
+``reset_lost``            ``lost_reset.py``                  no reset of the result stage count,
+                                                             ``unknown_cycles``
+``flat_slow_input``       ``slow_pin.py``                    12 delay cells behind ``job_valid`` of the
+                                                             partition, ``boundary/setup/slow``
+``lane_slow_pin``         ``slow_pin.py``                    2 delay cells behind ``lane0_data[5]``,
+                                                             ``lane0/spread``
+``lane_diode_only``       ``diode_pin.py``                   ``lane2_data[9]`` loaded by a diode alone,
+                                                             ``lane2/lane2_data[9]``
+``clock_no_tree``         none                               the placed stage, ``tree/slow`` and ``tree/fast``
+``utilization_thin``      ``thin_partition.tcl``             a third of the cells removed, ``utilization``
+``channel_moved``         ``moved_partition.tcl``            ``u_engine1`` 12 um east, its channel to
+                                                             ``u_engine0``
+``grid_overload``         ``grid_overload.py``               three times the limit on a Metal4 strap,
+                                                             ``VDD/Metal4``
+``macro_pin_overload``    ``grid_overload.py --kind pin``    three times the limit on a bank's Metal4 pin,
+                                                             ``VDD/Metal4``
+``macro_pin_unmatched``   ``grid_overload.py --kind pin``    two Metal4 segments past the end of a bank pin,
+                                                             ``VDD/matched``
+``ir_over``               ``ir_reports.py``                  drops of 1.2% and 2.0%, ``sum/VDD``
+========================  =================================  ===================================================
 
 The lane case is timed with propagated clocks even before the top has a
 tree, so that the spread can be seen on a placed layout.

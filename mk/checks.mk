@@ -289,6 +289,10 @@ checks-bad-cases: $(CHECK_CELLS)
 	  --out $(CASE_DIR)/lane_slow_pin/pielinen_sre.v
 	$(call expect_fail,lane_slow_pin,$(CASE_MAKE) checks-clocks-pielinen_sre FLAT_TREES=1 \
 	  FLAT_TOP_NETLIST=$(CASE_DIR)/lane_slow_pin/pielinen_sre.v CHECK_OUT=$(CASE_DIR)/lane_slow_pin,lane0/spread)
+	@$(CHECK_PYTHON) tests/cases/diode_pin.py --netlist $(CHECK_TOP_NETLIST) --port 'lane2_data[9]' \
+	  --out $(CASE_DIR)/lane_diode_only/pielinen_sre.v
+	$(call expect_fail,lane_diode_only,$(CASE_MAKE) checks-clocks-pielinen_sre FLAT_TREES=1 \
+	  FLAT_TOP_NETLIST=$(CASE_DIR)/lane_diode_only/pielinen_sre.v CHECK_OUT=$(CASE_DIR)/lane_diode_only,lane2_data\[9\]/)
 	$(call expect_fail,clock_no_tree,$(CASE_MAKE) checks-clocks-pielinen_sre CHECK_STAGE=3_2_place \
 	  CHECK_OUT=$(CASE_DIR)/clock_no_tree,tree/)
 
@@ -308,6 +312,16 @@ checks-bad-cases: $(CHECK_CELLS)
 	  --out $(CASE_DIR)/grid_overload/ir
 	$(call expect_fail,grid_overload,$(CASE_MAKE) checks-em-replay_engine \
 	  CHECK_RE_CURRENTS=$(CASE_DIR)/grid_overload/ir CHECK_OUT=$(CASE_DIR)/grid_overload,VDD/Metal4)
+	$(call pnr_step,scripts/grid_shapes.tcl,$(CASE_DIR)/macro_pin_overload,$(CHECK_TOP_SDC),grid_shapes,\
+	  CHECK_DB=$(abspath $(CHECK_TOP_DB)) CHECK_SHAPES=$(abspath $(CASE_DIR)/macro_pin_overload/shapes.tsv))
+	@$(CHECK_PYTHON) tests/cases/grid_overload.py --shapes $(CASE_DIR)/macro_pin_overload/shapes.tsv --kind pin \
+	  --out $(CASE_DIR)/macro_pin_overload/ir
+	$(call expect_fail,macro_pin_overload,$(CASE_MAKE) checks-em-pielinen_sre \
+	  CHECK_TOP_CURRENTS=$(CASE_DIR)/macro_pin_overload/ir CHECK_OUT=$(CASE_DIR)/macro_pin_overload,VDD/Metal4)
+	@$(CHECK_PYTHON) tests/cases/grid_overload.py --shapes $(CASE_DIR)/macro_pin_overload/shapes.tsv --kind pin \
+	  --fault unmatched --out $(CASE_DIR)/macro_pin_unmatched/ir
+	$(call expect_fail,macro_pin_unmatched,$(CASE_MAKE) checks-em-pielinen_sre \
+	  CHECK_TOP_CURRENTS=$(CASE_DIR)/macro_pin_unmatched/ir CHECK_OUT=$(CASE_DIR)/macro_pin_unmatched,VDD/matched)
 	@$(CHECK_PYTHON) tests/cases/ir_reports.py --out $(CASE_DIR)/ir_over/signoff
 	$(call expect_fail,ir_over,$(CASE_MAKE) checks-ir-pielinen_sre CHECK_SIGNOFF=$(CASE_DIR)/ir_over/signoff \
 	  CHECK_OUT=$(CASE_DIR)/ir_over,sum/VDD)

@@ -67,6 +67,10 @@ if {[llength $every]} {
 # rx_clk0 to rx_clk3
 # ----------------------------------------------------------------------
 set lane_report [open $out_dir/lane_skew_$corner.rpt w]
+set register_data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set register_data_pins [get_full_name $pin] 1
+}
 puts $lane_report "Lane skew at $corner_name, nominal delays in ns from the pin edge\n"
 foreach clock [lsort [lmap object [get_clocks rx_clk*] {get_full_name $object}]] {
   set lane [string range $clock end end]
@@ -92,7 +96,19 @@ foreach clock [lsort [lmap object [get_clocks rx_clk*] {get_full_name $object}]]
   set captures 0
   puts $lane_report [format "%-6s %-18s %-48s %9s %9s %9s" lane pin "first flop" data clock offset]
   foreach port $ports {
-    foreach data_pin [get_fanout -from $port -endpoints_only -flat] {
+    # The fan-out ends at register data pins and at every other leaf
+    # load, such as an antenna diode. Only a register captures the lane.
+    set first_flops {}
+    foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
+      if {[dict exists $register_data_pins [get_full_name $endpoint]]} {
+        lappend first_flops $endpoint
+      }
+    }
+    if {[llength $first_flops] == 0} {
+      row fail lane$lane/[get_full_name $port]/$corner "[get_full_name $port] reaches no register"
+      continue
+    }
+    foreach data_pin $first_flops {
       set flop [get_cells -of_objects $data_pin]
       set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
       if {[llength $clock_pin] != 1} {

@@ -38,19 +38,24 @@ class Shapes:
 
     def __init__(self):
         self.buckets = defaultdict(list)
+        self.pin_buckets = defaultdict(list)
         self.narrowest = {}
 
-    def add(self, layer, box, cuts):
+    def add(self, kind, layer, box, cuts):
         x0, y0, x1, y1 = box
-        if not cuts:
+        # Macro pins stay out of the narrowest wire, so that a segment on
+        # a layer that only macro pins use is never taken as inside a cell.
+        if kind == "wire":
             width = min(x1 - x0, y1 - y0)
             self.narrowest[layer] = min(width, self.narrowest.get(layer, width))
+        buckets = self.pin_buckets if kind == "pin" else self.buckets
         for column in range(int(x0 // BUCKET), int(x1 // BUCKET) + 1):
             for row in range(int(y0 // BUCKET), int(y1 // BUCKET) + 1):
-                self.buckets[(layer, column, row)].append((box, cuts))
+                buckets[(layer, column, row)].append((box, cuts))
 
-    def at(self, layer, x, y):
-        return [(box, cuts) for box, cuts in self.buckets.get((layer, int(x // BUCKET), int(y // BUCKET)), [])
+    def at(self, layer, x, y, pins=False):
+        buckets = self.pin_buckets if pins else self.buckets
+        return [(box, cuts) for box, cuts in buckets.get((layer, int(x // BUCKET), int(y // BUCKET)), [])
                 if box[0] - SLACK <= x <= box[2] + SLACK and box[1] - SLACK <= y <= box[3] + SLACK]
 
 
@@ -64,13 +69,16 @@ def read_shapes(path):
             cuts = int(fields[7]) if kind == "via" else 0
         except (ValueError, IndexError):
             raise CheckError(f"{path}:{number} cannot be read: {line!r}")
-        nets[net].add(layer, box, cuts)
+        if kind not in ("wire", "via", "pin"):
+            raise CheckError(f"{path}:{number} has the shape kind {kind!r}")
+        nets[net].add(kind, layer, box, cuts)
     return nets
 
 
-def width_at(shapes, layer, x0, y0, x1, y1):
-    """Width of the wire that carries a segment, across its direction."""
-    found = [box for box, _ in shapes.at(layer, x0, y0) if box in [other for other, _ in shapes.at(layer, x1, y1)]]
+def width_at(shapes, layer, x0, y0, x1, y1, pins=False):
+    """Width of the wire or macro pin that carries a segment, across its direction."""
+    found = [box for box, _ in shapes.at(layer, x0, y0, pins)
+             if box in [other for other, _ in shapes.at(layer, x1, y1, pins)]]
     if not found:
         return None
     horizontal = abs(x1 - x0) >= abs(y1 - y0)
@@ -92,6 +100,7 @@ def check_level(report, level, shapes, currents, layers):
         over = defaultdict(int)
         unmatched = []
         in_cells = 0
+        on_pins = 0
         rows = 0
         with open(path) as stream:
             reader = csv.reader(stream)
@@ -108,6 +117,12 @@ def check_level(report, level, shapes, currents, layers):
                 if layer0 == layer1:
                     layer = layer0
                     width = width_at(shapes[net], layer, x0, y0, x1, y1)
+                    carrier = "wide"
+                    if width is None:
+                        width = width_at(shapes[net], layer, x0, y0, x1, y1, pins=True)
+                        if width is not None:
+                            carrier = "wide macro pin"
+                            on_pins += 1
                     # The solver joins each cell's supply pin to its rail by
                     # a short segment inside the cell, which no grid shape
                     # holds. Such a segment is taken at the narrowest grid
@@ -119,7 +134,7 @@ def check_level(report, level, shapes, currents, layers):
                         unmatched.append(f"{layer} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
                         continue
                     density = milliamperes / width
-                    where = f"{layer} {width:.2f} um wide at ({x0:g}, {y0:g})"
+                    where = f"{layer} {width:.2f} um {carrier} at ({x0:g}, {y0:g})"
                 else:
                     low, high = sorted((layer0, layer1), key=order.index)
                     if order.index(high) - order.index(low) != 2 or kinds[order[order.index(low) + 1]] != "CUT":
@@ -148,7 +163,8 @@ def check_level(report, level, shapes, currents, layers):
         if rows == 0:
             raise CheckError(f"{path} holds no segment")
         report.item(f"{level}/{net}/matched", len(unmatched), "= 0", not unmatched,
-                    f"{rows} segments, {in_cells} inside cells taken at the narrowest grid wire, "
+                    f"{rows} segments, {on_pins} on macro pins, "
+                    f"{in_cells} inside cells taken at the narrowest grid wire, "
                     f"unmatched: {', '.join(unmatched[:3]) or 'none'}")
         for layer in sorted(worst, key=order.index):
             density, where = worst[layer]

@@ -1,5 +1,5 @@
 # ======================================================================
-# grid_shapes.tcl  Supply wire and via shapes of a layout
+# grid_shapes.tcl  Supply wires, vias and macro pins of a layout
 # ======================================================================
 
 read_db $::env(CHECK_DB)
@@ -61,5 +61,36 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# ----------------------------------------------------------------------
+# Supply pins of macros
+# ----------------------------------------------------------------------
+# The solver lays nodes along the supply pins of every macro, such as
+# the SRAM banks' own Metal4 straps, which no wire of the layout covers.
+set pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  foreach terminal [$net getITerms] {
+    set instance [$terminal getInst]
+    if {![[$instance getMaster] isBlock]} {
+      continue
+    }
+    set transform [$instance getTransform]
+    foreach pin [[$terminal getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[$box isVia] || [[$box getTechLayer] getType] ne "ROUTING"} {
+          continue
+        }
+        set rect [$box getBox]
+        $transform apply $rect
+        puts $out [join [list pin $name [[$box getTechLayer] getName] {*}[microns $rect]] \t]
+        incr pins
+      }
+    }
+  }
+}
 close $out
-puts "grid shapes: $wires wires and $vias via layers written to $::env(CHECK_SHAPES)"
+puts "grid shapes: $wires wires, $vias via layers and $pins macro pins written to $::env(CHECK_SHAPES)"
