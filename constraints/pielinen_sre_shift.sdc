@@ -35,3 +35,12 @@ set_input_delay  -clock core_clk -max 10.0 $test_inputs
 set_input_delay  -clock core_clk -min 0.0  $test_inputs
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0  [all_outputs]
+
+# ----------------------------------------------------------------------
+# Lane inputs
+# ----------------------------------------------------------------------
+# The shift procedure holds every lane input at 0: in shift each scan
+# flop takes its scan input, so a lane pin reaches no flop that shift
+# can observe. The tester drives the lane pins only in capture, whose
+# constraints time them.
+set_case_analysis 0 [get_ports {lane*_data[*] lane*_frame}]

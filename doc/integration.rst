@@ -72,3 +72,6 @@ Ports                                  Clock                   Budget
 ``res_*``, ``cmd_ready``               ``core_clk``            output 4.2 ns
 ``scan_*`` (shift)                     ``core_clk`` at 40 ns   input and output 10 ns
 =====================================  ======================  ============================
+
+The shift procedure of the test program must hold ``laneN_data`` and
+``laneN_frame`` at 0. Their timing in shift is not checked.

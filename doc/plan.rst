@@ -80,6 +80,13 @@ shift      1              1            40 ns           scan shift through all 12
 capture    1              0            40 ns           scan capture, every domain on ``core_clk``
 =========  =============  ===========  ==============  ==================================================
 
+In shift the tester holds every lane input at 0. Each scan flop then
+takes its scan input, so no lane pin reaches a flop that shift can
+observe, and the shift constraints set the lane inputs constant. Left
+free, they would time a hold check from the lane pins to the capture
+flops against ``core_clk`` with no use, and its repair would put about
+4 ns of delay cells in every lane path, which widens the lane windows.
+
 In capture the crossing exceptions of func do not apply, because the
 five domains share one clock. Paths from a lane FIFO word to a core flop
 are then ordinary paths and get setup and hold checks and hold repair.
