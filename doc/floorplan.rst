@@ -98,11 +98,12 @@ leaves 20 um for repeaters.
 
 The partitions route on Metal1 to Metal4 and have their grid on Metal5.
 Their views obstruct only the shapes that they hold, so the top's router
-also takes free Metal4 and Metal5 tracks over a partition (152 nets in
-the signed-off layout). The router keeps only the least spacing to these
-obstructions, while the rule deck asks for 0.24 um beside a wide shape
-on Metal4, so such wires must be kept off the partitions or the
-obstructions widened.
+would also take free Metal4 and Metal5 tracks over a partition (152 nets
+in layout T5). It keeps only the least spacing to these obstructions,
+while the rule deck asks for 0.24 um beside a wide shape on Metal4. The
+top therefore blocks Metal2 to Metal5 over each partition, 2 um inside
+its outline so that the pins stay reachable, and those nets take the
+channels and margins instead.
 
 5. Crossbar band
 ================
@@ -307,6 +308,13 @@ run from ``core_clk`` through the mux, so the lane crossings are timed as
 plain paths and get hold delay there. That delay stays far inside the
 8.0 ns bound of the functional mode. The hold margin is 0.08 ns, since
 hold into the banks needed a margin of about 0.1 ns on this kit.
+
+In shift the lane inputs are held at 0 by the shift procedure and set
+constant in the shift constraints. No scan flop takes its data input in
+shift, so their hold check against ``core_clk`` has no use, and its
+repair had put about 4 ns of delay cells in each lane path (layouts T2
+to T5), which made the lane windows 0.68 to 0.73 ns wide at the slow
+corner.
 
 In capture the tester is taken to hold the lane inputs for 4 ns after
 the clock edge, because the lane capture flops then run on the core

@@ -57,6 +57,37 @@ proc protect_block_pins {block_cell diode_cell} {
   return $count
 }
 
+# The partition views obstruct only the partitions' own shapes, and a
+# top wire that crosses a partition at minimum spacing to a wide shape
+# inside it breaks the deck's wide-metal spacing (M4.e). Routing over the
+# partitions is therefore blocked on every signal layer, partition_inset
+# inside each outline so that the pins stay reachable. The obstructions
+# are taken off again once the routing is final.
+proc keep_off_partitions {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set inset [dbu $::partition_inset]
+  foreach engine [instances_by_index $::engine_cell] {
+    set box [$engine getBBox]
+    foreach layer $::partition_blocked_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] \
+        [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    }
+  }
+}
+
+proc free_partitions {} {
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL"
+        && [[[$obstruction getBBox] getTechLayer] getName] in $::partition_blocked_layers} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  return $count
+}
+
 # Global routing reserve: layer_adjustment over the die, and on top of
 # it logic_adjustment below the top edge of the partition row.
 proc set_routing_adjustments {} {

@@ -134,7 +134,9 @@ repair_timing -hold -hold_margin $hold_margin
 # is taken back to output_hold_margin, counted at the fast corner.
 set output_slack 0.5
 set output_hold_margin 0.03
+set output_buffer sg13g2_buf_2
 set trimmed {}
+set restored 0
 foreach port [get_ports -filter "direction == output" *] {
   set slack [get_property $port slack_min]
   if {$slack eq "" || [get_property $port slack_max] > $output_slack} {
@@ -159,6 +161,22 @@ foreach port [get_ports -filter "direction == output" *] {
     }
     set net [get_nets -of_objects $inputs]
   }
+
+  # Hold repair may size a port's output buffer to a delay cell, whose
+  # slow output edge cost scan_out its flat setup. Where the hold margin
+  # allows, the buffer goes back to its own cell.
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  set master [get_property $buffer ref_name]
+  if {[string match sg13g2_dlygate* $master]} {
+    replace_cell [get_full_name $buffer] $output_buffer
+    if {[get_property $port slack_min] < $output_hold_margin} {
+      replace_cell [get_full_name $buffer] $master
+    } else {
+      incr restored
+      set slack [get_property $port slack_min]
+    }
+  }
   foreach entry [lsort -real -decreasing -index 1 $cells] {
     lassign $entry name delay
     if {$slack - $delay >= $output_hold_margin} {
@@ -167,34 +185,75 @@ foreach port [get_ports -filter "direction == output" *] {
     }
   }
 }
-puts "eco: [llength $trimmed] hold cells taken off the outputs"
+puts "eco: [llength $trimmed] hold cells taken off the outputs, $restored output buffers restored"
 if {[llength $trimmed] > 0} {
   remove_buffers {*}$trimmed
 }
 
+# Output buffers on tight ports
+# Flat timing through the partitions read the scan outputs 0.015 ns
+# short where the flow saw 0.1 ns to spare, so a small output buffer on
+# a port within output_setup_margin goes to the next size.
+set output_setup_margin 0.3
+set upsized 0
+foreach port [get_ports -filter "direction == output" *] {
+  set slack [get_property $port slack_max]
+  if {$slack eq "" || $slack > $output_setup_margin} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  set master [get_property $buffer ref_name]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [get_full_name $buffer] sg13g2_buf_4
+    if {[get_property $port slack_min] < $output_hold_margin} {
+      replace_cell [get_full_name $buffer] $master
+    } else {
+      incr upsized
+    }
+  }
+}
+puts "eco: $upsized output buffers sized up"
+
 # Lane capture windows
-# Each bit of a lane is padded to within lane_window of the lane's
-# latest bit, so the source-synchronous window stays narrow. It comes
-# after hold repair, whose cells would widen the window again, and its
-# small delay cell keeps a padded bit from passing the latest one.
-set lane_window 0.45
-set lane_pad_cell sg13g2_dlygate4sd1_1
+# Each bit of a lane is padded until its earlier edge lies within
+# lane_window of the lane's latest edge, rise and fall both counted as
+# in the lane skew report. It comes after hold repair, whose cells would
+# widen the window again, and a bit is padded only while its later edge
+# stays behind the latest one by a pad cell's delay.
+set lane_window    0.4
+set lane_pad_cell  sg13g2_dlygate4sd1_1
+set lane_pad_delay 0.27
+
+proc edge_arrivals {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {![regexp {\^\) r [^:]+:(\S+) f [^:]+:(\S+)} $text -> rise fall]} {
+    error "eco: no rise and fall arrival at [get_full_name $pin]"
+  }
+  return [list [expr {min($rise, $fall)}] [expr {max($rise, $fall)}]]
+}
+
 set padded 0
 foreach lane {0 1 2 3} {
   set windows {}
   foreach pin [get_fanout -from [get_ports "lane${lane}_*"] -endpoints_only -flat] {
     set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
     if {[llength $clock_pin] == 1} {
-      lappend windows [list $pin $clock_pin [expr {[clock_arrival $pin slow] - [clock_arrival $clock_pin slow]}]]
+      set clock [clock_arrival $clock_pin slow]
+      lassign [edge_arrivals $pin] early late
+      lappend windows [list $pin $clock [expr {$early - $clock}] [expr {$late - $clock}]]
     }
   }
-  set latest [tcl::mathfunc::max {*}[lmap entry $windows {lindex $entry 2}]]
+  set latest [tcl::mathfunc::max {*}[lmap entry $windows {lindex $entry 3}]]
   foreach entry $windows {
-    lassign $entry pin clock_pin window
-    for {set step 0} {$step < 20 && $window < $latest - $lane_window} {incr step} {
+    lassign $entry pin clock early late
+    for {set step 0} {$step < 20 && $early < $latest - $lane_window
+                      && $late + $lane_pad_delay <= $latest} {incr step} {
       insert_buffer -buffer_cell $lane_pad_cell -load_pins $pin -buffer_name lane_pad -net_name lane_pad_net
       incr padded
-      set window [expr {[clock_arrival $pin slow] - [clock_arrival $clock_pin slow]}]
+      lassign [edge_arrivals $pin] early late
+      set early [expr {$early - $clock}]
+      set late [expr {$late - $clock}]
     }
   }
 }

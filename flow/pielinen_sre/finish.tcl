@@ -12,6 +12,7 @@ read_test_modes
 # Checks
 # ----------------------------------------------------------------------
 check_placement
+puts "finish: [free_partitions] routing obstructions over the partitions removed"
 check_antennas -report_file $reports_dir/6_final_antenna.rpt
 
 # ----------------------------------------------------------------------

@@ -18,6 +18,7 @@ if {$step eq "global"} {
   puts "antenna: [protect_block_pins $engine_cell $antenna_cell] diodes at the partition pins"
   detailed_placement
   global_connect
+  keep_off_partitions
 
   set_routing_adjustments
   global_route -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
