@@ -101,9 +101,11 @@ Their views obstruct only the shapes that they hold, so the top's router
 would also take free Metal4 and Metal5 tracks over a partition (152 nets
 in layout T5). It keeps only the least spacing to these obstructions,
 while the rule deck asks for 0.24 um beside a wide shape on Metal4. The
-top therefore blocks Metal2 to Metal5 over each partition, 2 um inside
-its outline so that the pins stay reachable, and those nets take the
-channels and margins instead.
+top therefore blocks Metal2 to Metal4 over each partition, 2 um inside
+its outline so that the pins stay reachable. Metal5 stays open, since
+the Metal5 wires of layout T5 over the partitions gave no marker, and
+with Metal5 blocked too the clock trunk went round the partitions and
+reached their clock pins 0.11 ns later (layout T6).
 
 5. Crossbar band
 ================

@@ -60,8 +60,10 @@ proc protect_block_pins {block_cell diode_cell} {
 # The partition views obstruct only the partitions' own shapes, and a
 # top wire that crosses a partition at minimum spacing to a wide shape
 # inside it breaks the deck's wide-metal spacing (M4.e). Routing over the
-# partitions is therefore blocked on every signal layer, partition_inset
-# inside each outline so that the pins stay reachable. The obstructions
+# partitions is therefore blocked on the layers that they route on,
+# partition_inset inside each outline so that the pins stay reachable.
+# Metal5 stays open: blocked as well, it sent the clock trunk round the
+# partitions and made their clock pins 0.11 ns later. The obstructions
 # are taken off again once the routing is final.
 proc keep_off_partitions {} {
   set block [ord::get_db_block]

@@ -100,7 +100,7 @@ set hold_margin          0.08
 # Routing
 # ----------------------------------------------------------------------
 set partition_inset  2.0
-set partition_blocked_layers {Metal2 Metal3 Metal4 Metal5}
+set partition_blocked_layers {Metal2 Metal3 Metal4}
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The bank pin channels and the crossbar band need every track of
