@@ -178,7 +178,72 @@ The incremental global route of the ECO round ended with 26 gcell edges
 over their adjusted capacity by 26 tracks in all, each within the raw
 capacity, and the router then finished without a violation.
 
-5. Not checked
+5. Lane inputs in shift and routing over the partitions
+=======================================================
+
+Layout T5 left three misses besides the rule deck's two M4.e markers.
+The lane skew report gave 0.675 to 0.725 ns at the slow corner, flat
+timing read ``scan_out[4]`` 0.055 ns short, and the grid-current check
+could not match the banks' pins. The lane paths each held about 4 ns of
+delay cells at the slow corner, for example::
+
+    6.514 v lane0_data[4] (in)
+    7.162 v input12281/X (sg13g2_dlygate4sd3_1)
+    ...   six more sg13g2_dlygate4sd3_1 and one sg13g2_dlygate4sd1_1
+   11.373 v g_lane[0].u_capture.capture_data[4]$_DFF_P_/D
+
+The cells came from hold repair in the shift mode, which timed the lane
+pins against ``core_clk`` at the pin with a hold of 0 ns, while the lane
+flops there run on the core tree. In shift no scan flop takes its data
+input, so the shift procedure now holds the lane inputs at 0 and the
+shift constraints set them constant. A partial sign-off run (sdc,
+constrained, exceptions) on T5 passed with them. The tree stage then
+inserted 1,436 hold cells in place of 2,170.
+
+Runs T6 to T8 were built with that change and with routing obstructions
+over the partitions, 2 um inside each outline. The figures below come
+from partial sign-off runs (slack, clocks, electrical, routing, antenna,
+and drc alone on T6) and from the project's flat timing and lane skew
+checks on sign-off's parasitics.
+
+==========================  ===========  ===========  ===========  ===========
+Figure                      T5           T6           T7           T8
+==========================  ===========  ===========  ===========  ===========
+blocked over partitions     none         Metal2-5     Metal2-5     Metal2-4
+setup, sign-off (ns)        +0.021       +0.062       +0.063       +0.127
+hold, sign-off (ns)         +0.082       +0.079       +0.079       +0.088
+flat setup (ns)             -0.055       -0.015       -0.015       +0.090
+flat hold (ns)              --           +0.063       +0.063       +0.075
+lane spread, slow (ns)      0.675-0.725  0.040-0.385  0.040-0.385  0.036-0.361
+partition clock pins (ns)   1.331-1.404  1.449-1.512  1.449-1.512  1.352-1.411
+rule deck markers           2 (M4.e)     0            --           see sign-off
+==========================  ===========  ===========  ===========  ===========
+
+In T6 the clock trunk to the partitions went round them, and their
+clock pins came 0.11 ns later after routing (1.91 to 2.02 ns at global
+route, against 1.56 to 1.59 in T5). Flat timing then read the scan
+outputs 0.015 ns short::
+
+    3.159 ^ u_engine0/u_lms.output_line[12][2]$_DFF_P_/CLK
+    3.568 ^ u_engine0/u_lms.output_line[12][2]$_DFF_P_/Q
+    3.738 ^ u_engine0/scan_out_buffer_scan_out_1/X (sg13g2_buf_8)
+    3.897 ^ output12415/X (sg13g2_buf_4)
+    3.883   data required time, -0.015 slack (VIOLATED)
+
+T7 sized four output buffers from ``sg13g2_buf_2`` to ``sg13g2_buf_4``,
+which gained nothing, since the delay lies in the wire from the
+partition pin. The rule deck had found only Metal4 markers in T5,
+where 38 mm of top Metal5 also crossed the partitions, so T8 blocks
+only Metal2 to Metal4, the partitions' own routing layers. Its clock
+pins are back at 1.35 to 1.41 ns and flat setup passes with 0.090 ns.
+
+The ECO round of T8 took 64 hold cells off the lane inputs, restored 15
+output buffers from delay cells and padded 17 lane bits. Its
+incremental global route left 40 gcell edges over their adjusted
+capacity by 40 tracks, each with free tracks, and the router finished
+without a violation.
+
+6. Not checked
 ==============
 
 The figures above are the flow's own extraction. The partition views

@@ -70,25 +70,34 @@ them. Area is that of the top's own cells, without the banks and the
 partitions (5,177,453 um^2), and utilization counts all of them over
 the die of 4014.24 x 1882.44 um.
 
-====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
-Run   Engine views    Stage        WNS (ns)  TNS      Hold      Overflow  DRC    Area (um^2)   Util
-====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
-T1    placed          3_2_place    +0.606    0.000    -0.289    --        --     --            --
-T1    placed          5_1_grt      -0.945    -2.464   --        5,249     --     --            --
-T2    routed          4_cts        -0.218    -0.942   +0.080    --        --     735,638       78.3%
-T2    routed          5_1_grt      -0.244    -1.185   +0.080    0         --     754,250       78.5%
-T2    routed          5_2_route    -0.303    -18.604  +0.056    0         0      754,250       78.5%
-T2    routed          6_final      -0.106    -0.222   +0.096    0         0      761,997       78.6%
-T3    final           4_cts        +0.013    0.000    0.000     --        --     740,021       78.3%
-T3    final           5_1_grt      -0.001    -0.001   +0.002    0         --     758,003       78.5%
-T3    final           5_2_route    -0.206    -2.913   -0.063    0         0      758,003       78.5%
-T3    final           6_final      +0.202    0.000    +0.090    0         0      778,116       78.8%
-T4    final           6_final      +0.202    0.000    +0.031    0         0      777,706       78.8%
-T5    final           4_cts        +0.012    0.000    +0.053    --        --     742,998       78.3%
-T5    final           5_1_grt      +0.056    0.000    +0.078    0         --     767,475       78.7%
-T5    final           5_2_route    -0.455    -12.264  +0.005    0         0      767,475       78.7%
-T5    final           6_final      +0.168    0.000    +0.043    0         0      775,784       78.8%
-====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
+====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
+Run   Engine views    Stage        WNS (ns)  TNS        Hold      Overflow  DRC    Area (um^2)   Util
+====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
+T1    placed          3_2_place    +0.606    0.000      -0.289    --        --     --            --
+T1    placed          5_1_grt      -0.945    -2.464     --        5,249     --     --            --
+T2    routed          4_cts        -0.218    -0.942     +0.080    --        --     735,638       78.3%
+T2    routed          5_1_grt      -0.244    -1.185     +0.080    0         --     754,250       78.5%
+T2    routed          5_2_route    -0.303    -18.604    +0.056    0         0      754,250       78.5%
+T2    routed          6_final      -0.106    -0.222     +0.096    0         0      761,997       78.6%
+T3    final           4_cts        +0.013    0.000      0.000     --        --     740,021       78.3%
+T3    final           5_1_grt      -0.001    -0.001     +0.002    0         --     758,003       78.5%
+T3    final           5_2_route    -0.206    -2.913     -0.063    0         0      758,003       78.5%
+T3    final           6_final      +0.202    0.000      +0.090    0         0      778,116       78.8%
+T4    final           6_final      +0.202    0.000      +0.031    0         0      777,706       78.8%
+T5    final           4_cts        +0.012    0.000      +0.053    --        --     742,998       78.3%
+T5    final           5_1_grt      +0.056    0.000      +0.078    0         --     767,475       78.7%
+T5    final           5_2_route    -0.455    -12.264    +0.005    0         0      767,475       78.7%
+T5    final           6_final      +0.168    0.000      +0.043    0         0      775,784       78.8%
+T6    final           4_cts        +0.015    0.000      +0.053    --        --     731,152       78.2%
+T6    final           5_1_grt      -0.343    -5.916     +0.004    0         --     752,840       78.5%
+T6    final           5_2_route    -0.684    -177.303   +0.050    0         0      752,840       78.5%
+T6    final           6_final      +0.102    0.000      +0.038    0         0      757,639       78.5%
+T7    final           6_final      +0.102    0.000      +0.038    0         0      757,662       78.5%
+T8    final           4_cts        +0.015    0.000      +0.053    --        --     731,152       78.2%
+T8    final           5_1_grt      -0.014    -0.038     +0.019    0         --     752,907       78.5%
+T8    final           5_2_route    -0.753    -79.944    +0.038    0         0      752,907       78.5%
+T8    final           6_final      +0.146    0.000      +0.048    0         0      758,858       78.6%
+====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
 
 Run T1 was the trial placement with ideal clocks and the partition's
 routing reserve, whose global route is described in
@@ -103,5 +112,14 @@ sizing of weak drivers in the ECO round. Run T4 repeats the ECO round
 and takes hold cells off the outputs, down to 0.03 ns of hold in the
 flow's view, which explains its lower hold figure. Run T5 hangs the port
 branch 0.2 ns ahead of the core registers' mean arrival and is the
-signed-off layout. The sign-off of T2 and T5 is summarized in
+layout of the first whole sign-off run that failed only on the rule
+deck. The sign-off of T2 and T5 is summarized in
 ``pielinen_sre_signoff.rst``.
+
+Runs T6 to T8 follow the shift constraints that hold the lane inputs
+constant, so the lane paths lose their hold cells, and they keep top
+wires off the partitions. T6 blocks Metal2 to Metal5 over each
+partition, T7 adds the sizing of output buffers in the ECO round, and
+T8 leaves Metal5 open. T8 is the layout that ``make signoff`` rebuilds.
+Utilization is the cells' area over the die, as above. These runs are
+described in ``pielinen_sre_route.rst``, section 5.
