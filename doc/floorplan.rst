@@ -336,7 +336,10 @@ branch about 0.2 ns later at the slow corner than the flow's extraction
 does, and reads the capture hold of the outputs about 0.1 ns better.
 The last timing round therefore takes hold cells off each output with
 less than 0.5 ns of setup slack, down to 0.03 ns of hold slack in the
-flow's own view.
+flow's own view. Where hold repair has sized an output buffer to a delay
+cell, the buffer goes back to ``sg13g2_buf_2`` if the hold slack stays
+above that margin, since the delay cell's slow edge cost ``scan_out``
+0.055 ns of flat setup in layout T5.
 
 10.5 Lane capture window
 ------------------------
@@ -344,8 +347,11 @@ flow's own view.
 Hold repair in the test modes pads the lane inputs unevenly. The last
 timing round on the routed layout takes padding off each lane input as
 far as its hold slack in every mode allows, and then pads the other bits
-of a lane with the smallest delay cell to within 0.45 ns of the lane's
-latest bit.
+of a lane with the smallest delay cell until the earlier of each bit's
+rising and falling arrivals lies within 0.4 ns of the lane's latest
+edge. A bit is padded only while its later edge stays a pad cell's delay
+(0.27 ns) behind the latest one. With the lane inputs constant in shift
+the lane paths carry little padding, and layout T8 padded 17 bits.
 
 11. Routing
 ===========
