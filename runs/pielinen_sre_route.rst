@@ -216,7 +216,7 @@ flat setup (ns)             -0.055       -0.015       -0.015       +0.090
 flat hold (ns)              --           +0.063       +0.063       +0.075
 lane spread, slow (ns)      0.675-0.725  0.040-0.385  0.040-0.385  0.036-0.361
 partition clock pins (ns)   1.331-1.404  1.449-1.512  1.449-1.512  1.352-1.411
-rule deck markers           2 (M4.e)     0            --           see sign-off
+rule deck markers           2 (M4.e)     0            --           0
 ==========================  ===========  ===========  ===========  ===========
 
 In T6 the clock trunk to the partitions went round them, and their

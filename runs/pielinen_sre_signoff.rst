@@ -9,20 +9,111 @@ Sign-off of the top-level layout
 1. Layout
 =========
 
-The layout of run T5 (``build/pielinen_sre/6_final``) was signed off
-with ``signoff run signoff/pielinen_sre.toml -j 12 --record``. It is
-built on the final partition views (``build/replay_engine/abstract``),
-whose own whole run says PASS, and is timed in the func, shift and
-capture modes at the three corners of the kit.
+The layout of run T8 was signed off by ``make signoff`` on a fresh
+clone of commit ``a6eb847``, with an empty home folder and an empty
+``build/``. The target rebuilt the partition and the top from their RTL
+at four threads, ran ``signoff run`` on each level with ``-j 8``, the
+project's own checks of each level and the hand-off views. It ended with
+``signoff: every level gave SIGNOFF PASS and every own check passed``
+at 00:45, 81 minutes after it started.
 
-The run ended in FAIL on a single check, the rule deck, with two
-spacing markers on Metal4 beside a partition. Every other check passed,
-and the Metal4 markers now stand in ``signoff/pending`` as an open item.
+The top is built on the partition views of the same run, whose own
+whole run said PASS, and is timed in the func, shift and capture modes
+at the three corners of the kit. Its final DEF equals that of the
+layout T8 built beside it in the working tree, which the partial runs
+of ``pielinen_sre_route.rst``, section 5, judged.
 
 2. Figures
 ==========
 
-The main figures of the final run are listed below. Slacks are the
+The main figures of the run are listed below. Slacks are the worst over
+the modes at each corner, and clock arrivals are means over the
+registers of a clock at the slow corner.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+setup slack, func, slow/typ/fast       +0.127 / +1.472 / +2.232 ns
+setup slack, shift and capture, slow   +17.498 ns
+hold slack, func and shift             +0.251 / +0.169 / +0.094 ns
+hold slack, capture                    +0.234 / +0.142 / +0.088 ns
+``core_clk`` arrival, slow/typ/fast    2.953 / 1.903 / 1.300 ns
+``core_clk`` skew                      0.535 ns
+port register skew                     0.257 ns (at most 0.5)
+partition flops, flat view             2.780 to 2.895 ns, skew 0.115 ns
+``rx_clk0`` to ``rx_clk3`` arrival     0.827, 1.153, 1.461, 1.617 ns
+lane spread, flat view                 0.036, 0.071, 0.334, 0.361 ns (at most 0.6)
+clock pin slew, typical                66.0 ps
+router and rule deck markers           0 and 0
+LVS                                    11 of 11 items clean
+static drop                            1.428 mV (0.119%) on ``VSS``, 1.42 mV on ``VDD``
+power, typical corner                  135.87 mW, of which 106.12 mW in macros
+synthesized cells                      23,119 (7,263 registers)
+placed cells, utilization              39,105, 78.6%
+wire length                            4.51 m, 337,745 vias
+=====================================  ==============================================
+
+The partition flops and the lane spreads are those of the project's
+own flat checks, which read sign-off's netlists and parasitics of both
+levels.
+
+3. Report
+=========
+
+The lines below are taken from the report of the run.
+
+::
+
+    PASS  slack        54 of 54 items passed, 469 s
+    PASS  clocks       27 of 27 items passed, 783 s
+    PASS  electrical   28 of 28 items passed, 464 s
+    PASS  mutants      2 of 2 items passed, 1849 s
+    PASS  drc          3 of 3 items passed, 2300 s
+            note: black boxes, not checked inside: replay_engine (passed in build/signoff/replay_engine/report.json)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          11 of 11 items passed, 2986 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pielinen_sre: 31 passed; not applicable: frozen, rebuilt, faults
+
+The checks lock, design, size, structure, bench, placement, antenna,
+grid, crossings, equiv, coverage, parasitics, corners, macros, rtl,
+gatesim, exceptions, constrained, power, sdc, ir, routing and goals
+passed as well. The record check compared the run with the figures that
+a partial run on T8 had written to ``runs/signoff.csv``. The project's
+own checks after the run gave the results below.
+
+==============================  =======  ==========================================
+Check                           Result   Note
+==============================  =======  ==========================================
+scan shift                      PASS     12 chains, 0 wrong bits
+four-state reset                PASS     0 unknown cycles in 996 watched
+flat timing                     PASS     setup +0.090 ns (``scan_out[7]``), hold
+                                         +0.075 ns
+clock trees                     PASS     lane spread 0.036 to 0.361 ns at slow
+channels                        PASS     29.76 um between the partitions
+IR split                        PASS     0.212% on ``VDD`` over both levels
+grid currents                   PASS     worst 0.48 mA/um on a partition's Metal5
+                                         pin, 0 segments unmatched
+==============================  =======  ==========================================
+
+4. Earlier runs
+===============
+
+4.1 Run T5
+----------
+
+The layout of run T5 (commit ``79eb39b``) was judged with
+``signoff run signoff/pielinen_sre.toml -j 12 --record`` in the working
+tree. It was built on the partition views of run 8, whose own whole run
+said PASS.
+
+The run ended in FAIL on a single check, the rule deck, with two
+spacing markers on Metal4 beside a partition. Every other check passed,
+and the Metal4 markers stood in ``signoff/pending`` until layout T8.
+
+The main figures of the run are listed below. Slacks are the
 worst over the modes at each corner, and clock arrivals are means over
 the registers of a clock at the slow corner.
 
@@ -56,10 +147,8 @@ The partition flops and the lane spreads are those of the project's
 own flat checks (``make checks-pielinen_sre``), which read sign-off's
 netlists and parasitics of both levels.
 
-3. Report
-=========
 
-The lines below are taken from the report of the final run.
+The lines below are taken from its report.
 
 ::
 
@@ -97,10 +186,7 @@ grid currents                   FAIL     banks' Metal4 pins unmatched, all match
                                          segments within their limits
 ==============================  =======  ==========================================
 
-4. Earlier runs
-===============
-
-4.1 Run T2
+4.2 Run T2
 ----------
 
 The layout of run T2 was first judged with ``--only slack,electrical``.
@@ -153,7 +239,7 @@ markers in each strip of one tiling, none of them at the place of a
 marker of the other tiling, which makes them edge markers that the
 check leaves out.
 
-4.2 Crossbar path
+4.3 Crossbar path
 -----------------
 
 The crossbar path of T2 runs through an ``and2_2`` on 230 fF, a
@@ -182,7 +268,7 @@ which reads this path 0.1 ns worse than sign-off does. On T3 to T5 the
 round sized 28 to 53 drivers, and sign-off's setup item no longer
 names a crossbar path.
 
-4.3 Partition scan outputs
+4.4 Partition scan outputs
 --------------------------
 
 The partition now ends each chain on a flop beside its ``scan_out`` pin,
@@ -191,7 +277,7 @@ to 2.45 ns to 1.84 to 1.90 ns at the slow corner. With the partition
 pins clocked at 1.33 to 1.40 ns, ``scan_out[4]`` ends with +0.021 ns
 in T5, the worst output of the func mode.
 
-4.4 Link outputs and the port branch
+4.5 Link outputs and the port branch
 ------------------------------------
 
 The first sign-off of T3 met the partitions' scan outputs and the
@@ -221,7 +307,7 @@ T4     +0.057 ns                     +0.102 ns    0.572 ns
 T5     +0.021 ns (``scan_out[4]``)   +0.082 ns    0.267 ns
 =====  ============================  ===========  ==================
 
-4.5 Metal4 spacing beside the partitions
+4.6 Metal4 spacing beside the partitions
 ----------------------------------------
 
 The two markers of the rule deck lie inside ``u_engine0``, between a top
@@ -263,27 +349,27 @@ late rising arrival. Read with sign-off's extraction rules, the flat
 setup of ``scan_out`` rose to +0.165 ns, and the lane spreads of lanes 0
 to 2 fell to 0.52 to 0.57 ns. Lane 3 stayed at 0.716 ns, because two of
 its bits arrive late on the falling edge. The routing trials padded on
-both edges to 0.4 ns instead, which padded lane 2 too far, so the lane
-padding still has to be settled.
+both edges to 0.4 ns instead, which padded lane 2 too far. Layouts T6
+to T8 took up the obstructions and the restored buffers, and the shift
+constraints that took the hold cells out of the lane paths settled the
+lane padding (``pielinen_sre_route.rst``, section 5).
 
 5. Open and unchecked
 =====================
 
-The open items are listed below. Each stands in ``signoff/pending``.
+The open items are listed below. Each stands in ``signoff/pending``
+under a key of the project's own, since sign-off does not judge it.
 
 ======================  ==================================================
 Item                    Cause
 ======================  ==================================================
-``drc:rule/M4.e``       top Metal4 wires 0.215 and 0.225 um from wide
-                        shapes inside ``u_engine0``, section 4.5
-flat timing             ``scan_out[4]`` misses by 0.055 ns flat, because
-                        hold repair sized its output buffer to a delay
-                        cell
-lane spread             the ECO pads each lane on its late rising arrival
-                        alone, and the check counts both edges
-grid currents           the check has no shapes for the banks' own pins
+metal density           neither level has fill, and the kit's density
+                        rules fail on both (``pielinen_sre_antenna_density.rst``)
+planned cell counts     the locked limits plan twice the requirements'
+                        cell counts, and are kept unchanged
 ======================  ==================================================
 
-The layout has not been signed off with the fixes of section 4.5, and the
-stricter antenna deck of the kit was not run on its GDS. Metal density
-was not checked, because the top carries no fill of its own.
+The stricter antenna deck of the kit was run on layout T5 and the
+partition's run 8 and found no marker; it was not run again on T8,
+whose partition pins carry the same diodes. The kit's extra rules were
+left out of the top's rule deck run, as the configuration states.

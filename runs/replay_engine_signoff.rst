@@ -64,11 +64,31 @@ code of a job word. They are listed under ``[[allow]]`` in
 meaning from its place in the job. The run took 25 minutes and renewed
 ``runs/signoff.csv``.
 
-4. Unchecked
+4. Clean checkout
+=================
+
+``make signoff`` was run on a fresh clone of commit ``a6eb847``, with an
+empty home folder and an empty ``build/``. It rebuilt the partition from
+its RTL at four threads and ran the whole sign-off with ``-j 8``::
+
+    PASS  lvs          9 of 9 items passed, 416 s
+    PASS  drc          3 of 3 items passed, 1105 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS replay_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+Its figures equal those of run 8 (setup +0.300 ns, hold +0.106 ns,
+23,831 synthesized cells, 20,624 bench cycles), and the record check
+found every main figure within 2% of ``runs/signoff.csv``. The
+partition's own checks (scan shift, utilization 60.7%, grid currents)
+passed after it. An earlier clone of commit ``a267b2c`` had given the
+same verdict before its run was stopped at the top's layout.
+
+5. Unchecked
 ============
 
-Metal density was not checked, because the partition carries no metal
-fill of its own. The timing views given to the top are not compared with
+Metal density was not checked by sign-off, because the partition carries
+no metal fill of its own. The kit's density rules, run apart, fail on it
+(``pielinen_sre_antenna_density.rst``). The timing views given to the top are not compared with
 the layout by sign-off, and the equivalence and RTL checks leave the
 scan outputs out, so scan shift is checked by
 ``make checks-scan-replay_engine`` alone.
