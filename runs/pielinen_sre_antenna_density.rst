@@ -47,6 +47,7 @@ strict antenna                     T5          53 min 24 s   3.5 GB
 strict antenna, limit set to 50    run 8       13 min 12 s   1.5 GB
 density                            run 8       3 min 3 s     0.8 GB
 density                            T5          39 min 4 s    2.1 GB
+strict antenna                     T8          44 min 27 s   3.5 GB
 =================================  ==========  ============  ===========
 
 Every run ended with exit code 0 and wrote its report.
@@ -61,7 +62,9 @@ the same for both reports::
     strict_antenna: 0 markers over a ratio of 220 or of another rule
 
 No marker lies above 220, so none lies on a net that crosses a
-partition's edge. The top run covers the partitions' own nets and the
+partition's edge. The top's layout T8 (commit ``a6eb847``, the layout
+of the clean-checkout sign-off) was run through
+``scripts/strict_antenna.sh`` later and gave the same last line. The top run covers the partitions' own nets and the
 top's 625 ``sg13g2_antennanp`` diodes, which stand beside the partition
 inputs and beside the gates that partition outputs drive.
 

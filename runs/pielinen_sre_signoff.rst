@@ -369,7 +369,6 @@ planned cell counts     the locked limits plan twice the requirements'
                         cell counts, and are kept unchanged
 ======================  ==================================================
 
-The stricter antenna deck of the kit was run on layout T5 and the
-partition's run 8 and found no marker; it was not run again on T8,
-whose partition pins carry the same diodes. The kit's extra rules were
+The stricter antenna deck of the kit found no marker on layout T8, on
+layout T5 or on the partition's run 8. The kit's extra rules were
 left out of the top's rule deck run, as the configuration states.
