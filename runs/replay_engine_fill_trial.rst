@@ -52,8 +52,9 @@ Each rule set ran in one session of the layout tool at four threads::
 ``density_fill`` took 0.3 s with the platform's rules and 0.7 s with the
 others, the whole session about a second. The GDS was merged as
 ``flow/lib/gds.py`` does it, in about 12 s. The kit's density deck took
-167 to 208 s at four threads, and the back-end part of the main deck 262
-to 310 s at one thread. The shapes added to each layer are listed below.
+167 to 208 s at four threads, the back-end part of the main deck 262
+to 310 s at one thread, and the cut-down fill rules of the extra deck
+12 s. The shapes added to each layer are listed below.
 
 ==========  ================  ================  ================
 Layer       Platform          Kit minimum       Nine sizes
@@ -155,7 +156,12 @@ test layout with a 0.8 um wide Metal2 fill 0.3 um from another and two
 TopMetal1 fills 2 um apart, where it marked M2Fil.a1, M2Fil.b and
 TM1Fil.b once each. The rest of the extra deck reads no fill layer.
 
-EXTRA_DECK_RESULT
+The whole extra deck was started once on the kit-minimum layout, in
+deep mode at four threads, since sign-off's way of splitting it into
+six single-threaded parts takes about an hour of processor time on the
+partition. It had written no report after 46 minutes and was stopped,
+so the extra deck as a whole has no result on any filled layout and
+counts as failed here.
 
 6. Layers and places the fill does not reach
 ============================================
@@ -200,7 +206,8 @@ A fill step in the flow would need the following.
 ==============
 
 The front-end part of the main deck was not run on the filled layouts,
-since fill adds no front-end layer. Timing with fill was not checked,
+since fill adds no front-end layer, and the extra deck did not finish
+(section 5). Timing with fill was not checked,
 and the kit minimum brings fill to 0.42 um of signal wires, which adds
 coupling that the flow's extraction does not see. LVS with fill and
 sign-off's comparison of a filled GDS with its database were not run.

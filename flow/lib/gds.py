@@ -50,7 +50,9 @@ for cell in list(layout.top_cells()):
 
 empty = sorted(name for name in placed if layout.cell(name).is_empty())
 if empty:
-    sys.exit("gds: no layout for " + " ".join(empty))
+    # KLayout ends a script that calls sys.exit with code 0, so an
+    # exception is raised to fail the make recipe.
+    raise RuntimeError("gds: no layout for " + " ".join(empty))
 
 # ----------------------------------------------------------------------
 # Layers
