@@ -23,27 +23,36 @@ datasheet.
 2. Levels and sizes
 ===================
 
-The block has two levels. They are listed below with the size planned
-from the requirements and the size of the first synthesis.
+The block has two levels. They are listed below with the first
+estimate from the requirements, the planned size at RTL freeze and the
+outline, which is fixed at RTL freeze.
 
-===========  ==================  ===============================  ===========  ============  ==========================================
-Level        Module              Instances                        Planned      Synthesized   Memories
-===========  ==================  ===============================  ===========  ============  ==========================================
-top          ``pielinen_sre``    1                                15,000       22,667        16 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each  23,544 each   none
-===========  ==================  ===============================  ===========  ============  ==========================================
+===========  ==================  ===============================  ===========  ============  =======================  ==========================================
+Level        Module              Instances                        Estimate     Planned       Outline                  Memories
+===========  ==================  ===============================  ===========  ============  =======================  ==========================================
+top          ``pielinen_sre``    1                                15,000       23,119        4014.24 x 1882.44 um     16 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each  23,831 each   966.24 x 718.20 um       none
+===========  ==================  ===============================  ===========  ============  =======================  ==========================================
 
-The synthesized counts are the own cells of each level at the slow
-corner, before scan and repair. The equalizer length ``EQ_TAPS`` is a
-parameter of ``replay_engine`` with its default set in the RTL, because
-the top instantiates the partition without an override. Every value
-from 8 to 14 serves the equalizer. Each tap costs about 1,500 cells, so
-even 8 taps lie 38% above the planned 17,000. ``EQ_TAPS`` is therefore
-8, the value nearest the plan, and the planned sizes are corrected to
-the counts above instead of adding or removing function. The counts of
-every value are recorded under ``runs/``. The top's own logic is 51%
-above its estimate, mostly in the four packers (5,071 cells), the
-crossbar (4,687) and the lane capture units (4,647).
+The planned sizes are the own cells of each level in the synthesized
+netlist that sign-off read at RTL freeze (commit ``3791d70``), scan
+flops included and before repair. The estimates were wrong for the
+complete design with the equalizer at its smallest legal length. The
+equalizer length ``EQ_TAPS`` is a parameter of ``replay_engine`` with
+its default set in the RTL, because the top instantiates the partition
+without an override. Every value from 8 to 14 serves the equalizer.
+Each tap costs about 1,500 cells, so even 8 taps lie 38% above the
+estimate of 17,000. ``EQ_TAPS`` is therefore 8, and the planned sizes
+are corrected to the counts above instead of adding or removing
+function. The counts of every value are recorded under ``runs/``. The
+top's own logic is about 51% above its estimate, mostly in the four
+packers (5,071 cells), the crossbar (4,687) and the lane capture units
+(4,647).
+
+The specification's cell limits of 34,000 for the partition and 30,000
+for the top are ceilings at twice the estimates, and both levels lie
+well inside them. Its outline limits are the die areas above (693,954
+and 7,556,566 um2), and every later layout must stay inside them.
 
 3. Clocks, modes and resets
 ===========================
@@ -245,7 +254,7 @@ in four bands: the south band with every signal pin, the partition row,
 the crossbar band and the bank row. The derivation of every band, channel
 and margin is given in the floorplan datasheet. The partition outline
 follows from its cell area at 58% utilization, as the flow datasheet
-derives.
+derives. Both outlines are fixed at RTL freeze (section 2).
 
 11. Sign-off
 ============

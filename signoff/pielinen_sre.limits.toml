@@ -36,6 +36,16 @@ against = "pin"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# scan ports in functional mode: no transfer, timed in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+against = "pin"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # command link, result link and reset, on core_clk at the pin
 [[timing.port]]
 name = "*"
@@ -66,3 +76,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 21000
+
+# outline fixed at RTL freeze: 4014.24 x 1882.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 7556566

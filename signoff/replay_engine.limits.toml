@@ -24,3 +24,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+# outline fixed at RTL freeze: 966.24 x 718.20 um, 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 693954
