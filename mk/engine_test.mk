@@ -3,6 +3,7 @@
 # ======================================================================
 
 ENGINE_BUILD   ?= build/engine
+ENGINE_JOBS    ?= 4
 ENGINE_RTL     := rtl/clock_gate.sv \
                   rtl/engine_job_receiver.sv \
                   rtl/engine_track_control.sv \
@@ -28,7 +29,7 @@ test-engine: $(ENGINE_BUILD)/tb/Vreplay_engine_tb
 
 $(ENGINE_BUILD)/tb/Vreplay_engine_tb: $(ENGINE_RTL) $(ENGINE_TB)
 	mkdir -p $(ENGINE_BUILD)/tb
-	verilator --binary --timing --assert -Wno-fatal -O2 --top-module replay_engine_tb \
+	verilator --binary --timing --assert -Wno-fatal -O2 -j $(ENGINE_JOBS) --top-module replay_engine_tb \
 	  -Mdir $(ENGINE_BUILD)/tb $(ENGINE_TB) $(ENGINE_RTL) > $(ENGINE_BUILD)/tb/build.log 2>&1 \
 	  || (tail -40 $(ENGINE_BUILD)/tb/build.log; false)
 
