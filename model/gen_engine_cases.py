@@ -31,6 +31,12 @@ DEFAULT_LMS_STEP = 8
 DEFAULT_ERR_LIMIT = 16
 SINC_HALF = 8
 
+# With TAP_INIT[5] at -8.0 and LMS_STEP 2, tap 5 of the clamp cases'
+# first track is on its lower clamp, or reaches it with the step in the
+# update stage, from step 2,194 to 2,207. An abort in that span freezes
+# the step, which the clear of the next track must override.
+CLAMP_ABORTS = (2200, 2204)
+
 
 def default_taps():
     taps = [0] * 14
@@ -164,6 +170,9 @@ def main():
     os.makedirs(folder, exist_ok=True)
 
     odd_taps = [3, -6, 10, -24, 0x0F0, 40, -18, 8, -4, 2, 1, -1, 5, -3]
+    clamp_taps = default_taps()
+    clamp_taps[5] = 0x800
+    clamp_signal = dict(seed=120, delay=0.3, ppm=100.0, noise=0.8)
     names = [
         write_case(folder, taps, "c01_clean", [Job(3, 1, dict(seed=101))]),
         write_case(folder, taps, "c02_timing", [Job(7, 2, dict(seed=102, delay=0.35, ppm=350.0, noise=1.2))],
@@ -182,6 +191,11 @@ def main():
         write_case(folder, taps, "c07_back_to_back", [Job(t, 4, dict(seed=110 + t, delay=0.05 * t, noise=0.8))
                                                 for t in (1, 5, 9, 13)]),
     ]
+    for number, cut in enumerate(CLAMP_ABORTS):
+        names.append(write_case(folder, taps, "c%02d_clamp_abort_%d" % (8 + number, cut),
+                                [Job(2, 1, clamp_signal, lms_step=2, taps=clamp_taps),
+                                 Job(3, 1, dict(seed=121, noise=0.8))],
+                                abort_mode=1, abort_at=cut))
 
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in names:
