@@ -26,11 +26,18 @@ endef
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
+# Warnings that a constraint file may give without stopping a stage.
+# STA-3793: the functional mode holds scan_en at 0, which reaches the
+# partitions' scan_en pins; their timing models are written with it free,
+# and only shift arcs hang on it, which the shift mode times.
+PNR_SDC_WARNINGS_ALLOWED := STA-3793
+
 # $(call pnr_step,SCRIPT,RESULTS_DIR,SDC,LOG_NAME,EXTRA_ENVIRONMENT)
 define pnr_step
 	@mkdir -p $(2)/logs
 	@echo "layout     $(4)"
-	@RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2))/reports SDC_FILE=$(abspath $(3)) $(5) \
+	@RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2))/reports SDC_FILE=$(abspath $(3)) \
+	  SDC_WARNINGS_ALLOWED="$(PNR_SDC_WARNINGS_ALLOWED)" $(5) \
 	  $(PNR) -threads $(THREADS) -exit $(1) > $(2)/logs/$(4).log 2>&1 \
 	  || { tail -30 $(2)/logs/$(4).log; exit 1; }
 endef
