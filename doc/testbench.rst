@@ -181,6 +181,32 @@ follows from the 4-word status queue and its 2-entry margin. The upper
 bound only limits the words that the result link can hold beyond the
 queue.
 
+4.1 Engine unit cases for mutants
+---------------------------------
+
+The engine unit test (replay engine datasheet, section 13) holds two
+cases written for the mutant survivors of section 6.3. Both abort a
+track whose tap 5 starts at -8.0 (``TAP_INIT[5]`` = 0x800) with
+``LMS_STEP`` 2 and then run a whole track with the default taps. From
+step 2,194 to 2,207 of the first track, tap 5 lies on its lower clamp or
+reaches it with a negative step in the update stage, so the abort leaves
+that step pending when the next track's init cycle clears the
+accumulators. They are listed below with their results on the RTL.
+
+=========================  ==========  ========================================================
+Case                       Abort at A  Result
+=========================  ==========  ========================================================
+``c08_clamp_abort_2200``   2,200       fails on the RTL, see section 6.4
+``c09_clamp_abort_2204``   2,204       passes, and fails on the mutant "LMS tap 5 clamp at the
+                                       clear" (321 of 465 words differ)
+=========================  ==========  ========================================================
+
+Both are written by ``model/gen_engine_cases.py``. In ``make
+test-engine`` the simulation of the nine cases took 0.19 s on commit
+``4f1818d``, against 0.14 s for the seven before on commit ``3aafbd3``,
+and the Verilator build 10 s to 14 s on 4 jobs, so the time of
+continuous integration is unchanged.
+
 5. Crossing simulation
 ======================
 
@@ -242,7 +268,12 @@ Module                    Code                                Reason
 6.3 Mutants
 -----------
 
-The mutant draws catch the fractions below.
+Both sign-off configurations draw their mutants against the top-level
+testbench. The partition's draw runs it with the engine under test as
+``dut.u_engine0``, and the engine unit test takes part in neither draw.
+The sign-off mutant runs of 2026-12-21 on commit ``4f1818d``
+(``--only mutants``, 4 cores) catch the fractions below. They took
+655 s at the top and 240 s for the partition.
 
 ==================  ================  ================
 Level               All (bar 26)      Control (bar 14)
@@ -251,22 +282,61 @@ Level               All (bar 26)      Control (bar 14)
 ``replay_engine``   27 of 30          19 of 20
 ==================  ================  ================
 
-The surviving mutants are listed below with the reason that no run
-shows them at the block's ports.
+The surviving mutants of those runs are listed below with the test that
+catches each, or the reason why no input sequence shows it where a check
+can look. Edges are datapath edges as numbered in the replay engine
+datasheet, section 10. Edge k steps sample k, and the edge of the init
+cycle, which clears the datapath, comes just before edge 0.
 
-==================================  ================================================================
-Mutant                              Reason it is not seen
-==================================  ================================================================
-overrange count, bit 13             a track counts at most 1,024 overrange half words
-interpolator clamp at 255           the sample never exceeds 160 in magnitude
-bit packer, clear of held bits      every held bit is rewritten before the word that uses it
-engine release at once              the top holds every engine input at rest until its own release
-LMS tap 5 clamp at the clear        needs a tap at -8.0 frozen by an ``ABORT`` during an update
-equalizer line, clear of entry 4    the kept sample leaves the line before the first valid error
-result word at reset, bit 5         the top reads the engine's word only while it is valid
-LMS line at the clear (two)         the line is refilled before the first valid error uses it
-bank address while not requesting   the banks read the address only with a request
-==================================  ================================================================
+==================================  =========  ===============================================================
+Mutant                              Draw       Caught by, or the reason it is not seen
+==================================  =========  ===============================================================
+overrange count, bit 13             top        none: the count restarts at every init cycle, and a track has
+                                               512 words of two half words, so it never exceeds 1,024
+interpolator clamp at 255           top        none: 6-bit samples through the cubic weights give at most 160
+                                               in magnitude
+bit packer, clear of held bits      top        none: the clear resets the bit count, so the 15 held bits of a
+                                               word are written again at counts 0 to 14 before its push, and
+                                               the flush words do not use them
+engine release at once              top        none: the top's own logic stays in reset 20 cycles longer and
+                                               holds ``job_valid``, ``job_abort``, ``out_credit`` and
+                                               ``rd_valid`` low, the engines read their data inputs only with
+                                               these, and one reset cycle sets every engine register that has
+                                               a reset
+LMS tap 5 clamp at the clear        top        engine unit case ``c09_clamp_abort_2204`` (section 4.1); no
+                                               top-level run aborts a track with a tap on its clamp
+equalizer line, clear of entry 4    top        none: the kept sample is in the FIR products only at edges 0
+                                               to 2, ahead of sample 0's at edge 5, and leaves the LMS line at
+                                               edge 24, ahead of the first valid LMS product at edge 27
+result word at reset, bit 5         engine     none: ``out_data`` differs only from reset to the first word,
+                                               while ``out_valid`` is low, where the interface datasheet
+                                               (section 8.2) gives it no value and the top does not read it
+LMS line at the clear (two)         engine     none: every cleared entry of the 22-entry line has been shifted
+                                               out by edge 21, and the first valid LMS product is taken at
+                                               edge 27
+bank address while not requesting   engine     none: ``rd_addr`` differs only while ``rd_req`` is low, where
+                                               the banks do not read it (interface datasheet, section 8.4)
+==================================  =========  ===============================================================
+
+Every survivor but the engine release was also applied by hand to a
+copy of the RTL and run through the nine unit cases on commit
+``4f1818d``. Besides ``c08``, which fails on the RTL as well, only the
+tap 5 mutant fails a case (``c09``).
+
+6.4 Misses
+----------
+
+One unit case fails on the RTL. It stays in the test, so ``make
+test-engine`` fails until the design is changed.
+
+``c08_clamp_abort_2200`` aborts at A = 2,200, which is 16w + 56 for
+``DATA`` word w = 134. The packer holds that word complete in the abort
+cycle, and the replay engine datasheet (section 9) leaves it out of the
+words sent. The abort stops the datapath with the push still pending.
+The init cycle of the engine's next track runs the datapath again and
+sends the word (0x084030C0, track 2, pass 1) after the trailer of its
+track, as word 139 of the case. The interface datasheet (section 6.2)
+makes the trailer the last word of a track.
 
 7. Files and targets
 ====================
