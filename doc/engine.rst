@@ -269,6 +269,10 @@ METRIC 3   I(max(0, A - 7))
 TRAILER    slips of steps 0 to A-1
 =========  =====================================================
 
+A word completed in the abort cycle itself (A = 16w + 56) is not sent.
+The next track's init cycle clears the packer and the detector, and the
+result stage takes no data word in that cycle.
+
 An abort while no track runs (also while a pending job waits for its
 words) sends one trailer 0x80030000. The pending job, the buffer and any
 word captured together with the abort are dropped, and one job credit
@@ -346,17 +350,19 @@ with random back-pressure, and compares every result word. It reads the
 front-end step counter to place the abort of the abort case. The cases
 are listed below.
 
-====================  ===============================================================
-Case                  Content
-====================  ===============================================================
-``c01_clean``         clean signal, default seed and taps
-``c02_timing``        noise, 0.35 sample offset, +350 ppm, back-pressure
-``c03_flags``         dropouts and overrange, back-pressure
-``c04_seed_taps``     seed 0x80FB39, odd taps, LMS_STEP 6, ERR_LIMIT 40, back-pressure
-``c05_abort``         abort at A = 2,999, then a whole track
-``c06_idle_abort``    abort with no job, then a whole track
-``c07_back_to_back``  four tracks back to back, prints the cycles
-====================  ===============================================================
+========================  ===============================================================
+Case                      Content
+========================  ===============================================================
+``c01_clean``             clean signal, default seed and taps
+``c02_timing``            noise, 0.35 sample offset, +350 ppm, back-pressure
+``c03_flags``             dropouts and overrange, back-pressure
+``c04_seed_taps``         seed 0x80FB39, odd taps, LMS_STEP 6, ERR_LIMIT 40, back-pressure
+``c05_abort``             abort at A = 2,999, then a whole track
+``c06_idle_abort``        abort with no job, then a whole track
+``c07_back_to_back``      four tracks back to back, prints the cycles
+``c08_clamp_abort_2200``  tap 5 from -8.0, LMS_STEP 2, abort at A = 2,200, a word complete
+``c09_clamp_abort_2204``  as ``c08``, abort at A = 2,204 with tap 5 on its lower clamp
+========================  ===============================================================
 
 The cases are generated for the default ``EQ_TAPS`` and must be written
 again when it changes.

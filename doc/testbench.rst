@@ -196,7 +196,8 @@ accumulators. They are listed below with their results on the RTL.
 =========================  ==========  ========================================================
 Case                       Abort at A  Result
 =========================  ==========  ========================================================
-``c08_clamp_abort_2200``   2,200       fails on the RTL, see section 6.4
+``c08_clamp_abort_2200``   2,200       failed on the RTL of ``3791d70``, passes since the fix of
+                                       section 6.4
 ``c09_clamp_abort_2204``   2,204       passes, and fails on the mutant "LMS tap 5 clamp at the
                                        clear" (321 of 465 words differ)
 =========================  ==========  ========================================================
@@ -320,23 +321,28 @@ bank address while not requesting   engine     none: ``rd_addr`` differs only wh
 
 Every survivor but the engine release was also applied by hand to a
 copy of the RTL and run through the nine unit cases on commit
-``4f1818d``. Besides ``c08``, which fails on the RTL as well, only the
+``4f1818d``. Besides ``c08``, which failed on that RTL as well, only the
 tap 5 mutant fails a case (``c09``).
 
-6.4 Misses
-----------
+6.4 Fault found by a unit case
+------------------------------
 
-One unit case fails on the RTL. It stays in the test, so ``make
-test-engine`` fails until the design is changed.
+``c08_clamp_abort_2200`` failed on the frozen RTL (commit ``3791d70``).
+It aborts at A = 2,200, which is 16w + 56 for ``DATA`` word w = 134.
+The packer holds that word complete in the abort cycle, and the replay
+engine datasheet (section 9) leaves it out of the words sent. The abort
+stopped the datapath with the push still pending. The init cycle of the
+engine's next track ran the datapath again and sent the word
+(0x084030C0, track 2, pass 1) after the trailer of its track, as word
+139 of the case. The interface datasheet (section 6.2) makes the
+trailer the last word of a track.
 
-``c08_clamp_abort_2200`` aborts at A = 2,200, which is 16w + 56 for
-``DATA`` word w = 134. The packer holds that word complete in the abort
-cycle, and the replay engine datasheet (section 9) leaves it out of the
-words sent. The abort stops the datapath with the push still pending.
-The init cycle of the engine's next track runs the datapath again and
-sends the word (0x084030C0, track 2, pass 1) after the trailer of its
-track, as word 139 of the case. The interface datasheet (section 6.2)
-makes the trailer the last word of a track.
+The packer is cleared at the end of a track's init cycle, so whatever
+it shows during that cycle is left from the previous track. The result
+stage now takes no data word in a cycle that clears the datapath. A
+pending flush word of an aborted track is dropped the same way. With
+that change every one of the nine unit cases passes (``make
+test-engine``), and the other cases give the same words as before.
 
 7. Files and targets
 ====================

@@ -376,10 +376,12 @@ module replay_engine #(
   logic        result_push;
   logic [31:0] result_word;
 
+  // A track start clears the packer at the end of its cycle, so what the
+  // packer shows in that cycle is left from an aborted track.
   always_comb begin
     result_push = control_push;
     result_word = control_word;
-    if (datapath_enable && data_push) begin
+    if (datapath_enable && data_push && !datapath_clear) begin
       result_push = 1'b1;
       result_word = {2'd0, active_track, active_pass, 6'd0, data_bits};
     end
