@@ -1,77 +1,579 @@
 .. =====================================================================
-.. integration.rst  Notes for chip integration
+.. integration.rst  Pielinen-SRE integration datasheet
 .. =====================================================================
 
-==============================
-Pielinen-SRE integration notes
-==============================
+==================================
+Pielinen-SRE integration datasheet
+==================================
 
-1. Hand-off views
+1. Design
+=========
+
+Pielinen-SRE is handed to chip integration as one hard block,
+``pielinen_sre``, which holds 16 SRAM banks and four instances of the
+hardened partition ``replay_engine``. The chip places the block, joins
+its grid, routes its south-edge pins and times it from the views of
+section 2. The partition's views are handed off as well, so that the
+block can be timed or checked flat.
+
+Every figure below names the run that produced it. Unless stated
+otherwise, the top's figures are those of layout T8, signed off by
+``make signoff`` on a fresh clone of commit ``a6eb847``, and the
+partition's those of its layout run 8, which the same sign-off
+reproduced. The figures will be refreshed from the final run, and each
+stands in a table to be found easily.
+
+2. Hand-off views
 =================
 
-The block is handed to chip integration as the views listed below. Each
-is rebuilt by ``make`` from the repository and is never committed.
+2.1 Files
+---------
 
-==========================================  ==================================================
-View                                        Path after ``make handoff``
-==========================================  ==================================================
-GDS of the top, partitions merged           ``build/handoff/pielinen_sre.gds``
-Abstract LEF of the top                     ``build/handoff/pielinen_sre.lef``
-Liberty of the top, slow, typical, fast     ``build/handoff/pielinen_sre_<corner>.lib``
-Final netlist                               ``build/handoff/pielinen_sre.v``
-Parasitics, slow and fast                   ``build/handoff/pielinen_sre_<corner>.spef``
-Constraints by mode                         ``constraints/pielinen_sre_<mode>.sdc``
-GDS, LEF and Liberty of ``replay_engine``   ``build/handoff/replay_engine.*``
-Per-lane skew report                        ``build/handoff/lane_skew.rpt``
-==========================================  ==================================================
+``make handoff`` builds both levels to GDS and views and then writes
+the files below into ``build/handoff/``. ``make handoff-views`` writes
+them from the layouts and sign-off runs at hand without building. LEVEL
+is ``pielinen_sre`` or ``replay_engine``, CORNER one of
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
-2. Placement in the chip
+==============================  ======================================  ============================================
+File                            Contents                                Source
+==============================  ======================================  ============================================
+``LEVEL.gds``                   layout, the top with its partitions     ``build/LEVEL/6_final.gds``
+                                and banks merged
+``LEVEL.lef``                   abstract LEF                            ``build/pielinen_sre/views``,
+                                                                        ``build/replay_engine/abstract``
+``LEVEL_CORNER.lib``            timing view of one corner               as the LEF
+``LEVEL.v``                     final netlist                           ``build/signoff/LEVEL/layout/final.v``
+``LEVEL_CORNER.spef``           parasitics of one corner                ``build/signoff/LEVEL/parasitics``
+``pielinen_sre_MODE.sdc``       constraints of func, shift, capture     ``constraints/pielinen_sre_MODE.sdc``,
+                                                                        values written out
+``replay_engine_MODE.sdc``      constraints of func and shift           ``constraints/replay_engine_MODE.sdc``,
+                                                                        values written out
+``lane_skew_slow.rpt``,         lane capture window, pin by pin, at     ``build/checks/pielinen_sre/flat``
+``lane_skew_fast.rpt``          the slow and the fast corner
+``sources.tsv``                 source of every file above
+``SHA256SUMS``                  checksum of every file above
+==============================  ======================================  ============================================
+
+The GDS of each level is named by one variable, ``HANDOFF_GDS_LEVEL``
+in ``mk/handoff.mk``. It will name the filled layout once the flow has
+a fill stage, and sign-off must then read the same file. The netlist
+and the parasitics are those that sign-off wrote from the layout's DEF
+and timed, so they match each other and, through the check of section
+2.3, the layout that is handed off.
+
+Each timing view is written in a layout session that holds only its own
+corner's libraries, from the functional constraints without their
+``set_driving_cell`` lines. The views therefore describe the functional
+mode only. Shift and capture must be timed on the netlist with the
+parasitics and the constraints of that mode.
+
+2.2 Constraints
+---------------
+
+Sign-off read the files in ``constraints/``. The partition's constraints
+and the top's capture constraints source a helper of the sign-off
+command and count port budgets from the mean clock arrival of the
+routed tree, so they cannot be read without that command. Each hand-off
+file is the constraints file that sign-off read, with those budgets
+written out as plain values. Its header names its source.
+
+``scripts/handoff_sdc.tcl`` reads the netlist, the parasitics of all
+three corners and the platform libraries that sign-off times with, reads
+the source constraints, propagates every clock and writes the result
+with ``write_sdc``. A budget counted from the mean arrival then names
+the register nearest that mean at every corner (``-reference_pin``).
+Sign-off picks that register at each corner in a session of its own.
+On the partition of run 8 the two choices moved the worst hold slack
+at the fast corner by 0.8 ps (hand-off session, +0.1048 ns, against
++0.1056 ns at sign-off).
+
+The written file is read back in a session of its own, without the
+helper, and ``scripts/handoff_sdc.py`` judges it by the items below. A
+file that fails is not handed off.
+
+======================  ===========================================================
+Item                    Requirement
+======================  ===========================================================
+``plain/FILE``          every command is an SDC command, every object an object
+                        query, and no variable or procedure is left
+``read/FILE``           read without a warning or an error
+``slack/CHECK/CORNER``  worst and total slack of setup and hold at each corner
+                        equal to those of the source, within 0.001 ns
+``endpoints``           the same slack at every endpoint, setup and hold
+``ports``               the same slack through every port, setup and hold
+======================  ===========================================================
+
+2.3 Hand-off check
+------------------
+
+``scripts/handoff_views.py`` checks the hand-off folder against
+``sources.tsv`` and fails ``make handoff``, naming the view, on any item
+below.
+
+=====================  ===================================================================
+Item                   Requirement
+=====================  ===================================================================
+``view/FILE``          the file is present and not empty
+``signoff/RUN``        the sign-off run of the level gave SIGNOFF PASS
+``judged/FILE``        the GDS, the DEF and the constraints are the files that the run
+                       read, and the partition's GDS, LEF and timing views those that
+                       the top's run read
+``fresh/FILE``         a view or a lane skew report is not older than the layout or the
+                       parasitics it was made from
+``corners/LEVEL``      the mean delay of the timing views falls from slow to typical to
+                       fast, which a view written with another corner's libraries breaks
+=====================  ===================================================================
+
+``make handoff-bad-cases`` runs each check on bad inputs made by
+``tests/cases/handoff_faults.py``: an empty and a missing view, a fast
+timing view copied from the slow one, a GDS that no run read, a written
+SDC with one input budget moved by 0.5 ns, and a source SDC that still
+calls the helper.
+
+3. Outline and placement
 ========================
 
-Every signal pin is on the south edge. The lane groups come first from
-the west, in the pad ring's order with lane 0 at the west end and each
-lane's clock in the middle of its group. Then follow ``core_clk``,
-``rst_n``, the command link, the result link, ``scan_mode``, ``scan_en``
-and the ports of the top's chains 8 to 11, in the format controller's
-pin order. The ports of the partitions' chains 0 to 7 stand apart,
-four below each partition, between and beside the lane groups, because
-a partition's scan output reaches its pin late in the cycle. The lane clocks and their data must be
-routed to the block as matched groups, because the lane skew budget of
-0.6 ns is spent inside the block.
+3.1 Outline
+-----------
 
-The block routes signals up to Metal5. TopMetal1 and TopMetal2 carry its
-power grid, and the chip's grid connects to its TopMetal2 straps.
+The outlines were fixed at RTL freeze. They are listed below.
 
-3. Clocks and resets
-====================
+=================  ===================  ==================  ============  ==============================
+Cell               Outline (um)         Area (um2)          Orientation   Signal pins
+=================  ===================  ==================  ============  ==============================
+``pielinen_sre``   4014.24 x 1882.44    7,556,566           R0            south edge, Metal2
+``replay_engine``  966.24 x 718.20      693,954             R0            south and north edges, Metal4
+=================  ===================  ==================  ============  ==============================
 
-``core_clk`` comes from the controller's clock generator at 120 MHz.
-Each ``rx_clkN`` is forwarded by the front end with its lane at 80 MHz,
-with any phase. A lane clock may stop. The lane is then held in reset
-and named in the ``STATUS`` word, and the command link keeps working.
+The block is placed in R0 with its pin edge toward the pad ring, since
+its lane order follows the ring only in that orientation. The
+partitions stand in R0 at x = 29.76, 1025.76, 2021.76 and 3017.76 um
+and y = 181.44 um in the top (``u_engine0`` to ``u_engine3``, layout
+T8).
 
-``rst_n`` is synchronous to ``core_clk`` and may be as short as one
-cycle, because the block stretches it. After ``rst_n`` the banks must be
-filled by a new capture before a pass is accepted.
+3.2 Top pins
+------------
 
-In the scan modes ``scan_mode`` must be held high for the whole test, so
-that every domain is clocked from ``core_clk``. The chains are listed in
-the implementation plan, section 9.
+Every signal pin of the top is on the south edge, on Metal2, 0.20 um
+wide and 0.72 um deep, every 4.80 um within a group. The lane groups
+come first from the west, in the pad ring's order with lane 0 at the
+west end, each centred on its own eighth of the west half with its lane
+clock in the middle. ``core_clk``, the reset and the command and result
+links follow, centred on three quarters of the die width, and every
+scan port stands east of them. The groups are listed below from west to
+east.
 
-4. Timing at the boundary
-=========================
+==========  ==============================================================  =====  ==============  =============  ===============
+Group       Pins, west to east                                              Count  First pin (um)  Last pin (um)  Source
+==========  ==============================================================  =====  ==============  =============  ===============
+lane 0      ``lane0_data[0:11]``, ``rx_clk0``, ``lane0_data[12:23]``,       26     190.56          310.56         layout T8
+            ``lane0_frame``
+lane 1      as lane 0, for lane 1                                           26     692.64          812.64         layout T8
+lane 2      as lane 0, for lane 2                                           26     1194.24         1314.24        layout T8
+lane 3      as lane 0, for lane 3                                           26     1695.84         1815.84        layout T8
+links       ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data[0:31]``,     70     2844.96         3176.16        floorplan rule
+            ``cmd_ready``, ``res_valid``, ``res_data[0:31]``,
+            ``res_ready``
+scan        ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and             26     3200.16         3320.16        floorplan rule
+            ``scan_out[n]`` for n = 0 to 11
+==========  ==============================================================  =====  ==============  =============  ===============
 
-The port budgets at the block pins are listed below. They are measured
-against the clock pin, not against the mean arrival inside the block.
+The x figures are pin centres. Those marked "floorplan rule" follow from
+the placement rule of the floorplan script for the order above, four
+pitches apart between the links and the scan ports, and have no layout
+yet. In layout T8 the ports of the partitions' chains stood below each
+partition, and the links started at 3390.72 um.
 
-=====================================  ======================  ============================
-Ports                                  Clock                   Budget
-=====================================  ======================  ============================
-``laneN_data``, ``laneN_frame``        ``rx_clkN``             input 2.0 ns min, 6.5 ns max
-``cmd_*``, ``rst_n``, ``res_ready``    ``core_clk``            input 3.75 ns
-``res_*``, ``cmd_ready``               ``core_clk``            output 4.2 ns
-``scan_*`` (shift)                     ``core_clk`` at 40 ns   input and output 10 ns
-=====================================  ======================  ============================
+3.3 Partition pins
+------------------
 
-The shift procedure of the test program must hold ``laneN_data`` and
-``laneN_frame`` at 0. Their timing in shift is not checked.
+The partition's pins are listed below (run 8). They are 0.20 um wide
+and 0.72 um deep, on a pitch of 11.52 um.
+
+======  =======  ====================================================================  =====  ================
+Edge    Layer    Ports                                                                 Count  x (um)
+======  =======  ====================================================================  =====  ================
+south   Metal4   ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,               76     10.56 to 955.20
+                 ``scan_out[1:0]``, ``job_*``, ``out_*``
+north   Metal4   ``rd_req``, ``rd_bank[3:0]``, ``rd_addr[8:0]``, ``rd_valid``,         79     56.64 to 955.20
+                 ``rd_word[63:0]``
+======  =======  ====================================================================  =====  ================
+
+3.4 Routing over the block
+--------------------------
+
+The use of each layer over the block is listed below.
+
+=============  ======================================  ======================================
+Layer          Over ``pielinen_sre``                   Over ``replay_engine`` in the top
+=============  ======================================  ======================================
+Metal1         cell rails                              cell rails
+Metal2-Metal4  the block's signals                     partition signals, blocked to the top
+                                                       2 um inside the outline
+Metal5         the block's signals                     partition grid, top signals between
+                                                       its straps
+TopMetal1      block grid, upright straps              top grid
+TopMetal2      block grid, flat straps                 top grid
+=============  ======================================  ======================================
+
+The chip routes no signal over the block. The abstract LEF obstructs
+only the shapes that the block holds, and a router keeps only the least
+spacing to such an obstruction, while the rule deck asks for more beside
+a wide shape (M4.e, floorplan datasheet, section 4). The chip must
+therefore place a routing blockage over the outline on every layer.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The block has one supply, ``VDD`` at 1.20 V, and its ground ``VSS``.
+``VDDARRAY!`` of the banks joins ``VDD`` inside the block. The chip's
+grid connects to the block's TopMetal2 straps, which run the full width
+of the block and end at its east and west edges. The straps of both
+levels are listed below (layout T8, run 8).
+
+==================  =====  =========  =======  ========  ==================================
+Level               Net    Layer      Width    Pitch     Centres
+==================  =====  =========  =======  ========  ==================================
+``pielinen_sre``    VDD    TopMetal2  4.0 um   50.4 um   y = 37.8 to 1852.2 um, 37 straps
+``pielinen_sre``    VSS    TopMetal2  4.0 um   50.4 um   y = 12.6 to 1877.4 um, 38 straps
+``pielinen_sre``    VDD    TopMetal1  4.0 um   50.4 um   x = 37.8 to 3969.0 um, 79 straps
+``pielinen_sre``    VSS    TopMetal1  4.0 um   50.4 um   x = 12.6 to 3994.2 um, 80 straps
+``replay_engine``   VDD    Metal5     2.0 um   37.8 um   y = 32.13 to 712.53 um, 19 straps
+``replay_engine``   VSS    Metal5     2.0 um   37.8 um   y = 13.23 to 693.63 um, 19 straps
+==================  =====  =========  =======  ========  ==================================
+
+The TopMetal2 straps run east to west and the TopMetal1 straps north to
+south. The top reaches the partition's Metal5 straps from its TopMetal1
+straps by short stacks.
+
+4.2 Rail current
+----------------
+
+Sign-off computes the power of each level at the typical corner with
+the activity of the workload run. The current of each rail is that power
+over 1.20 V. It is an average over the workload and an estimate, since
+it rests on the typical corner alone and, at the top, on each partition
+at the power of its own run.
+
+===================  ============  =================  ==========================  ==================
+Level                Power         Current per rail   Run                         Estimate
+===================  ============  =================  ==========================  ==================
+``pielinen_sre``     135.87 mW     113.2 mA           layout T8, ``a6eb847``      yes, typical only
+``replay_engine``    26.39 mW      22.0 mA            run 8                       yes, typical only
+===================  ============  =================  ==========================  ==================
+
+The top's figure includes its four partitions and its banks (106.12 mW
+in macros).
+
+4.3 IR drop
+-----------
+
+The static IR-drop limit of 3% of each rail is shared out as 1.5% in
+each level, because the drops of the two levels add. The drops below
+are sign-off's static analysis of the workload at the typical corner.
+The top is fed ideally over its TopMetal2 straps, and the partition at
+one crossing in four of the top's TopMetal1 straps with its Metal5
+straps. The chip's own drop down to the TopMetal2 straps comes on top
+of them.
+
+===================  ============  ==================  ==========================
+Level                Share         Worst drop          Run
+===================  ============  ==================  ==========================
+``pielinen_sre``     1.5% (18 mV)  1.428 mV (0.119%)   layout T8, ``a6eb847``
+``replay_engine``    1.5% (18 mV)  1.13 mV (0.094%)    run 8
+both, summed         3% (36 mV)    0.212% on VDD       layout T8, ``a6eb847``
+===================  ============  ==================  ==========================
+
+The sum comes from ``scripts/ir_split.py`` (``make
+checks-ir-pielinen_sre``). It is an upper bound, since the worst points
+of the two levels need not lie on one path.
+
+4.4 Electromigration
+--------------------
+
+The grid currents of the sign-off workload are held to the
+``DCCURRENTDENSITY`` limits of the technology LEF, listed below, by
+``scripts/grid_current.py`` (``make checks-em-LEVEL``). The limits are
+for average current only.
+
+=====================  ======================  =========================================
+Layers                 Limit                   Worst segment
+=====================  ======================  =========================================
+Metal1                 1 mA/um
+Metal2 to Metal5       2 mA/um                 0.48 mA/um on a partition's Metal5 pin in
+                                               the top (T8), 0.11 mA/um in the partition
+                                               (run 8)
+Via1 to Via4           0.4 mA per cut
+TopVia1, TopVia2       1.4 and 10 mA per cut
+TopMetal1, TopMetal2   15 and 16 mA/um
+=====================  ======================  =========================================
+
+The currents are those of the typical corner, so the worst segments are
+estimates for the other corners.
+
+5. Clocks
+=========
+
+5.1 Clock ports
+---------------
+
+The clocks are listed below. The lane clocks are asynchronous to
+``core_clk`` and to each other.
+
+==========================  ===============  ======================================================
+Clock                       Period           Use
+==========================  ===============  ======================================================
+``core_clk``                8.333 ns         every domain but the lane write sides, 120 MHz
+``core_clk`` in test        40 ns            shift and capture, every domain
+``rx_clk0`` to ``rx_clk3``  12.5 ns          lane capture and FIFO write side, 80 MHz, any phase
+==========================  ===============  ======================================================
+
+A lane clock may stop. The lane is then held in reset and named in the
+``STATUS`` word (interface datasheet, section 7.2). In the scan modes
+every lane domain is clocked from ``core_clk`` through its clock mux.
+
+5.2 Insertion delay
+-------------------
+
+The insertion delays below are the mean clock arrival over the
+registers of each clock, from the clock pin, as sign-off reports them
+(partial run on layout T8, slack and clocks). The chip balances its own
+clock trees against them.
+
+==============  =========  ==========  =========  ==========
+Clock           Slow       Typical     Fast       Run
+==============  =========  ==========  =========  ==========
+``core_clk``    2.953 ns   1.903 ns    1.300 ns   layout T8
+``rx_clk0``     0.827 ns   0.524 ns    0.353 ns   layout T8
+``rx_clk1``     1.153 ns   0.734 ns    0.491 ns   layout T8
+``rx_clk2``     1.461 ns   0.918 ns    0.609 ns   layout T8
+``rx_clk3``     1.617 ns   1.026 ns    0.689 ns   layout T8
+==============  =========  ==========  =========  ==========
+
+Inside the partitions ``core_clk`` reaches the flops 1.434 ns after the
+partition's clock pin at the slow corner, with a skew of 0.045 ns (run
+8). In the flat view of the top the partition flops lie at 2.780 to
+2.895 ns at the slow corner, which ``scripts/clock_tree.tcl`` measures
+(``make checks-clocks-pielinen_sre``, layout T8).
+
+5.3 Lane clocks and data
+------------------------
+
+Each lane clock is forwarded by the front end with its lane, and the
+lane's data and frame strobe are timed against it at the block's pins.
+The chip must route each lane clock and its 25 data and frame pins as a
+matched group, so that at every corner each data pin arrives within the
+window below after the rising lane clock at the pin. The block spends
+the lane skew budget of 0.6 ns inside itself, so nothing of it is left
+for the chip. Lanes need no matching to one another or to ``core_clk``.
+
+=========================================  ===============  ========  ==========================
+Figure                                     Value            Limit     Run
+=========================================  ===============  ========  ==========================
+data after the lane clock, earliest        2.0 ns                     functional constraints
+data after the lane clock, latest          6.5 ns                     functional constraints
+lane spread in the block, slow, lane 0     0.036 ns         0.6 ns    layout T8, ``a6eb847``
+lane spread in the block, slow, lane 1     0.071 ns         0.6 ns    layout T8, ``a6eb847``
+lane spread in the block, slow, lane 2     0.334 ns         0.6 ns    layout T8, ``a6eb847``
+lane spread in the block, slow, lane 3     0.361 ns         0.6 ns    layout T8, ``a6eb847``
+lane spread in the block, fast, each lane  0.02 to 0.15 ns  0.6 ns    layout T8, ``a6eb847``
+=========================================  ===============  ========  ==========================
+
+The lane spread is the data arrival at each lane's capture flops less
+the lane clock there, over the lane's pins, from ``scripts/clock_tree.tcl``
+(``make checks-clocks-pielinen_sre``). The pin-by-pin figures are in
+``lane_skew_slow.rpt`` and ``lane_skew_fast.rpt`` of the hand-off. They
+use nominal delays without the OCV derates, and pin and package skew
+outside the block are not seen.
+
+6. Resets
+=========
+
+The block has one reset input, listed below with the reset behaviour
+that the chip sees (interface datasheet, section 7).
+
+=============  =====================================================================
+Item           Behaviour
+=============  =====================================================================
+``rst_n``      synchronous to ``core_clk``, active low, timed as a link input
+stretch        each reset lasts at least 16 cycles inside the block, so one low
+               sample is enough
+release        engines first, the links 4 cycles later, ``cmd_ready`` low until then
+banks          kept, but a pass is refused until a new capture completes
+lane reset     by ``rst_n`` and by ``LANE_RESET``, through a handshake inside the
+               block, never by a pin
+=============  =====================================================================
+
+Every flop has a synchronous reset, so the block has no asynchronous
+reset for the chip to sequence or to hold in the scan modes.
+
+7. Port timing
+==============
+
+7.1 Budgets
+-----------
+
+The budgets of every mode are listed below. Delays are measured from the
+clock edge at the clock pin in the functional and shift modes, and from
+the mean clock arrival at the registers in capture (section 5.2). Each
+port sees a ``sg13g2_buf_2`` driver and each output a load of 20 fF.
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on ``core_clk``,
+0.40 and 0.05 ns on the lane clocks, with derates of 0.95 and 1.05.
+
+=======  ============================================  ============  ==============  ==============
+Mode     Ports                                         Clock         Input min/max   Output min/max
+=======  ============================================  ============  ==============  ==============
+func     ``laneN_data``, ``laneN_frame``               ``rx_clkN``   2.0 / 6.5 ns
+func     ``rst_n``, ``cmd_valid``, ``cmd_data``,       ``core_clk``  0 / 3.75 ns
+         ``res_ready``
+func     ``cmd_ready``, ``res_valid``, ``res_data``    ``core_clk``                  0 / 4.2 ns
+func     ``scan_en``, ``scan_in``, ``scan_out``        ``core_clk``  0 / 0 ns        0 / 0 ns
+shift    every input but the clocks, ``scan_mode``,    ``core_clk``  0 / 10 ns
+         ``scan_en`` and the lanes
+shift    every output                                  ``core_clk``                  0 / 10 ns
+shift    ``laneN_data``, ``laneN_frame``               held at 0
+capture  ``laneN_data``, ``laneN_frame``               ``core_clk``  4.0 / 10 ns
+capture  other inputs but the clocks, ``scan_mode``    ``core_clk``  0 / 10 ns
+         and ``scan_en``
+capture  every output                                  ``core_clk``                  0 / 10 ns
+=======  ============================================  ============  ==============  ==============
+
+In func ``scan_mode`` and ``scan_en`` are held at 0, and the scan ports
+carry no transfer, so they have no budget beyond the clock edge. In
+shift ``scan_mode`` and ``scan_en`` are 1. In capture ``scan_mode`` is 1
+and ``scan_en`` 0. The tester holds the lane inputs for 4 ns after the
+capture edge, because the lane capture flops then run on the core tree
+and hold delay for a hold of 0 ns would break their functional setup.
+
+The partition's own budgets, counted from its mean clock arrival, are
+listed below.
+
+=======  ==============  ==============
+Mode     Input min/max   Output min/max
+=======  ==============  ==============
+func     0 / 6.0 ns      0 / 5.5 ns
+shift    0 / 10 ns       0 / 10 ns
+=======  ==============  ==============
+
+7.2 Slack at sign-off
+---------------------
+
+The worst slacks of each mode are listed below. Setup is read at the
+slow corner and hold at each corner.
+
+====================  ==========  ===========================  ==========================
+Level, mode           Setup       Hold, slow / typ / fast      Run
+====================  ==========  ===========================  ==========================
+top, func             +0.127 ns   +0.251 / +0.169 / +0.094 ns  layout T8, ``a6eb847``
+top, shift            +17.498 ns  +0.251 / +0.169 / +0.094 ns  layout T8, ``a6eb847``
+top, capture          +17.498 ns  +0.234 / +0.142 / +0.088 ns  layout T8, ``a6eb847``
+partition, func       +0.300 ns   +0.311 / +0.180 / +0.106 ns  run 8
+partition, shift      +28.473 ns  +0.311 / +0.180 / +0.106 ns  run 8
+====================  ==========  ===========================  ==========================
+
+Flat timing across the partition boundary in func gave +0.090 ns of
+setup and +0.075 ns of hold on layout T8 (``scripts/flat_timing.tcl``,
+``make checks-flat-pielinen_sre``).
+
+8. Scan
+=======
+
+8.1 Chains
+----------
+
+The block has 12 scan chains, listed below. A lockup latch
+(``sg13g2_dllrq_1``) at the end of each top chain holds the last core
+bit for half a clock before the lane flops that end the chain.
+
+=========  ====================================  =================  ============  ==================
+Chains     Contents                              Length (flops)     Lockup latch  Run
+=========  ====================================  =================  ============  ==================
+0 to 7     chain C of ``u_engineE`` is chain     1,492 (C = 0),     none          run 8
+           2E+C                                  1,493 (C = 1)
+8 to 11    top flops, then lane c's flops        1,805, 1,806,      one each      layout T8
+           for chain 8+c                         1,806, 1,806
+=========  ====================================  =================  ============  ==================
+
+The lengths are those that the stitch printed in the layout log and
+that ``scripts/scan_chains.py`` traced in the final netlists (``make
+checks-scan-LEVEL``). The longest chain takes 1,806 shift cycles, which
+is 72.24 us at 40 ns.
+
+8.2 Shift procedure
+-------------------
+
+The signals of the test procedure are listed below.
+
+======================  ============  ============  ============================================
+Signal                  Shift         Capture       Note
+======================  ============  ============  ============================================
+``scan_mode``           1             1             held for the whole test
+``scan_en``             1             0
+``core_clk``            40 ns         40 ns         clocks every domain in both
+``laneN_data``,         0             driven        held at 0 in shift, held 4 ns after the
+``laneN_frame``                                     capture edge
+``scan_in[11:0]``       data          not used      chain n from ``scan_in[n]``
+``scan_out[11:0]``      data          not used      chain n to ``scan_out[n]``
+======================  ============  ============  ============================================
+
+The lane inputs must be 0 throughout shift. The shift constraints set
+them constant, so their timing in shift is not checked, and a lane pin
+that moves in shift reaches the lane capture flops untimed.
+
+9. Fill and density
+===================
+
+Neither level carries metal fill in layout T8 and run 8, and the kit's
+density rules, which sign-off does not run, fail on both. The figures
+below were measured apart from sign-off on the top's layout T5 and the
+partition's run 8, with the kit's density deck (record "Strict antenna
+check and metal density of both levels", section 3).
+
+==========  ===========  =========  =========  ==============================
+Layer       Limit        Top T5     Run 8      Run 8 with trial fill
+==========  ===========  =========  =========  ==============================
+Activ       35 to 55%    33.45%     36.10%     36.10%
+Metal1      35 to 60%    29.60%     29.91%     40.98%
+Metal2      35 to 60%    17.63%     9.95%      32.23%
+Metal3      35 to 60%    21.55%     13.91%     31.83%
+Metal4      35 to 60%    21.30%     9.58%      52.88%
+Metal5      35 to 60%    24.73%     10.48%     47.76%
+TopMetal1   25 to 70%    16.08%     0.00%      46.30%
+TopMetal2   25 to 70%    15.92%     0.00%      46.81%
+==========  ===========  =========  =========  ==============================
+
+The trial fill is that of nine shape sizes on a copy of the partition
+(record "Metal fill trial on the replay partition", section 4). A fill
+stage is being added to both levels, and the partition's filled GDS is
+then the one merged into the top. Fill over the block is to come from
+that stage, so that sign-off checks it with the block.
+
+10. Not checked
+===============
+
+The items below were not checked, or rest on a model that is only an
+estimate.
+
+================================  ======================================================================
+Item                              State
+================================  ======================================================================
+kit's extra rules, top            not run in the top's rule deck (``extra_rules = false`` in its
+                                  sign-off configuration)
+metal density                     open, fails on both levels without fill (section 9)
+partitions inside the top's DRC   taken from the partition's own run, as black boxes
+top timing                        the partitions as their Liberty views; flat timing in func only
+timing views                      written with the kit's cell library (revision 0.1.4), while sign-off
+                                  times with the platform's copy (revision 0.1.3)
+rail current, IR drop, EM         typical corner and the workload's average only, estimates
+partition power in the top        the power of the partition's own run, an estimate
+lane spread                       nominal delays without derates, no package or board skew
+crosstalk                         not counted in any timing figure
+shift timing of the lane pins     not timed, held at 0 by the procedure
+hand-off constraints              one reference register for all three corners, where sign-off picks
+                                  one at each corner (section 2.2)
+pin coordinates of links, scan    floorplan rule only, no layout yet (section 3.2)
+================================  ======================================================================
