@@ -742,7 +742,10 @@ def run_refused(streams):
     return case
 
 
-ABORT_WAIT = 3000
+# The engines stop 30 cycles after the wait, at step 2,878 of their first
+# tracks, where tap 5 of tracks 0 to 3 lies on its lower clamp with a
+# negative step pending.
+ABORT_WAIT = 2908
 ABORT_CANDIDATES = 192
 EARLY_ABORTS = range(0, 16)
 
@@ -785,6 +788,8 @@ def run_abort(streams):
     case.poll()
 
     # abort during a pass, while the first track of each engine runs
+    case.command(model.cfg_write(model.TAP_INIT + 5, 0x800))
+    case.command(model.cfg_write(model.LMS_STEP, 0x0000))
     case.arm()
     case.capture()
     last = ABORT_WAIT + 1
@@ -795,7 +800,9 @@ def run_abort(streams):
     case.finish_abort()
 
     # The abort leaves samples in every engine's equalizer line, which
-    # taps 5 to 7 would carry into the next track if the line were kept.
+    # taps 5 to 7 would carry into the next track if the line were kept,
+    # and a clamped step of tap 5 that the next init cycle must discard.
+    case.command(model.cfg_write(model.LMS_STEP, 0x0008))
     for number, value in ((5, 0x180), (6, 0xF40), (7, 0x0C0)):
         case.command(model.cfg_write(model.TAP_INIT + number, value))
     case.start(0x00F0, 0)
