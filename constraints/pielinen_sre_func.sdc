@@ -28,16 +28,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # on the lane flops too, so the mux's core_clk arc is cut as well.
 set_disable_timing -from A1 -to X [get_cells *u_clock_mux.u_cell]
 
-# Shift enable is low in functional operation. Only sign-off holds it
-# there; the flow leaves it free so that shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Shift paths into the lane domains exist only in the test modes,
-  # where the lane flops run on core_clk, so the flow does not time them
-  # against the lane clocks.
-  set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk*]
-}
+# Shift enable is low in functional operation. Shift paths get their
+# hold repair in the shift and capture modes.
+set_case_analysis 0 [get_ports scan_en]
 
 # The lockup latch at the end of each top chain hands the last core bit
 # to the first lane flop's scan input. That path carries data only in
@@ -69,14 +62,24 @@ foreach lane {0 1 2 3} {
 }
 
 # ----------------------------------------------------------------------
-# Command link, result link, reset and scan
+# Command link, result link and reset
 # ----------------------------------------------------------------------
-set core_inputs  [get_ports {rst_n cmd_valid cmd_data[*] res_ready scan_en scan_in[*]}]
-set core_outputs [get_ports {cmd_ready res_valid res_data[*] scan_out[*]}]
+set core_inputs  [get_ports {rst_n cmd_valid cmd_data[*] res_ready}]
+set core_outputs [get_ports {cmd_ready res_valid res_data[*]}]
 set_input_delay  -clock core_clk -max 3.75 $core_inputs
 set_input_delay  -clock core_clk -min 0.0  $core_inputs
 set_output_delay -clock core_clk -max 4.2  $core_outputs
 set_output_delay -clock core_clk -min 0.0  $core_outputs
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+# No transfer crosses them in functional operation, so they get no
+# budget beyond the edge itself. The shift constraints time them.
+set scan_inputs  [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  -clock core_clk 0.0 $scan_inputs
+set_output_delay -clock core_clk 0.0 $scan_outputs
 
 # The top's own chains end on lane flops, whose outputs reach scan_out
 # in every mode. Those outputs are read only in shift, where the lane

@@ -112,7 +112,7 @@ handoff_timing  = $(HANDOFF_SIGNOFF_$(1))/layout/final.v $(foreach corner,$(HAND
                     $(call handoff_spef,$(1),$(corner)) $(filter $(HANDOFF_LIB)/%,$(call handoff_liberty_$(1),$(corner))))
 
 # $(call handoff_session,LEVEL,MODE,SDC,SLACKS,LOG[,WRITTEN])
-handoff_session = SIGNOFF_MODE=$(2) HANDOFF_DESIGN=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+handoff_session = HANDOFF_DESIGN=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
   HANDOFF_LIBERTY="$(call handoff_liberty,$(1))" HANDOFF_SPEFS="$(call handoff_spefs,$(1))" \
   HANDOFF_NETLIST=$(HANDOFF_SIGNOFF_$(1))/layout/final.v HANDOFF_SDC=$(3) HANDOFF_SLACKS=$(4) \
   $(if $(6),HANDOFF_WRITE=$(6)) sta -no_init -exit scripts/handoff_sdc.tcl > $(5) 2>&1

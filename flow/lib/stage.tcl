@@ -28,7 +28,16 @@ proc read_constraints {sdc} {
   if {$failed} {
     error "constraints: $message"
   }
-  set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\].*$} $text]
+  set allowed {}
+  if {[info exists ::env(SDC_WARNINGS_ALLOWED)]} {
+    set allowed $::env(SDC_WARNINGS_ALLOWED)
+  }
+  set warnings 0
+  foreach {line id} [regexp -all -inline -line {^\[WARNING (STA-[0-9]+)\].*$} $text] {
+    if {$id ni $allowed} {
+      incr warnings
+    }
+  }
   if {$warnings} {
     error "constraints: $sdc gave $warnings warnings"
   }
