@@ -120,25 +120,27 @@ words of 64 bits, with their bank and address, leave it for the engines.
 =======
 
 Every signal pin is on the south edge, on Metal2, every 4.8 um within a
-group. The groups are listed below from west to east.
+group. The lanes come first, in the pad ring's order with lane 0 at the
+west end, then the clock and the links, and every scan port last. The
+groups are listed below from west to east.
 
 =============  =============================================================  ==========================================
-Group          Order within the group                                         Centre
+Group          Order within the group                                         Place
 =============  =============================================================  ==========================================
-lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each on its own eighth of the west half
-               ``laneN_frame``
-partition E    ``scan_in``/``scan_out`` pairs of chains 2E and 2E+1           below the scan pins of ``u_engineE``
-links          ``core_clk``, ``rst_n``, ``cmd_*``, ``res_*``,                 three quarters of the die width, or just
-               ``scan_mode``, ``scan_en``, ``scan_in``/``scan_out``           east of the last partition group
-               pairs of chains 8 to 11
+lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each centred on its own eighth of the
+               ``laneN_frame``                                                west half
+links          ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data``,          centred on three quarters of the width
+               ``cmd_ready``, ``res_valid``, ``res_data``, ``res_ready``
+scan           ``scan_mode``, ``scan_en``, then ``scan_in``/``scan_out``      four pitches east of the links
+               pairs of chains 0 to 11
 =============  =============================================================  ==========================================
 
-A partition ends each scan chain on a flop beside its ``scan_out`` pin
-and drives the pin 1.84 to 1.90 ns after its clock pin at the slow
-corner. With the pin clocked about 1.4 ns into the tree, that leaves
-about 0.6 ns of the output budget, which is too little for the 2 to 3 mm
-to the link group. Its scan ports therefore stand right below its own
-scan pins.
+Scan ports carry no transfer in functional operation, so the functional
+constraints give them no budget beyond the clock edge, and only the
+shift mode (40 ns, 10 ns at each port) times their routes. The chains of
+the partitions (0 to 7) then run up to 3 mm from their ports to the
+partitions' scan pins. Their shift slack at both corners is measured on
+the final layout by the scan port timing check.
 
 The flops wired straight to a port are held in a strip 40 um tall over
 their pins, 40 um wider than the group at each side. Other cells may not
@@ -250,9 +252,11 @@ latch (``sg13g2_dllrq_1``), which holds the last core bit for half a
 clock. First synchronizer stages are not scan flops, so no chain ends on
 one.
 
-``scan_en`` is timed in the layout flow as a plain input of ``core_clk``
-with the port budget of 3.75 ns, so it receives a buffer tree and hold
-delay like any other input. No multicycle path is set on it.
+``scan_en`` is held at 0 in the functional constraints and at 1 in the
+shift constraints, in the layout flow as in sign-off. Hold on the shift
+paths is repaired in the shift and capture modes, which the flow times
+beside the functional mode from the clock tree on. ``scan_en`` receives
+its buffer tree from the electrical repair like any other net.
 
 10. Clock trees
 ===============

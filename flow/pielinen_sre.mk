@@ -197,10 +197,12 @@ early-pielinen_sre: $(TOP_DIR)/3_2_place.def $(TOP_MODES)
 	signoff run signoff/pielinen_sre.toml --early $(TOP_DIR)/3_2_place.def \
 	  -D engine_views=$(ENGINE_DIR) --out build/signoff-early-pielinen_sre
 
-check-pielinen_sre: $(TOP_DIR)/3_2_place.odb
-	$(call pnr_step,scripts/check_floorplan_top.tcl,$(TOP_DIR),$(TOP_SDC),check_floorplan,\
-	  CHECK_DB=$(abspath $(TOP_DIR))/3_2_place.odb CHECK_SETUP=$(abspath flow/pielinen_sre/setup.tcl) $(TOP_ENV))
-	@grep -E '^(PASS|FAIL|check)' $(TOP_DIR)/logs/check_floorplan.log
+TOP_CHECK_DB ?= $(TOP_DIR)/3_2_place.odb
+
+check-pielinen_sre: $(TOP_CHECK_DB)
+	$(call pnr_step,scripts/check_floorplan_top.tcl,$(dir $(TOP_CHECK_DB)),$(TOP_SDC),check_floorplan,\
+	  CHECK_DB=$(abspath $(TOP_CHECK_DB)) CHECK_SETUP=$(abspath flow/pielinen_sre/setup.tcl) $(TOP_ENV))
+	@grep -E '^(PASS|FAIL|check)' $(dir $(TOP_CHECK_DB))logs/check_floorplan.log
 
 clean-pielinen_sre:
 	rm -rf $(TOP_DIR)

@@ -86,10 +86,7 @@ foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
 # ----------------------------------------------------------------------
 # Every signal pin is on the south edge. West to east the four lane
 # groups come first, each with its clock in the middle, then the clock,
-# reset, links, scan controls and the top's own chains. The ports of the
-# partitions' chains stand apart, right below their partition, because
-# a partition's scan output reaches its pin late in the cycle.
-set engine_chains 8
+# reset and links, and last the scan controls and every chain's ports.
 set planned {}
 foreach lane {0 1 2 3} {
   for {set bit 0} {$bit < 12} {incr bit} {
@@ -110,7 +107,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend planned "res_data\[$bit\]"
 }
 lappend planned res_ready scan_mode scan_en
-for {set chain $engine_chains} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < 12} {incr chain} {
   lappend planned "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
@@ -131,48 +128,15 @@ set order [lmap entry [lsort -real -index 0 $placed] {lindex $entry 1}]
 verdict pin_edge [expr {[llength $off_south] == 0}] \
   "[llength $off_south] signal pins off the south edge[expr {[llength $off_south] ? ": [lrange $off_south 0 4]" : ""}]"
 
-# Main order, with the partitions' chain ports set aside
-set engine_ports {}
-for {set chain 0} {$chain < $engine_chains} {incr chain} {
-  lappend engine_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set main_order [lmap name $order {expr {$name in $engine_ports ? [continue] : $name}}]
 set first_wrong ""
-foreach got $main_order want $planned {
+foreach got $order want $planned {
   if {$got ne $want} {
     set first_wrong "$got where $want is planned"
     break
   }
 }
 verdict pin_order [expr {$first_wrong eq ""}] \
-  "[llength $main_order] pins west to east[expr {$first_wrong ne "" ? ", first out of order: $first_wrong" : " in the planned order"}]"
-
-# Each partition's chain ports stand together, in chain order, within
-# the partition's own width.
-set misplaced {}
-foreach engine [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "replay_engine" ? [$inst getName] : [continue]}}]] {
-  regexp {(\d+)$} $engine -> index
-  set inst [$block findInst $engine]
-  lassign [box_um [$inst getBBox]] engine_west - engine_east -
-  set group {}
-  foreach chain [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
-    lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  set first [lsearch -exact $order [lindex $group 0]]
-  if {$first < 0 || [lrange $order $first [expr {$first + 3}]] ne $group} {
-    lappend misplaced $engine
-    continue
-  }
-  foreach name $group {
-    set x [microns [[[$block findBTerm $name] getBBox] xMin]]
-    if {$x < $engine_west || $x > $engine_east} {
-      lappend misplaced $engine
-      break
-    }
-  }
-}
-verdict engine_scan_pins [expr {[llength $misplaced] == 0}] \
-  "partitions whose chain ports are apart, out of order or beyond their width: [expr {[llength $misplaced] ? $misplaced : "none"}]"
+  "[llength $order] pins west to east[expr {$first_wrong ne "" ? ", first out of order: $first_wrong" : " in the planned order"}]"
 
 # ----------------------------------------------------------------------
 # Routing layers

@@ -95,12 +95,31 @@ puts [format "floorplan: partition channel %.2f um" [expr {$engine_pitch - $engi
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 create_blockage -region [list 0 [expr {$bank_y + $bank_length}] $die_width $die_height]
 
+# The channels and side margins beside the partitions carry the lane
+# samples north. Global placement filled them with lane FIFO flops (336
+# cells in the first layout with the scan ports east), whose wires then
+# crowded the channel mouths and sent the clock round them. Soft
+# blockages keep logic out and leave room for repeaters.
+set block [ord::get_db_block]
+set edges [list 0]
+foreach engine $engines {
+  set box [$engine getBBox]
+  lappend edges [microns [$box xMin]] [microns [$box xMax]]
+}
+lappend edges $die_width
+foreach {west east} $edges {
+  if {$east - $west > 0} {
+    set blockage [odb::dbBlockage_create $block [dbu $west] [dbu $engine_y] [dbu $east] [dbu $engine_top]]
+    $blockage setSoft
+  }
+}
+
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 # Each lane group has its clock in the middle and is centred on its own
-# eighth of the west half. The links, clock, reset and scan follow in
-# the east half.
+# eighth of the west half. The clock, reset and links follow in the east
+# half, and every scan port after them.
 set half [expr {$die_width / 2}]
 set lane_x [expr {$half / 8}]
 foreach lane {0 1 2 3} {
@@ -119,23 +138,6 @@ foreach lane {0 1 2 3} {
   set lane_x [expr {$lane_x + $half / 4}]
 }
 
-# A partition's scan output reaches its pin late in the cycle, so the
-# partition's chains have their ports right below its scan pins.
-set scan_end 0
-foreach engine $engines {
-  regexp {(\d+)} [$engine getName] -> index
-  set group {}
-  foreach chain [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
-    lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  set pin_x [block_pin_x $engine "scan_out\[0\]"]
-  set start [snap_down [expr {$pin_x - ([llength $group] - 1) * $pin_pitch / 2}] $site_width]
-  place_south_pins $group $start $pin_pitch $pin_layer
-  set scan_end [expr {$start + [llength $group] * $pin_pitch}]
-}
-
-# The link group is centred on three quarters of the width, or starts
-# past the last partition's scan ports.
 set group {core_clk rst_n cmd_valid}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend group "cmd_data\[$bit\]"
@@ -144,16 +146,20 @@ lappend group cmd_ready res_valid
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend group "res_data\[$bit\]"
 }
-lappend group res_ready scan_mode scan_en
-for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
-  lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+lappend group res_ready
 set start [snap_down [expr {1.5 * $half - ([llength $group] - 1) * $pin_pitch / 2}] $site_width]
-if {$start < $scan_end + $pin_pitch} {
-  set start [snap_up [expr {$scan_end + $pin_pitch}] $site_width]
-}
 place_south_pins $group $start $pin_pitch $pin_layer
 set link_ports $group
+
+# Scan ports carry nothing in functional operation, so they may stand
+# far from the partitions' scan pins. The shift period leaves ample time
+# for the route.
+set group {scan_mode scan_en}
+for {set chain 0} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
+  lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set start [snap_up [expr {$start + ([llength $link_ports] + $scan_pin_gap) * $pin_pitch}] $site_width]
+place_south_pins $group $start $pin_pitch $pin_layer
 
 # ----------------------------------------------------------------------
 # Port flops

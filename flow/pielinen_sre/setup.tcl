@@ -53,6 +53,7 @@ set port_strip_margin 40.0
 
 set pin_layer        Metal2
 set pin_pitch        4.80
+set scan_pin_gap     4
 
 # ----------------------------------------------------------------------
 # Routing and grid
