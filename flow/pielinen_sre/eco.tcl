@@ -59,8 +59,10 @@ if {[llength $spare_cells] > 0} {
 }
 
 # Sign-off's extraction reads a few long nets over their slew and load
-# limits where the estimate does not, so repair keeps a margin.
-repair_design -slew_margin 20 -cap_margin 20
+# limits where the estimate does not, so repair keeps a margin. A bank
+# read net that the flow saw below 80% of its driver's limit read 340 fF
+# against 300 in sign-off, hence the wider load margin.
+repair_design -slew_margin 20 -cap_margin 40
 
 # Sign-off's extraction read a register path 0.03 ns short that the
 # flow saw met by its margin of 0.05 ns, so this round aims further.
@@ -263,6 +265,15 @@ detailed_placement
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt
+
+# Rerouted nets can break the antenna rules again.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas $antenna_cell -ratio_margin 30
+  detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt
+  incr antenna_rounds
+}
+
 filler_placement $fill_cells
 global_connect
 check_antennas
