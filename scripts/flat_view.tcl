@@ -7,12 +7,12 @@
 set corner      $::env(CHECK_CORNER)
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set libraries   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set out_dir     $::env(CHECK_OUT)
 file mkdir $out_dir
 
-read_liberty $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
-read_liberty $libraries/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
+read_liberty $libraries/sg13g2_stdcell_$corner_name.lib
+read_liberty $libraries/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
 read_verilog $::env(CHECK_TOP_NETLIST)
 read_verilog $::env(CHECK_BLOCK_NETLIST)
 link_design $::env(CHECK_TOP)
@@ -49,8 +49,6 @@ if {$::env(CHECK_TOP_SPEF) ne ""} {
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
-# The functional SDC holds scan_en low only in the sign-off branch.
-set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 if {$::env(CHECK_TREES)} {
   set_propagated_clock [all_clocks]

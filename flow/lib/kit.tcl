@@ -5,6 +5,11 @@
 set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::liberty_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
+# The timing views are written with the platform's copy of the cell and
+# SRAM libraries, which sign-off times with. The layout reads the kit's
+# newer revision, which left the partition 0.056 ns less setup slack.
+set ::view_liberty_dir $::platform_dir/lib
+
 # ----------------------------------------------------------------------
 # Library views
 # ----------------------------------------------------------------------

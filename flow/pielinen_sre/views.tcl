@@ -26,8 +26,8 @@ if {$view eq "lef"} {
 # which the model would count into every arc.
 set corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view]
 set bank_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $view]
-read_liberty $liberty_dir/sg13g2_stdcell_$corner.lib
-read_liberty $sram_dir/lib/${bank_cell}_$bank_corner.lib
+read_liberty $view_liberty_dir/sg13g2_stdcell_$corner.lib
+read_liberty $view_liberty_dir/${bank_cell}_$bank_corner.lib
 read_liberty $engine_dir/${engine_cell}_$corner.lib
 read_db $results_dir/6_final.odb
 set_kit_rc

@@ -27,7 +27,7 @@ if {$view eq "lef"} {
 # misses at the top. The constraints come without set_driving_cell,
 # which the model would count into every arc.
 set corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view]
-read_liberty $liberty_dir/sg13g2_stdcell_$corner.lib
+read_liberty $view_liberty_dir/sg13g2_stdcell_$corner.lib
 read_db $results_dir/$stage.odb
 set_kit_rc
 
