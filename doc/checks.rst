@@ -97,8 +97,8 @@ output shows them.
 
 The top's netlist is read with the partition's netlist in each of the
 four engines, and each level's parasitics are read under its own path.
-The functional constraints of the top are applied, with ``scan_en`` held
-low as sign-off holds it. Setup is timed at the slow corner and hold at
+The functional constraints of the top are applied, which hold
+``scan_en`` low in the flow and in sign-off alike. Setup is timed at the slow corner and hold at
 the fast corner, one session per corner. The items are listed below.
 
 =======================  =====================================================
@@ -117,11 +117,30 @@ are read. A routed level is then extracted by the router and a placed
 one gets the placement estimate. Clocks are ideal until both levels have
 a tree, and the report says so.
 
-Only the functional mode is timed flat. Shift and capture are timed by
-sign-off at each level, with the partition as its Liberty view at the
-top, and crosstalk is not counted.
+Only the functional mode is timed flat by this check. Shift and capture
+are timed by sign-off at each level, with the partition as its Liberty
+view at the top, and crosstalk is not counted.
 
-3.4 Clock trees and lane skew
+3.4 Scan port timing
+--------------------
+
+The scan ports stand east of the lane groups, up to 3 mm from the
+partitions' scan pins, so their routes are timed flat in the shift mode
+as well. The same flat view is read with the shift constraints, and for
+every ``scan_in`` and ``scan_out`` port the worst path from or to it is
+reported. Its items are listed below.
+
+===============================  =====================================================
+Item                             Limit
+===============================  =====================================================
+``PORT/setup/slow``              worst setup slack from or to the port at least 0
+``PORT/hold/fast``               worst hold slack from or to the port at least 0
+===============================  =====================================================
+
+A port with no timed path fails. The paths are written to
+``build/checks/pielinen_sre/flat/scan_port_CHECK_CORNER.rpt``.
+
+3.5 Clock trees and lane skew
 -----------------------------
 
 The same flat view is measured at the slow and the fast corner with the
@@ -151,7 +170,7 @@ flop. The lane skew report, pin by pin, is written to
 The check fails until both levels have a clock tree (stage ``4_cts`` or
 later). Pin and package skew outside the block are not seen.
 
-3.5 Utilization
+3.6 Utilization
 ---------------
 
 The target of the partition is 58% (plan, section 10). The cell area of
@@ -163,7 +182,7 @@ routed partition (58.9% placed, 60.5% final). A wider drift means that
 the outline no longer fits its netlist and must be derived again. The
 figure is an average over the core and says nothing of local crowding.
 
-3.6 Channels
+3.7 Channels
 ------------
 
 Each channel between adjacent partitions at the top must be wider than
@@ -171,7 +190,7 @@ Each channel between adjacent partitions at the top must be wider than
 between the outlines of the four instances of ``replay_engine`` in the
 final database.
 
-3.7 IR-drop split
+3.8 IR-drop split
 -----------------
 
 The static IR-drop limit of 3% of each rail is shared out as 1.5% in the
@@ -184,7 +203,7 @@ A report of an early or partial run, which has no drop, fails.
 The sum is an upper bound, since the worst points of the two levels
 need not lie on one path.
 
-3.8 Grid currents
+3.9 Grid currents
 -----------------
 
 The currents of every segment of the supply grid are read from the
@@ -237,6 +256,9 @@ Case                      Generator                          Fault and failing i
                                                              ``lane0/spread``
 ``lane_diode_only``       ``diode_pin.py``                   ``lane2_data[9]`` loaded by a diode alone,
                                                              ``lane2/lane2_data[9]``
+``scan_pin_moved``        ``wrong_pin_edge.tcl``             ``scan_in[0]`` moved between lane 3 and the links
+                                                             of the placed top, ``pin_order``
+``scan_port_late``        shift constraints, edited          output budget of 39 ns in shift, ``scan_out[N]/setup``
 ``clock_no_tree``         none                               the placed stage, ``tree/slow`` and ``tree/fast``
 ``utilization_thin``      ``thin_partition.tcl``             a third of the cells removed, ``utilization``
 ``channel_moved``         ``moved_partition.tcl``            ``u_engine1`` 12 um east, its channel to

@@ -11,6 +11,7 @@ CHECK_SIGNOFF  ?= build/signoff
 CHECK_PYTHON   ?= python3
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_TOP_SDC  := constraints/pielinen_sre_func.sdc
+CHECK_SHIFT_SDC ?= constraints/pielinen_sre_shift.sdc
 CHECK_RE_SDC   := constraints/replay_engine_func.sdc
 
 CHECK_RE_STITCH_LOG  ?= $(CHECK_RE_DIR)/logs/3_1_global_place.log
@@ -43,7 +44,7 @@ define check_inputs
 endef
 
 .PHONY: checks-replay_engine checks-pielinen_sre checks-scan-replay_engine checks-scan-pielinen_sre \
-        checks-reset-pielinen_sre checks-flat-pielinen_sre checks-clocks-pielinen_sre \
+        checks-reset-pielinen_sre checks-flat-pielinen_sre checks-clocks-pielinen_sre checks-scanports-pielinen_sre \
         checks-utilization-replay_engine checks-channels-pielinen_sre checks-ir-pielinen_sre \
         checks-em-replay_engine checks-em-pielinen_sre checks-bad-cases
 
@@ -53,7 +54,7 @@ endef
 
 RE_CHECKS  := checks-scan-replay_engine checks-utilization-replay_engine checks-em-replay_engine
 TOP_CHECKS := checks-scan-pielinen_sre checks-reset-pielinen_sre checks-flat-pielinen_sre \
-              checks-clocks-pielinen_sre checks-channels-pielinen_sre checks-ir-pielinen_sre \
+              checks-clocks-pielinen_sre checks-scanports-pielinen_sre checks-channels-pielinen_sre checks-ir-pielinen_sre \
               checks-em-pielinen_sre
 
 # $(call check_all,LEVEL,TARGETS) runs every check and fails if one did.
@@ -177,11 +178,11 @@ ifneq ($(CHECK_STAGE),6_final)
 	$(call flat_parasitics,replay_engine,$(CHECK_RE_DB),$(FLAT_DIR)/replay_engine.spef)
 endif
 
-# $(call flat_check,SCRIPT,NAME,TSV_FILES)
+# $(call flat_check,SCRIPT,NAME,TSV_FILES[,SDC])
 define flat_check
 	@rm -f $(addprefix $(FLAT_DIR)/,$(3)) $(CHECK_OUT)/pielinen_sre/$(2).*
-	$(call pnr_step,scripts/$(1).tcl,$(FLAT_DIR),$(CHECK_TOP_SDC),$(1)_slow,$(FLAT_ENV) CHECK_CORNER=slow)
-	$(call pnr_step,scripts/$(1).tcl,$(FLAT_DIR),$(CHECK_TOP_SDC),$(1)_fast,$(FLAT_ENV) CHECK_CORNER=fast)
+	$(call pnr_step,scripts/$(1).tcl,$(FLAT_DIR),$(or $(4),$(CHECK_TOP_SDC)),$(1)_slow,$(FLAT_ENV) CHECK_CORNER=slow)
+	$(call pnr_step,scripts/$(1).tcl,$(FLAT_DIR),$(or $(4),$(CHECK_TOP_SDC)),$(1)_fast,$(FLAT_ENV) CHECK_CORNER=fast)
 	@$(CHECK_PYTHON) scripts/tsv_verdict.py --check $(2) --level pielinen_sre \
 	  --tsv $(addprefix $(FLAT_DIR)/,$(3)) --out $(CHECK_OUT)/pielinen_sre
 endef
@@ -191,6 +192,11 @@ checks-flat-pielinen_sre: flat-inputs
 
 checks-clocks-pielinen_sre: flat-inputs
 	$(call flat_check,clock_tree,clock_tree,clock_tree_slow.tsv clock_tree_fast.tsv)
+
+# Every chain port in scan shift, with the routes to the scan pins
+checks-scanports-pielinen_sre: flat-inputs
+	$(call flat_check,scan_port_timing,scan_port_timing,scan_port_setup_slow.tsv scan_port_hold_fast.tsv,\
+	  $(CHECK_SHIFT_SDC))
 
 # ----------------------------------------------------------------------
 # Utilization and channels
@@ -293,6 +299,15 @@ checks-bad-cases: $(CHECK_CELLS)
 	  --out $(CASE_DIR)/lane_diode_only/pielinen_sre.v
 	$(call expect_fail,lane_diode_only,$(CASE_MAKE) checks-clocks-pielinen_sre FLAT_TREES=1 \
 	  FLAT_TOP_NETLIST=$(CASE_DIR)/lane_diode_only/pielinen_sre.v CHECK_OUT=$(CASE_DIR)/lane_diode_only,lane2_data\[9\]/)
+	$(call pnr_step,tests/cases/wrong_pin_edge.tcl,$(CASE_DIR)/scan_pin_moved,$(CHECK_TOP_SDC),wrong_pin_edge,\
+	  CASE_FROM=$(abspath $(CHECK_TOP_DIR)/3_2_place.odb) CASE_TO=$(abspath $(CASE_DIR)/scan_pin_moved/pielinen_sre.odb) \
+	  CASE_PIN='scan_in[0]')
+	$(call expect_fail,scan_pin_moved,$(CASE_MAKE) check-pielinen_sre \
+	  TOP_CHECK_DB=$(CASE_DIR)/scan_pin_moved/pielinen_sre.odb,pin_order)
+	@mkdir -p $(CASE_DIR)/scan_port_late
+	sed 's/-max 10.0 \[all_outputs\]/-max 39.0 [all_outputs]/' $(CHECK_SHIFT_SDC) > $(CASE_DIR)/scan_port_late/shift.sdc
+	$(call expect_fail,scan_port_late,$(CASE_MAKE) checks-scanports-pielinen_sre \
+	  CHECK_SHIFT_SDC=$(CASE_DIR)/scan_port_late/shift.sdc CHECK_OUT=$(CASE_DIR)/scan_port_late,scan_out\[[0-9]+\]/setup)
 	$(call expect_fail,clock_no_tree,$(CASE_MAKE) checks-clocks-pielinen_sre CHECK_STAGE=3_2_place \
 	  CHECK_OUT=$(CASE_DIR)/clock_no_tree,tree/)
 
