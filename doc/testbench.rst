@@ -167,7 +167,9 @@ Run               Content                                                       
 ``abort``         ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
                   commands while ``ABORT_DONE`` waits, a pass after the aborted one with taps 5 to 7
                   set, and the pass number counted round to 15 and back to 0 by one-track passes
-                  aborted 0 to 39 cycles after ``START``.
+                  aborted 0 to 39 cycles after ``START``. The aborted pass has ``TAP_INIT[5]`` =
+                  0x800 and ``LMS_STEP`` 0 and stops at step 2,878, where tap 5 of every engine
+                  lies on its lower clamp with a negative step pending.
 ``lane_fault``    Lane 1 strobe 31 cycles early and lane 2 strobe 31 cycles late (fault 1), their     S1
                   tracks replayed as dropout.
 ``scan_clock``    ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
@@ -272,22 +274,26 @@ Module                    Code                                Reason
 Both sign-off configurations draw their mutants against the top-level
 testbench. The partition's draw runs it with the engine under test as
 ``dut.u_engine0``, and the engine unit test takes part in neither draw.
-The sign-off mutant runs of 2026-12-21 on commit ``4f1818d``
-(``--only mutants``, 4 cores) catch the fractions below. They took
-655 s at the top and 240 s for the partition.
+The top's figures are from the sign-off run of 2026-12-21 on commit
+``4906d33`` (``--only bench,mutants``, 4 cores, 613 s for the
+mutants), and the partition's from the run on commit ``4f1818d``
+(``--only mutants``, 4 cores, 240 s). The RTL change of section 6.4
+replaced one mutant of the top's draw by another in the replay engine,
+and both are caught. The fractions caught are listed below.
 
 ==================  ================  ================
 Level               All (bar 26)      Control (bar 14)
 ==================  ================  ================
-``pielinen_sre``    26 of 30          18 of 20
+``pielinen_sre``    26 of 30          19 of 20
 ``replay_engine``   27 of 30          19 of 20
 ==================  ================  ================
 
-The surviving mutants of those runs are listed below with the test that
-catches each, or the reason why no input sequence shows it where a check
-can look. Edges are datapath edges as numbered in the replay engine
-datasheet, section 10. Edge k steps sample k, and the edge of the init
-cycle, which clears the datapath, comes just before edge 0.
+The mutants that survived the runs on commit ``4f1818d`` are listed
+below with the test that catches each, or the reason why no input
+sequence shows it where a check can look. Edges are datapath edges as
+numbered in the replay engine datasheet, section 10. Edge k steps
+sample k, and the edge of the init cycle, which clears the datapath,
+comes just before edge 0.
 
 ==================================  =========  ===============================================================
 Mutant                              Draw       Caught by, or the reason it is not seen
@@ -304,8 +310,9 @@ engine release at once              top        none: the top's own logic stays i
                                                ``rd_valid`` low, the engines read their data inputs only with
                                                these, and one reset cycle sets every engine register that has
                                                a reset
-LMS tap 5 clamp at the clear        top        engine unit case ``c09_clamp_abort_2204`` (section 4.1); no
-                                               top-level run aborts a track with a tap on its clamp
+LMS tap 5 clamp at the clear        top        ``abort`` since commit ``4906d33`` (mutant 95 caught in the
+                                               run of that commit), and engine unit case
+                                               ``c09_clamp_abort_2204`` (section 4.1)
 equalizer line, clear of entry 4    top        none: the kept sample is in the FIR products only at edges 0
                                                to 2, ahead of sample 0's at edge 5, and leaves the LMS line at
                                                edge 24, ahead of the first valid LMS product at edge 27
@@ -322,7 +329,12 @@ bank address while not requesting   engine     none: ``rd_addr`` differs only wh
 Every survivor but the engine release was also applied by hand to a
 copy of the RTL and run through the nine unit cases on commit
 ``4f1818d``. Besides ``c08``, which failed on that RTL as well, only the
-tap 5 mutant fails a case (``c09``).
+tap 5 mutant fails a case (``c09``). On commit ``4906d33`` the tap 5
+mutant was applied by hand to one engine at a time. The ``abort`` run
+fails for each of the four, at the first word of that engine's track in
+the pass after the abort. With the mutant in ``u_engine3`` the other
+eleven runs of ``make bench`` pass, and so does the ``abort`` case of
+the commit before.
 
 6.4 Fault found by a unit case
 ------------------------------
