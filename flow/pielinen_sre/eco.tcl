@@ -11,6 +11,7 @@ read_test_modes
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 set hold_cell_delay 0.25
+set post_route_setup_margin 0.3
 
 # ----------------------------------------------------------------------
 # Repair and reroute
@@ -74,8 +75,6 @@ repair_timing -setup -setup_margin 0.12
 # one crossbar path). Slow drivers near failing paths go to size 4 where
 # the library has it. The second pass takes the cells that now drive
 # the larger inputs.
-set drive_slew  0.5
-set drive_slack 1.0
 set sizes {}
 foreach lib_cell [get_lib_cells */sg13g2_*] {
   set name [get_name $lib_cell]
@@ -88,44 +87,48 @@ set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
-set sized 0
-foreach pass {1 2} {
-  set changes {}
-  foreach pin [get_pins -of_objects [get_cells -filter "is_hierarchical == 0"] -filter "direction == output"] {
-    set slew [get_property $pin slew_max]
-    set slack [get_property $pin slack_max]
-    if {$slew eq "" || $slack eq "" || $slew < $drive_slew || $slack > $drive_slack} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    set inst [[ord::get_db_block] findInst $name]
-    if {[dict exists $registers $name] || [$inst isDoNotTouch]
-        || ![regexp {^(sg13g2_.+)_([0-9]+)$} [get_property $cell ref_name] -> base size]
-        || ![dict exists $sizes $base]} {
-      continue
-    }
-    set larger [lsort -integer [lmap option [dict keys [dict get $sizes $base]] {
-      if {$option > $size} {set option} else continue
-    }]]
-    if {![llength $larger]} {
-      continue
-    }
-    set target [lindex $larger end]
-    foreach option $larger {
-      if {$option >= 4} {
-        set target $option
-        break
+
+proc size_weak_drivers {drive_slew drive_slack} {
+  set sized 0
+  foreach pass {1 2} {
+    set changes {}
+    foreach pin [get_pins -of_objects [get_cells -filter "is_hierarchical == 0"] -filter "direction == output"] {
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {$slew eq "" || $slack eq "" || $slew < $drive_slew || $slack > $drive_slack} {
+        continue
       }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set inst [[ord::get_db_block] findInst $name]
+      if {[dict exists $::registers $name] || [$inst isDoNotTouch]
+          || ![regexp {^(sg13g2_.+)_([0-9]+)$} [get_property $cell ref_name] -> base size]
+          || ![dict exists $::sizes $base]} {
+        continue
+      }
+      set larger [lsort -integer [lmap option [dict keys [dict get $::sizes $base]] {
+        if {$option > $size} {set option} else continue
+      }]]
+      if {![llength $larger]} {
+        continue
+      }
+      set target [lindex $larger end]
+      foreach option $larger {
+        if {$option >= 4} {
+          set target $option
+          break
+        }
+      }
+      dict set changes $name ${base}_$target
     }
-    dict set changes $name ${base}_$target
+    dict for {name lib_cell} $changes {
+      replace_cell $name $lib_cell
+    }
+    incr sized [dict size $changes]
   }
-  dict for {name lib_cell} $changes {
-    replace_cell $name $lib_cell
-  }
-  incr sized [dict size $changes]
+  return $sized
 }
-puts "eco: $sized weak drivers sized up"
+puts "eco: [size_weak_drivers 0.5 1.0] weak drivers sized up"
 
 repair_timing -hold -hold_margin $hold_margin
 
@@ -261,6 +264,25 @@ foreach lane {0 1 2 3} {
 }
 puts "eco: $padded delay cells pad the lane inputs"
 
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt
+
+# Post-route round
+# Nets that this round built or rerouted were judged on estimates. On
+# their detailed routes sign-off read a bank read net at 329 fF against
+# 300, and a crossbar path through size-1 gates with 1.5 ns edges 0.006 ns
+# short where the flow saw 0.209 ns to spare. The gates have no larger
+# size, so repair works on the routed wires with a setup margin above
+# that gap. Hold is repaired again after it down to the outputs' own
+# margin, since the full margin padded the trimmed outputs once more.
+extract_parasitics -for_timing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 40
+repair_timing -setup -setup_margin $post_route_setup_margin
+puts "eco: [size_weak_drivers 0.4 0.4] weak drivers sized up after routing"
+repair_timing -hold -hold_margin $output_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental
