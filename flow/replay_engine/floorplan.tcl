@@ -21,9 +21,11 @@ puts "scan: $swapped flops swapped to their scan twins"
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
-# The core holds the cells as they will be placed at the planned
-# utilization, in the planned aspect ratio. That is the netlist with its
-# scan twins, grown by the port, fanout and timing buffers of placement.
+# The core was sized at RTL freeze to hold the cells as they will be
+# placed at the planned utilization, in the planned aspect ratio: the
+# netlist with its scan twins, grown by the port, fanout and timing
+# buffers of placement. The size that the netlist at hand would give is
+# printed beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -39,11 +41,10 @@ foreach library [[ord::get_db] getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set core_area   [expr {$cell_area * (1 + $growth) / $utilization}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set sites       [expr {int(round($core_width / $site_width))}]
-set rows        [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
-puts [format "floorplan: cell area %.0f um2, core %d rows of %d sites (%.2f x %.2f um)" \
-  $cell_area $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set sites       $core_sites
+set rows        $core_rows
+puts [format "floorplan: cell area %.0f um2 wants a core of %.0f um2 at %.0f%%; fixed core %d rows of %d sites (%.2f x %.2f um)" \
+  $cell_area $core_area [expr {100 * $utilization}] $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 
 lassign $core_margin bottom top left right
 set core_right [expr {$left + $sites * $site_width}]

@@ -20,8 +20,13 @@ set_thread_count 4
 # ----------------------------------------------------------------------
 set utilization  0.58
 set growth       0.03
-set aspect_ratio [expr {670.0 / 900.0}]
 set core_margin  {3.78 3.78 4.80 4.80}
+
+# The outline was fixed at RTL freeze (966.24 x 718.20 um), so the core
+# keeps these rows and sites whatever the netlist's area.
+set core_sites   1993
+set core_rows    188
+
 set south_pins   {job_* out_* core_clk rst_n scan_*}
 set north_pins   {rd_*}
 set pin_layer    Metal4
