@@ -23,7 +23,7 @@ signoff_level() {
 }
 
 # Partition first, since the top reads its views and its report
-run "partition layout"     make --no-print-directory gds-replay_engine abstract-replay_engine
+run "partition layout"     make --no-print-directory gds-replay_engine fill-replay_engine abstract-replay_engine
 run "partition sign-off"   signoff_level replay_engine
 run "partition checks"     make --no-print-directory checks-replay_engine
 

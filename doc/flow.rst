@@ -27,7 +27,10 @@ so the outline follows the RTL when its cell count changes.
 2.1 Core area
 -------------
 
-The core is sized from the area that the cells will have once placed.
+The outline was fixed at RTL freeze at the size derived below, and the
+floorplan keeps its 188 rows of 1993 sites whatever the netlist's area.
+It prints the core that the netlist at hand would give beside it. The
+core was sized from the area that the cells will have once placed.
 Synthesis maps plain flops, and every flop is swapped for its scan twin
 before the outline is derived, so the netlist area already holds the
 scan cost (14.5 um^2 a flop, from 49.0 to 63.5 um^2). Placement then adds port buffers,
@@ -35,8 +38,8 @@ fanout trees for the constant and scan enable nets and timing repair.
 These came to 3.3% of the cell area on the first placements, so the
 area is grown by 3% before it is divided by the planned utilization.
 
-The derivation is listed below with the figures of the current netlist
-(``EQ_TAPS`` = 8).
+The derivation is listed below with the figures of the netlist at RTL
+freeze (``EQ_TAPS`` = 8).
 
 =============================  ===========================  ==============
 Quantity                       Rule                         Value
@@ -59,7 +62,7 @@ its corner lies at the origin.
 2.2 Resulting outline
 ---------------------
 
-The outline of the current netlist is listed below.
+The fixed outline is listed below.
 
 ==============  ======================  ======================
 Item            Width                   Height
@@ -290,6 +293,8 @@ Stage   Make target          Output                    Work
                                                        when ``RE_ROUTED`` names it
 6       final-...            ``6_final``               final database, DEF and netlist
 6g      gds-...              ``6_final.gds``           cell layouts merged into the DEF
+6f      fill-...             ``6_fill.gds``            Activ and Metal1 to Metal4 fill in the
+                                                       top cell (section 10)
 6v      abstract-...         ``abstract/``             LEF, Liberty of each corner and GDS for
                                                        the top
 ======  ===================  ========================  ===========================================
@@ -437,6 +442,21 @@ pin shapes on the drawing layer too (Metal4 at 50/0 and 50/2, Metal5 at
 join them in metal. The DEF is read from its own folder, because a DEF
 read from elsewhere loses its vias with only a warning.
 
+Fill is then added to the top cell of the GDS alone by
+``flow/lib/fill.py``, and ``6_fill.gds`` is the file that sign-off and
+the top read. The free area of each layer, kept 0.42 um from every
+other shape of the layer (1.1 um from poly and contacts for Activ) and
+3 um inside the outline, is cut by gaps of 0.42 um every 5.42 um and
+opened to a width of 1 um. Each piece then takes the width of its free
+strip, up to 5 um, where shapes of fixed size left Metal2 and Metal3
+short of their minimum in an earlier trial. Pieces are kept in a
+scattered order in tiles of 108 um until a layer reaches 50% (Activ
+45%), and a piece that the kit's width or space rule would mark is
+dropped. The partition fills Activ and Metal1 to Metal4. Metal5 and the
+top metals over it belong to the top, which routes and runs its supply
+straps there, and the 3 um margin keeps the fill clear of the top's
+wires that reach the pins 2 um inside the outline.
+
 11. Views for the top
 =====================
 
@@ -451,7 +471,7 @@ File                                   Content
 ``replay_engine_slow_1p08V_125C.lib``  timing view at the slow corner
 ``replay_engine_typ_1p20V_25C.lib``    timing view at the typical corner
 ``replay_engine_fast_1p32V_m40C.lib``  timing view at the fast corner
-``replay_engine.gds``                  copy of ``6_final.gds``
+``replay_engine.gds``                  copy of ``6_fill.gds``
 =====================================  ==============================================
 
 Each timing view is written in a session of its own with only that

@@ -64,7 +64,7 @@ final-pielinen_sre:     $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v
 gds-pielinen_sre:       $(TOP_DIR)/6_final.gds
 views-pielinen_sre:     $(TOP_VIEWS)
 picture-pielinen_sre:   $(TOP_DIR)/6_final.png
-pielinen_sre:           gds-pielinen_sre views-pielinen_sre
+pielinen_sre:           gds-pielinen_sre fill-pielinen_sre views-pielinen_sre
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -154,7 +154,7 @@ TOP_LEFS     := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_s
                 $(abspath $(firstword $(ENGINE_FILES)))
 TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
-                $(abspath build/replay_engine/6_final.gds)
+                $(abspath build/replay_engine/6_fill.gds)
 
 $(TOP_DIR)/6_final_gds.inputs: $(TOP_DIR)/6_final.def FORCE
 	$(call TOP_STAMP,$< flow/lib/gds.py $(TOP_CELL_GDS) $(TOP_LEFS))
@@ -164,6 +164,24 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.inputs
 	@klayout -zz -r flow/lib/gds.py -rd def_file=$(TOP_DIR)/6_final.def -rd gds_file=$@ \
 	  -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt -rd lef_files="$(TOP_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
 	  > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+
+# Fill of the top cell: Metal1 to Metal4 outside the partitions and
+# banks, Metal5 and the top metals everywhere, Activ outside every cell.
+## fill-pielinen_sre         Activ and metal fill in the GDS (6_fill.gds)
+.PHONY: fill-pielinen_sre
+fill-pielinen_sre: $(TOP_DIR)/6_fill.gds
+
+TOP_FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+TOP_FILL_MACROS := replay_engine RM_IHPSG13_1P_512x64_c2_bm_bist
+
+$(TOP_DIR)/6_fill.inputs: $(TOP_DIR)/6_final.gds FORCE
+	$(call TOP_STAMP,$< flow/lib/fill.py,$(TOP_FILL_LAYERS) $(TOP_FILL_MACROS))
+
+$(TOP_DIR)/6_fill.gds: $(TOP_DIR)/6_fill.inputs
+	@echo "fill       6_fill"
+	@klayout -zz -r flow/lib/fill.py -rd input=$(TOP_DIR)/6_final.gds -rd output=$@ \
+	  -rd layers="$(TOP_FILL_LAYERS)" -rd macros="$(TOP_FILL_MACROS)" -rd threads=$(THREADS) \
+	  > $(TOP_DIR)/logs/6_fill.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_fill.log; exit 1; }
 
 # The README shows the picture, so it is kept to 64 colours.
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def flow/pielinen_sre/picture.tcl

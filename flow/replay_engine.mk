@@ -132,6 +132,26 @@ $(RE_DIR)/6_final.gds: $(RE_DIR)/6_final_gds.inputs
 	  -rd tech_file=$(RE_PLATFORM)/sg13g2.lyt -rd lef_files="$(RE_LEFS)" -rd cell_gds="$(RE_CELL_GDS)" \
 	  > $(RE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(RE_DIR)/logs/6_gds.log; exit 1; }
 
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+# Metal5 and the top metals over the partition are filled by the top,
+# which routes and runs its supply straps there.
+## fill-replay_engine        Activ and Metal1 to Metal4 fill in the GDS (6_fill.gds)
+.PHONY: fill-replay_engine
+fill-replay_engine: $(RE_DIR)/6_fill.gds
+
+RE_FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4
+
+$(RE_DIR)/6_fill.inputs: $(RE_DIR)/6_final.gds FORCE
+	$(call RE_STAMP,$< flow/lib/fill.py,$(RE_FILL_LAYERS))
+
+$(RE_DIR)/6_fill.gds: $(RE_DIR)/6_fill.inputs
+	@echo "fill       6_fill"
+	@klayout -zz -r flow/lib/fill.py -rd input=$(RE_DIR)/6_final.gds -rd output=$@ \
+	  -rd layers="$(RE_FILL_LAYERS)" -rd macros="" -rd threads=$(THREADS) \
+	  > $(RE_DIR)/logs/6_fill.log 2>&1 || { tail -20 $(RE_DIR)/logs/6_fill.log; exit 1; }
+
 $(RE_DIR)/6_final.png: $(RE_DIR)/6_final.def flow/lib/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 \
 	  openroad -no_init -exit flow/lib/picture.tcl > $(RE_DIR)/logs/6_picture.log 2>&1 \
@@ -167,7 +187,8 @@ endef
 $(eval $(call re_views,abstract,6_final))
 $(eval $(call re_views,abstract_placed,3_2_place))
 
-$(RE_DIR)/abstract/replay_engine.gds: $(RE_DIR)/6_final.gds
+# The top merges the filled GDS, the one that the partition's sign-off read.
+$(RE_DIR)/abstract/replay_engine.gds: $(RE_DIR)/6_fill.gds
 	@cp $< $@
 
 abstract-replay_engine: $(addprefix $(RE_DIR)/abstract/replay_engine,$(RE_VIEWS) .gds)

@@ -8,10 +8,12 @@ HANDOFF_PYTHON  ?= python3
 HANDOFF_LEVELS  ?= pielinen_sre replay_engine
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# GDS of each level. A filled layout takes the place of the final one by
-# its name here, and sign-off must have read that same file.
-HANDOFF_GDS_pielinen_sre  ?= 6_final.gds
-HANDOFF_GDS_replay_engine ?= 6_final.gds
+# GDS of each level, the filled one that sign-off read, and the DEF of
+# the layout under it.
+HANDOFF_GDS_pielinen_sre  ?= 6_fill.gds
+HANDOFF_GDS_replay_engine ?= 6_fill.gds
+HANDOFF_DEF_pielinen_sre  ?= 6_final.def
+HANDOFF_DEF_replay_engine ?= 6_final.def
 
 HANDOFF_SIGNOFF_pielinen_sre  ?= build/signoff/pielinen_sre
 HANDOFF_SIGNOFF_replay_engine ?= build/signoff/replay_engine
@@ -47,7 +49,7 @@ handoff_reads = $(or $(subst $(HANDOFF_SPACE),$(HANDOFF_COMMA),$(strip $(1))),-)
 # $(call handoff_view_rows,LEVEL,READ_BY_TOP)
 handoff_view_rows = \
   $(1).gds|copy|build/$(1)/$(HANDOFF_GDS_$(1))|$(call handoff_reads,$(call handoff_run,$(1)) $(2))|- \
-  -|layout|build/$(1)/$(HANDOFF_GDS_$(1):.gds=.def)|$(call handoff_run,$(1))|- \
+  -|layout|build/$(1)/$(HANDOFF_DEF_$(1))|$(call handoff_run,$(1))|- \
   $(1).lef|copy|$(HANDOFF_VIEWS_$(1))/$(1).lef|$(call handoff_reads,$(2))|build/$(1)/6_final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib|copy|$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib|$(call \
     handoff_reads,$(2))|build/$(1)/6_final.odb) \

@@ -14,15 +14,15 @@ pielinen_sre,synth_cells,23119
 pielinen_sre,timed_endpoints,48550
 pielinen_sre,wire_length_um,4.50665e+06
 replay_engine,bench_pass_cycles,20624
-replay_engine,cell_area_um2,412682
+replay_engine,cell_area_um2,408022
 replay_engine,core_area_um2,679827
 replay_engine,die_area_um2,693954
 replay_engine,excepted_endpoints,0
 replay_engine,exceptions,1
-replay_engine,hold_slack_ns,0.105597
+replay_engine,hold_slack_ns,0.077409
 replay_engine,period_ns,8.333
-replay_engine,power_mw,26.3868
-replay_engine,setup_slack_ns,0.300026
-replay_engine,synth_cells,23831
+replay_engine,power_mw,26.1087
+replay_engine,setup_slack_ns,0.318016
+replay_engine,synth_cells,23955
 replay_engine,timed_endpoints,15012
-replay_engine,wire_length_um,981402
+replay_engine,wire_length_um,912695

@@ -21,7 +21,7 @@ engine_views = "build/replay_engine/abstract"
 [files]
 synth = "build/pielinen_sre/1_synth.v"
 def = "build/pielinen_sre/6_final.def"
-gds = "build/pielinen_sre/6_final.gds"
+gds = "build/pielinen_sre/6_fill.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -70,7 +70,7 @@ load_ff = 20
 [[macro]]
 name = "replay_engine"
 lef = "$engine_views/replay_engine.lef"
-gds = "build/replay_engine/6_final.gds"
+gds = "build/replay_engine/6_fill.gds"
 lib = { slow = "$engine_views/replay_engine_slow_1p08V_125C.lib", typical = "$engine_views/replay_engine_typ_1p20V_25C.lib", fast = "$engine_views/replay_engine_fast_1p32V_m40C.lib" }
 
 # ----------------------------------------------------------------------
@@ -118,9 +118,11 @@ reason = "lockup latches hold the last core bit of a chain for the lane flops th
 # Decks
 # ----------------------------------------------------------------------
 # The extra rules run on one core and take over an hour on a die of
-# this size, so the top is checked as at a release.
+# this size, so the top is checked as at a release. The GDS carries the
+# top's fill and the partitions' own, so the kit's density rules apply.
 [decks]
 extra_rules = false
+density = true
 
 # ----------------------------------------------------------------------
 # Coverage

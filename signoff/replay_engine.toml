@@ -11,7 +11,7 @@ design = "designs/replay_engine.json"
 [files]
 synth = "build/replay_engine/1_synth.v"
 def = "build/replay_engine/6_final.def"
-gds = "build/replay_engine/6_final.gds"
+gds = "build/replay_engine/6_fill.gds"
 
 # ----------------------------------------------------------------------
 # Modes
