@@ -8,9 +8,10 @@ if [ $# -lt 3 ]; then
   echo "usage: $0 LAYOUT.gds TOP_CELL REPORT.lyrdb [RULE ...]" >&2
   exit 2
 fi
-gds=$1
+# KLayout takes a relative report path from the GDS's folder.
+gds=$(realpath "$1")
 top_cell=$2
-report=$3
+report=$(realpath "$3")
 shift 3
 left_above="$*"
 threads=${THREADS:-4}

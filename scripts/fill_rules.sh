@@ -8,12 +8,13 @@ if [ $# -ne 3 ]; then
   echo "usage: $0 LAYOUT.gds TOP_CELL REPORT_DIR" >&2
   exit 2
 fi
-gds=$1
+# KLayout takes a relative report path from the GDS's folder.
+gds=$(realpath "$1")
 top_cell=$2
-out=$3
+mkdir -p "$3"
+out=$(realpath "$3")
 threads=${THREADS:-4}
 D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
-mkdir -p "$out"
 
 # Main deck
 # Only the tables that read fill layers. The grid and angle tables read
