@@ -243,7 +243,82 @@ incremental global route left 40 gcell edges over their adjusted
 capacity by 40 tracks, each with free tracks, and the router finished
 without a violation.
 
-6. Not checked
+6. Scan ports east of the lanes
+===============================
+
+The specification puts the lanes first on the south edge and then the
+clock and the links. Layouts T9 to T15 place every scan port after the
+result link, hold ``scan_en`` at 0 in the functional constraints of the
+flow as in sign-off, and give the scan ports no functional budget. The
+figures below come from partial sign-off runs (slack, clocks,
+electrical, antenna, sdc, constrained, exceptions) on each layout.
+
+=========  ===================================  ==========  ==========  ==============================
+Layout     Change                               Setup (ns)  Hold (ns)   Electrical
+=========  ===================================  ==========  ==========  ==============================
+T9         scan ports after the links           -0.186      --          slew 16 pins, load 1 pin
+T10        soft blockages in the channels       pass        pass        load 1 pin (339.7 fF)
+T12        partition with the abort fix, views  -0.006      pass        load 2 pins (329.2 fF)
+           on sign-off's libraries
+T14        post-route round, hold margin 0.08   +0.093      +0.104      pass
+T15        post-route round, output margin      +0.099      +0.066      pass
+T16        T15 on partition run 10              -0.005      --          slew 9 pins (2.762 ns)
+T17        scan enable tree, output delay cells  see below   see below   see below
+=========  ===================================  ==========  ==========  ==============================
+
+T9 failed output setup on 32 of the 42 link outputs::
+
+    fail output_setup/func/slow_1p08V_125C: -0.18614 ns (at least 0),
+      u_result.res_data[16]$_DFFE_PP_/Q to res_data[16]; 32 of 42 endpoints miss
+
+The port flops were clocked at 3.028 ns, against 2.865 ns in T8. Global
+placement had put 336 cells into the channels and side margins beside
+the partitions, against 173 in T8, most of them lane FIFO flops. The
+channel mouths then overflowed at global route (86 gcell edges over
+their adjusted capacity by 157 tracks, against 15 by 27 in T8), and the
+clock wires detoured round them. Soft placement blockages over the
+channels and margins, for the partition row's height, left 7 cells
+there in T10 (9 in T15) and 7 edges over by 8 tracks, and the port
+flops came back to 2.66 ns in the flow's extraction.
+
+The remaining load and setup misses lay on nets that the ECO round had
+built or rerouted and judged on estimates. One bank read net read
+297 fF in the flow and 329.2 fF in sign-off at the slow corner, against
+300 fF. The crossbar path of T12 ran through a remapped ``a22oi_1`` and
+``nand4_1`` with 1.3 to 1.9 ns edges, which have no larger size, and
+the flow saw it with 0.209 ns to spare. The ECO round now repairs
+loads (40% margin), setup (0.3 ns margin) and hold once more on the
+extracted detailed routes and routes again. With the full hold margin
+that round padded the trimmed link outputs again (T14). T15 repairs
+hold there only to the outputs' own margin of 0.03 ns and is the layout
+of this change.
+
+T12 to T15 stood on partition run 9, whose die had grown with its
+netlist, and so had a die of 4020.00 x 1886.22 um, over the outline
+fixed at RTL freeze. T16 is T15's flow on partition run 10, whose core
+keeps the fixed outline, and its die is 4014.24 x 1882.44 um again. It
+missed output setup by 0.005 ns at one link output, whose delay cell
+``sg13g2_dlygate4sd2_1`` stayed because a plain buffer broke capture
+hold, and read slews up to 2.762 ns against 2.507 ns at nine scan flop
+enable pins::
+
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst
+      g_lane[1].u_packer.pair_data[44]$_DFF_P_/SCE 2.762 ns (at most 2.507)
+
+``scan_en`` is constant in every mode, so the timer gives its tree no
+slew, and repair had left 1,425 size-1 buffers and inverters in it. T17
+sizes each of them one step up in the post-route round, and where a link
+output needs a delay cell for capture hold it takes the shortest one
+that holds it (9 outputs in T17).
+
+The ECO round of T9 also left one antenna net after its incremental
+route. A round of diode repair and routing now follows it, and every
+later layout had none.
+
+The stages of T15 are in the run table. The shift timing of the scan
+ports is measured on the final layout by the scan port timing check.
+
+7. Not checked
 ==============
 
 The figures above are the flow's own extraction. The partition views

@@ -41,6 +41,9 @@ Run   RTL             Stage        WNS (ns)  TNS      Hold      Overflow  DRC   
 8     job receiver    4_cts        +0.165    0.000    +0.067    --        --     412,103       60.6%
 8     job receiver    5_1_grt      +0.196    0.000    +0.054    0         --     412,103       60.6%
 8     job receiver    6_final      +0.322    0.000    +0.084    0         0      412,682       60.7%
+9     abort fix       3_2_place    -0.007    -0.047   +0.087    --        --     397,675       58.1%
+9     abort fix       4_cts        +0.192    0.000    +0.093    --        --     410,764       60.0%
+9     abort fix       6_final      +0.272    0.000    +0.092    0         0      413,709       60.4%
 ====  ==============  ===========  ========  =======  ========  ========  =====  ============  =====
 
 The synthesized netlist had 29,763 cells and 3,400 registers in run 1,
@@ -58,7 +61,14 @@ in ``replay_engine_route.rst``. Run 8 repeats the flow from the
 floorplan on the netlist of run 6 and ends each scan chain on a flop
 beside its ``scan_out`` pin, as ``replay_engine_scan_out.rst``
 describes. It was signed off as summarized in
-``replay_engine_signoff.rst``.
+``replay_engine_signoff.rst``. Run 9 is the whole flow on the RTL in
+which the result stage takes no data word in a track's init cycle
+(23,955 cells, 2,985 registers), with its timing views written on the
+libraries that sign-off times with. Its floorplan still sized the core
+from the netlist, so the larger netlist gave a die of 967.68 x 721.98 um
+(698,646 um^2), and its whole sign-off run failed the outline fixed at
+RTL freeze (``goals``, die_area_um2 at most 693,954). Run 10 keeps the
+core of that outline, 188 rows of 1,993 sites.
 
 2. Top-level runs
 =================
@@ -97,6 +107,15 @@ T8    final           4_cts        +0.015    0.000      +0.053    --        --  
 T8    final           5_1_grt      -0.014    -0.038     +0.019    0         --     752,907       78.5%
 T8    final           5_2_route    -0.753    -79.944    +0.038    0         0      752,907       78.5%
 T8    final           6_final      +0.146    0.000      +0.048    0         0      758,858       78.6%
+T9    scan east       5_1_grt      -0.412    -11.235    +0.081    0         --     742,467       78.3%
+T9    scan east       6_final      +0.054    0.000      +0.120    0         0      760,711       78.6%
+T10   channels        5_1_grt      +0.000    0.000      +0.080    0         --     738,918       78.3%
+T10   channels        6_final      +0.153    0.000      +0.091    0         0      --            --
+T15   post-route ECO  3_2_place    +0.937    0.000      -0.295    --        --     688,982       77.4%
+T15   post-route ECO  4_cts        +0.020    0.000      +0.080    --        --     739,377       78.0%
+T15   post-route ECO  5_1_grt      +0.067    0.000      -0.296    0         --     752,468       78.2%
+T15   post-route ECO  5_2_route    -1.220    -4.630     -0.136    0         0      752,468       78.2%
+T15   post-route ECO  6_final      +0.300    0.000      +0.099    0         0      766,814       78.4%
 ====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
 
 Run T1 was the trial placement with ideal clocks and the partition's
@@ -120,6 +139,16 @@ Runs T6 to T8 follow the shift constraints that hold the lane inputs
 constant, so the lane paths lose their hold cells, and they keep top
 wires off the partitions. T6 blocks Metal2 to Metal5 over each
 partition, T7 adds the sizing of output buffers in the ECO round, and
-T8 leaves Metal5 open. T8 is the layout that ``make signoff`` rebuilds.
-Utilization is the cells' area over the die, as above. These runs are
-described in ``pielinen_sre_route.rst``, section 5.
+T8 leaves Metal5 open. Utilization is the cells' area over the die, as
+above. These runs are described in ``pielinen_sre_route.rst``, section 5.
+
+Runs T9 to T15 place every scan port after the result link and hold
+``scan_en`` at 0 in the functional constraints. T9 is the first such
+layout, T10 adds soft blockages over the channels beside the partitions,
+and T12 to T15 are built on partition run 9 with the ECO round repaired
+once more on the routed wires. The larger partition of run 9 widened
+their die to 4020.00 x 1886.22 um, over the outline fixed at RTL freeze,
+and their utilization is taken over that die. T11 and T13 were stopped
+or gave nothing new and are not listed. T16 is T15's flow on partition
+run 10, back inside the outline. These runs are described in ``pielinen_sre_route.rst``,
+section 6.

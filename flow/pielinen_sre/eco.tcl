@@ -173,11 +173,15 @@ foreach port [get_ports -filter "direction == output" *] {
   set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
   set buffer [get_cells -of_objects $driver]
   set master [get_property $buffer ref_name]
+  # Where hold needs a delay cell, the shortest one that holds it is kept.
   if {[string match sg13g2_dlygate* $master]} {
-    replace_cell [get_full_name $buffer] $output_buffer
-    if {[get_property $port slack_min] < $output_hold_margin} {
-      replace_cell [get_full_name $buffer] $master
-    } else {
+    foreach candidate [list $output_buffer sg13g2_dlygate4sd1_1 $master] {
+      replace_cell [get_full_name $buffer] $candidate
+      if {$candidate eq $master || [get_property $port slack_min] >= $output_hold_margin} {
+        break
+      }
+    }
+    if {$candidate ne $master} {
       incr restored
       set slack [get_property $port slack_min]
     }
@@ -283,6 +287,35 @@ repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin $post_route_setup_margin
 puts "eco: [size_weak_drivers 0.4 0.4] weak drivers sized up after routing"
 repair_timing -hold -hold_margin $output_hold_margin
+
+# Scan enable tree
+# scan_en is constant in every mode, so the timer gives its tree no
+# slew and repair leaves it alone. Sign-off read 2.76 ns against 2.51 at
+# flop SCE pins behind a size-1 buffer, so each buffer and inverter of
+# the tree is sized one step up, to size 8 at most.
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8}
+set tree_nets [get_nets -of_objects [get_ports scan_en]]
+set tree_sized 0
+while {[llength $tree_nets] > 0} {
+  set next {}
+  foreach net $tree_nets {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        continue
+      }
+      if {[dict exists $tree_sizes $master]} {
+        replace_cell [get_full_name $cell] [dict get $tree_sizes $master]
+        incr tree_sized
+      }
+      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  set tree_nets $next
+}
+puts "eco: $tree_sized buffers and inverters of the scan enable tree sized up"
 detailed_placement
 global_connect
 global_route -end_incremental
