@@ -2,9 +2,9 @@
 .. metal_fill.rst  Activ and metal fill of both levels
 .. =====================================================================
 
-==================================
+===================================
 Activ and metal fill of both levels
-==================================
+===================================
 
 1. Method
 =========
@@ -98,8 +98,71 @@ The fill script took 24 s on the partition and 306 s on the top at four
 threads. The kit's density deck took about 3 minutes on the partition at
 two threads.
 
-5. Not checked
+5. Timing with fill (estimate)
+==============================
+
+Sign-off extracts parasitics from the DEF, which holds no fill, so its
+slacks of both levels are without fill. The fill's effect was estimated
+with the flow's own extraction by ``scripts/fill_timing.tcl``, one
+session per corner with the functional constraints. The script reads a
+level's final database, extracts it with the flow's rules and times it,
+then adds the fill of the level's top cell in ``6_fill.gds`` as wires of
+one extra special net of type GROUND, and extracts and times it again.
+Grounded fill is an upper bound on the added capacitance, because real
+fill floats and couples a wire to ground only in series with its
+neighbours. The figures are an estimate from the flow's extraction with
+grounded fill, not sign-off's. The databases are written with a newer
+schema than the installed OpenROAD reads, so the script runs as a layout
+step like the flow's other scripts.
+
+The runs read partition run 10 and top layout T17, the layouts whose
+fill is described above. Without fill they give the slacks of the
+flow's own final reports (0.300, 0.298 and 0.117 ns, and 0.051 ns
+against 0.052 ns for partition hold). The results are listed below,
+with setup read at the slow corner and hold at the fast one. The wire
+capacitance is the sum of the nets' totals in the SPEF, which is the
+same at both corners.
+
+==========  ======  =============  ==========  ==========  =========================
+Level       Corner  Without fill   With fill   Difference  Wire capacitance
+==========  ======  =============  ==========  ==========  =========================
+partition   slow    0.300 ns       0.172 ns    -0.128 ns   141.60 to 162.48 pF, +14.8%
+partition   fast    0.051 ns       0.054 ns    +0.003 ns   141.60 to 162.48 pF, +14.8%
+top         slow    0.298 ns       0.063 ns    -0.235 ns   834.23 to 917.93 pF, +10.0%
+top         fast    0.117 ns       0.116 ns    -0.001 ns   834.23 to 917.93 pF, +10.0%
+==========  ======  =============  ==========  ==========  =========================
+
+The fill gained capacitance on 26,010 of the partition's 26,695 nets and
+on 38,874 of the top's 39,327, and no net lost any. Both levels keep
+positive setup and hold slack with fill. The partition's worst path
+stays the interpolator's adder (``u_interpolator.sum_4[3]`` to
+``sample[0]``). At the top the worst paths with fill are the result link
+outputs, whose budgets count from the ideal clock edge, so a slower
+clock tree costs them in full. On ``res_data[26]`` the fill added
+0.155 ns to the clock arrival at the flop, 0.070 ns to the flop and
+0.031 ns to the output delay cell, and its slack went from 0.319 ns to
+0.063 ns::
+
+    2.681    2.681   clock network delay (propagated)
+    0.662    3.342 ^ u_result.res_data[26]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+    0.477    3.819 ^ output10782/X (sg13g2_dlygate4sd1_1)
+   -4.200    3.883   output external delay
+             0.063   slack (MET)
+
+Each session took 7 to 8 s on the partition and 23 to 26 s on the top
+at four threads, with at most 1.0 GB of memory. The script stops unless
+some nets gain capacitance and none loses any. It stopped on the
+partition's GDS before fill (no fill in the top cell) and on a copy with
+one Metal2 fill shape outside the die (0 nets gained).
+
+6. Not checked
 ==============
 
-Sign-off extracts parasitics from the DEF, which holds no fill, so every
-slack of both levels is without fill.
+Sign-off's extraction was not run with fill, and its slacks stay those
+without fill. The link outputs, which lose most at the top, are those
+that sign-off read short in T16 (Top-level clock tree, routing and ECO
+runs, section 6). Floating fill, the Activ fill (the extractor has no
+Activ layer) and the test modes were not timed. At the top the
+partitions are abstracts, so their own fill under the top's wires is not
+seen there, and the partitions' timing views used by the top are those
+without fill.
