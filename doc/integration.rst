@@ -17,11 +17,10 @@ section 2. The partition's views are handed off as well, so that the
 block can be timed or checked flat.
 
 Every figure below names the run that produced it. Unless stated
-otherwise, the top's figures are those of layout T8, signed off by
-``make signoff`` on a fresh clone of commit ``a6eb847``, and the
-partition's those of its layout run 8, which the same sign-off
-reproduced. The figures will be refreshed from the final run, and each
-stands in a table to be found easily.
+otherwise, the top's figures are those of layout T17 and the
+partition's those of partition run 10, each signed off whole with
+SIGNOFF PASS on the sources of commit ``743f195``. The release run will
+confirm them, and each figure stands in a table to be found easily.
 
 2. Hand-off views
 =================
@@ -38,8 +37,8 @@ is ``pielinen_sre`` or ``replay_engine``, CORNER one of
 ==============================  ======================================  ============================================
 File                            Contents                                Source
 ==============================  ======================================  ============================================
-``LEVEL.gds``                   layout, the top with its partitions     ``build/LEVEL/6_final.gds``
-                                and banks merged
+``LEVEL.gds``                   layout with its fill, the top with its  ``build/LEVEL/6_fill.gds``
+                                partitions and banks merged
 ``LEVEL.lef``                   abstract LEF                            ``build/pielinen_sre/views``,
                                                                         ``build/replay_engine/abstract``
 ``LEVEL_CORNER.lib``            timing view of one corner               as the LEF
@@ -56,17 +55,18 @@ File                            Contents                                Source
 ==============================  ======================================  ============================================
 
 The GDS of each level is named by one variable, ``HANDOFF_GDS_LEVEL``
-in ``mk/handoff.mk``. It will name the filled layout once the flow has
-a fill stage, and sign-off must then read the same file. The netlist
-and the parasitics are those that sign-off wrote from the layout's DEF
-and timed, so they match each other and, through the check of section
-2.3, the layout that is handed off.
+in ``mk/handoff.mk``. It names the filled layout, ``6_fill.gds``, which
+sign-off reads as well, and the top's GDS holds the partitions' filled
+layouts. The netlist and the parasitics are those that sign-off wrote
+from the layout's DEF and timed, so they match each other and, through
+the check of section 2.3, the layout that is handed off.
 
 Each timing view is written in a layout session that holds only its own
 corner's libraries, from the functional constraints without their
-``set_driving_cell`` lines. The views therefore describe the functional
-mode only. Shift and capture must be timed on the netlist with the
-parasitics and the constraints of that mode.
+``set_driving_cell`` lines. The libraries are the platform's copies of
+the cell and SRAM libraries, which sign-off times with. The views
+describe the functional mode only. Shift and capture must be timed on
+the netlist with the parasitics and the constraints of that mode.
 
 2.2 Constraints
 ---------------
@@ -84,9 +84,10 @@ the source constraints, propagates every clock and writes the result
 with ``write_sdc``. A budget counted from the mean arrival then names
 the register nearest that mean at every corner (``-reference_pin``).
 Sign-off picks that register at each corner in a session of its own.
-On the partition of run 8 the two choices moved the worst hold slack
-at the fast corner by 0.8 ps (hand-off session, +0.1048 ns, against
-+0.1056 ns at sign-off).
+On partition run 8 the two choices moved the worst hold slack at the
+fast corner by 0.8 ps (hand-off session, +0.1048 ns, against
++0.1056 ns at sign-off). This was not measured again on partition
+run 10.
 
 The written file is read back in a session of its own, without the
 helper, and ``scripts/handoff_sdc.py`` judges it by the items below. A
@@ -137,7 +138,8 @@ calls the helper.
 3.1 Outline
 -----------
 
-The outlines were fixed at RTL freeze. They are listed below.
+The outlines were fixed at RTL freeze, and layout T17 and partition
+run 10 keep them. They are listed below.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
@@ -150,7 +152,7 @@ The block is placed in R0 with its pin edge toward the pad ring, since
 its lane order follows the ring only in that orientation. The
 partitions stand in R0 at x = 29.76, 1025.76, 2021.76 and 3017.76 um
 and y = 181.44 um in the top (``u_engine0`` to ``u_engine3``, layout
-T8).
+T17).
 
 3.2 Top pins
 ------------
@@ -158,45 +160,45 @@ T8).
 Every signal pin of the top is on the south edge, on Metal2, 0.20 um
 wide and 0.72 um deep, every 4.80 um within a group. The lane groups
 come first from the west, in the pad ring's order with lane 0 at the
-west end, each centred on its own eighth of the west half with its lane
-clock in the middle. ``core_clk``, the reset and the command and result
-links follow, centred on three quarters of the die width, and every
-scan port stands east of them. The groups are listed below from west to
+west end, each centred on its own quarter of the west half with its
+lane clock in the middle. ``core_clk``, the reset and the command and
+result links follow, centred on three quarters of the die width, and
+every scan port stands east of them. The groups are listed below from west to
 east.
 
 ==========  ==============================================================  =====  ==============  =============  ===============
 Group       Pins, west to east                                              Count  First pin (um)  Last pin (um)  Source
 ==========  ==============================================================  =====  ==============  =============  ===============
-lane 0      ``lane0_data[0:11]``, ``rx_clk0``, ``lane0_data[12:23]``,       26     190.56          310.56         layout T8
+lane 0      ``lane0_data[0:11]``, ``rx_clk0``, ``lane0_data[12:23]``,       26     190.56          310.56         layout T17
             ``lane0_frame``
-lane 1      as lane 0, for lane 1                                           26     692.64          812.64         layout T8
-lane 2      as lane 0, for lane 2                                           26     1194.24         1314.24        layout T8
-lane 3      as lane 0, for lane 3                                           26     1695.84         1815.84        layout T8
-links       ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data[0:31]``,     70     2844.96         3176.16        floorplan rule
+lane 1      as lane 0, for lane 1                                           26     692.64          812.64         layout T17
+lane 2      as lane 0, for lane 2                                           26     1194.24         1314.24        layout T17
+lane 3      as lane 0, for lane 3                                           26     1695.84         1815.84        layout T17
+links       ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data[0:31]``,     70     2844.96         3176.16        layout T17
             ``cmd_ready``, ``res_valid``, ``res_data[0:31]``,
             ``res_ready``
-scan        ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and             26     3200.16         3320.16        floorplan rule
+scan        ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and             26     3200.16         3320.16        layout T17
             ``scan_out[n]`` for n = 0 to 11
 ==========  ==============================================================  =====  ==============  =============  ===============
 
-The x figures are pin centres. Those marked "floorplan rule" follow from
-the placement rule of the floorplan script for the order above, four
-pitches apart between the links and the scan ports, and have no layout
-yet. In layout T8 the ports of the partitions' chains stood below each
-partition, and the links started at 3390.72 um.
+The x figures are the pin centres in the PINS section of the final
+DEF, all at y = 0.36 um. Four pitches are left free between
+``res_ready`` and ``scan_mode``. The scan ports of chains 0 to 7 stand
+up to 3 mm from the partitions' scan pins, and their shift timing is
+given in section 7.2.
 
 3.3 Partition pins
 ------------------
 
-The partition's pins are listed below (run 8). They are 0.20 um wide
-and 0.72 um deep, on a pitch of 11.52 um.
+The partition's pins are listed below (partition run 10). They are
+0.20 um wide and 0.72 um deep, at least 11.52 um apart.
 
 ======  =======  ====================================================================  =====  ================
 Edge    Layer    Ports                                                                 Count  x (um)
 ======  =======  ====================================================================  =====  ================
 south   Metal4   ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,               76     10.56 to 955.20
                  ``scan_out[1:0]``, ``job_*``, ``out_*``
-north   Metal4   ``rd_req``, ``rd_bank[3:0]``, ``rd_addr[8:0]``, ``rd_valid``,         79     56.64 to 955.20
+north   Metal4   ``rd_req``, ``rd_bank[3:0]``, ``rd_addr[8:0]``, ``rd_valid``,         79     10.56 to 909.12
                  ``rd_word[63:0]``
 ======  =======  ====================================================================  =====  ================
 
@@ -217,6 +219,11 @@ TopMetal1      block grid, upright straps              top grid
 TopMetal2      block grid, flat straps                 top grid
 =============  ======================================  ======================================
 
+Fill stands in the top cell of each level's GDS (section 9). Over the
+partitions the top's GDS adds fill on Metal5, TopMetal1 and TopMetal2
+only, and the partition's own fill of Activ and Metal1 to Metal4 keeps
+3 um inside its outline.
+
 The chip routes no signal over the block. The abstract LEF obstructs
 only the shapes that the block holds, and a router keeps only the least
 spacing to such an obstruction, while the rule deck asks for more beside
@@ -233,7 +240,7 @@ The block has one supply, ``VDD`` at 1.20 V, and its ground ``VSS``.
 ``VDDARRAY!`` of the banks joins ``VDD`` inside the block. The chip's
 grid connects to the block's TopMetal2 straps, which run the full width
 of the block and end at its east and west edges. The straps of both
-levels are listed below (layout T8, run 8).
+levels are listed below (layout T17, partition run 10).
 
 ==================  =====  =========  =======  ========  ==================================
 Level               Net    Layer      Width    Pitch     Centres
@@ -262,12 +269,12 @@ at the power of its own run.
 ===================  ============  =================  ==========================  ==================
 Level                Power         Current per rail   Run                         Estimate
 ===================  ============  =================  ==========================  ==================
-``pielinen_sre``     135.87 mW     113.2 mA           layout T8, ``a6eb847``      yes, typical only
-``replay_engine``    26.39 mW      22.0 mA            run 8                       yes, typical only
+``pielinen_sre``     134.80 mW     112.3 mA           layout T17, ``743f195``     yes, typical only
+``replay_engine``    26.11 mW      21.8 mA            partition run 10            yes, typical only
 ===================  ============  =================  ==========================  ==================
 
-The top's figure includes its four partitions and its banks (106.12 mW
-in macros).
+The top's figure includes its four partitions at 26.11 mW each and its
+banks (105.00 mW in macros).
 
 4.3 IR drop
 -----------
@@ -283,9 +290,9 @@ of them.
 ===================  ============  ==================  ==========================
 Level                Share         Worst drop          Run
 ===================  ============  ==================  ==========================
-``pielinen_sre``     1.5% (18 mV)  1.428 mV (0.119%)   layout T8, ``a6eb847``
-``replay_engine``    1.5% (18 mV)  1.13 mV (0.094%)    run 8
-both, summed         3% (36 mV)    0.212% on VDD       layout T8, ``a6eb847``
+``pielinen_sre``     1.5% (18 mV)  1.414 mV (0.118%)   layout T17, ``743f195``
+``replay_engine``    1.5% (18 mV)  0.953 mV (0.079%)   partition run 10
+both, summed         3% (36 mV)    0.196% on VDD       layout T17, ``743f195``
 ===================  ============  ==================  ==========================
 
 The sum comes from ``scripts/ir_split.py`` (``make
@@ -303,17 +310,21 @@ for average current only.
 =====================  ======================  =========================================
 Layers                 Limit                   Worst segment
 =====================  ======================  =========================================
-Metal1                 1 mA/um
+Metal1                 1 mA/um                 0.46 mA/um in the top, 0.071 mA/um in
+                                               the partition
 Metal2 to Metal5       2 mA/um                 0.48 mA/um on a partition's Metal5 pin in
-                                               the top (T8), 0.11 mA/um in the partition
-                                               (run 8)
-Via1 to Via4           0.4 mA per cut
-TopVia1, TopVia2       1.4 and 10 mA per cut
-TopMetal1, TopMetal2   15 and 16 mA/um
+                                               the top, 0.087 mA/um in the partition
+Via1 to Via4           0.4 mA per cut          0.0056 mA per cut in the top, 0.013 mA
+                                               per cut in the partition
+TopVia1, TopVia2       1.4 and 10 mA per cut   0.17 and 0.19 mA per cut
+TopMetal1, TopMetal2   15 and 16 mA/um         0.19 mA/um on TopMetal1, none on the
+                                               TopMetal2 straps that sign-off feeds
 =====================  ======================  =========================================
 
-The currents are those of the typical corner, so the worst segments are
-estimates for the other corners.
+The figures of the top are those of layout T17 and those of the
+partition those of partition run 10. The currents are those of the
+typical corner, so the worst segments are estimates for the other
+corners.
 
 5. Clocks
 =========
@@ -339,26 +350,39 @@ every lane domain is clocked from ``core_clk`` through its clock mux.
 5.2 Insertion delay
 -------------------
 
-The insertion delays below are the mean clock arrival over the
+The insertion delays below are the mean clock arrival over the top's
 registers of each clock, from the clock pin, as sign-off reports them
-(partial run on layout T8, slack and clocks). The chip balances its own
-clock trees against them.
+in func. The chip balances its own clock trees against them.
 
-==============  =========  ==========  =========  ==========
+==============  =========  ==========  =========  ===========
 Clock           Slow       Typical     Fast       Run
-==============  =========  ==========  =========  ==========
-``core_clk``    2.953 ns   1.903 ns    1.300 ns   layout T8
-``rx_clk0``     0.827 ns   0.524 ns    0.353 ns   layout T8
-``rx_clk1``     1.153 ns   0.734 ns    0.491 ns   layout T8
-``rx_clk2``     1.461 ns   0.918 ns    0.609 ns   layout T8
-``rx_clk3``     1.617 ns   1.026 ns    0.689 ns   layout T8
-==============  =========  ==========  =========  ==========
+==============  =========  ==========  =========  ===========
+``core_clk``    2.921 ns   1.848 ns    1.243 ns   layout T17
+``rx_clk0``     1.242 ns   0.788 ns    0.534 ns   layout T17
+``rx_clk1``     1.117 ns   0.709 ns    0.474 ns   layout T17
+``rx_clk2``     1.439 ns   0.914 ns    0.617 ns   layout T17
+``rx_clk3``     1.722 ns   1.089 ns    0.729 ns   layout T17
+==============  =========  ==========  =========  ===========
 
-Inside the partitions ``core_clk`` reaches the flops 1.434 ns after the
-partition's clock pin at the slow corner, with a skew of 0.045 ns (run
-8). In the flat view of the top the partition flops lie at 2.780 to
-2.895 ns at the slow corner, which ``scripts/clock_tree.tcl`` measures
-(``make checks-clocks-pielinen_sre``, layout T8).
+Inside the partitions ``core_clk`` reaches the flops 1.406 ns after the
+partition's clock pin at the slow corner on average, with a skew of
+0.059 ns (partition run 10). The flat view of the top, with the
+partitions' netlists and parasitics in place, gives the earliest and
+latest arrival at every flop of each clock, listed below. The figures
+come from ``scripts/clock_tree.tcl`` (``make
+checks-clocks-pielinen_sre``, layout T17 on partition run 10) and use
+nominal delays without the OCV derates. No flat figure was taken at the
+typical corner.
+
+=========================================  ==================  ==================
+Clock and flops                            Slow                Fast
+=========================================  ==================  ==================
+``core_clk``, 11,940 partition flops       2.619 to 2.746 ns   1.147 to 1.181 ns
+``rx_clk0``, 245 flops                     1.214 to 1.261 ns   0.516 to 0.545 ns
+``rx_clk1``, 245 flops                     1.093 to 1.121 ns   0.464 to 0.481 ns
+``rx_clk2``, 245 flops                     1.423 to 1.445 ns   0.610 to 0.622 ns
+``rx_clk3``, 245 flops                     1.700 to 1.727 ns   0.721 to 0.750 ns
+=========================================  ==================  ==================
 
 5.3 Lane clocks and data
 ------------------------
@@ -376,11 +400,11 @@ Figure                                     Value            Limit     Run
 =========================================  ===============  ========  ==========================
 data after the lane clock, earliest        2.0 ns                     functional constraints
 data after the lane clock, latest          6.5 ns                     functional constraints
-lane spread in the block, slow, lane 0     0.036 ns         0.6 ns    layout T8, ``a6eb847``
-lane spread in the block, slow, lane 1     0.071 ns         0.6 ns    layout T8, ``a6eb847``
-lane spread in the block, slow, lane 2     0.334 ns         0.6 ns    layout T8, ``a6eb847``
-lane spread in the block, slow, lane 3     0.361 ns         0.6 ns    layout T8, ``a6eb847``
-lane spread in the block, fast, each lane  0.02 to 0.15 ns  0.6 ns    layout T8, ``a6eb847``
+lane spread in the block, slow, lane 0     0.101 ns         0.6 ns    layout T17, ``743f195``
+lane spread in the block, slow, lane 1     0.077 ns         0.6 ns    layout T17, ``743f195``
+lane spread in the block, slow, lane 2     0.125 ns         0.6 ns    layout T17, ``743f195``
+lane spread in the block, slow, lane 3     0.336 ns         0.6 ns    layout T17, ``743f195``
+lane spread in the block, fast, each lane  0.02 to 0.14 ns  0.6 ns    layout T17, ``743f195``
 =========================================  ===============  ========  ==========================
 
 The lane spread is the data arrival at each lane's capture flops less
@@ -442,8 +466,9 @@ capture  other inputs but the clocks, ``scan_mode``    ``core_clk``  0 / 10 ns
 capture  every output                                  ``core_clk``                  0 / 10 ns
 =======  ============================================  ============  ==============  ==============
 
-In func ``scan_mode`` and ``scan_en`` are held at 0, and the scan ports
-carry no transfer, so they have no budget beyond the clock edge. In
+In func ``scan_mode`` and ``scan_en`` are held at 0, in the layout flow
+as in sign-off, and the scan ports carry no transfer, so they have no
+budget beyond the clock edge. Only the shift mode budgets them. In
 shift ``scan_mode`` and ``scan_en`` are 1. In capture ``scan_mode`` is 1
 and ``scan_en`` 0. The tester holds the lane inputs for 4 ns after the
 capture edge, because the lane capture flops then run on the core tree
@@ -468,16 +493,36 @@ slow corner and hold at each corner.
 ====================  ==========  ===========================  ==========================
 Level, mode           Setup       Hold, slow / typ / fast      Run
 ====================  ==========  ===========================  ==========================
-top, func             +0.127 ns   +0.251 / +0.169 / +0.094 ns  layout T8, ``a6eb847``
-top, shift            +17.498 ns  +0.251 / +0.169 / +0.094 ns  layout T8, ``a6eb847``
-top, capture          +17.498 ns  +0.234 / +0.142 / +0.088 ns  layout T8, ``a6eb847``
-partition, func       +0.300 ns   +0.311 / +0.180 / +0.106 ns  run 8
-partition, shift      +28.473 ns  +0.311 / +0.180 / +0.106 ns  run 8
+top, func             +0.105 ns   +0.315 / +0.206 / +0.099 ns  layout T17, ``743f195``
+top, shift            +15.618 ns  +0.316 / +0.206 / +0.099 ns  layout T17, ``743f195``
+top, capture          +15.618 ns  +0.315 / +0.206 / +0.099 ns  layout T17, ``743f195``
+partition, func       +0.318 ns   +0.251 / +0.141 / +0.077 ns  partition run 10
+partition, shift      +28.512 ns  +0.251 / +0.141 / +0.077 ns  partition run 10
 ====================  ==========  ===========================  ==========================
 
-Flat timing across the partition boundary in func gave +0.090 ns of
-setup and +0.075 ns of hold on layout T8 (``scripts/flat_timing.tcl``,
-``make checks-flat-pielinen_sre``).
+The top's worst setup in func is the output ``res_data[24]``. In shift
+and capture it is the half-cycle path from the lockup latch of chain 11
+to its first lane flop. These slacks are without fill (section 9).
+
+Flat timing in func, with the partitions' netlists and parasitics in
+place, gave +0.105 ns of setup and +0.100 ns of hold over the block, and
++2.159 ns and +0.184 ns on the paths through the partition pins
+(``scripts/flat_timing.tcl``, ``make checks-flat-pielinen_sre``, layout
+T17 on partition run 10).
+
+Every scan port is timed in shift on the same flat view, setup at the
+slow corner and hold at the fast one (``scripts/scan_port_timing.tcl``,
+``make checks-scanports-pielinen_sre``, layout T17 on partition run
+10). The worst port of each kind is listed below.
+
+==============  ============  =================  ===========  ==========================
+Ports           Check         Worst port         Slack        Run
+==============  ============  =================  ===========  ==========================
+``scan_in``     setup, slow   ``scan_in[10]``    +27.069 ns   layout T17, ``743f195``
+``scan_out``    setup, slow   ``scan_out[8]``    +23.606 ns   layout T17, ``743f195``
+``scan_in``     hold, fast    ``scan_in[2]``     +0.184 ns    layout T17, ``743f195``
+``scan_out``    hold, fast    ``scan_out[3]``    +1.572 ns    layout T17, ``743f195``
+==============  ============  =================  ===========  ==========================
 
 8. Scan
 =======
@@ -492,9 +537,9 @@ bit for half a clock before the lane flops that end the chain.
 =========  ====================================  =================  ============  ==================
 Chains     Contents                              Length (flops)     Lockup latch  Run
 =========  ====================================  =================  ============  ==================
-0 to 7     chain C of ``u_engineE`` is chain     1,492 (C = 0),     none          run 8
+0 to 7     chain C of ``u_engineE`` is chain     1,492 (C = 0),     none          partition run 10
            2E+C                                  1,493 (C = 1)
-8 to 11    top flops, then lane c's flops        1,805, 1,806,      one each      layout T8
+8 to 11    top flops, then lane c's flops        1,805, 1,806,      one each      layout T17
            for chain 8+c                         1,806, 1,806
 =========  ====================================  =================  ============  ==================
 
@@ -527,30 +572,59 @@ that moves in shift reaches the lane capture flops untimed.
 9. Fill and density
 ===================
 
-Neither level carries metal fill in layout T8 and run 8, and the kit's
-density rules, which sign-off does not run, fail on both. The figures
-below were measured apart from sign-off on the top's layout T5 and the
-partition's run 8, with the kit's density deck (record "Strict antenna
-check and metal density of both levels", section 3).
+Both levels carry Activ and metal fill in the top cell of their GDS,
+``6_fill.gds``. The partition fills Activ and Metal1 to Metal4, kept
+3 um inside its outline. The top fills Metal1 to Metal4 outside the
+partitions and banks, Activ outside every cell, and Metal5, TopMetal1
+and TopMetal2 over the whole block, the partitions included. The
+densities are listed below against the kit's limits for the whole
+layout. The partition's figures were measured by ``scripts/density.sh``
+on its GDS of partition run 10, and the top's are those that the fill
+stage printed for layout T17 (record "Activ and metal fill of both
+levels", section 2).
 
-==========  ===========  =========  =========  ==============================
-Layer       Limit        Top T5     Run 8      Run 8 with trial fill
-==========  ===========  =========  =========  ==============================
-Activ       35 to 55%    33.45%     36.10%     36.10%
-Metal1      35 to 60%    29.60%     29.91%     40.98%
-Metal2      35 to 60%    17.63%     9.95%      32.23%
-Metal3      35 to 60%    21.55%     13.91%     31.83%
-Metal4      35 to 60%    21.30%     9.58%      52.88%
-Metal5      35 to 60%    24.73%     10.48%     47.76%
-TopMetal1   25 to 70%    16.08%     0.00%      46.30%
-TopMetal2   25 to 70%    15.92%     0.00%      46.81%
-==========  ===========  =========  =========  ==============================
+==========  ===========  ============  ============  ============  ============
+Layer       Limit        Partition,    Partition,    Top, before   Top, with
+                         before fill   with fill     its own fill  its own fill
+==========  ===========  ============  ============  ============  ============
+Activ       35 to 55%    36.12%        36.12%        33.50%        36.07%
+Metal1      35 to 60%    29.59%        44.25%        34.85%        44.96%
+Metal2      35 to 60%    9.32%         41.93%        29.61%        42.69%
+Metal3      35 to 60%    13.25%        40.93%        31.95%        42.09%
+Metal4      35 to 60%    9.06%         49.86%        36.30%        48.44%
+Metal5      35 to 60%    10.48%        10.48%        24.86%        49.27%
+TopMetal1   25 to 70%    0.00%         0.00%         16.09%        45.36%
+TopMetal2   25 to 70%    0.00%         0.00%         15.94%        45.43%
+==========  ===========  ============  ============  ============  ============
 
-The trial fill is that of nine shape sizes on a copy of the partition
-(record "Metal fill trial on the replay partition", section 4). A fill
-stage is being added to both levels, and the partition's filled GDS is
-then the one merged into the top. Fill over the block is to come from
-that stage, so that sign-off checks it with the block.
+The top's "before" column already holds the partitions' fill. The
+top's sign-off runs the kit's density rules on its filled GDS, and they
+gave no marker on layout T17. The partition's Metal5 and top metals
+stay below their minimum in its own GDS, because the top routes and
+runs its straps there and fills them, so the partition's sign-off
+leaves the density rules off.
+
+Sign-off extracts its parasitics from the DEF, which holds no fill, so
+the slacks of section 7.2 are without fill. The effect of the fill was
+estimated with the layout's own extraction, the fill taken as grounded
+metal, which bounds the added capacitance from above (record "Activ and
+metal fill of both levels", section 5). The estimate is listed below.
+
+==================  ============  =============  ==========  ==========  =========================
+Level               Check         Without fill   With fill   Difference  Estimate
+==================  ============  =============  ==========  ==========  =========================
+partition run 10    setup, slow   +0.300 ns      +0.172 ns   -0.128 ns   yes, grounded fill
+partition run 10    hold, fast    +0.051 ns      +0.054 ns   +0.003 ns   yes, grounded fill
+layout T17          setup, slow   +0.298 ns      +0.063 ns   -0.235 ns   yes, grounded fill
+layout T17          hold, fast    +0.117 ns      +0.116 ns   -0.001 ns   yes, grounded fill
+==================  ============  =============  ==========  ==========  =========================
+
+At the top the result link outputs lose most. Their budgets count from
+the ideal clock edge, so the fill's delay on the clock tree ahead of
+their flops costs them in full. The top's loss in this
+estimate exceeds the output setup slack that sign-off reads without
+fill (+0.105 ns at ``res_data[24]``), so output setup of the result
+link with fill is not shown to hold (section 10).
 
 10. Not checked
 ===============
@@ -563,17 +637,21 @@ Item                              State
 ================================  ======================================================================
 kit's extra rules, top            not run in the top's rule deck (``extra_rules = false`` in its
                                   sign-off configuration)
-metal density                     open, fails on both levels without fill (section 9)
-partitions inside the top's DRC   taken from the partition's own run, as black boxes
-top timing                        the partitions as their Liberty views; flat timing in func only
-timing views                      written with the kit's cell library (revision 0.1.4), while sign-off
-                                  times with the platform's copy (revision 0.1.3)
+partition density alone           Metal5, TopMetal1 and TopMetal2 below the kit's minimum in the
+                                  partition's own GDS, filled and checked only in the top (section 9)
+partitions in top DRC and LVS     taken from the partition's own run, as black boxes
+top timing                        the partitions as their Liberty views, with flat timing in func, and
+                                  in shift for the scan ports only
+timing with fill                  not in sign-off's extraction. The loss with fill is an estimate from
+                                  the layout's extraction (section 9), and it exceeds the output setup
+                                  slack of the result link at the top
+timing views                      functional mode only, from the layout's own extraction and without
+                                  fill
 rail current, IR drop, EM         typical corner and the workload's average only, estimates
 partition power in the top        the power of the partition's own run, an estimate
 lane spread                       nominal delays without derates, no package or board skew
 crosstalk                         not counted in any timing figure
 shift timing of the lane pins     not timed, held at 0 by the procedure
 hand-off constraints              one reference register for all three corners, where sign-off picks
-                                  one at each corner (section 2.2)
-pin coordinates of links, scan    floorplan rule only, no layout yet (section 3.2)
+                                  one at each corner (section 2.2), measured on partition run 8 only
 ================================  ======================================================================
