@@ -127,7 +127,7 @@ groups are listed below from west to east.
 =============  =============================================================  ==========================================
 Group          Order within the group                                         Place
 =============  =============================================================  ==========================================
-lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each centred on its own eighth of the
+lane 0 to 3    ``laneN_data[0:11]``, ``rx_clkN``, ``laneN_data[12:23]``,      each centred on its own quarter of the
                ``laneN_frame``                                                west half
 links          ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data``,          centred on three quarters of the width
                ``cmd_ready``, ``res_valid``, ``res_data``, ``res_ready``
