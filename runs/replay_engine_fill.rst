@@ -1,10 +1,10 @@
 .. =====================================================================
-.. replay_engine_fill.rst  Activ and metal fill of both levels
+.. replay_engine_fill.rst  Fill stage developed on copies of run 8 and T8
 .. =====================================================================
 
-====================================
-Activ and metal fill of both levels
-====================================
+========================================================
+Fill stage developed on copies of partition run 8 and T8
+========================================================
 
 1. Layouts and method
 =====================
@@ -270,5 +270,6 @@ of a filled GDS with its database were not part of these runs. The
 timing of section 7 is an estimate for the partition alone, from
 sessions and a box export that lie outside the repository, and the
 partition's timing views do not carry it to the top. The figures are
-those of the copies of run 8 and T8. The build has moved on to later
-layouts, which were not measured here.
+those of the copies of run 8 and T8. The fill of the later layouts,
+partition run 10 and T17, is recorded in "Activ and metal fill of both
+levels".
