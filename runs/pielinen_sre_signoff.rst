@@ -9,6 +9,9 @@ Sign-off of the top-level layout
 1. Layout
 =========
 
+The release 1.0 (layout T17) is recorded in ``release_1_0.rst``. The
+sections below describe the earlier layouts T8 and T5.
+
 The layout of run T8 was signed off by ``make signoff`` on a fresh
 clone of commit ``a6eb847``, with an empty home folder and an empty
 ``build/``. The target rebuilt the partition and the top from their RTL

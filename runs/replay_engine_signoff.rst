@@ -9,6 +9,9 @@ Sign-off of the replay engine partition
 1. Layout
 =========
 
+The release 1.0 (partition run 10) is recorded in ``release_1_0.rst``.
+The sections below describe the earlier run 8.
+
 The layout of run 8 (``build/replay_engine/6_final``) was signed off
 with ``signoff run signoff/replay_engine.toml --record`` at the three
 corners of the kit, in the functional and the scan shift modes. It is
