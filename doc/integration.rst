@@ -19,8 +19,11 @@ block can be timed or checked flat.
 Every figure below names the run that produced it. Unless stated
 otherwise, the top's figures are those of layout T17 and the
 partition's those of partition run 10, each signed off whole with
-SIGNOFF PASS on the sources of commit ``743f195``. The release run will
-confirm them, and each figure stands in a table to be found easily.
+SIGNOFF PASS on the working tree whose layouts commit ``743f195``
+builds. The release run on a fresh clone of release 1.0 (commit
+``6fe85ea``, which builds the same layouts) rebuilt identical DEFs and
+filled GDS and gave the same sign-off and check figures
+(``runs/release_1_0.rst``).
 
 2. Hand-off views
 =================
