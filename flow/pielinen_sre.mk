@@ -74,8 +74,8 @@ $(TOP_DIR)/1_synth.inputs: $(ENGINE_TARGET) FORCE
 	@test -n "$(TOP_RTL)" || { echo "pielinen_sre: no RTL list in $(TOP_JSON)"; exit 1; }
 	$(call TOP_STAMP,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(ENGINE_FILES),$(TOP_RTL))
 
-$(TOP_DIR)/1_synth.v: export SYNTH_MACRO_LIBS := $(TOP_SRAM_LIB) $(abspath $(word 2,$(ENGINE_FILES)))
-$(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES := replay_engine
+$(TOP_DIR)/1_synth.v: private export SYNTH_MACRO_LIBS := $(TOP_SRAM_LIB) $(abspath $(word 2,$(ENGINE_FILES)))
+$(TOP_DIR)/1_synth.v: private export SYNTH_BLACKBOXES := replay_engine
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.inputs
 	$(call synth_step,pielinen_sre,$(TOP_DIR),$(TOP_SDC),$(TOP_RTL))
 
