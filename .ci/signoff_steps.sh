@@ -28,6 +28,7 @@ run "partition sign-off"   signoff_level replay_engine
 run "partition checks"     make --no-print-directory checks-replay_engine
 
 run "top layout"           make --no-print-directory pielinen_sre
+run "top fill rules"       make --no-print-directory checks-fillrules-pielinen_sre
 run "top sign-off"         signoff_level pielinen_sre
 run "top checks"           make --no-print-directory checks-pielinen_sre
 

@@ -46,10 +46,11 @@ endef
 .PHONY: checks-replay_engine checks-pielinen_sre checks-scan-replay_engine checks-scan-pielinen_sre \
         checks-reset-pielinen_sre checks-flat-pielinen_sre checks-clocks-pielinen_sre checks-scanports-pielinen_sre \
         checks-utilization-replay_engine checks-channels-pielinen_sre checks-ir-pielinen_sre \
-        checks-em-replay_engine checks-em-pielinen_sre checks-bad-cases
+        checks-em-replay_engine checks-em-pielinen_sre checks-fillrules-pielinen_sre checks-bad-cases
 
 ## checks-replay_engine      partition checks beside sign-off (CHECK_STAGE=latest for a layout in progress)
 ## checks-pielinen_sre       top checks beside sign-off, flat timing and clock trees included
+## checks-fillrules-pielinen_sre  the kit's fill rules on the top's filled GDS
 ## checks-bad-cases          every check on its bad inputs, each of which must fail
 
 RE_CHECKS  := checks-scan-replay_engine checks-utilization-replay_engine checks-em-replay_engine
@@ -250,6 +251,21 @@ checks-em-pielinen_sre:
 	$(call em_check,pielinen_sre,$(CHECK_TOP_DB),$(CHECK_TOP_SDC),$(CHECK_TOP_CURRENTS))
 
 # ----------------------------------------------------------------------
+# Fill rules of the top's own fill
+# ----------------------------------------------------------------------
+# The top's sign-off runs the kit's density rules, and its extra rules
+# stay off there (over 10,000 cells), so both decks' fill rules are run
+# on the filled GDS that the top hands off (scripts/fill_rules.sh).
+CHECK_TOP_FILL_GDS  ?= $(CHECK_TOP_DIR)/6_fill.gds
+CHECK_TOP_FILL_CELL ?= pielinen_sre
+
+checks-fillrules-pielinen_sre:
+	$(call check_inputs,$(CHECK_TOP_FILL_GDS))
+	@echo "fill rules  pielinen_sre: $(CHECK_TOP_FILL_GDS)"
+	@THREADS=$(THREADS) bash scripts/fill_rules.sh $(CHECK_TOP_FILL_GDS) $(CHECK_TOP_FILL_CELL) \
+	  $(CHECK_OUT)/pielinen_sre/fill_rules
+
+# ----------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------
 # Each case is generated from the layout at hand and checked in a folder
@@ -340,4 +356,9 @@ checks-bad-cases: $(CHECK_CELLS)
 	@$(CHECK_PYTHON) tests/cases/ir_reports.py --out $(CASE_DIR)/ir_over/signoff
 	$(call expect_fail,ir_over,$(CASE_MAKE) checks-ir-pielinen_sre CHECK_SIGNOFF=$(CASE_DIR)/ir_over/signoff \
 	  CHECK_OUT=$(CASE_DIR)/ir_over,sum/VDD)
+	@mkdir -p $(CASE_DIR)/fill_broken
+	@$(CHECK_PYTHON) tests/cases/bad_fill.py --out $(CASE_DIR)/fill_broken/bad_fill.gds
+	$(call expect_fail,fill_broken,$(CASE_MAKE) checks-fillrules-pielinen_sre \
+	  CHECK_TOP_FILL_GDS=$(CASE_DIR)/fill_broken/bad_fill.gds CHECK_TOP_FILL_CELL=bad_fill \
+	  CHECK_OUT=$(CASE_DIR)/fill_broken,M2Fil)
 	@echo "bad cases: every check failed where it must"
