@@ -21,10 +21,10 @@ handoff``. It started at 06:41 UTC and ended at 08:41 (120 minutes) UTC with::
 The clone's final DEFs and the top's filled GDS are identical to those
 of the whole sign-off runs on the working tree that preceded it
 (``runs/signoff.csv`` was written by those runs). The partition's run in
-the clone found no ``../shared/lock`` beside the clone, so its lock
-check read N/A. The lock was then made visible beside the clone, a lock
-run of the partition passed 2 of 2 items, and the top's run checked it
-in full.
+the clone did not find the locked limits beside the clone, so its lock
+check read N/A. The locked limits were then made visible beside the
+clone, a lock run of the partition passed 2 of 2 items, and the top's
+run checked them in full.
 
 2. Report lines
 ===============
