@@ -251,6 +251,43 @@ checks-em-pielinen_sre:
 	$(call em_check,pielinen_sre,$(CHECK_TOP_DB),$(CHECK_TOP_SDC),$(CHECK_TOP_CURRENTS))
 
 # ----------------------------------------------------------------------
+# Slack with metal fill
+# ----------------------------------------------------------------------
+# The flow's extraction times the final database without and with the
+# level's top-cell fill, and each endpoint's loss is taken from the
+# slack that sign-off gives it. Setup is judged at slow, hold at fast.
+.PHONY: checks-fillmargin-replay_engine checks-fillmargin-pielinen_sre
+
+## checks-fillmargin-replay_engine  sign-off slack less the fill's loss, every partition endpoint
+## checks-fillmargin-pielinen_sre   sign-off slack less the fill's loss, every top endpoint
+
+FILL_SIGNOFF_TIMING := timing/func/slow_1p08V_125C/sta.tsv timing/func/fast_1p32V_m40C/sta.tsv
+FILL_TABLES         := fill_endpoints_setup_slow.tsv fill_endpoints_hold_fast.tsv
+
+# $(call fill_margin_command,LEVEL,TABLE_DIR,SIGNOFF_DIR,OUT_DIR)
+fill_margin_command = $(CHECK_PYTHON) scripts/fill_margin.py --level $(1) --flow $(2) --signoff $(3) --out $(4)
+
+# $(call fill_margin_check,LEVEL,LEVEL_DIR,SDC,ENVIRONMENT)
+define fill_margin_check
+	$(call check_inputs,$(2)/6_final.odb $(2)/6_fill.gds $(addprefix $(CHECK_SIGNOFF)/$(1)/,$(FILL_SIGNOFF_TIMING)))
+	@rm -f $(addprefix $(2)/reports/,$(FILL_TABLES)) $(CHECK_OUT)/$(1)/fill_margin.* $(CHECK_OUT)/$(1)/fill_margin_*
+	$(call pnr_step,scripts/fill_timing.tcl,$(2),$(3),fill_timing_slow,$(4) FILL_LEVEL=$(1) FILL_CORNER=slow \
+	  FILL_GDS=$(abspath $(2)/6_fill.gds))
+	$(call pnr_step,scripts/fill_timing.tcl,$(2),$(3),fill_timing_fast,$(4) FILL_LEVEL=$(1) FILL_CORNER=fast \
+	  FILL_GDS=$(abspath $(2)/6_fill.gds))
+	@$(call fill_margin_command,$(1),$(2)/reports,$(CHECK_SIGNOFF)/$(1),$(CHECK_OUT)/$(1))
+endef
+
+checks-fillmargin-replay_engine:
+	$(call fill_margin_check,replay_engine,$(CHECK_RE_DIR),$(CHECK_RE_SDC))
+
+checks-fillmargin-pielinen_sre:
+	$(call fill_margin_check,pielinen_sre,$(CHECK_TOP_DIR),$(CHECK_TOP_SDC),$(TOP_ENV))
+
+RE_CHECKS  += checks-fillmargin-replay_engine
+TOP_CHECKS += checks-fillmargin-pielinen_sre
+
+# ----------------------------------------------------------------------
 # Fill rules of the top's own fill
 # ----------------------------------------------------------------------
 # The top's sign-off runs the kit's density rules, and its extra rules
@@ -361,4 +398,8 @@ checks-bad-cases: $(CHECK_CELLS)
 	$(call expect_fail,fill_broken,$(CASE_MAKE) checks-fillrules-pielinen_sre \
 	  CHECK_TOP_FILL_GDS=$(CASE_DIR)/fill_broken/bad_fill.gds CHECK_TOP_FILL_CELL=bad_fill \
 	  CHECK_OUT=$(CASE_DIR)/fill_broken,M2Fil)
+	$(call expect_fail,fill_margin_negative,$(call fill_margin_command,replay_engine,tests/cases/fill_margin/reports,\
+	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_negative),slow/setup/estimate)
+	$(call expect_fail,fill_margin_unmatched,$(call fill_margin_command,replay_engine,tests/cases/fill_margin/reports,\
+	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_unmatched),fast/hold/matched)
 	@echo "bad cases: every check failed where it must"

@@ -1,5 +1,5 @@
 # ======================================================================
-# fill_timing.tcl  Slack and wire capacitance with the GDS fill
+# fill_timing.tcl  Slack by endpoint and wire capacitance with GDS fill
 # ======================================================================
 #
 # Runs as a layout step on a level's 6_final.odb, with FILL_LEVEL,
@@ -85,8 +85,8 @@ if {[llength $shape_lines] == 0} {
 # ----------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------
-# Returns the worst slack and each net's total capacitance in the SPEF,
-# in pF.
+# Returns the worst slack, each net's total capacitance in the SPEF in
+# pF, and each endpoint's worst slack in ns.
 proc extract_and_time {name} {
   set spef $::reports_dir/fill_timing_${::corner}_$name.spef
   extract_parasitics -for_timing
@@ -108,11 +108,28 @@ proc extract_and_time {name} {
   }
   report_checks -path_delay $::path_delay -group_path_count 5 -digits 3 \
     > $::reports_dir/fill_timing_${::corner}_$name.rpt
-  return [list [sta::worst_slack -$::path_delay] $totals]
+  return [list [sta::worst_slack -$::path_delay] $totals [endpoint_slacks]]
+}
+
+# Pins are named as the timer prints them, which is how sign-off lists
+# its endpoints. An unconstrained endpoint gets the slack INF.
+proc endpoint_slacks {} {
+  set slacks {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_$::path_delay]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      set slack INF
+    }
+    dict set slacks [get_full_name $pin] $slack
+  }
+  if {[dict size $slacks] == 0} {
+    error "fill timing: no endpoint"
+  }
+  return $slacks
 }
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-lassign [extract_and_time bare] bare_slack bare_caps
+lassign [extract_and_time bare] bare_slack bare_caps bare_ends
 
 # The fill goes in as wires of one grounded special net, which the
 # extractor counts as ground beside the signal wires, as it does the
@@ -137,7 +154,7 @@ dict for {layer_name count} $shape_counts {
   puts [format "fill timing: %-10s %8d shapes" $layer_name $count]
 }
 
-lassign [extract_and_time fill] fill_slack fill_caps
+lassign [extract_and_time fill] fill_slack fill_caps fill_ends
 
 # ----------------------------------------------------------------------
 # Comparison
@@ -183,3 +200,34 @@ puts [join $lines \n]
 if {$risen == 0 || $fallen > 0} {
   error "fill timing: $risen nets gained and $fallen lost capacitance with the fill"
 }
+
+# ----------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------
+# The table is written only after the fill was seen, so a failed
+# estimate leaves none behind.
+set check_name [dict get {max setup min hold} $path_delay]
+set table $reports_dir/fill_endpoints_${check_name}_$corner.tsv
+if {[dict size $fill_ends] != [dict size $bare_ends]} {
+  error "fill timing: [dict size $bare_ends] endpoints without fill, [dict size $fill_ends] with it"
+}
+set channel [open $table w]
+puts $channel [join [list level $level] \t]
+puts $channel [join [list corner $corner $check_name] \t]
+set timed 0
+dict for {pin bare} $bare_ends {
+  if {![dict exists $fill_ends $pin]} {
+    error "fill timing: endpoint $pin missing from the timing with fill"
+  }
+  set fill [dict get $fill_ends $pin]
+  if {$bare eq "INF" && $fill eq "INF"} {
+    puts $channel [join [list unconstrained $pin] \t]
+  } elseif {$bare eq "INF" || $fill eq "INF"} {
+    error "fill timing: endpoint $pin is constrained in one extraction only"
+  } else {
+    puts $channel [format "endpoint\t%s\t%.4f\t%.4f" $pin $bare $fill]
+    incr timed
+  }
+}
+close $channel
+puts "fill timing: $timed of [dict size $bare_ends] endpoints timed for $check_name, table $table"
