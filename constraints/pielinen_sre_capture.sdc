@@ -34,14 +34,22 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------
 # The tester drives and strobes every port on core_clk. Capture has no
 # port budget of its own, so its delays count from the mean clock
-# arrival at the registers.
+# arrival at the registers, and they follow the tester's capture cycle
+# of 40 ns (integration datasheet, section 8.3): the inputs change at
+# the capture edge at the earliest and are stable 10 ns after it, and
+# the outputs are strobed in a window that opens 10 ns and closes 8 ns
+# before the next capture edge, ahead of its clock pulse. An output
+# launched by an edge is therefore read 10 ns before the next one
+# (-max 10.0), and the value that it replaces was read until 8 ns before
+# the launching edge itself (-min 8.0), so the outputs need no hold
+# delay in capture.
 set tester_edge [at_mean_arrival core_clk]
 set lane_inputs [get_ports {lane*_data[*] lane*_frame}]
 set test_inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk* scan_mode scan_en lane*}]]
 set_input_delay  {*}$tester_edge -max 10.0 $test_inputs
 set_input_delay  {*}$tester_edge -min 0.0  $test_inputs
 set_output_delay {*}$tester_edge -max 10.0 [all_outputs]
-set_output_delay {*}$tester_edge -min 0.0  [all_outputs]
+set_output_delay {*}$tester_edge -min 8.0  [all_outputs]
 
 # The tester holds the lane inputs for 4 ns after the capture edge. Hold
 # delay for a hold of 0 ns would break the lane inputs' functional setup.

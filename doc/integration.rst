@@ -466,14 +466,15 @@ shift    ``laneN_data``, ``laneN_frame``               held at 0
 capture  ``laneN_data``, ``laneN_frame``               ``core_clk``  4.0 / 10 ns
 capture  other inputs but the clocks, ``scan_mode``    ``core_clk``  0 / 10 ns
          and ``scan_en``
-capture  every output                                  ``core_clk``                  0 / 10 ns
+capture  every output                                  ``core_clk``                  8 / 10 ns
 =======  ============================================  ============  ==============  ==============
 
 In func ``scan_mode`` and ``scan_en`` are held at 0, in the layout flow
 as in sign-off, and the scan ports carry no transfer, so they have no
 budget beyond the clock edge. Only the shift mode budgets them. In
 shift ``scan_mode`` and ``scan_en`` are 1. In capture ``scan_mode`` is 1
-and ``scan_en`` 0. The tester holds the lane inputs for 4 ns after the
+and ``scan_en`` 0. The capture budgets follow the tester's capture
+cycle (section 8.3). The tester holds the lane inputs for 4 ns after the
 capture edge, because the lane capture flops then run on the core tree
 and hold delay for a hold of 0 ns would break their functional setup.
 
@@ -571,6 +572,34 @@ Signal                  Shift         Capture       Note
 The lane inputs must be 0 throughout shift. The shift constraints set
 them constant, so their timing in shift is not checked, and a lane pin
 that moves in shift reaches the lane capture flops untimed.
+
+8.3 Capture cycle
+-----------------
+
+Each capture cycle lasts 40 ns. Its times count from the ``core_clk``
+edge as the registers see it on average, which is the reference of the
+capture constraints (section 7.1), and the tester keeps to them as
+listed below. The order is that of a stuck-at scan test: the tester
+applies the inputs, strobes the outputs, and then pulses the capture
+clock. The lane inputs are ``laneN_data`` and ``laneN_frame``.
+
+==============================  ===========================================  ==========================
+Event                           Time in the cycle                            Capture constraint
+==============================  ===========================================  ==========================
+inputs change                   at the capture edge or later                 input ``-min 0``
+lane inputs change              4 ns after the capture edge or later         input ``-min 4.0``
+inputs stable                   10 ns after the capture edge                 input ``-max 10.0``
+output strobe window            30 ns to 32 ns, which is 10 ns to 8 ns       output ``-max 10.0``,
+                                before the next capture edge                 ``-min 8.0``
+capture pulse                   at the next capture edge, 40 ns
+==============================  ===========================================  ==========================
+
+An output that an edge launches must therefore be stable 10 ns before
+the next edge. The value that it replaces was read until 8 ns before the
+launching edge, so an output may change at once after that edge, and
+the outputs carry no hold delay for capture. A tester that strobes the
+outputs later than 8 ns before the capture edge, or at the edge itself,
+is outside these constraints.
 
 9. Fill and density
 ===================

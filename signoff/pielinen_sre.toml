@@ -56,11 +56,13 @@ input_ns = [4.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# The tester strobes the outputs in a window from 10 ns to 8 ns before
+# the next capture edge (integration datasheet, section 8.3).
 [[timing.port]]
 name = "*"
 modes = ["capture"]
 input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+output_ns = [8.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
