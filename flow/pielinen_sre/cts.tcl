@@ -106,6 +106,37 @@ foreach mux $lane_muxes {
   set tap [clock_tap $anchor [expr {$core_mean - $lane_latency}] slow]
   [$mux findITerm A1] connect $tap
 }
+
+# ----------------------------------------------------------------------
+# Link output buffers
+# ----------------------------------------------------------------------
+# A link output flop also feeds its own enable logic and the next scan
+# flop, which the placer keeps by it, up to 300 um from its pin. With the
+# port buffer at the pin, the flop's own output drove that whole wire
+# (62 fF on res_data[28] in layout T17). Each output buffer therefore
+# stands by its flop, above the port flop strip, and drives the wire to
+# the pin at a size that the wire and the pin load need. They move once
+# the trees stand, so that the trees are built on the placement as it
+# was.
+set moved 0
+foreach name [link_port_names] {
+  set port [$block findBTerm $name]
+  if {[$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set buffer [[[$port getNet] getFirstOutput] getInst]
+  set flop [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  if {[$flop findITerm CLK] eq "NULL"} {
+    error "link output $name: [$buffer getName] is not driven by a flop"
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $link_output_buffer]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x [dbu $port_strip_height]
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "link outputs: $moved port buffers moved beside their flops"
+
 global_connect
 detailed_placement
 

@@ -90,6 +90,7 @@ set cts_max_skew         0.3
 set bank_clock_lead      1.0
 set port_clock_buffer    sg13g2_buf_8
 set port_clock_lead      0.2
+set link_output_buffer   sg13g2_buf_8
 set clock_fanout         8
 set engine_clock_target  1.0
 set bank_clock_buffer    sg13g2_buf_8
