@@ -85,12 +85,12 @@ if {[llength $shape_lines] == 0} {
 # ----------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------
-# Returns the worst slack, each net's total capacitance in the SPEF in
-# pF, and each endpoint's worst slack in ns.
+# Each extraction is read at the corner's own wire capacitance, as
+# sign-off reads it (flow/lib/kit.tcl). Returns the worst slack, each
+# net's total capacitance in the SPEF in pF, and each endpoint's worst
+# slack in ns.
 proc extract_and_time {name} {
-  set spef $::reports_dir/fill_timing_${::corner}_$name.spef
-  extract_parasitics -for_timing
-  write_spef $spef
+  set spef [lindex [extract_corner_parasitics fill_timing_${::corner}_$name [list $::corner]] 0]
 
   set channel [open $spef r]
   set scale 0.0

@@ -38,6 +38,36 @@ proc set_kit_rc {} {
 }
 
 # ----------------------------------------------------------------------
+# Parasitics by corner
+# ----------------------------------------------------------------------
+# The extraction rules give the nominal wire capacitance, which the timer
+# would take at both corners. Sign-off's parasitics carry it at 1.12
+# times nominal at the slow corner and 0.88 times at the fast one (their
+# C_UNIT), so each corner here reads the nominal extraction at its own
+# scale. Returns the parasitics file of each corner.
+set ::corner_wire_scale {slow 1.12 fast 0.88}
+
+proc extract_corner_parasitics {name corners} {
+  extract_parasitics
+  set nominal $::reports_dir/${name}_nominal.spef
+  write_spef $nominal
+  set files {}
+  foreach corner $corners {
+    set scale [dict get $::corner_wire_scale $corner]
+    set scaled $::reports_dir/${name}_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $nominal > $scaled
+    set unit [exec grep -m 1 {^\*C_UNIT} $scaled]
+    if {$unit ne "*C_UNIT $scale PF"} {
+      error "parasitics: $scaled has '$unit', not a capacitance unit of $scale PF"
+    }
+    read_spef -corner $corner $scaled
+    lappend files $scaled
+  }
+  file delete $nominal
+  return $files
+}
+
+# ----------------------------------------------------------------------
 # Routing tracks
 # ----------------------------------------------------------------------
 # The platform's tracks miss the cells' pin grid. Metal1 to Metal5 take

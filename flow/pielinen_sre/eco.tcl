@@ -8,8 +8,11 @@ load_stage 5_2_route $macro_views
 set ::clock_tree_built 1
 read_test_modes
 
+# Each corner reads the extraction at its own wire capacitance, as
+# sign-off does (flow/lib/kit.tcl). The nominal extraction had read a
+# crossbar path 0.2 ns better than sign-off (layout T19).
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corner_parasitics eco_start {slow fast}
 set hold_cell_delay 0.25
 set post_route_setup_margin 0.3
 
@@ -276,12 +279,13 @@ detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt
 # Post-route round
 # Nets that this round built or rerouted were judged on estimates. On
 # their detailed routes sign-off read a bank read net at 329 fF against
-# 300, and a crossbar path through size-1 gates with 1.5 ns edges 0.006 ns
-# short where the flow saw 0.209 ns to spare. The gates have no larger
-# size, so repair works on the routed wires with a setup margin above
-# that gap. Hold is repaired again after it down to the outputs' own
-# margin, since the full margin padded the trimmed outputs once more.
-extract_parasitics -for_timing
+# 300, so repair runs again on the routed wires. Its setup margin covers
+# the metal fill, which took up to 0.28 ns of a crossbar path through
+# size-1 gates with 1.5 ns edges in the fill estimate (layout T18); the
+# gates have no larger size. Hold is repaired again after it down to the
+# outputs' own margin, since the full margin padded the trimmed outputs
+# once more.
+extract_corner_parasitics eco_routed {slow fast}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin $post_route_setup_margin
@@ -333,7 +337,7 @@ filler_placement $fill_cells
 global_connect
 check_antennas
 
-extract_parasitics -for_timing
+extract_corner_parasitics eco_final {slow fast}
 save_stage 5_3_eco
 report_stage 5_3_eco
 report_test_modes 5_3_eco

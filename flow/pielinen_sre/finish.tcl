@@ -24,7 +24,7 @@ write_def     $results_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_*} $results_dir/6_final.v
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corner_parasitics 6_final {slow fast}
 report_stage 6_final
 report_test_modes 6_final
 report_top_clocks $reports_dir/6_final.clocks
