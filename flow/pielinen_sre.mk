@@ -174,14 +174,22 @@ fill-pielinen_sre: $(TOP_DIR)/6_fill.gds
 TOP_FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 TOP_FILL_MACROS := replay_engine RM_IHPSG13_1P_512x64_c2_bm_bist
 
-$(TOP_DIR)/6_fill.inputs: $(TOP_DIR)/6_final.gds FORCE
-	$(call TOP_STAMP,$< flow/lib/fill.py,$(TOP_FILL_LAYERS) $(TOP_FILL_MACROS))
+# Wires that the fill keeps a wider space from: clock nets and the
+# nets on output ports.
+$(TOP_DIR)/6_fill_keepout.inputs: $(TOP_DIR)/6_final.odb FORCE
+	$(call TOP_STAMP,$< flow/lib/fill_keepout.tcl)
+
+$(TOP_DIR)/6_fill_keepout.txt: $(TOP_DIR)/6_fill_keepout.inputs
+	$(call pnr_step,flow/lib/fill_keepout.tcl,$(TOP_DIR),$(TOP_SDC),6_fill_keepout,)
+
+$(TOP_DIR)/6_fill.inputs: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_fill_keepout.txt FORCE
+	$(call TOP_STAMP,$< $(TOP_DIR)/6_fill_keepout.txt flow/lib/fill.py,$(TOP_FILL_LAYERS) $(TOP_FILL_MACROS))
 
 $(TOP_DIR)/6_fill.gds: $(TOP_DIR)/6_fill.inputs
 	@echo "fill       6_fill"
 	@klayout -zz -r flow/lib/fill.py -rd input=$(TOP_DIR)/6_final.gds -rd output=$@ \
 	  -rd layers="$(TOP_FILL_LAYERS)" -rd macros="$(TOP_FILL_MACROS)" -rd threads=$(THREADS) \
-	  > $(TOP_DIR)/logs/6_fill.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_fill.log; exit 1; }
+	  -rd keepout=$(TOP_DIR)/6_fill_keepout.txt > $(TOP_DIR)/logs/6_fill.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_fill.log; exit 1; }
 
 # The README shows the picture, so it is kept to 64 colours.
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def flow/pielinen_sre/picture.tcl

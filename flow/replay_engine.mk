@@ -143,14 +143,22 @@ fill-replay_engine: $(RE_DIR)/6_fill.gds
 
 RE_FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4
 
-$(RE_DIR)/6_fill.inputs: $(RE_DIR)/6_final.gds FORCE
-	$(call RE_STAMP,$< flow/lib/fill.py,$(RE_FILL_LAYERS))
+# Wires that the fill keeps a wider space from: clock nets and the
+# nets on output ports.
+$(RE_DIR)/6_fill_keepout.inputs: $(RE_DIR)/6_final.odb FORCE
+	$(call RE_STAMP,$< flow/lib/fill_keepout.tcl)
+
+$(RE_DIR)/6_fill_keepout.txt: $(RE_DIR)/6_fill_keepout.inputs
+	$(call pnr_step,flow/lib/fill_keepout.tcl,$(RE_DIR),$(RE_SDC),6_fill_keepout,)
+
+$(RE_DIR)/6_fill.inputs: $(RE_DIR)/6_final.gds $(RE_DIR)/6_fill_keepout.txt FORCE
+	$(call RE_STAMP,$< $(RE_DIR)/6_fill_keepout.txt flow/lib/fill.py,$(RE_FILL_LAYERS))
 
 $(RE_DIR)/6_fill.gds: $(RE_DIR)/6_fill.inputs
 	@echo "fill       6_fill"
 	@klayout -zz -r flow/lib/fill.py -rd input=$(RE_DIR)/6_final.gds -rd output=$@ \
 	  -rd layers="$(RE_FILL_LAYERS)" -rd macros="" -rd threads=$(THREADS) \
-	  > $(RE_DIR)/logs/6_fill.log 2>&1 || { tail -20 $(RE_DIR)/logs/6_fill.log; exit 1; }
+	  -rd keepout=$(RE_DIR)/6_fill_keepout.txt > $(RE_DIR)/logs/6_fill.log 2>&1 || { tail -20 $(RE_DIR)/logs/6_fill.log; exit 1; }
 
 $(RE_DIR)/6_final.png: $(RE_DIR)/6_final.def flow/lib/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 \

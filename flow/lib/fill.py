@@ -3,7 +3,8 @@
 # ======================================================================
 #
 # klayout -zz -r flow/lib/fill.py -rd input=IN.gds -rd output=OUT.gds \
-#   -rd layers="Activ Metal1 ..." -rd macros="CELL ..." -rd threads=4
+#   -rd layers="Activ Metal1 ..." -rd macros="CELL ..." -rd threads=4 \
+#   [-rd keepout=6_fill_keepout.txt]
 
 import os
 import time
@@ -43,6 +44,17 @@ KEEP_CLEAR = {
     "TopMetal2": [(134, None, 3.0), (26, 0, 4.9), (160, 0, 0.0)],
 }
 
+# Keep-out around the wires that flow/lib/fill_keepout.tcl lists (clock
+# nets and the nets on output ports): fill keeps KEEPOUT_SAME from them
+# on their own layer, where the kit's smallest space would let it come
+# to 0.42 um, and KEEPOUT_ADJACENT beyond their edges on the metal
+# layers just above and below, so that no fill lies over or under them.
+# At 2.0 and 1.0 um the partition's Metal2 fell to 34.2% against the
+# kit's 35% (the clock leaves run there); at 1.0 and 0.5 um it kept 38.2%.
+KEEPOUT_SAME = 1.0
+KEEPOUT_ADJACENT = 0.5
+METAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
 # Macro outlines close these layers. Activ stays out of every instance
 # that holds devices, which are found by their layers below Metal1.
 MACRO_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
@@ -59,6 +71,10 @@ output_file = os.path.abspath(output)
 fill_layers = layers.split()
 macro_names = set(macros.split())
 thread_count = int(threads)
+try:
+    keepout_file = os.path.abspath(keepout)
+except NameError:
+    keepout_file = None
 
 start = time.time()
 layout = pya.Layout()
@@ -100,6 +116,39 @@ for instance in top.each_inst():
 placed = {layout.cell(index).name for index in top.called_cells()}
 if macro_names - placed:
     raise RuntimeError("fill: no instance of " + " ".join(sorted(macro_names - placed)))
+
+
+# ----------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------
+keepout_wires = {name: pya.Region() for name in METAL_STACK}
+keepout_counts = {}
+if keepout_file is not None:
+    with open(keepout_file) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 6 or fields[1] not in keepout_wires:
+                raise RuntimeError("fill: %s line %d not understood: %s" % (keepout_file, number, line.strip()))
+            kind, layer_name = fields[:2]
+            x1, y1, x2, y2 = (um(float(value)) for value in fields[2:])
+            keepout_wires[layer_name].insert(pya.Box(x1, y1, x2, y2))
+            keepout_counts[kind] = keepout_counts.get(kind, 0) + 1
+    if not keepout_counts:
+        raise RuntimeError("fill: no wire in the keep-out list " + keepout_file)
+    print("fill: keep-out around %s from %s" % (", ".join("%d %s wire shapes" % (count, kind)
+          for kind, count in sorted(keepout_counts.items())), keepout_file))
+
+
+def keepout_region(name):
+    if keepout_file is None or name not in METAL_STACK:
+        return pya.Region()
+    index = METAL_STACK.index(name)
+    region = keepout_wires[name].sized(um(KEEPOUT_SAME))
+    for neighbour in METAL_STACK[max(index - 1, 0):index] + METAL_STACK[index + 1:index + 2]:
+        region += keepout_wires[neighbour].sized(um(KEEPOUT_ADJACENT))
+    return region.merged()
 
 
 def shapes_of(layer, datatype):
@@ -146,6 +195,8 @@ def cut_pieces(name):
         closed += device_boxes
     if name in MACRO_LAYERS:
         closed += macro_boxes
+    kept_out = keepout_region(name)
+    closed += kept_out
     gaps = grid_gaps(size, space)
 
     # Shapes are read only near the open area, so the partitions and the
@@ -203,7 +254,7 @@ def cut_pieces(name):
     processor.output("present_area", areas)
     processor.queue(script)
     processor.execute("fill " + name)
-    return pieces, areas.areas
+    return pieces, areas.areas, kept_out.area()
 
 
 # ----------------------------------------------------------------------
@@ -271,7 +322,7 @@ def check_shapes(name, kept):
 report = []
 for name in fill_layers:
     layer_start = time.time()
-    pieces, present_areas = cut_pieces(name)
+    pieces, present_areas, kept_out_area = cut_pieces(name)
     kept = thin_out(name, pieces, present_areas)
     kept, dropped = drop_breaking(name, kept)
     if dropped:
@@ -282,7 +333,7 @@ for name in fill_layers:
     for polygon in kept:
         shapes.insert(polygon)
     report.append((name, sum(present_areas.values()), sum(polygon.area() for polygon in kept),
-                   pieces.area(), len(kept), time.time() - layer_start))
+                   pieces.area(), kept_out_area, len(kept), time.time() - layer_start))
 
 # Without time stamps the same input gives the same file.
 options = pya.SaveLayoutOptions()
@@ -293,8 +344,9 @@ layout.write(output_file, options)
 # Summary
 # ----------------------------------------------------------------------
 area = outline.area()
-print("%-10s %8s %8s %8s %9s %8s" % ("layer", "present", "fill", "room", "shapes", "seconds"))
-for name, present_area, fill_area, room_area, count, seconds in report:
-    print("%-10s %7.2f%% %7.2f%% %7.2f%% %9d %8.1f" % (name, 100 * present_area / area, 100 * fill_area / area,
-                                                      100 * room_area / area, count, seconds))
+print("%-10s %8s %8s %8s %8s %9s %8s" % ("layer", "present", "fill", "room", "keepout", "shapes", "seconds"))
+for name, present_area, fill_area, room_area, kept_out_area, count, seconds in report:
+    print("%-10s %7.2f%% %7.2f%% %7.2f%% %7.2f%% %9d %8.1f" % (
+        name, 100 * present_area / area, 100 * fill_area / area, 100 * room_area / area,
+        100 * kept_out_area / area, count, seconds))
 print("fill: %s, %d layers, %.1f s" % (output_file, len(report), time.time() - start))
