@@ -16,14 +16,16 @@ its grid, routes its south-edge pins and times it from the views of
 section 2. The partition's views are handed off as well, so that the
 block can be timed or checked flat.
 
-Every figure below names the run that produced it. Unless stated
-otherwise, the top's figures are those of layout T17 and the
-partition's those of partition run 10, each signed off whole with
-SIGNOFF PASS on the working tree whose layouts commit ``743f195``
-builds. The release run on a fresh clone of release 1.0 (commit
-``6fe85ea``, which builds the same layouts) rebuilt identical DEFs and
-filled GDS and gave the same sign-off and check figures
-(``runs/release_1_0.rst``).
+Every figure below names the run that produced it. Release 1.1 is built
+from layout T20 of the top and partition run 10. Its clock insertion
+delays, sign-off slacks, port timing, fill, density and timing with fill
+were taken on those layouts by sign-off and the project's own checks on
+the working tree (``runs/pielinen_sre_fill_margin.rst``). Figures that
+name layout T17 are those of release 1.0 (commit ``6fe85ea``,
+``runs/release_1_0.rst``) and were not taken again on T20. T20 keeps
+T17's floorplan, pins and partition, and differs in the result link's
+output buffers, the ECO round and the fill (record "Result link output
+margin with fill").
 
 2. Hand-off views
 =================
@@ -357,15 +359,20 @@ The insertion delays below are the mean clock arrival over the top's
 registers of each clock, from the clock pin, as sign-off reports them
 in func. The chip balances its own clock trees against them.
 
-==============  =========  ==========  =========  ===========
-Clock           Slow       Typical     Fast       Run
-==============  =========  ==========  =========  ===========
-``core_clk``    2.921 ns   1.848 ns    1.243 ns   layout T17
-``rx_clk0``     1.242 ns   0.788 ns    0.534 ns   layout T17
-``rx_clk1``     1.117 ns   0.709 ns    0.474 ns   layout T17
-``rx_clk2``     1.439 ns   0.914 ns    0.617 ns   layout T17
-``rx_clk3``     1.722 ns   1.089 ns    0.729 ns   layout T17
-==============  =========  ==========  =========  ===========
+==============  =========  ==========  =========  ===========  ===========
+Clock           Slow       Typical     Fast       Run          Release 1.0
+                                                               (T17), slow
+==============  =========  ==========  =========  ===========  ===========
+``core_clk``    2.937 ns   1.864 ns    1.255 ns   layout T20   2.921 ns
+``rx_clk0``     1.257 ns   0.800 ns    0.543 ns   layout T20   1.242 ns
+``rx_clk1``     1.119 ns   0.716 ns    0.485 ns   layout T20   1.117 ns
+``rx_clk2``     1.450 ns   0.922 ns    0.622 ns   layout T20   1.439 ns
+``rx_clk3``     1.687 ns   1.064 ns    0.710 ns   layout T20   1.722 ns
+==============  =========  ==========  =========  ===========  ===========
+
+The port flops of the links are clocked ahead of the mean, by 0.393 ns
+at most at the slow corner in layout T20 (sign-off's ``port_skew``,
+limit 0.5 ns).
 
 Inside the partitions ``core_clk`` reaches the flops 1.406 ns after the
 partition's clock pin at the slow corner on average, with a skew of
@@ -373,18 +380,18 @@ partition's clock pin at the slow corner on average, with a skew of
 partitions' netlists and parasitics in place, gives the earliest and
 latest arrival at every flop of each clock, listed below. The figures
 come from ``scripts/clock_tree.tcl`` (``make
-checks-clocks-pielinen_sre``, layout T17 on partition run 10) and use
+checks-clocks-pielinen_sre``, layout T20 on partition run 10) and use
 nominal delays without the OCV derates. No flat figure was taken at the
 typical corner.
 
 =========================================  ==================  ==================
 Clock and flops                            Slow                Fast
 =========================================  ==================  ==================
-``core_clk``, 11,940 partition flops       2.619 to 2.746 ns   1.147 to 1.181 ns
-``rx_clk0``, 245 flops                     1.214 to 1.261 ns   0.516 to 0.545 ns
-``rx_clk1``, 245 flops                     1.093 to 1.121 ns   0.464 to 0.481 ns
-``rx_clk2``, 245 flops                     1.423 to 1.445 ns   0.610 to 0.622 ns
-``rx_clk3``, 245 flops                     1.700 to 1.727 ns   0.721 to 0.750 ns
+``core_clk``, 11,940 partition flops       2.632 to 2.705 ns   1.120 to 1.188 ns
+``rx_clk0``, 245 flops                     1.226 to 1.281 ns   0.524 to 0.556 ns
+``rx_clk1``, 245 flops                     1.086 to 1.125 ns   0.468 to 0.496 ns
+``rx_clk2``, 245 flops                     1.439 to 1.454 ns   0.617 to 0.627 ns
+``rx_clk3``, 245 flops                     1.663 to 1.695 ns   0.702 to 0.726 ns
 =========================================  ==================  ==================
 
 5.3 Lane clocks and data
@@ -403,11 +410,11 @@ Figure                                     Value            Limit     Run
 =========================================  ===============  ========  ==========================
 data after the lane clock, earliest        2.0 ns                     functional constraints
 data after the lane clock, latest          6.5 ns                     functional constraints
-lane spread in the block, slow, lane 0     0.101 ns         0.6 ns    layout T17, ``743f195``
-lane spread in the block, slow, lane 1     0.077 ns         0.6 ns    layout T17, ``743f195``
-lane spread in the block, slow, lane 2     0.125 ns         0.6 ns    layout T17, ``743f195``
-lane spread in the block, slow, lane 3     0.336 ns         0.6 ns    layout T17, ``743f195``
-lane spread in the block, fast, each lane  0.02 to 0.14 ns  0.6 ns    layout T17, ``743f195``
+lane spread in the block, slow, lane 0     0.169 ns         0.6 ns    layout T20
+lane spread in the block, slow, lane 1     0.085 ns         0.6 ns    layout T20
+lane spread in the block, slow, lane 2     0.360 ns         0.6 ns    layout T20
+lane spread in the block, slow, lane 3     0.503 ns         0.6 ns    layout T20
+lane spread in the block, fast, each lane  0.02 to 0.21 ns  0.6 ns    layout T20
 =========================================  ===============  ========  ==========================
 
 The lane spread is the data arrival at each lane's capture flops less
@@ -415,7 +422,12 @@ the lane clock there, over the lane's pins, from ``scripts/clock_tree.tcl``
 (``make checks-clocks-pielinen_sre``). The pin-by-pin figures are in
 ``lane_skew_slow.rpt`` and ``lane_skew_fast.rpt`` of the hand-off. They
 use nominal delays without the OCV derates, and pin and package skew
-outside the block are not seen.
+outside the block are not seen. In release 1.0 (layout T17) the slow
+spreads were 0.101, 0.077, 0.125 and 0.336 ns. T20 differs from T17 from
+the clock tree on (result link output buffers, and the ECO round at
+each corner's wire capacitance), and lane 3's spread grew to 0.503 ns,
+which keeps 0.097 ns of the 0.6 ns. Which repair changed it was not
+traced.
 
 6. Resets
 =========
@@ -497,35 +509,41 @@ slow corner and hold at each corner.
 ====================  ==========  ===========================  ==========================
 Level, mode           Setup       Hold, slow / typ / fast      Run
 ====================  ==========  ===========================  ==========================
-top, func             +0.105 ns   +0.315 / +0.206 / +0.099 ns  layout T17, ``743f195``
-top, shift            +15.618 ns  +0.316 / +0.206 / +0.099 ns  layout T17, ``743f195``
-top, capture          +15.618 ns  +0.315 / +0.206 / +0.099 ns  layout T17, ``743f195``
+top, func             +0.423 ns   +0.290 / +0.202 / +0.111 ns  layout T20
+top, shift            +15.631 ns  +0.290 / +0.192 / +0.111 ns  layout T20
+top, capture          +15.631 ns  +0.290 / +0.192 / +0.111 ns  layout T20
 partition, func       +0.318 ns   +0.251 / +0.141 / +0.077 ns  partition run 10
 partition, shift      +28.512 ns  +0.251 / +0.141 / +0.077 ns  partition run 10
 ====================  ==========  ===========================  ==========================
 
-The top's worst setup in func is the output ``res_data[24]``. In shift
-and capture it is the half-cycle path from the lockup latch of chain 11
-to its first lane flop. These slacks are without fill (section 9).
+The top's worst setup in func is the bank address register
+``g_bank[12].u_bank.address_q[4]`` from the crossbar, and the worst
+output is ``res_data[12]`` with +0.526 ns (+0.105 ns at ``res_data[24]``
+in release 1.0, layout T17). Each result link output now has its buffer
+beside its port flop, so the flop drives a short wire and the buffer
+the long one to the pin, and the outputs carry no capture hold delay
+(section 8.3). In shift and capture the worst setup is the half-cycle
+path from the lockup latch of chain 11 to its first lane flop. These
+slacks are without fill (section 9.3).
 
 Flat timing in func, with the partitions' netlists and parasitics in
-place, gave +0.105 ns of setup and +0.100 ns of hold over the block, and
-+2.159 ns and +0.184 ns on the paths through the partition pins
+place, gave +0.422 ns of setup and +0.111 ns of hold over the block, and
++2.066 ns and +0.234 ns on the paths through the partition pins
 (``scripts/flat_timing.tcl``, ``make checks-flat-pielinen_sre``, layout
-T17 on partition run 10).
+T20 on partition run 10).
 
 Every scan port is timed in shift on the same flat view, setup at the
 slow corner and hold at the fast one (``scripts/scan_port_timing.tcl``,
-``make checks-scanports-pielinen_sre``, layout T17 on partition run
+``make checks-scanports-pielinen_sre``, layout T20 on partition run
 10). The worst port of each kind is listed below.
 
 ==============  ============  =================  ===========  ==========================
 Ports           Check         Worst port         Slack        Run
 ==============  ============  =================  ===========  ==========================
-``scan_in``     setup, slow   ``scan_in[10]``    +27.069 ns   layout T17, ``743f195``
-``scan_out``    setup, slow   ``scan_out[8]``    +23.606 ns   layout T17, ``743f195``
-``scan_in``     hold, fast    ``scan_in[2]``     +0.184 ns    layout T17, ``743f195``
-``scan_out``    hold, fast    ``scan_out[3]``    +1.572 ns    layout T17, ``743f195``
+``scan_in``     setup, slow   ``scan_in[8]``     +26.598 ns   layout T20
+``scan_out``    setup, slow   ``scan_out[8]``    +23.578 ns   layout T20
+``scan_in``     hold, fast    ``scan_in[4]``     +0.299 ns    layout T20
+``scan_out``    hold, fast    ``scan_out[4]``    +1.385 ns    layout T20
 ==============  ============  =================  ===========  ==========================
 
 8. Scan
@@ -604,59 +622,94 @@ is outside these constraints.
 9. Fill and density
 ===================
 
+9.1 Fill and keep-outs
+----------------------
+
 Both levels carry Activ and metal fill in the top cell of their GDS,
 ``6_fill.gds``. The partition fills Activ and Metal1 to Metal4, kept
 3 um inside its outline. The top fills Metal1 to Metal4 outside the
 partitions and banks, Activ outside every cell, and Metal5, TopMetal1
-and TopMetal2 over the whole block, the partitions included. The
-densities are listed below against the kit's limits for the whole
-layout. The partition's figures were measured by ``scripts/density.sh``
-on its GDS of partition run 10, and the top's are those that the fill
-stage printed for layout T17 (record "Activ and metal fill of both
-levels", section 2).
+and TopMetal2 over the whole block, the partitions included.
+
+Fill keeps away from the clock wires and the output wires of each level,
+listed from its final layout by ``flow/lib/fill_keepout.tcl``: every
+clock net, every net on an output port and the net into the buffer that
+drives that port. The keep-outs are listed below. A chip that fills
+over the block, or refills it, should keep the same distances from the
+block's clock and output wires near its edge.
+
+=============================  =======================================  ==========================
+Shapes kept clear              Keep-out                                 Run
+=============================  =======================================  ==========================
+clock and output wires, same   1.0 um (the kit's smallest space is      partition run 10, layout
+layer                          0.42 um)                                 T20
+clock and output wires, metal  0.5 um beyond the wire's edges: no       partition run 10, layout
+layer above and below          fill over or under them                  T20
+partitions' pins, top's wires  3 um inside the partition's outline      partition run 10
+=============================  =======================================  ==========================
+
+The top kept 28,892 clock and 962 output wire shapes clear, the
+partition 8,978 and 768.
+
+9.2 Density
+-----------
+
+The densities are listed below against the kit's limits for the whole
+layout. The partition's figures with fill were measured by
+``scripts/density.sh`` on its filled GDS of partition run 10 with the
+keep-outs, and the top's are the sums that the fill stage printed for
+layout T20 (record "Result link output margin with fill", section 4).
 
 ==========  ===========  ============  ============  ============  ============
 Layer       Limit        Partition,    Partition,    Top, before   Top, with
                          before fill   with fill     its own fill  its own fill
 ==========  ===========  ============  ============  ============  ============
-Activ       35 to 55%    36.12%        36.12%        33.50%        36.07%
-Metal1      35 to 60%    29.59%        44.25%        34.85%        44.96%
-Metal2      35 to 60%    9.32%         41.93%        29.61%        42.69%
-Metal3      35 to 60%    13.25%        40.93%        31.95%        42.09%
-Metal4      35 to 60%    9.06%         49.86%        36.30%        48.44%
-Metal5      35 to 60%    10.48%        10.48%        24.86%        49.27%
-TopMetal1   25 to 70%    0.00%         0.00%         16.09%        45.36%
+Activ       35 to 55%    36.12%        36.12%        33.54%        36.11%
+Metal1      35 to 60%    29.59%        43.84%        34.79%        44.71%
+Metal2      35 to 60%    9.32%         38.22%        28.29%        41.05%
+Metal3      35 to 60%    13.25%        38.45%        31.04%        40.75%
+Metal4      35 to 60%    9.06%         49.70%        36.26%        47.87%
+Metal5      35 to 60%    10.48%        10.48%        24.94%        49.06%
+TopMetal1   25 to 70%    0.00%         0.00%         16.09%        43.91%
 TopMetal2   25 to 70%    0.00%         0.00%         15.94%        45.43%
 ==========  ===========  ============  ============  ============  ============
 
 The top's "before" column already holds the partitions' fill. The
-top's sign-off runs the kit's density rules on its filled GDS, and they
-gave no marker on layout T17. The partition's Metal5 and top metals
-stay below their minimum in its own GDS, because the top routes and
-runs its straps there and fills them, so the partition's sign-off
-leaves the density rules off.
+top's sign-off runs the kit's density rules on its filled GDS. Its
+extra rules stay off there, as configured (over 10,000 cells), so the
+fill rules of both the main and the extra deck are run on the top's
+filled GDS by ``scripts/fill_rules.sh`` in ``make signoff`` after the
+top's fill; on layout T20 they gave 0 markers of 52 rules. The
+partition's Metal5 and top metals stay below their minimum in its own
+GDS, because the top routes and runs its straps there and fills them,
+so the partition's sign-off leaves the density rules off.
+
+9.3 Timing with fill
+--------------------
 
 Sign-off extracts its parasitics from the DEF, which holds no fill, so
-the slacks of section 7.2 are without fill. The effect of the fill was
-estimated with the layout's own extraction, the fill taken as grounded
-metal, which bounds the added capacitance from above (record "Activ and
-metal fill of both levels", section 5). The estimate is listed below.
+the slacks of section 7.2 are without fill. The fill's effect is
+estimated with the layout's own extraction at each corner's wire
+capacitance, the fill taken as grounded metal, which bounds the added
+capacitance from above (``scripts/fill_timing.tcl``). ``make
+checks-fillmargin-replay_engine`` and ``checks-fillmargin-pielinen_sre``
+take each endpoint's loss from the slack that sign-off gave it, and
+fail if any endpoint's estimate is negative. The worst endpoints are
+listed below (record "Result link output margin with fill", section 5).
 
-==================  ============  =============  ==========  ==========  =========================
-Level               Check         Without fill   With fill   Difference  Estimate
-==================  ============  =============  ==========  ==========  =========================
-partition run 10    setup, slow   +0.300 ns      +0.172 ns   -0.128 ns   yes, grounded fill
-partition run 10    hold, fast    +0.051 ns      +0.054 ns   +0.003 ns   yes, grounded fill
-layout T17          setup, slow   +0.298 ns      +0.063 ns   -0.235 ns   yes, grounded fill
-layout T17          hold, fast    +0.117 ns      +0.116 ns   -0.001 ns   yes, grounded fill
-==================  ============  =============  ==========  ==========  =========================
+================  ===========  =========================================  ========  ======  ========
+Level             Check        Worst endpoint                             Sign-off  Loss    Estimate
+================  ===========  =========================================  ========  ======  ========
+partition run 10  setup, slow  ``u_datapath_gate.u_cell/SCE``             +0.318    0.044   +0.274
+partition run 10  hold, fast   ``rd_word_q[43]`` D                        +0.077    -0.002  +0.080
+layout T20        setup, slow  ``g_bank[12].u_bank.address_q[4]`` D       +0.423    0.235   +0.188
+layout T20        setup, slow  ``res_data[12]`` (worst output)            +0.526    0.033   +0.493
+layout T20        hold, fast   ``g_lane[3].u_packer.samples[1][24]`` SCD  +0.111    0.000   +0.110
+================  ===========  =========================================  ========  ======  ========
 
-At the top the result link outputs lose most. Their budgets count from
-the ideal clock edge, so the fill's delay on the clock tree ahead of
-their flops costs them in full. The top's loss in this
-estimate exceeds the output setup slack that sign-off reads without
-fill (+0.105 ns at ``res_data[24]``), so output setup of the result
-link with fill is not shown to hold (section 10).
+Every functional endpoint of both levels keeps positive setup slack at
+the slow corner and hold slack at the fast one in this estimate
+(figures in ns).
 
 10. Not checked
 ===============
@@ -675,8 +728,8 @@ partitions in top DRC and LVS     taken from the partition's own run, as black b
 top timing                        the partitions as their Liberty views, with flat timing in func, and
                                   in shift for the scan ports only
 timing with fill                  not in sign-off's extraction. The loss with fill is an estimate from
-                                  the layout's extraction (section 9), and it exceeds the output setup
-                                  slack of the result link at the top
+                                  the layout's extraction with grounded fill (section 9.3); floating
+                                  fill, Activ fill and the test modes were not timed with fill
 timing views                      functional mode only, from the layout's own extraction and without
                                   fill
 rail current, IR drop, EM         typical corner and the workload's average only, estimates
