@@ -31,9 +31,11 @@ the top. The targets are listed below.
 ===================================  ===============  =====================================================
 Target                               Level            Checks
 ===================================  ===============  =====================================================
-``checks-replay_engine``             partition        scan shift, utilization, grid currents
+``checks-replay_engine``             partition        scan shift, utilization, grid currents, fill margin
 ``checks-pielinen_sre``              top              scan shift, four-state reset, flat timing, clock
-                                                      trees and lane skew, channels, IR split, grid currents
+                                                      trees and lane skew, channels, IR split, grid
+                                                      currents, fill margin
+``checks-fillrules-pielinen_sre``    top              the kit's fill rules on the top's filled GDS
 ``checks-bad-cases``                 both             every check on a bad input, which must fail
 ===================================  ===============  =====================================================
 
@@ -233,6 +235,47 @@ matches no shape fails the check. The currents are those of the sign-off
 workload at the typical corner, and the limits are for average current
 only.
 
+3.10 Fill margin
+----------------
+
+Sign-off extracts its parasitics from the DEF, which holds no fill.
+``scripts/fill_timing.tcl`` extracts a level's final database at each
+corner's wire capacitance, times it in func, then adds the fill of the
+level's top cell from ``6_fill.gds`` as grounded wires and extracts and
+times it again, one session for slow setup and one for fast hold. It
+stops unless some nets gain capacitance and none loses any.
+``scripts/fill_margin.py`` then takes each endpoint's loss (slack
+without fill less slack with fill, in the layout's extraction) from the
+slack that sign-off gave the same endpoint, and lists the ten worst.
+Its items are listed below.
+
+=====================  ===============================================================
+Item                   Passes when
+=====================  ===============================================================
+``CORNER/CHECK/``      every endpoint that sign-off times is in the fill table
+``matched``
+``CORNER/CHECK/``      no endpoint that the fill table times is missing from sign-off
+``flow_only``
+``CORNER/CHECK/``      sign-off slack less the loss is at least 0 ns at every endpoint
+``estimate``
+=====================  ===============================================================
+
+Grounded fill bounds the added capacitance from above, since real fill
+floats. Activ fill and the test modes are not timed with fill, and at
+the top the partitions are abstracts, so their own fill is not seen
+there.
+
+3.11 Fill rules
+---------------
+
+The top's sign-off runs the kit's density rules, and its extra rules
+stay off there as configured (over 10,000 cells). ``make
+checks-fillrules-pielinen_sre`` runs ``scripts/fill_rules.sh`` on the
+top's ``6_fill.gds``: the main deck with its fill rules, and the fill
+rules alone taken from the extra deck, which must yield 30 of them. Any
+marker fails the check, as does a deck that stops or writes no report.
+``make signoff`` runs it after the top's layout and fill.
+
 4. Bad inputs
 =============
 
@@ -240,37 +283,43 @@ Every check is seen to fail on a bad input by ``make checks-bad-cases``.
 The cases are generated from the layout at hand by the scripts in
 ``tests/cases/``, and are listed below with the item that must fail.
 
-========================  =================================  ===================================================
-Case                      Generator                          Fault and failing item
-========================  =================================  ===================================================
-``scan_broken``           ``scan_faults.py broken``          one scan data pin tied low, ``shift/chainN``
-``scan_swapped``          ``scan_faults.py swapped``         ``scan_out[9]`` and ``[10]`` exchanged,
-                                                             ``trace/chain9`` and ``trace/chain10``
-``scan_reordered``        ``scan_faults.py reordered``       chain inputs of ``u_engine1`` exchanged,
-                                                             ``order/chain2`` and ``order/chain3``
-``reset_lost``            ``lost_reset.py``                  no reset of the result stage count,
-                                                             ``unknown_cycles``
-``flat_slow_input``       ``slow_pin.py``                    12 delay cells behind ``job_valid`` of the
-                                                             partition, ``boundary/setup/slow``
-``lane_slow_pin``         ``slow_pin.py``                    2 delay cells behind ``lane0_data[5]``,
-                                                             ``lane0/spread``
-``lane_diode_only``       ``diode_pin.py``                   ``lane2_data[9]`` loaded by a diode alone,
-                                                             ``lane2/lane2_data[9]``
-``scan_pin_moved``        ``wrong_pin_edge.tcl``             ``scan_in[0]`` moved between lane 3 and the links
-                                                             of the placed top, ``pin_order``
-``scan_port_late``        shift constraints, edited          output budget of 39 ns in shift, ``scan_out[N]/setup``
-``clock_no_tree``         none                               the placed stage, ``tree/slow`` and ``tree/fast``
-``utilization_thin``      ``thin_partition.tcl``             a third of the cells removed, ``utilization``
-``channel_moved``         ``moved_partition.tcl``            ``u_engine1`` 12 um east, its channel to
-                                                             ``u_engine0``
-``grid_overload``         ``grid_overload.py``               three times the limit on a Metal4 strap,
-                                                             ``VDD/Metal4``
-``macro_pin_overload``    ``grid_overload.py --kind pin``    three times the limit on a bank's Metal4 pin,
-                                                             ``VDD/Metal4``
-``macro_pin_unmatched``   ``grid_overload.py --kind pin``    two Metal4 segments past the end of a bank pin,
-                                                             ``VDD/matched``
-``ir_over``               ``ir_reports.py``                  drops of 1.2% and 2.0%, ``sum/VDD``
-========================  =================================  ===================================================
+==========================  =================================  ===================================================
+Case                        Generator                          Fault and failing item
+==========================  =================================  ===================================================
+``scan_broken``             ``scan_faults.py broken``          one scan data pin tied low, ``shift/chainN``
+``scan_swapped``            ``scan_faults.py swapped``         ``scan_out[9]`` and ``[10]`` exchanged,
+                                                               ``trace/chain9`` and ``trace/chain10``
+``scan_reordered``          ``scan_faults.py reordered``       chain inputs of ``u_engine1`` exchanged,
+                                                               ``order/chain2`` and ``order/chain3``
+``reset_lost``              ``lost_reset.py``                  no reset of the result stage count,
+                                                               ``unknown_cycles``
+``flat_slow_input``         ``slow_pin.py``                    12 delay cells behind ``job_valid`` of the
+                                                               partition, ``boundary/setup/slow``
+``lane_slow_pin``           ``slow_pin.py``                    2 delay cells behind ``lane0_data[5]``,
+                                                               ``lane0/spread``
+``lane_diode_only``         ``diode_pin.py``                   ``lane2_data[9]`` loaded by a diode alone,
+                                                               ``lane2/lane2_data[9]``
+``scan_pin_moved``          ``wrong_pin_edge.tcl``             ``scan_in[0]`` moved between lane 3 and the links
+                                                               of the placed top, ``pin_order``
+``scan_port_late``          shift constraints, edited          output budget of 39 ns in shift, ``scan_out[N]/setup``
+``clock_no_tree``           none                               the placed stage, ``tree/slow`` and ``tree/fast``
+``utilization_thin``        ``thin_partition.tcl``             a third of the cells removed, ``utilization``
+``channel_moved``           ``moved_partition.tcl``            ``u_engine1`` 12 um east, its channel to
+                                                               ``u_engine0``
+``grid_overload``           ``grid_overload.py``               three times the limit on a Metal4 strap,
+                                                               ``VDD/Metal4``
+``macro_pin_overload``      ``grid_overload.py --kind pin``    three times the limit on a bank's Metal4 pin,
+                                                               ``VDD/Metal4``
+``macro_pin_unmatched``     ``grid_overload.py --kind pin``    two Metal4 segments past the end of a bank pin,
+                                                               ``VDD/matched``
+``ir_over``                 ``ir_reports.py``                  drops of 1.2% and 2.0%, ``sum/VDD``
+``fill_broken``             ``bad_fill.py``                    a small layout whose fill breaks nine fill rules,
+                                                               the M2Fil markers
+``fill_margin_negative``    ``fill_margin/`` (written by       a loss of 0.120 ns on a sign-off slack of
+                            hand)                              0.080 ns, ``slow/setup/estimate``
+``fill_margin_unmatched``   ``fill_margin/`` (written by       a sign-off endpoint missing from the fill table,
+                            hand)                              ``fast/hold/matched``
+==========================  =================================  ===================================================
 
 The lane case is timed with propagated clocks even before the top has a
 tree, so that the spread can be seen on a placed layout.

@@ -182,8 +182,14 @@ lanes                  6.5/2.0   setup 12.5 - 6.5 - 0.4 = 5.6 ns plus insertion
 =====================  ========  ==========================================================
 
 The output port flops stand on an early branch of the ``core_clk`` tree
-with 3.0 ns of insertion or less. Their clock-to-output time of about
-0.6 ns and the output buffer leave about 0.2 ns for the wire to the pin.
+with 3.0 ns of insertion or less. Each output buffer of the result link
+is moved beside its flop after the tree and set to ``sg13g2_buf_8``,
+so the size-1 scan flop drives a few micrometres of wire and the buffer
+drives the long wire to the pin. Timing repair may size it down again:
+layout T20 kept 15 of the 34 at ``sg13g2_buf_8`` and 19 at
+``sg13g2_buf_4``. In layout T20 the flop's
+clock-to-output was 0.396 ns and the buffer's 0.233 ns at sign-off, and
+the outputs kept +0.526 ns.
 The input port flops on the same branch gain the insertion on setup and
 lose it on hold, so their inputs receive hold delay. A lane input
 arrives 2.0 ns after its clock at the earliest, and the lane tree of
@@ -333,17 +339,19 @@ the lane crossings.
 ---------------------------
 
 Capture counts the output budgets from the mean clock arrival, while
-the output flops stand on the early port branch. Hold repair therefore
-pads every link output and scan output in that mode, and the padding
-costs the same outputs their functional setup. Sign-off reads the port
-branch about 0.2 ns later at the slow corner than the flow's extraction
-does, and reads the capture hold of the outputs about 0.1 ns better.
-The last timing round therefore takes hold cells off each output with
-less than 0.5 ns of setup slack, down to 0.03 ns of hold slack in the
-flow's own view. Where hold repair has sized an output buffer to a delay
+the output flops stand on the early port branch. The tester strobes the
+outputs 10 to 8 ns before the next capture edge (integration datasheet,
+section 8.3), so the capture constraints give the outputs ``-max 10.0
+-min 8.0``, and an output needs no hold delay in capture. The earlier
+constraints counted hold from the edge itself (``-min 0``), and hold
+repair padded every link output with a delay cell that cost its
+functional setup (0.477 ns on ``res_data[26]`` in layout T17).
+
+The last timing round still takes hold cells off each output with less
+than 0.5 ns of setup slack, down to 0.03 ns of hold slack in the flow's
+own view, and where hold repair has sized an output buffer to a delay
 cell, the buffer goes back to ``sg13g2_buf_2`` if the hold slack stays
-above that margin, since the delay cell's slow edge cost ``scan_out``
-0.055 ns of flat setup in layout T5.
+above that margin. In layout T20 it found none to take off.
 
 10.5 Lane capture window
 ------------------------

@@ -457,6 +457,16 @@ top metals over it belong to the top, which routes and runs its supply
 straps there, and the 3 um margin keeps the fill clear of the top's
 wires that reach the pins 2 um inside the outline.
 
+Before the fill, ``flow/lib/fill_keepout.tcl`` lists the routed shapes
+of every clock net and of every net on an output port, with the net
+into the buffer that drives the port, from ``6_final.odb``
+(``6_fill_keepout.txt``). The fill keeps 1.0 um from these shapes on
+their own layer, in place of the kit's 0.42 um, and 0.5 um beyond their
+edges on the metal layers just above and below, so that no fill lies
+over or under them and the clock and the output edges lose less to the
+fill. The top uses the same stage. A keep-out of 2.0 and 1.0 um left
+the partition's Metal2 below the kit's 35%.
+
 11. Views for the top
 =====================
 

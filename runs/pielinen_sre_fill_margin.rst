@@ -89,10 +89,12 @@ longer the only endpoints that fill could break.
 ------------------------------------------
 
 In T19 the clock tree step moves each result link output's port buffer
-beside its flop, at the height of the port strip, and sizes it to
+beside its flop, at the height of the port strip, and sets it to
 ``sg13g2_buf_8`` (``flow/pielinen_sre/cts.tcl``). The flop then drives
 a few micrometres of wire, and the buffer drives the long wire to the
-pin. The move comes after the trees are built and the lane taps placed:
+pin. The timing repair after the tree may size the buffer down again:
+in T20's final netlist 15 of the 34 link output buffers are
+``sg13g2_buf_8`` and 19 ``sg13g2_buf_4``. The move comes after the trees are built and the lane taps placed:
 in a first try the buffers moved before the tree, the tree changed
 (+0.3 ns on the port branch), and that try was stopped at global route.
 
