@@ -1,18 +1,18 @@
 name,figure,value
 pielinen_sre,bench_pass_cycles,20624
-pielinen_sre,cell_area_um2,765780
+pielinen_sre,cell_area_um2,789295
 pielinen_sre,core_area_um2,7.55657e+06
 pielinen_sre,die_area_um2,7.55657e+06
 pielinen_sre,excepted_endpoints,292
 pielinen_sre,exceptions,15
-pielinen_sre,hold_slack_ns,0.099016
+pielinen_sre,hold_slack_ns,0.110517
 pielinen_sre,max_delays_ns,8
 pielinen_sre,period_ns,8.333
-pielinen_sre,power_mw,134.804
-pielinen_sre,setup_slack_ns,0.105311
+pielinen_sre,power_mw,135.016
+pielinen_sre,setup_slack_ns,0.423381
 pielinen_sre,synth_cells,22795
 pielinen_sre,timed_endpoints,48550
-pielinen_sre,wire_length_um,4.87546e+06
+pielinen_sre,wire_length_um,4.92452e+06
 replay_engine,bench_pass_cycles,20624
 replay_engine,cell_area_um2,408022
 replay_engine,core_area_um2,679827
