@@ -20,7 +20,10 @@ Every figure below names the run that produced it. Release 1.1 is built
 from layout T20 of the top and partition run 10. Its clock insertion
 delays, sign-off slacks, port timing, fill, density and timing with fill
 were taken on those layouts by sign-off and the project's own checks on
-the working tree (``runs/pielinen_sre_fill_margin.rst``). Figures that
+the working tree (``runs/pielinen_sre_fill_margin.rst``). The release
+run on a fresh clone of release 1.1 (commit ``28dc63a``) rebuilt
+identical DEFs and filled GDS and gave the same sign-off and check
+figures (``runs/release_1_1.rst``). Figures that
 name layout T17 are those of release 1.0 (commit ``6fe85ea``,
 ``runs/release_1_0.rst``) and were not taken again on T20. T20 keeps
 T17's floorplan, pins and partition, and differs in the result link's
@@ -525,6 +528,18 @@ the long one to the pin, and the outputs carry no capture hold delay
 (section 8.3). In shift and capture the worst setup is the half-cycle
 path from the lockup latch of chain 11 to its first lane flop. These
 slacks are without fill (section 9.3).
+
+The worst port of each mode at the top is listed below: setup at the
+slow corner, hold at the worse of the slow and fast corners, inputs to
+their first register and outputs from their flop (sign-off, layout T20).
+
+=======  ==========================  ==========================  ===========================  ==========================
+Mode     Input setup                 Input hold                  Output setup                 Output hold
+=======  ==========================  ==========================  ===========================  ==========================
+func     +0.547 ns ``res_ready``     +0.319 ns ``scan_in[4]``    +0.526 ns ``res_data[12]``   +1.236 ns ``res_data[13]``
+shift    +25.964 ns ``res_ready``    +0.319 ns ``scan_in[4]``    +23.577 ns ``scan_out[8]``   +1.236 ns ``res_data[13]``
+capture  +22.905 ns ``res_ready``    +1.508 ns ``scan_in[4]``    +26.636 ns ``scan_out[8]``   +8.047 ns ``res_data[13]``
+=======  ==========================  ==========================  ===========================  ==========================
 
 Flat timing in func, with the partitions' netlists and parasitics in
 place, gave +0.422 ns of setup and +0.111 ns of hold over the block, and
