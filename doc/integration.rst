@@ -146,8 +146,8 @@ calls the helper.
 3.1 Outline
 -----------
 
-The outlines were fixed at RTL freeze, and layout T17 and partition
-run 10 keep them. They are listed below.
+The outlines were fixed at RTL freeze, and layouts T17 and T20 and
+partition run 10 keep them. They are listed below.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
@@ -159,8 +159,8 @@ Cell               Outline (um)         Area (um2)          Orientation   Signal
 The block is placed in R0 with its pin edge toward the pad ring, since
 its lane order follows the ring only in that orientation. The
 partitions stand in R0 at x = 29.76, 1025.76, 2021.76 and 3017.76 um
-and y = 181.44 um in the top (``u_engine0`` to ``u_engine3``, layout
-T17).
+and y = 181.44 um in the top (``u_engine0`` to ``u_engine3``, layouts
+T17 and T20).
 
 3.2 Top pins
 ------------
@@ -188,6 +188,9 @@ links       ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data[0:31]``,     70  
 scan        ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and             26     3200.16         3320.16        layout T17
             ``scan_out[n]`` for n = 0 to 11
 ==========  ==============================================================  =====  ==============  =============  ===============
+
+Layout T20 keeps every pin group where T17 has it (first and last pin
+of the lane 0, lane 3, link and scan groups read from T20's final DEF).
 
 The x figures are the pin centres in the PINS section of the final
 DEF, all at y = 0.36 um. Four pitches are left free between
@@ -277,7 +280,7 @@ at the power of its own run.
 ===================  ============  =================  ==========================  ==================
 Level                Power         Current per rail   Run                         Estimate
 ===================  ============  =================  ==========================  ==================
-``pielinen_sre``     134.80 mW     112.3 mA           layout T17, ``743f195``     yes, typical only
+``pielinen_sre``     135.02 mW     112.5 mA           layout T20, release 1.1     yes, typical only
 ``replay_engine``    26.11 mW      21.8 mA            partition run 10            yes, typical only
 ===================  ============  =================  ==========================  ==================
 
@@ -298,9 +301,9 @@ of them.
 ===================  ============  ==================  ==========================
 Level                Share         Worst drop          Run
 ===================  ============  ==================  ==========================
-``pielinen_sre``     1.5% (18 mV)  1.414 mV (0.118%)   layout T17, ``743f195``
+``pielinen_sre``     1.5% (18 mV)  1.414 mV (0.118%)   layout T20, release 1.1
 ``replay_engine``    1.5% (18 mV)  0.953 mV (0.079%)   partition run 10
-both, summed         3% (36 mV)    0.196% on VDD       layout T17, ``743f195``
+both, summed         3% (36 mV)    0.196% on VDD       layout T20, release 1.1
 ===================  ============  ==================  ==========================
 
 The sum comes from ``scripts/ir_split.py`` (``make
@@ -318,7 +321,7 @@ for average current only.
 =====================  ======================  =========================================
 Layers                 Limit                   Worst segment
 =====================  ======================  =========================================
-Metal1                 1 mA/um                 0.46 mA/um in the top, 0.071 mA/um in
+Metal1                 1 mA/um                 0.28 mA/um in the top, 0.071 mA/um in
                                                the partition
 Metal2 to Metal5       2 mA/um                 0.48 mA/um on a partition's Metal5 pin in
                                                the top, 0.087 mA/um in the partition
@@ -329,8 +332,9 @@ TopMetal1, TopMetal2   15 and 16 mA/um         0.19 mA/um on TopMetal1, none on 
                                                TopMetal2 straps that sign-off feeds
 =====================  ======================  =========================================
 
-The figures of the top are those of layout T17 and those of the
-partition those of partition run 10. The currents are those of the
+The figures of the top are those of layout T20 in the release 1.1 run
+(0.46 mA/um on Metal1 in T17), and those of the partition those of
+partition run 10. The currents are those of the
 typical corner, so the worst segments are estimates for the other
 corners.
 
