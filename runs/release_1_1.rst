@@ -118,6 +118,12 @@ fill margin, top                PASS     setup +0.188 ns (``g_bank[12].u_bank.ad
                                          outputs +0.493 ns, hold +0.110 ns, 16,214 endpoints
 ==============================  =======  ==================================================
 
+``make checks-bad-cases`` was run on the working tree after the release
+run, with the partition's whole sign-off run and the top's partial run
+behind ``runs/signoff.csv``, and ended with::
+
+    bad cases: every check failed where it must
+
 5. Hand-off
 ===========
 
@@ -145,5 +151,4 @@ cells), as configured; their fill rules ran on the top's filled GDS
 (section 2). The partition's density is judged in the top's GDS
 (``signoff/pending``). Sign-off's parasitics hold no fill; the timing
 with fill is the layout's own estimate with grounded fill (section 4,
-``pielinen_sre_fill_margin.rst``). ``make checks-bad-cases`` was not
-run again for this release.
+``pielinen_sre_fill_margin.rst``).
