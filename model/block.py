@@ -24,12 +24,14 @@ START = 0x4
 ABORT = 0x5
 LANE_RESET = 0x6
 STATUS = 0x7
+READ = 0x8
 
 CMD_REFUSED = 0x01
 CAPTURE_END = 0x02
 PASS_DONE = 0x03
 ABORT_DONE = 0x04
 STATUS_WORD = 0x05
+READ_DATA = 0x06
 
 REASON_OPCODE = 1
 REASON_CAPTURE = 2
@@ -37,6 +39,7 @@ REASON_PASS = 3
 REASON_NO_CAPTURE = 4
 REASON_EMPTY_MASK = 5
 REASON_ABORT = 7
+REASON_REGISTER = 8
 
 FAULT_NONE = 0
 FAULT_STROBE = 1
@@ -47,6 +50,10 @@ TAP_INIT = 0x00
 LMS_STEP = 0x10
 ERR_LIMIT = 0x11
 FRAME_WAIT = 0x12
+
+SEED_LOW = 0x20
+SEED_HIGH = 0x28
+PASS_COPY = 0x40
 
 IDLE = "idle"
 CAPTURING = "capture"
@@ -86,6 +93,10 @@ def status():
     return STATUS << 28
 
 
+def read(address):
+    return (READ << 28) | ((address & 0xFF) << 16)
+
+
 def seed_value(phase, freq, kp_shift, ki_shift):
     return ((phase & 0xFF) << 16) | ((freq & 0xFF) << 8) | ((kp_shift & 0xF) << 4) | (ki_shift & 0xF)
 
@@ -100,6 +111,10 @@ def status_word(code, detail=0):
 
 def refused_word(opcode, reason):
     return status_word(CMD_REFUSED, ((opcode & 0xF) << 20) | ((reason & 0xF) << 16))
+
+
+def read_data_word(address, value):
+    return status_word(READ_DATA, ((address & 0xFF) << 16) | (value & 0xFFFF))
 
 
 def capture_end_word(faults=(0, 0, 0, 0), no_frame=False, aborted=False):
@@ -213,6 +228,8 @@ class Block:
     def __init__(self, lanes):
         self.lanes = lanes
         self.banks = [[0] * WORDS for _ in range(TRACKS)]
+        # pass copies have no reset and are undefined until the first START
+        self.copies = None
         self.reset()
 
     # core reset
@@ -258,6 +275,7 @@ class Block:
             if refusal:
                 return [refused_word(opcode, refusal)]
             shadow = Shadow(self.registers, self.seeds[(word >> 16) & 0x7])
+            self.copies = shadow
             self.current = Pass(self.next_pass, word & 0xFFFF, shadow)
             self.next_pass = (self.next_pass + 1) % 16
             self.state = PASSING
@@ -274,7 +292,42 @@ class Block:
             return []
         if opcode == STATUS:
             return [self.status_word()]
+        if opcode == READ:
+            address = (word >> 16) & 0xFF
+            value = self.read_value(address)
+            if value is None:
+                return [refused_word(opcode, REASON_REGISTER)]
+            return [read_data_word(address, value)]
         return [refused_word(opcode, REASON_OPCODE)]
+
+    # read-back, None for an address without a register
+    def read_value(self, address):
+        if address & PASS_COPY:
+            live = address & ~PASS_COPY
+            if not (live < TAP_COUNT or live in (LMS_STEP, ERR_LIMIT, SEED_LOW, SEED_HIGH)):
+                return None
+            if self.copies is None:
+                raise ValueError(f"pass copy 0x{address:02x} read before the first START")
+            if live < TAP_COUNT:
+                return self.copies.taps[live]
+            if live == LMS_STEP:
+                return self.copies.lms_step
+            if live == ERR_LIMIT:
+                return self.copies.err_limit
+            return self.copies.seed & 0xFFFF if live == SEED_LOW else self.copies.seed >> 16
+        if address < TAP_COUNT:
+            return self.registers[address] & 0xFFF
+        if address == LMS_STEP:
+            return self.registers[address] & 0xF
+        if address == ERR_LIMIT:
+            return self.registers[address] & 0xFF
+        if address == FRAME_WAIT:
+            return self.registers[address] & 0xFFFF
+        if SEED_LOW <= address < SEED_LOW + SEED_COUNT:
+            return self.seeds[address - SEED_LOW] & 0xFFFF
+        if SEED_HIGH <= address < SEED_HIGH + SEED_COUNT:
+            return self.seeds[address - SEED_HIGH] >> 16
+        return None
 
     def _busy_reason(self):
         return {CAPTURING: REASON_CAPTURE, PASSING: REASON_PASS, ABORTING: REASON_ABORT}.get(self.state, 0)

@@ -35,6 +35,12 @@ module cmd_decoder (
   output logic [7:0]  error_limit,
   output logic [15:0] frame_wait,
 
+  input  logic [23:0] seed_entries [8],
+  input  logic [11:0] pass_tap [14],
+  input  logic [3:0]  pass_lms_step,
+  input  logic [7:0]  pass_error_limit,
+  input  logic [23:0] pass_seed,
+
   input  logic        capture_end_request,
   input  logic [23:0] capture_end_detail,
   output logic        capture_end_grant,
@@ -56,12 +62,14 @@ module cmd_decoder (
   localparam logic [3:0] OP_ABORT      = 4'h5;
   localparam logic [3:0] OP_LANE_RESET = 4'h6;
   localparam logic [3:0] OP_STATUS     = 4'h7;
+  localparam logic [3:0] OP_READ       = 4'h8;
 
   localparam logic [5:0] CODE_CMD_REFUSED = 6'h01;
   localparam logic [5:0] CODE_CAPTURE_END = 6'h02;
   localparam logic [5:0] CODE_PASS_DONE   = 6'h03;
   localparam logic [5:0] CODE_ABORT_DONE  = 6'h04;
   localparam logic [5:0] CODE_STATUS      = 6'h05;
+  localparam logic [5:0] CODE_READ_DATA   = 6'h06;
 
   localparam logic [7:0] ADDR_LMS_STEP   = 8'h10;
   localparam logic [7:0] ADDR_ERR_LIMIT  = 8'h11;
@@ -88,6 +96,10 @@ module cmd_decoder (
   logic        queue_pop;
   logic [16:0] register_write;
   logic [16:0] register_clk;
+  logic        ready_copy;
+  logic [7:0]  read_address;
+  logic        read_hit;
+  logic [15:0] read_value;
 
   // ====================================================================
   // Port flops
@@ -102,7 +114,7 @@ module cmd_decoder (
     if (!rst_n) begin
       ready_delayed <= 1'b0;
     end else begin
-      ready_delayed <= cmd_ready;
+      ready_delayed <= ready_copy;
     end
   end
 
@@ -110,6 +122,42 @@ module cmd_decoder (
   // cycle it was sampled.
   assign accepted = command_valid && ready_delayed;
   assign opcode   = command_word[31:28];
+
+  // ====================================================================
+  // Read-back
+  // ====================================================================
+
+  // Bit 6 of the address selects the copy that the last START took.
+  assign read_address = command_word[23:16];
+
+  always_comb begin
+    read_hit   = 1'b1;
+    read_value = 16'd0;
+    casez (read_address)
+      8'b0000_????: begin
+        read_hit = read_address[3:0] < 4'd14;
+        if (read_hit) begin
+          read_value = {4'd0, tap_init[read_address[3:0]]};
+        end
+      end
+      8'h10:        read_value = {12'd0, lms_step};
+      8'h11:        read_value = {8'd0, error_limit};
+      8'h12:        read_value = frame_wait;
+      8'b0010_0???: read_value = seed_entries[read_address[2:0]][15:0];
+      8'b0010_1???: read_value = {8'd0, seed_entries[read_address[2:0]][23:16]};
+      8'b0100_????: begin
+        read_hit = read_address[3:0] < 4'd14;
+        if (read_hit) begin
+          read_value = {4'd0, pass_tap[read_address[3:0]]};
+        end
+      end
+      8'h50:        read_value = {12'd0, pass_lms_step};
+      8'h51:        read_value = {8'd0, pass_error_limit};
+      8'h60:        read_value = pass_seed[15:0];
+      8'h68:        read_value = {8'd0, pass_seed[23:16]};
+      default:      read_hit = 1'b0;
+    endcase
+  end
 
   // ====================================================================
   // Decode
@@ -173,6 +221,14 @@ module cmd_decoder (
           answer_push = 1'b1;
           answer_word = {2'b11, CODE_STATUS, 8'd0, next_pass, valid_capture, abort_open,
                          pass_open, capture_open, lanes_stalled, lanes_in_reset};
+        end
+        OP_READ: begin
+          answer_push = 1'b1;
+          if (read_hit) begin
+            answer_word = {2'b11, CODE_READ_DATA, read_address, read_value};
+          end else begin
+            answer_word = {2'b11, CODE_CMD_REFUSED, opcode, 4'd8, 16'd0};
+          end
         end
         default: begin
           answer_push = 1'b1;
@@ -252,6 +308,8 @@ module cmd_decoder (
   // Status queue
   // ====================================================================
 
+  // ready_copy is loaded like cmd_ready and carries that flag to the
+  // decoder's own logic, so the port flop drives the output alone.
   // cmd_ready falls on the first low sample of rst_n, two cycles before
   // the stretched reset reaches the rest of the block.
   // An event word may take a slot only when the slots for the command
@@ -263,7 +321,7 @@ module cmd_decoder (
     abort_done_grant  = 1'b0;
     event_push        = 1'b0;
     event_word        = {2'b11, CODE_ABORT_DONE, 24'd0};
-    if (!answer_push && (3'd4 - queue_count) > {2'b00, cmd_ready}) begin
+    if (!answer_push && (3'd4 - queue_count) > {2'b00, ready_copy}) begin
       if (capture_end_request) begin
         capture_end_grant = 1'b1;
         event_push        = 1'b1;
@@ -297,11 +355,13 @@ module cmd_decoder (
       read_pointer  <= '0;
       queue_count   <= '0;
       cmd_ready     <= 1'b0;
+      ready_copy    <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, queue_push};
       read_pointer  <= read_pointer + {1'b0, queue_pop};
       queue_count   <= queue_count_next;
       cmd_ready     <= reset_sample && (queue_count_next <= 3'd2);
+      ready_copy    <= reset_sample && (queue_count_next <= 3'd2);
     end
   end
 

@@ -82,6 +82,11 @@ module pielinen_sre (
   logic [3:0]  lms_step;
   logic [7:0]  error_limit;
   logic [15:0] frame_wait;
+  logic [23:0] seed_entries [8];
+  logic [11:0] pass_tap [14];
+  logic [3:0]  pass_lms_step;
+  logic [7:0]  pass_error_limit;
+  logic [23:0] pass_seed;
   logic        capture_open;
   logic        pass_open;
   logic        abort_open;
@@ -260,6 +265,11 @@ module pielinen_sre (
     .lms_step            (lms_step),
     .error_limit         (error_limit),
     .frame_wait          (frame_wait),
+    .seed_entries        (seed_entries),
+    .pass_tap            (pass_tap),
+    .pass_lms_step       (pass_lms_step),
+    .pass_error_limit    (pass_error_limit),
+    .pass_seed           (pass_seed),
     .capture_end_request (capture_end_request),
     .capture_end_detail  (capture_end_detail),
     .capture_end_grant   (capture_end_grant),
@@ -290,6 +300,11 @@ module pielinen_sre (
     .lms_step            (lms_step),
     .error_limit         (error_limit),
     .frame_wait          (frame_wait),
+    .seed_entries        (seed_entries),
+    .pass_tap            (pass_tap),
+    .pass_lms_step       (pass_lms_step),
+    .pass_error_limit    (pass_error_limit),
+    .pass_seed           (pass_seed),
     .capture_open        (capture_open),
     .pass_open           (pass_open),
     .abort_open          (abort_open),

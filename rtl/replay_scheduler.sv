@@ -22,6 +22,12 @@ module replay_scheduler (
   input  logic [7:0]  error_limit,
   input  logic [15:0] frame_wait,
 
+  output logic [23:0] seed_entries [8],
+  output logic [11:0] pass_tap [14],
+  output logic [3:0]  pass_lms_step,
+  output logic [7:0]  pass_error_limit,
+  output logic [23:0] pass_seed,
+
   output logic        capture_open,
   output logic        pass_open,
   output logic        abort_open,
@@ -317,6 +323,13 @@ module replay_scheduler (
     shadow_error_limit <= error_limit;
     shadow_seed        <= seed_table[start_seed_index];
   end
+
+  // Read-back
+  assign seed_entries     = seed_table;
+  assign pass_tap         = shadow_tap;
+  assign pass_lms_step    = shadow_lms_step;
+  assign pass_error_limit = shadow_error_limit;
+  assign pass_seed        = shadow_seed;
 
   // ====================================================================
   // Pass and track assignment
