@@ -15,17 +15,16 @@ HANDOFF_GDS_replay_engine ?= 6_fill.gds
 HANDOFF_DEF_pielinen_sre  ?= 6_final.def
 HANDOFF_DEF_replay_engine ?= 6_final.def
 
-# Release 1.2 hands off the ECO 1 level of the top with the partition of
-# release 1.1.
-HANDOFF_BUILD_pielinen_sre  ?= $(ECO_DIR)
+# Layout folder and sign-off run of each level
+HANDOFF_BUILD_pielinen_sre  ?= $(TOP_DIR)
 HANDOFF_BUILD_replay_engine ?= $(RE_DIR)
 
-HANDOFF_SIGNOFF_pielinen_sre  ?= build/signoff/pielinen_sre_eco1
+HANDOFF_SIGNOFF_pielinen_sre  ?= build/signoff/pielinen_sre
 HANDOFF_SIGNOFF_replay_engine ?= build/signoff/replay_engine
 
 HANDOFF_VIEWS_pielinen_sre  := $(HANDOFF_BUILD_pielinen_sre)/views
 HANDOFF_VIEWS_replay_engine := $(HANDOFF_BUILD_replay_engine)/abstract
-HANDOFF_FLAT_DIR            ?= $(CHECK_OUT)/eco1/pielinen_sre/flat
+HANDOFF_FLAT_DIR            ?= $(FLAT_DIR)
 
 HANDOFF_MODES_pielinen_sre  := func shift capture
 HANDOFF_MODES_replay_engine := func shift
@@ -33,7 +32,7 @@ HANDOFF_MODES_replay_engine := func shift
 .PHONY: handoff handoff-views handoff-bad-cases handoff-sdc-judge
 
 ## handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-handoff: $(HANDOFF_BUILD_pielinen_sre)/$(HANDOFF_GDS_pielinen_sre) eco1-views \
+handoff: $(HANDOFF_BUILD_pielinen_sre)/$(HANDOFF_GDS_pielinen_sre) $(TOP_VIEWS) \
          $(RE_DIR)/$(HANDOFF_GDS_replay_engine) abstract-replay_engine
 	@$(MAKE) --no-print-directory handoff-views
 
