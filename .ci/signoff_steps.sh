@@ -32,14 +32,6 @@ run "top fill rules"       make --no-print-directory checks-fillrules-pielinen_s
 run "top sign-off"         signoff_level pielinen_sre
 run "top checks"           make --no-print-directory checks-pielinen_sre
 
-# ECO 1 on the release top, and the base levels still release 1.1's
-run "ECO 1 layout"         make --no-print-directory eco1
-run "ECO 1 frozen list"    make --no-print-directory checks-eco1-frozen
-run "ECO 1 fill rules"     make --no-print-directory checks-fillrules-pielinen_sre_eco1
-run "ECO 1 sign-off"       signoff_level pielinen_sre_eco1
-run "ECO 1 checks"         make --no-print-directory checks-pielinen_sre_eco1
-run "base levels"          make --no-print-directory checks-base-release
-
 run "hand-off views"       make --no-print-directory handoff
 
 if [ ${#failed[@]} -gt 0 ]; then

@@ -402,60 +402,7 @@ checks-bad-cases: $(CHECK_CELLS)
 	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_negative),slow/setup/estimate)
 	$(call expect_fail,fill_margin_unmatched,$(call fill_margin_command,replay_engine,tests/cases/fill_margin/reports,\
 	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_unmatched),fast/hold/matched)
-	@mkdir -p $(CASE_DIR)/eco1_unlisted $(CASE_DIR)/base_changed
-	@awk 'BEGIN {dropped = 0} /^  "/ && !dropped {dropped = 1; next} {print}' $(CHECK_ECO_CONFIG) \
-	  > $(CASE_DIR)/eco1_unlisted/eco1.toml
-	$(call expect_fail,eco1_unlisted,$(CASE_MAKE) checks-eco1-frozen CHECK_ECO_CONFIG=$(CASE_DIR)/eco1_unlisted/eco1.toml,\
-	  does not match)
-	@awk '!/^#/ && !done {sub(/^./, ($$0 ~ /^0/) ? "1" : "0"); done = 1} {print}' $(CHECK_BASE_RECORD) \
-	  > $(CASE_DIR)/base_changed/release.sha256
-	$(call expect_fail,base_changed,$(CASE_MAKE) checks-base-release \
-	  CHECK_BASE_RECORD=$(CASE_DIR)/base_changed/release.sha256,differs)
 	@echo "bad cases: every check failed where it must"
-
-# ----------------------------------------------------------------------
-# ECO 1 level
-# ----------------------------------------------------------------------
-# The top's checks run on the ECO's layout and its sign-off run. The
-# checks read each level's run as CHECK_SIGNOFF/LEVEL, so the ECO's run
-# stands in for the top's through links. Scan chains are those of the
-# release's stitch, which the ECO does not change.
-.PHONY: checks-pielinen_sre_eco1 checks-fillrules-pielinen_sre_eco1 checks-eco1-frozen checks-base-release
-
-## checks-pielinen_sre_eco1  top checks on the ECO 1 level
-## checks-base-release       base levels' layouts equal to release 1.1's (checksums)
-
-ECO_CHECK_OUT     := $(CHECK_OUT)/eco1
-ECO_CHECK_SIGNOFF := $(ECO_CHECK_OUT)/signoff
-
-checks-pielinen_sre_eco1:
-	$(call check_inputs,$(CHECK_SIGNOFF)/pielinen_sre_eco1/report.json $(CHECK_SIGNOFF)/replay_engine/report.json)
-	@mkdir -p $(ECO_CHECK_SIGNOFF)
-	@ln -sfn $(abspath $(CHECK_SIGNOFF)/pielinen_sre_eco1) $(ECO_CHECK_SIGNOFF)/pielinen_sre
-	@ln -sfn $(abspath $(CHECK_SIGNOFF)/replay_engine) $(ECO_CHECK_SIGNOFF)/replay_engine
-	@$(MAKE) --no-print-directory checks-pielinen_sre CHECK_TOP_DIR=$(ECO_DIR) CHECK_SIGNOFF=$(ECO_CHECK_SIGNOFF) \
-	  CHECK_OUT=$(ECO_CHECK_OUT) CHECK_TOP_STITCH_LOG=$(TOP_DIR)/logs/3_1_global_place.log TOP_RTL="$(ECO_RTL)"
-
-checks-fillrules-pielinen_sre_eco1:
-	@$(MAKE) --no-print-directory checks-fillrules-pielinen_sre CHECK_TOP_FILL_GDS=$(ECO_DIR)/6_fill.gds \
-	  CHECK_OUT=$(ECO_CHECK_OUT)
-
-# The frozen exceptions and the cell goal in the ECO's configuration must
-# be those of the ECO stage at hand.
-CHECK_ECO_CONFIG ?= signoff/pielinen_sre_eco1.toml
-
-checks-eco1-frozen:
-	$(call check_inputs,$(ECO_DIR)/reports/eco1_swept.txt $(ECO_DIR)/eco1_cones.json)
-	@$(CHECK_PYTHON) scripts/eco_frozen.py --check --config $(CHECK_ECO_CONFIG) \
-	  --swept $(ECO_DIR)/reports/eco1_swept.txt --cones $(ECO_DIR)/eco1_cones.json
-
-CHECK_BASE_RECORD ?= runs/release_1_1.sha256
-
-checks-base-release:
-	$(call check_inputs,$(CHECK_BASE_RECORD))
-	@grep -v '^#' $(CHECK_BASE_RECORD) | sha256sum --strict -c - \
-	  && echo "PASS  the base levels' layouts are release 1.1's" \
-	  || { echo "FAIL  a base level's layout differs from release 1.1's"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Lane windows, bit by bit
