@@ -28,22 +28,16 @@ The checks of a level run after the sign-off run of that level, since
 some of them read its reports. The partition must be signed off before
 the top. The targets are listed below.
 
-========================================  ===============  =====================================================
-Target                                    Level            Checks
-========================================  ===============  =====================================================
-``checks-replay_engine``                  partition        scan shift, utilization, grid currents, fill margin
-``checks-pielinen_sre``                   top              scan shift, four-state reset, flat timing, clock
-                                                           trees and lane skew, channels, IR split, grid
-                                                           currents, fill margin
-``checks-fillrules-pielinen_sre``         top              the kit's fill rules on the top's filled GDS
-``checks-pielinen_sre_eco1``              ECO 1 top        the checks of ``checks-pielinen_sre`` on the ECO
-                                                           level and its sign-off run
-``checks-fillrules-pielinen_sre_eco1``    ECO 1 top        the kit's fill rules on the ECO level's filled GDS
-``checks-eco1-frozen``                    ECO 1 top        frozen exceptions and cell goal of the ECO's
-                                                           configuration against the ECO stage
-``checks-base-release``                   both             base levels' layouts equal to release 1.1's
-``checks-bad-cases``                      both             every check on a bad input, which must fail
-========================================  ===============  =====================================================
+===================================  ===============  =====================================================
+Target                               Level            Checks
+===================================  ===============  =====================================================
+``checks-replay_engine``             partition        scan shift, utilization, grid currents, fill margin
+``checks-pielinen_sre``              top              scan shift, four-state reset, flat timing, clock
+                                                      trees and lane skew, channels, IR split, grid
+                                                      currents, fill margin
+``checks-fillrules-pielinen_sre``    top              the kit's fill rules on the top's filled GDS
+``checks-bad-cases``                 both             every check on a bad input, which must fail
+===================================  ===============  =====================================================
 
 Each check also has a target of its own, ``checks-NAME-LEVEL``. By
 default the final layout (``6_final``) and the sign-off outputs under
@@ -282,26 +276,6 @@ rules alone taken from the extra deck, which must yield 30 of them. Any
 marker fails the check, as does a deck that stops or writes no report.
 ``make signoff`` runs it after the top's layout and fill.
 
-3.12 ECO 1 level
-----------------
-
-``make checks-pielinen_sre_eco1`` runs every check of the top on the ECO
-level (``build/eco1``) with its sign-off run
-(``build/signoff/pielinen_sre_eco1``), which stands in for the top's run
-through links in ``build/checks/eco1/signoff``. The scan shift check
-takes the chains of the release's stitch, which the ECO keeps, and the
-four-state reset check simulates the patched RTL.
-
-``make checks-eco1-frozen`` fails when the frozen exceptions or the
-``cells_added`` goal in ``signoff/pielinen_sre_eco1.toml`` differ from
-the ECO stage's swept cells and cone size (``scripts/eco_frozen.py
---check``), so that a stale list cannot pass sign-off.
-
-``make checks-base-release`` compares the base levels' DEFs, databases,
-filled GDS and the partition's views with their SHA-256 sums from the
-release 1.1 run (``runs/release_1_1.sha256``). Any file that differs or
-is missing fails it.
-
 4. Bad inputs
 =============
 
@@ -345,10 +319,6 @@ Case                        Generator                          Fault and failing
                             hand)                              0.080 ns, ``slow/setup/estimate``
 ``fill_margin_unmatched``   ``fill_margin/`` (written by       a sign-off endpoint missing from the fill table,
                             hand)                              ``fast/hold/matched``
-``eco1_unlisted``           the ECO configuration, its first   a swept cell missing from the frozen exceptions,
-                            exception dropped                  ``does not match``
-``base_changed``            the release sums, the first one    one base file's sum changed, ``differs``
-                            altered
 ==========================  =================================  ===================================================
 
 The lane case is timed with propagated clocks even before the top has a

@@ -498,18 +498,3 @@ files from ``3_2_place`` to ``build/replay_engine/abstract_placed/``,
 with an ideal clock and estimated wires, so that the top can start
 before the partition is routed. Those views have no insertion delay, and
 the top must not balance its tree on them.
-
-12. Functional ECO on the routed top
-====================================
-
-A change after release is made on the released top's routed database,
-not by running the flow again. ``make eco1`` applies ``eco/*.patch`` to a
-copy of the sources, resynthesizes the top, copies the fan-in cones of
-the registers whose next state changed into the release's
-``6_final.odb`` and routes them incrementally
-(``flow/eco1/eco.tcl``). Start cells stay locked and dont_touch, and
-only new cells and nets are repaired. The stage and its frozen table
-are described in the ECO 1 plan ("ECO 1: configuration and seed
-read-back", section 3), and its runs in the record "ECO 1: read-back on
-the release 1.1 top". The base levels' scripts and databases
-stay as released and still rebuild and sign off unchanged.
