@@ -16,16 +16,21 @@ its grid, routes its south-edge pins and times it from the views of
 section 2. The partition's views are handed off as well, so that the
 block can be timed or checked flat.
 
-Every figure below names the run that produced it. Release 1.2 hands
-off the top after ECO 1 (layout E1f), which adds the ``READ`` command of
-the command link (interface datasheet, section 4.3), with the partition
-of release 1.1 (run 10, unchanged). E1f is layout T20 of release 1.1
-with the status queue's data cones replaced and routed again; sign-off's
-frozen check shows its ports, pins, pin order, outline, clock tree and
-the placement of every T20 cell unchanged (record "ECO 1: read-back on
-the release 1.1 top"). Figures that depend on the new logic or wires
-were taken again on E1f and name it. The others were taken on T20 and
-stand for E1f, because the frozen check keeps what they describe.
+Every figure below names the run that produced it. Release 1.2
+(commit ``a978ba3``) handed off the top as layout E1f, which adds the
+``READ`` command of the command link (interface datasheet, section 4.3)
+to layout T20 of release 1.1 by a functional ECO, with the partition of
+release 1.1 (run 10, unchanged). E1f is T20 with the status queue's data
+cones replaced and routed again. Sign-off's frozen check showed its
+ports, pins, pin order, outline, clock tree and the placement of every
+T20 cell unchanged (record "ECO 1: read-back on the release 1.1 top").
+Figures that depend on the new logic or wires were taken again on E1f
+and name it. The others were taken on T20 and stand for E1f, because the
+frozen check keeps what they describe. The ECO level is no longer
+built from this tree, so release 1.2's views are rebuilt from that
+commit. The RTL here holds ``READ`` in the base top, which has not yet
+been laid out with it, so every figure below is that of the release
+that it names.
 
 Release 1.1 is built from layout T20 of the top and partition run 10. Its clock insertion
 delays, sign-off slacks, port timing, fill, density and timing with fill
@@ -46,10 +51,8 @@ margin with fill").
 2.1 Files
 ---------
 
-``make handoff`` builds both levels and the ECO 1 level to GDS and views
-and then writes the files below into ``build/handoff/``. The top's files
-are those of the ECO 1 level (``build/eco1``, sign-off configuration
-``pielinen_sre_eco1``). ``make handoff-views`` writes
+``make handoff`` builds both levels to GDS and views and then writes
+the files below into ``build/handoff/``. ``make handoff-views`` writes
 them from the layouts and sign-off runs at hand without building. LEVEL
 is ``pielinen_sre`` or ``replay_engine``, CORNER one of
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
@@ -57,25 +60,24 @@ is ``pielinen_sre`` or ``replay_engine``, CORNER one of
 ==============================  ======================================  ============================================
 File                            Contents                                Source
 ==============================  ======================================  ============================================
-``LEVEL.gds``                   layout with its fill, the top with its  ``build/eco1/6_fill.gds``,
-                                partitions and banks merged             ``build/replay_engine/6_fill.gds``
-``LEVEL.lef``                   abstract LEF                            ``build/eco1/views``,
+``LEVEL.gds``                   layout with its fill, the top with its  ``build/LEVEL/6_fill.gds``
+                                partitions and banks merged
+``LEVEL.lef``                   abstract LEF                            ``build/pielinen_sre/views``,
                                                                         ``build/replay_engine/abstract``
 ``LEVEL_CORNER.lib``            timing view of one corner               as the LEF
-``LEVEL.v``                     final netlist                           ``build/signoff/RUN/layout/final.v``
-``LEVEL_CORNER.spef``           parasitics of one corner                ``build/signoff/RUN/parasitics``
+``LEVEL.v``                     final netlist                           ``build/signoff/LEVEL/layout/final.v``
+``LEVEL_CORNER.spef``           parasitics of one corner                ``build/signoff/LEVEL/parasitics``
 ``pielinen_sre_MODE.sdc``       constraints of func, shift, capture     ``constraints/pielinen_sre_MODE.sdc``,
                                                                         values written out
 ``replay_engine_MODE.sdc``      constraints of func and shift           ``constraints/replay_engine_MODE.sdc``,
                                                                         values written out
-``lane_skew_slow.rpt``,         lane capture window, pin by pin, at     ``build/checks/eco1/pielinen_sre/flat``
+``lane_skew_slow.rpt``,         lane capture window, pin by pin, at     ``build/checks/pielinen_sre/flat``
 ``lane_skew_fast.rpt``          the slow and the fast corner
 ``sources.tsv``                 source of every file above
 ``SHA256SUMS``                  checksum of every file above
 ==============================  ======================================  ============================================
 
-RUN is ``pielinen_sre_eco1`` for the top and ``replay_engine`` for the
-partition. The GDS of each level is named by one variable, ``HANDOFF_GDS_LEVEL``
+The GDS of each level is named by one variable, ``HANDOFF_GDS_LEVEL``
 in ``mk/handoff.mk``. It names the filled layout, ``6_fill.gds``, which
 sign-off reads as well, and the top's GDS holds the partitions' filled
 layouts. The netlist and the parasitics are those that sign-off wrote
@@ -570,7 +572,7 @@ capture, T20  +22.905 ns ``res_ready``    +1.508 ns ``scan_in[4]``    +26.636 ns
 
 Flat timing in func on E1f gave +0.341 ns of setup (``cmd_ready``) and
 +0.111 ns of hold over the block, and +2.015 ns and +0.236 ns through
-the partition pins (``make checks-pielinen_sre_eco1``). On T20, flat
+the partition pins (the top's checks in the release 1.2 run). On T20, flat
 timing in func, with the partitions' netlists and parasitics in
 place, gave +0.422 ns of setup and +0.111 ns of hold over the block, and
 +2.066 ns and +0.234 ns on the paths through the partition pins
