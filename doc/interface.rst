@@ -80,13 +80,11 @@ Code    Command          Fields
 0x5     ``ABORT``        none
 0x6     ``LANE_RESET``   [3:0] lane mask (bit N resets lane N)
 0x7     ``STATUS``       none
-0x8     ``READ``         [23:16] register address (ECO 1, release 1.2; section 4.3)
+0x8     ``READ``         [23:16] register address (section 4.3)
 other   (refused)        a ``CMD_REFUSED`` status word with reason 1
 ======  ===============  =================================================================
 
-The base design (release 1.1) has no ``READ``: it refuses opcode 0x8 with
-reason 1, as every other unknown opcode. ECO 1 (release 1.2) adds
-``READ``, and opcodes 0x0 and 0x9 to 0xF stay unknown.
+Opcodes 0x0 and 0x9 to 0xF are unknown and refused with reason 1.
 
 3.2 Acceptance rules
 --------------------
@@ -113,9 +111,8 @@ Command          Idle            Capture         Pass            Abort
 ``READ``         read word       read word       read word       read word
 ===============  ==============  ==============  ==============  ==============
 
-The ``READ`` row holds from ECO 1 (release 1.2) on. A read word is a
-``READ_DATA`` status word, or a ``CMD_REFUSED`` word with reason 8 for an
-address that section 4.3 does not list.
+A read word is a ``READ_DATA`` status word, or a ``CMD_REFUSED`` word
+with reason 8 for an address that section 4.3 does not list.
 
 ``START`` is also refused with reason 4 when the banks hold no valid
 capture (after reset, after an aborted capture or a capture that found no
@@ -145,9 +142,8 @@ precedence over 4 and 5.
 4.1 Registers
 -------------
 
-The registers are 16 bits wide and are written with ``CFG_WRITE``. In
-the base design (release 1.1) they cannot be read back; ECO 1 (release
-1.2) reads them with ``READ`` (section 4.3). A write to an address that
+The registers are 16 bits wide, are written with ``CFG_WRITE`` and are
+read back with ``READ`` (section 4.3). A write to an address that
 is not listed has no effect. A register stores only the bits that the
 table gives; the upper bits of a write are dropped. The registers are
 listed below.
@@ -181,8 +177,8 @@ Bits     Field               Function
 
 The arithmetic that uses these fields is given in the engine datasheet.
 
-4.3 Read-back (ECO 1, release 1.2)
-----------------------------------
+4.3 Read-back
+-------------
 
 ``READ`` (opcode 0x8) reads one register, one half of a seed-table
 entry, or one of the copies that the last accepted ``START`` took for its
@@ -426,12 +422,12 @@ Code    Name                Detail
 0x03    ``PASS_DONE``       [19:16] pass number, [15:0] track mask
 0x04    ``ABORT_DONE``      none
 0x05    ``STATUS``          see below
-0x06    ``READ_DATA``       [23:16] register address, [15:0] value (ECO 1, release 1.2; section 4.3)
+0x06    ``READ_DATA``       [23:16] register address, [15:0] value (section 4.3)
 ======  ==================  ===================================================================
 
 The refusal reasons are 1 (unknown opcode), 2 (capture open), 3 (pass
-open), 4 (no valid capture), 5 (empty track mask) and 7 (abort open).
-ECO 1 (release 1.2) adds reason 8 (no register at a ``READ``'s address).
+open), 4 (no valid capture), 5 (empty track mask), 7 (abort open) and 8
+(no register at a ``READ``'s address).
 
 The ``STATUS`` word holds [3:0] lanes in reset, [7:4] lanes whose reset
 handshake has waited for more than 64 cycles (their lane clock is taken
@@ -548,3 +544,20 @@ flight. When two engines request one bank in the same cycle, the lower
 engine number's address is read and both receive that word. The
 scheduler never assigns one bank to two engines, so this happens only
 through a fault.
+
+9. Release history
+==================
+
+The interface of each release is listed below. Releases 1.0 and 1.1
+refuse opcode 0x8 with reason 1, like any unknown opcode.
+
+=======  ===========  ==================================================================
+Release  Commit       Interface
+=======  ===========  ==================================================================
+1.0      ``6fe85ea``  sections 2 to 8 without ``READ``
+1.1      ``28dc63a``  as release 1.0
+1.2      ``a978ba3``  ``READ`` (opcode 0x8), ``READ_DATA`` (code 0x06) and refusal
+                      reason 8, added by a functional ECO on the routed top of 1.1
+2.0      --           ``READ`` as base function of the top's RTL, with the behaviour
+                      of release 1.2
+=======  ===========  ==================================================================
