@@ -163,7 +163,7 @@ Run               Content                                                       
 ``refused``       Every refusal reason in order, ``NO_FRAME``, ``FRAME_WAIT`` copied at ``ARM``,      R6
                   ``START`` while ``PASS_DONE`` waits at the result link, a strobe 4 cycles after
                   the ``FRAME_WAIT`` limit (``NO_FRAME``), an aborted capture, and ``STATUS``
-                  commands with the result link stopped.
+                  commands with the result link stopped, then the ``READ`` checks of section 4.2.
 ``abort``         ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
                   commands while ``ABORT_DONE`` waits, a pass after the aborted one with taps 5 to 7
                   set, and the pass number counted round to 15 and back to 0 by one-track passes
@@ -210,15 +210,14 @@ test-engine`` the simulation of the nine cases took 0.19 s on commit
 and the Verilator build 10 s to 14 s on 4 jobs, so the time of
 continuous integration is unchanged.
 
-4.2 Refused run with READ (ECO 1)
----------------------------------
+4.2 READ checks in the refused run
+----------------------------------
 
-ECO 1 adds the ``READ`` command (interface datasheet, sections 4.3 and
-6.4). A bench holds at most twelve runs, so the patched testbench checks
-``READ`` in the ``refused`` run and keeps the other eleven runs as they
-are. Only the cases of ``refused`` are generated again, by the patched
-model. The run passes on the patched design only, because the base
-design refuses opcode 0x8. The other eleven runs pass on both designs.
+A bench holds at most twelve runs, so ``READ`` (interface datasheet,
+sections 4.3 and 6.4) is checked in the ``refused`` run, and the other
+eleven runs are unchanged. The testbench and the cases of ``refused``
+are those with which release 1.2 checked its ECO, apart from the folder
+that the cases are read from.
 
 The block model answers a ``READ`` from its live registers, its seed
 table and the copies taken by the last accepted ``START``. The copies
@@ -226,15 +225,15 @@ keep their values across a core reset. The model refuses to generate a
 read of a copy before the first ``START``, because the copies have no
 defined value until then.
 
-The patched run has three parts, listed below with the ECO 1 review
-findings that they cover. A core reset comes before the second part and
-another ends it, so the second and third parts each start from reset
-values.
+The run has three parts, listed below with the design review findings
+that they cover (E1-n, design review, section 4). A core reset comes
+before the second part and another ends it, so the second and third
+parts each start from reset values.
 
 ================  ==================================================================================  ==============
 Part              Content                                                                             Findings
 ================  ==================================================================================  ==============
-Refusals          The base run, with the unknown opcode 0x8 replaced by 0xC.                          E1-1
+Refusals          The refusals of release 1.1's run, with the unknown opcode 0x8 replaced by 0xC.     E1-1
 Read-back         Every live register and seed half at its reset value, and opcodes 0x9 to 0xF with   E1-2, E1-3,
                   a register address (refused, 1). Every register written with 0xFFFF and every       E1-12
                   seed with 0xFFFFFF, then read back live and as the copies of a one-track pass,
@@ -254,8 +253,8 @@ Status queue      Three fills of the status queue with ``res_ready`` low, each m
                   answers queued at a core reset are then cleared with the queue.
 ================  ==================================================================================  ==============
 
-The patched testbench adds the steps and result link modes below. The
-other runs use none of them and behave as before.
+The steps and result link modes below serve the ``READ`` checks. The
+other runs use none of them.
 
 =====================  =====================================================================
 Step or mode           Action
@@ -281,9 +280,9 @@ A ``READ`` accepted in the cycle before ``rst_n`` is first sampled low
 can lose its answer with the queue, so the read-back part waits for
 every answer before each reset.
 
-The patched run has 582 status words and five passes, within the
-testbench memories. In Verilator on the patched design it takes about
-1 s, and the twelve runs take about 15 s together.
+The run has 582 status words and five passes, within the testbench
+memories. In ``make bench`` on the RTL of commit ``6a4110a`` it took
+0.8 s in Verilator, and the twelve runs 9.5 s together.
 
 5. Crossing simulation
 ======================
