@@ -1,16 +1,6 @@
 # ======================================================================
 # fill_keepout.tcl  Wires that metal fill keeps a wider space from
 # ======================================================================
-#
-# Runs as a layout step on a level's 6_final.odb and writes
-# 6_fill_keepout.txt beside it: one line a routed wire shape,
-#
-#   KIND LAYER XMIN YMIN XMAX YMAX        (um, the layout's coordinates)
-#
-# of every clock net (KIND clock) and of every net that drives an
-# output port, with the net into the buffer or inverter that drives it
-# (KIND output). flow/lib/fill.py keeps its fill away from these shapes
-# on their own layer and on the layers above and below.
 
 set results_dir $::env(RESULTS_DIR)
 read_db $results_dir/6_final.odb
