@@ -80,9 +80,9 @@ them. Area is that of the top's own cells, without the banks and the
 partitions (5,177,453 um^2), and utilization counts all of them over
 the die of 4014.24 x 1882.44 um.
 
-====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
-Run   Engine views    Stage        WNS (ns)  TNS        Hold      Overflow  DRC    Area (um^2)   Util
-====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
+====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====  ======
+Run   Engine views    Stage        WNS (ns)  TNS        Hold      Overflow  DRC    Area (um^2)   Util   Note
+====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====  ======
 T1    placed          3_2_place    +0.606    0.000      -0.289    --        --     --            --
 T1    placed          5_1_grt      -0.945    -2.464     --        5,249     --     --            --
 T2    routed          4_cts        -0.218    -0.942     +0.080    --        --     735,638       78.3%
@@ -116,7 +116,7 @@ T15   post-route ECO  4_cts        +0.020    0.000      +0.080    --        --  
 T15   post-route ECO  5_1_grt      +0.067    0.000      -0.296    0         --     752,468       78.2%
 T15   post-route ECO  5_2_route    -1.220    -4.630     -0.136    0         0      752,468       78.2%
 T15   post-route ECO  6_final      +0.300    0.000      +0.099    0         0      766,814       78.4%
-T18   capture window  6_final      +0.409    0.000      +0.100    1         0      761,155       78.6%
+T18   capture window  6_final      +0.409    0.000      +0.100    1         0      761,155       78.6%  not reproduced, rebuild +0.332 [1]_
 T19   output buffers  6_final      +0.344    0.000      +0.096    0         0      765,651       78.6%
 T20   corner wire C   3_2_place    +0.833    0.000      -0.291    --        --     667,717       77.4%
 T20   corner wire C   4_cts        +0.472    0.000      +0.077    --        --     733,184       78.2%
@@ -124,7 +124,12 @@ T20   corner wire C   5_1_grt      +0.266    0.000      +0.081    0         --  
 T20   corner wire C   5_2_route    -1.298    -4.200     +0.044    0         0      749,840       78.4%
 T20   corner wire C   6_final      +0.305    0.000      +0.112    0         0      789,295       79.0%
 E1f   ECO 1           6_final      +0.285    0.000      +0.112    2         0      797,857       79.1%
-====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====
+====  ==============  ===========  ========  =========  ========  ========  =====  ============  =====  ======
+
+.. [1] Not reproduced. A rebuild of T18's commit ``80b7579`` gave
+   +0.332 ns of final setup slack in the flow against the +0.409 ns
+   above, and the cause of the difference was not found (record "Lane 3
+   capture spread, T17 to T20 and ECO 1", section 6).
 
 Run T1 was the trial placement with ideal clocks and the partition's
 routing reserve, whose global route is described in
