@@ -299,8 +299,18 @@ Level                Power         Current per rail   Run                       
 ``replay_engine``    26.11 mW      21.8 mA            partition run 10            yes, typical only
 ===================  ============  =================  ==========================  ==================
 
-The top's figure includes its four partitions at 26.11 mW each and its
-banks (105.00 mW in macros).
+Sign-off's macro share of the top (105.00 mW) holds the four partitions
+and the banks together. They are given apart below, with the top's own
+cells, for release 1.2 (layout E1f, 135.05 mW).
+
+========================  ===========  ==========================================
+Part                      Power        Basis
+========================  ===========  ==========================================
+four partitions           104.44 mW    4 x 26.11 mW, partition run 10
+16 banks                  0.57 mW      SRAM macros at the workload's activity
+top's own cells           30.05 mW     logic, lanes, clock tree, hold buffers
+block                     135.05 mW
+========================  ===========  ==========================================
 
 4.3 IR drop
 -----------
