@@ -355,3 +355,122 @@ configuration.
        read path's length. New cells are not fenced out of the lane
        strips; the ECO's run record gives the lane spreads beside T20's.
      - ECO 1 run record (read path slack, lane spreads)
+
+5. Release 2.0 review
+=====================
+
+The release 2.0 plan (power recovery on a new base layout, READ merged,
+spare cells, lane 3) was reviewed before its RTL change by one fresh
+reviewer, who read the requirements, the interface, implementation and
+floorplan datasheets with the new power section (implementation plan,
+section 8) and the change request, and worked concrete cases through
+them. Its five findings are P1 to P5. The findings R2-1 to R2-5 came
+from the review of the change request before it was filed. Each is
+listed below with the test or run that covers it.
+
+.. list-table:: Findings of the release 2.0 reviews
+   :header-rows: 1
+   :widths: 6 34 8 29 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A tap chosen as any tree net with room under the fanout limit
+       could be a status queue gate's output, 0.2 ns ahead of the mean.
+       With the reset and link port branch hung there, the reset flop
+       gets no edge until that gate opens, and its enable is unknown
+       before reset: the block never leaves reset.
+     - serious
+     - The flow's taps are found by a walk from the branch's own net
+       toward the root, so they cannot lie below a gate. The walk now
+       also refuses a start net behind a gate. The plan states the
+       rule (implementation plan, section 8.4).
+     - the tree stage of both levels; sign-off's clocks check (port
+       registers within 0.5 ns of the mean); four-state reset run;
+       sign-off's gatesim
+   * - P2
+     - An enable is captured at the gate's clock pin, which leads its
+       flops by about 0.6 to 1.1 ns, so its budget is 7.0 to 7.4 ns and
+       not the period. The READ push and the word pair shift can take
+       no stage, and the plan gave no fallback. The partition's skew
+       target cannot see a gated group.
+     - minor
+     - The plan gives each enable's budget, drops a gate that misses it
+       (the budget holds without the queue and word pair gates) and
+       reports each gated group's arrival against the mean.
+     - sign-off's clock-gating checks in the slack group at the slow
+       corner; layout attempt records
+   * - P3
+     - The spare flops were budgeted at 3 uW each, against the plan's
+       own 5.2 uW for a flop that holds its value, plus its share of
+       the tree: 185 flops take about 1.3 mW, not 0.8.
+     - minor
+     - Budgeted at 1.3 mW (implementation plan, section 8.5); the
+       spare flops hang on the free tree only.
+     - power record with the spare cells counted by their name pattern
+   * - P4
+     - The lane window of 0.25 ns is narrower than the 0.27 ns delay
+       cell, so a bit lying 0.25 to 0.27 ns early is never padded and
+       the spread can stay near 0.34 ns.
+     - minor
+     - After the delay cells, a bit takes buffers of about 0.1 ns, and
+       a bit left outside the window is listed in the round's log
+       (floorplan datasheet, section 10.5).
+     - sign-off's lane skew check; lane window report of each layout
+   * - P5
+     - The gates are in the RTL, so equivalence of the netlist against
+       it compares each enable with itself: a word pair gate that
+       misses a shift passes both equivalence and the four-state run.
+     - minor
+     - Each level's placed netlist is also proved against the RTL from
+       before the gates (commit ``6a4110a``), in which every group
+       loads through its own condition.
+     - ``make checks-gating-replay_engine``, ``checks-gating-pielinen_sre``;
+       bad case ``gate_enable`` (a word pair gate without the last
+       shifts) fails it
+   * - R2-1
+     - One scan flop in each spare group stands in no chain, and the
+       scan trace allows no loose flop, so it fails at both levels.
+     - serious
+     - Spare flops are named by a pattern; the trace leaves the pattern
+       out and checks their count against the floorplan datasheet.
+     - project scan trace with its bad cases (a loose functional flop,
+       a wrong spare count)
+   * - R2-2
+     - The cmd_ready loss came from the copied event-slot logic on the
+       port flop, not from the READ multiplexer; delaying the answer
+       one stage would let a fifth answer into the four-entry queue.
+     - serious
+     - The answer stays in the decode cycle; the event-slot logic and
+       the ready sample read a copy of cmd_ready that is not a port
+       register.
+     - ``test=refused`` (READ with the queue full under res_ready low);
+       sign-off's cmd_ready output slack
+   * - R2-3
+     - A gate on a port register group breaks port clocking: the top's
+       tree step moves link port registers to the early branch and
+       drops the gate, and in the partition a gate on the pin flops
+       costs 0.22 to 0.29 ns against 0.3 ns.
+     - serious
+     - No new gate stands in front of a link port register, a lane
+       capture flop or a partition pin flop.
+     - ``test=backpressure`` at gate level (sign-off's gatesim);
+       sign-off's clocks check
+   * - R2-4
+     - Keeping the lane paths alone gave lane 3 0.376 ns in the trial;
+       power sizing after routing could resize lane cells as hold
+       repair did.
+     - minor
+     - Both changes (lane paths kept, window 0.25 ns); no sizing for
+       power is done after routing.
+     - sign-off's lane skew check at every layout
+   * - R2-5
+     - The locked open-items row ``*`` might not admit rows of the form
+       NAME:CHECK.
+     - minor
+     - None needed: a project list with such rows and an own key passes
+       the lock.
+     - sign-off's lock check

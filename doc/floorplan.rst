@@ -135,7 +135,7 @@ status queue (``u_cmd.queue``)               1479 to 2014    128 flops
 
 The status queue stands in lane 3's quarter, about 1.2 mm west of the
 registers, because its words leave through the result link's pins. The
-read-back path of ECO 1 (interface datasheet, section 4.3) therefore runs
+read-back path of READ (interface datasheet, section 4.3) therefore runs
 from the command port flops through the address decode and a multiplexer
 over the registers to the queue, 1.2 to 2.1 mm in all.
 
@@ -382,11 +382,18 @@ above that margin. In layout T20 it found none to take off.
 Hold repair in the test modes pads the lane inputs unevenly. The last
 timing round on the routed layout takes padding off each lane input as
 far as its hold slack in every mode allows, and then pads the other bits
-of a lane with the smallest delay cell until the earlier of each bit's
-rising and falling arrivals lies within 0.4 ns of the lane's latest
-edge. A bit is padded only while its later edge stays a pad cell's delay
-(0.27 ns) behind the latest one. With the lane inputs constant in shift
-the lane paths carry little padding, and layout T8 padded 17 bits.
+of a lane until the earlier of each bit's rising and falling arrivals
+lies within 0.25 ns of the lane's latest edge. A bit takes the smallest
+delay cell (0.27 ns) while its later edge stays that far behind the
+latest one, and then buffers of about 0.1 ns, since the window is
+narrower than a delay cell. A bit still outside the window is listed in
+the round's log. With the lane inputs constant in shift the lane paths
+carry little padding, and layout T8 padded 17 bits.
+
+Once padded, every cell and net from a lane pin to its capture flop is
+kept (dont_touch), so that the hold repair after routing cannot resize
+them. Release 1.1's round had resized twelve lane 3 cells after the
+window was set, which took lane 3 from 0.336 to 0.503 ns.
 
 11. Routing
 ===========

@@ -227,6 +227,9 @@ Clock           Sinks                      Insertion delay   Skew
 8. Power
 ========
 
+8.1 Supply grid
+---------------
+
 The top carries power on TopMetal1 and TopMetal2 and routes signals up
 to Metal5. The banks are fed through Metal5 straps over their Metal4
 supply pins. Each partition has its supply pins on its Metal5 straps,
@@ -234,6 +237,131 @@ which the top reaches from TopMetal1. The static IR-drop limit of 3% per
 rail is shared out as 1.5% in the partition and 1.5% in the top, because
 the drops of the two levels add. Grid currents are held to the
 ``DCCURRENTDENSITY`` limits of the technology LEF by a project script.
+
+8.2 Release 1.2 breakdown
+-------------------------
+
+Sign-off computes power at the typical corner from the final netlist,
+its parasitics and the activity of the workload run. The top counts each
+partition at the power of the partition's own run. Release 1.2 (layout
+E1f, partition run 10) reads as follows.
+
+=========================  ===========  ===========  ======================================
+Part                       Power        Share        Largest contributors
+=========================  ===========  ===========  ======================================
+four partitions            104.44 mW    77.3%        flops 15.68, clock tree 5.09 mW each
+top clock tree and gates   10.21 mW     7.6%         2,387 tree buffers, 617 on ``core_clk``
+four lane capture units    9.77 mW      7.2%         core-side delay line, lane FIFO
+other top logic            10.03 mW     7.4%         scheduler, result mux, crossbar, packers
+banks                      0.61 mW      0.5%         16 SRAM macros and their pins
+block                      135.05 mW    100%
+=========================  ===========  ===========  ======================================
+
+Flops take 60% of a partition's power, and a flop costs about 5.2 uW
+at 120 MHz whether its value changes or not. Of the partition's 2,985
+flops, 963 change in fewer than 1% of the cycles of the workload. The
+per-unit and per-register tables are kept in the power breakdown
+record under ``runs/``.
+
+8.3 Target and budget
+---------------------
+
+The target is 10% below release 1.2, at most 121.5 mW for the block at
+the workload (135.05 x 0.9 = 121.55, rounded down). It is a goal on
+``power_mw`` in the top's sign-off configuration. Periods, voltages,
+corners, the workload, the testbench and the function stay as they
+are, and no unit is removed. The budget below is the estimate from the
+breakdown before any layout.
+
+=========================  ===========  ===========  ===========================================
+Part                       1.2          2.0 budget   Basis
+=========================  ===========  ===========  ===========================================
+partition, each            26.11 mW     21.9 mW      gated flops and their share of the tree
+four partitions            104.44 mW    87.6 mW
+top clock tree and gates   10.21 mW     10.0 mW      fewer sinks on the free tree
+top logic and lanes        19.80 mW     18.5 mW      status queue and job words gated
+banks                      0.61 mW      0.61 mW      unchanged
+spare cells, both levels   0            1.3 mW       section 8.5
+block                      135.05 mW    118.0 mW     3.5 mW below the target
+=========================  ===========  ===========  ===========================================
+
+8.4 Cuts
+--------
+
+Each cut gates a group of registers that holds its value for most of
+the workload. The estimate is the group's release 1.2 power times the
+share of cycles in which its gate stays closed, less about 5 uW for each
+added gate. The cuts are listed below.
+
+==========================================  =====  ===========  =============  ===============================
+Registers                                   Flops  Power (1.2)  Saving         Gate enable
+==========================================  =====  ===========  =============  ===============================
+job word buffer, four entries               112    0.56 mW      0.54 mW        write to that entry
+job fields (track, seed, limits, taps)      140    0.74 mW      0.73 mW        take, or reset
+word FIFO, four entries                     256    1.07 mW      1.04 mW        write to that entry
+result FIFO, four entries                   128    0.59 mW      0.57 mW        push to that entry
+active job fields in track control          28     0.15 mW      0.14 mW        track start, or reset
+front-end word pair (behind datapath gate)  120    0.39 mW      0.33 mW        init or pair shift
+partition, each instance                    784    3.50 mW      3.35 mW
+status queue, four entries (top)            128    0.66 mW      0.64 mW        push to that entry
+job words to the engines (top)              128    0.65 mW      0.63 mW        job word sent
+==========================================  =====  ===========  =============  ===============================
+
+Over the block this is 4 x 3.35 + 1.27 = 14.7 mW from the flops. The
+clock tree that drove them at every edge shrinks by about the same
+share of its sinks, which the budget counts at 0.9 mW in each partition
+and 0.2 mW at the top.
+
+Every new gate is an instance of ``clock_gate`` with its test enable on
+``scan_en``, so scan shift reaches every flop behind it. Equivalence
+must prove each enable, because the registers behind a gate keep their
+load condition in the RTL. A gate whose registers take a reset value
+also opens while its domain is in reset. The front-end word pair has
+its gate behind the datapath gate, so that its branch sees both
+enables. No gate stands in front of a register where a port path
+starts or ends (the link port registers, the lane capture flops and
+the partition's pin flops), because those flops sit on the early port
+branch and must stay within 0.5 ns at the top and 0.3 ns in the
+partition of their mean arrival. The top's clock taps are found by a
+walk from a branch's own net toward the root, and the flow refuses a
+tap behind a gate, so no port, bank or lane test branch can hang on a
+gated net.
+
+An enable is launched at its flops' clock arrival and captured at the
+gate's clock pin, which leads the gated flops by the gate and its own
+subtree (about 0.6 ns for 32 flops, 1.1 ns for 120). Its budget is
+therefore 8.333 ns less the setup uncertainty of 0.25 ns, the gate's
+setup and that lead, with the 5% derate, and sign-off times it as a
+clock-gating check at the slow corner. The READ answer's push and the
+word pair's shift can take no added stage, so a gate whose enable
+misses its budget is dropped instead. Dropping the status queue and
+word pair gates together would give back about 2.6 mW, which the
+budget holds. The gated groups' clock arrivals are reported against
+their level's mean at both corners in each layout attempt's record.
+
+Equivalence of a netlist against the gated RTL cannot see a wrong
+enable, because both carry the gate. Each level's placed netlist is
+therefore also proved against the RTL from before the gates, in which
+every group loads through its own condition on the free clock.
+
+The lane capture sections were left out. Their lane FIFOs (800 flops,
+2.4 mW) would save about 2.0 mW, but their gates would stand in the
+lane clock domains beside the capture flops and the crossings, and the
+budget is met without them. The hold buffers (0.45 mW at the top) and
+sizing down after routing are not cut, because both would spend the
+margin that the fill estimate needs.
+
+8.5 Spare cells
+---------------
+
+Both levels carry spare cells for metal-only changes after release, in
+the mix and grid that the floorplan datasheet gives. Their gates only
+leak, which is below 0.01 mW per level. Each spare flop stands on the
+free ``core_clk`` tree, and a flop that holds its value costs about
+5.2 uW at 120 MHz (section 8.2), with about 1.7 uW for its share of the
+tree. About 35 flops in each partition and 45 at the top are therefore
+budgeted at 1.3 mW over the block. The power record measures them by
+their name pattern.
 
 9. Scan
 =======
