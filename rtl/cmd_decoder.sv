@@ -341,9 +341,18 @@ module cmd_decoder (
   assign queue_word = answer_push ? answer_word : event_word;
   assign queue_pop  = status_pop && queue_count != 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[write_pointer] <= queue_word;
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[e] <= queue_word;
     end
   end
 

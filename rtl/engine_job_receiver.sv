@@ -5,6 +5,7 @@
 module engine_job_receiver (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             job_valid,
   input  logic [31:0]      job_data,
   input  logic             abort,
@@ -36,9 +37,18 @@ module engine_job_receiver (
   assign take = (count != 3'd0) && !job_ready && !abort;
   assign word = buffer[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (job_valid && !abort) begin
-      buffer[write_pointer] <= job_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_valid && !abort && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[e] <= job_data;
     end
   end
 
@@ -80,7 +90,18 @@ module engine_job_receiver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Job fields load only on take, and their gate also opens in reset to
+  // load the clear.
+  logic field_clk;
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (take || reset),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     if (reset) begin
       track       <= 4'd0;
       pass_number <= 4'd0;

@@ -5,6 +5,7 @@
 module engine_result_sender (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [31:0] push_word,
   output logic        full,
@@ -26,9 +27,18 @@ module engine_result_sender (
   assign full = count == 3'(DEPTH);
   assign send = (count != 3'd0) && (credits != 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[write_pointer] <= push_word;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo[e] <= push_word;
     end
   end
 

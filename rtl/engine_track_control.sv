@@ -5,6 +5,7 @@
 module engine_track_control (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        abort,
   input  logic        pending_valid,
   input  logic [3:0]  pending_track,
@@ -177,7 +178,17 @@ module engine_track_control (
   // Active job fields
   // ====================================================================
 
-  always_ff @(posedge clk) begin
+  // The gate also opens in reset to load the clear.
+  logic field_clk;
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (track_init || reset),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     if (reset) begin
       active_track <= 4'd0;
       active_pass  <= 4'd0;

@@ -5,6 +5,7 @@
 module engine_word_reader (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        abort,
   input  logic        request_start,
   input  logic [3:0]  request_track,
@@ -104,9 +105,18 @@ module engine_word_reader (
   assign words_left = popped != 10'(TRACK_WORDS);
   assign drained    = !words_left;
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      fifo[write_pointer] <= rd_word;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo[e] <= rd_word;
     end
   end
 

@@ -86,6 +86,7 @@ module replay_engine #(
   engine_job_receiver u_job_receiver (
     .clk         (core_clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .job_valid   (job_valid_q),
     .job_data    (job_data_q),
     .abort       (job_abort_q),
@@ -131,6 +132,7 @@ module replay_engine #(
   engine_track_control u_track_control (
     .clk              (core_clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .abort            (job_abort_q),
     .pending_valid    (pending_valid),
     .pending_track    (pending_track),
@@ -176,6 +178,7 @@ module replay_engine #(
   engine_word_reader u_word_reader (
     .clk             (core_clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .abort           (job_abort_q),
     .request_start   (request_start),
     .request_track   (request_track),
@@ -218,6 +221,7 @@ module replay_engine #(
 
   timing_front_end u_front_end (
     .clk            (datapath_clk),
+    .scan_en        (scan_en),
     .init           (datapath_clear),
     .phase_init     (pending_seed[23:16]),
     .correction     (correction),
@@ -390,6 +394,7 @@ module replay_engine #(
   engine_result_sender u_result_sender (
     .clk        (core_clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .push       (result_push),
     .push_word  (result_word),
     .full       (result_full),

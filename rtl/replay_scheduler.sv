@@ -443,9 +443,22 @@ module replay_scheduler (
         job_valid[e]     <= job_send[e];
         job_abort[e]     <= abort_command;
       end
-      if (job_send[e]) begin
-        job_data[e] <= word_out[e];
-      end
+    end
+  end
+
+  // Each engine's job word loads only when it is sent.
+  for (genvar e = 0; e < 4; e++) begin : g_job_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_send[e]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      job_data[e] <= word_out[e];
     end
   end
 

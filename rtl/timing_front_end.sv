@@ -4,6 +4,7 @@
 
 module timing_front_end (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        init,
   input  logic [7:0]  phase_init,
   input  logic [15:0] correction,
@@ -50,12 +51,32 @@ module timing_front_end (
   assign shift_pair    = advanced >= 5'd10;
   assign pop           = stepping && shift_pair && words_left;
 
+  // Word pair
+  // The pair moves about once in ten steps, so it has a gate of its own
+  // behind the datapath gate.
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (init || (stepping && shift_pair)),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (init) begin
+      current_word <= 60'd0;
+      next_word    <= head_word;
+    end else if (stepping && shift_pair) begin
+      current_word <= next_word;
+      next_word    <= words_left ? head_word : 60'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (init) begin
       phase        <= {phase_init, 8'd0};
       position     <= 4'd9;
-      current_word <= 60'd0;
-      next_word    <= head_word;
       step_count   <= 13'd0;
       slip_count   <= 16'd0;
       phase_tag    <= 4'd0;
@@ -67,9 +88,7 @@ module timing_front_end (
         slip_count <= slip_count + 16'd1;
       end
       if (shift_pair) begin
-        position     <= 4'(advanced - 5'd10);
-        current_word <= next_word;
-        next_word    <= words_left ? head_word : 60'd0;
+        position <= 4'(advanced - 5'd10);
       end else begin
         position <= advanced[3:0];
       end
