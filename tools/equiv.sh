@@ -3,7 +3,7 @@
 # equiv.sh  Equivalence of a layout netlist against the RTL
 # ======================================================================
 #
-# equiv.sh TOP "RTL_FILES" NETLIST STAGES_DIR WORK_DIR "CLOCKS" "SCAN_OUTPUTS"
+# equiv.sh TOP "RTL_FILES" NETLIST STAGES_DIR WORK_DIR "CLOCKS" "SCAN_OUTPUTS" ["BLACK_BOXES"]
 set -euo pipefail
 
 top=$1
@@ -13,6 +13,7 @@ stages=$4
 work=$5
 clocks=$6
 scan_outputs=$7
+black_boxes=${8:-}
 threads=${THREADS:-4}
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
@@ -29,6 +30,9 @@ mkdir -p "$work/in"
 remove=()
 for port in $scan_outputs; do
   remove+=(--remove-port "$port")
+done
+for box in $black_boxes; do
+  remove+=(--blackbox "$box")
 done
 gatesyn ref --top "$top" --lib "$liberty" "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1 \
@@ -60,6 +64,13 @@ cp -r "$stages" "$work/in/stages"
 # Job
 # ----------------------------------------------------------------------
 clock_list=$(printf "'%s', " $clocks)
+
+# With several clocks the control rule is turned off, so glitches and
+# crossings are left to sign-off's crossing check.
+control_rule=""
+if [ $(echo $clocks | wc -w) -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -79,6 +90,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
 budget_wall_s: 1200
+$control_rule
 JOB
 
 # Only 0 is a proof. 2 (no answer) can hide a real difference.

@@ -45,10 +45,10 @@ endef
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
-# $(call equiv_step,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,SCAN_OUTPUTS)
+# $(call equiv_step,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,SCAN_OUTPUTS[,BLACK_BOXES])
 define equiv_step
 	@echo "equivalence $(3)"
-	@THREADS=$(THREADS) tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5) "$(6)" "$(7)"
+	@THREADS=$(THREADS) tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5) "$(6)" "$(7)" "$(8)"
 endef
 
 # ----------------------------------------------------------------------
