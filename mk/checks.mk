@@ -46,17 +46,19 @@ endef
 .PHONY: checks-replay_engine checks-pielinen_sre checks-scan-replay_engine checks-scan-pielinen_sre \
         checks-reset-pielinen_sre checks-flat-pielinen_sre checks-clocks-pielinen_sre checks-scanports-pielinen_sre \
         checks-utilization-replay_engine checks-channels-pielinen_sre checks-ir-pielinen_sre \
-        checks-em-replay_engine checks-em-pielinen_sre checks-fillrules-pielinen_sre checks-bad-cases
+        checks-em-replay_engine checks-em-pielinen_sre checks-fillrules-pielinen_sre checks-bad-cases \
+        checks-gating-replay_engine checks-gating-pielinen_sre
 
 ## checks-replay_engine      partition checks beside sign-off (CHECK_STAGE=latest for a layout in progress)
 ## checks-pielinen_sre       top checks beside sign-off, flat timing and clock trees included
 ## checks-fillrules-pielinen_sre  the kit's fill rules on the top's filled GDS
 ## checks-bad-cases          every check on its bad inputs, each of which must fail
 
-RE_CHECKS  := checks-scan-replay_engine checks-utilization-replay_engine checks-em-replay_engine
+RE_CHECKS  := checks-scan-replay_engine checks-utilization-replay_engine checks-em-replay_engine \
+              checks-gating-replay_engine
 TOP_CHECKS := checks-scan-pielinen_sre checks-reset-pielinen_sre checks-flat-pielinen_sre \
               checks-clocks-pielinen_sre checks-scanports-pielinen_sre checks-channels-pielinen_sre checks-ir-pielinen_sre \
-              checks-em-pielinen_sre
+              checks-em-pielinen_sre checks-gating-pielinen_sre
 
 # $(call check_all,LEVEL,TARGETS) runs every check and fails if one did.
 define check_all
@@ -216,6 +218,40 @@ endef
 # The target of 58% is held within 3 points. The floorplan check holds
 # the placed partition to 2, and the clock tree and the repairs add
 # cells after placement (1.6 points on the first routed partition).
+# ----------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------
+# The RTL carries each clock gate, so equivalence of a netlist against
+# it cannot see a wrong enable. The placed netlist of each level is
+# therefore also proved against the RTL from before the release 2.0
+# gates (GATING_BASE), in which each group loads through its own
+# condition on the free clock.
+GATING_BASE       ?= 6a4110a
+GATING_DIR        := $(CHECK_OUT)/gating
+GATING_REFERENCE  := $(GATING_DIR)/reference
+GATING_RE_NETLIST ?= $(CHECK_RE_DIR)/3_2_place.v
+GATING_RE_STAGES  ?= $(CHECK_RE_DIR)/stages
+GATING_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+$(GATING_REFERENCE)/$(GATING_BASE):
+	@rm -rf $(GATING_REFERENCE) && mkdir -p $@
+	git archive $(GATING_BASE) rtl | tar -x -C $@
+
+checks-gating-replay_engine: $(GATING_REFERENCE)/$(GATING_BASE)
+	$(call check_inputs,$(GATING_RE_NETLIST))
+	$(call equiv_step,replay_engine,$(addprefix $</,$(RE_RTL)),$(GATING_RE_NETLIST),$(GATING_RE_STAGES),\
+	  $(GATING_DIR)/replay_engine,core_clk,scan_out) \
+	  || { echo "FAIL  gating/replay_engine: $(GATING_RE_NETLIST) not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
+	@echo "PASS  gating/replay_engine: $(GATING_RE_NETLIST) equal to the RTL of $(GATING_BASE)"
+
+checks-gating-pielinen_sre: $(GATING_REFERENCE)/$(GATING_BASE)
+	$(call check_inputs,$(CHECK_TOP_DIR)/3_2_place.v)
+	$(call equiv_step,pielinen_sre,$(addprefix $</,$(TOP_RTL)) $(GATING_SRAM_MODEL),$(CHECK_TOP_DIR)/3_2_place.v,\
+	  $(CHECK_TOP_DIR)/stages,$(GATING_DIR)/pielinen_sre,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3,scan_out,\
+	  replay_engine RM_IHPSG13_1P_512x64_c2_bm_bist) \
+	  || { echo "FAIL  gating/pielinen_sre: $(CHECK_TOP_DIR)/3_2_place.v not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
+	@echo "PASS  gating/pielinen_sre: $(CHECK_TOP_DIR)/3_2_place.v equal to the RTL of $(GATING_BASE)"
+
 checks-utilization-replay_engine:
 	$(call layout_check,replay_engine,$(CHECK_RE_DB),$(CHECK_RE_SDC),utilization,\
 	  --target 58 --tolerance 3)
@@ -322,6 +358,13 @@ CASE_MAKE = $(MAKE) --no-print-directory
 
 checks-bad-cases: $(CHECK_CELLS)
 	@mkdir -p $(CASE_DIR)
+	@rm -rf $(CASE_DIR)/gate_enable && mkdir -p $(CASE_DIR)/gate_enable/src
+	@cp -r rtl $(CASE_DIR)/gate_enable/src/
+	@patch -d $(CASE_DIR)/gate_enable/src -p1 -s < tests/cases/gate_enable.patch
+	$(call synth_step,replay_engine,$(CASE_DIR)/gate_enable/synth,$(RE_SDC),$(addprefix $(CASE_DIR)/gate_enable/src/,$(RE_RTL)))
+	$(call expect_fail,gate_enable,$(CASE_MAKE) checks-gating-replay_engine \
+	  GATING_RE_NETLIST=$(CASE_DIR)/gate_enable/synth/1_synth.v GATING_RE_STAGES=$(CASE_DIR)/gate_enable/synth/stages \
+	  CHECK_OUT=$(CASE_DIR)/gate_enable,gating/replay_engine)
 	@$(CHECK_PYTHON) tests/cases/scan_faults.py broken --netlist $(CHECK_RE_NETLIST) \
 	  --out $(CASE_DIR)/scan_broken/replay_engine.v
 	$(call expect_fail,scan_broken,$(CASE_MAKE) checks-scan-replay_engine \
