@@ -14,7 +14,9 @@ proc clock_arrival {pin scene} {
 }
 
 # The lowest net of the clock tree above net whose driver's clock edge
-# arrives by target and that can take one more load.
+# arrives by target and that can take one more load. The walk goes
+# toward the root, and a start net behind a clock gate is refused, so a
+# tap never lies on a gated branch.
 proc clock_tap {net target scene} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -22,6 +24,9 @@ proc clock_tap {net target scene} {
       return $net
     }
     set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      error "clock tap: [$net getName] lies behind the clock gate [$inst getName]"
+    }
     set time [clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]] $scene]
     if {$time ne "" && $time <= $target && [$net getITermCount] <= $::clock_fanout} {
       return $net

@@ -233,9 +233,11 @@ puts "eco: $upsized output buffers sized up"
 # in the lane skew report. It comes after hold repair, whose cells would
 # widen the window again, and a bit is padded only while its later edge
 # stays behind the latest one by a pad cell's delay.
-set lane_window    0.4
-set lane_pad_cell  sg13g2_dlygate4sd1_1
-set lane_pad_delay 0.27
+set lane_window     0.25
+set lane_pad_cell   sg13g2_dlygate4sd1_1
+set lane_pad_delay  0.27
+set lane_fine_cell  sg13g2_buf_1
+set lane_fine_delay 0.1
 
 proc edge_arrivals {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
@@ -259,17 +261,52 @@ foreach lane {0 1 2 3} {
   set latest [tcl::mathfunc::max {*}[lmap entry $windows {lindex $entry 3}]]
   foreach entry $windows {
     lassign $entry pin clock early late
-    for {set step 0} {$step < 20 && $early < $latest - $lane_window
-                      && $late + $lane_pad_delay <= $latest} {incr step} {
-      insert_buffer -buffer_cell $lane_pad_cell -load_pins $pin -buffer_name lane_pad -net_name lane_pad_net
-      incr padded
-      lassign [edge_arrivals $pin] early late
-      set early [expr {$early - $clock}]
-      set late [expr {$late - $clock}]
+    # The window is narrower than a delay cell, so a bit that a delay
+    # cell would carry past the latest edge takes small buffers instead.
+    foreach {cell delay} [list $lane_pad_cell $lane_pad_delay $lane_fine_cell $lane_fine_delay] {
+      for {set step 0} {$step < 20 && $early < $latest - $lane_window
+                        && $late + $delay <= $latest} {incr step} {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name lane_pad -net_name lane_pad_net
+        incr padded
+        lassign [edge_arrivals $pin] early late
+        set early [expr {$early - $clock}]
+        set late [expr {$late - $clock}]
+      }
+    }
+    if {$early < $latest - $lane_window} {
+      puts [format "eco: lane %d %s left %.3f ns outside the window" $lane [get_full_name $pin] \
+              [expr {$latest - $lane_window - $early}]]
     }
   }
 }
-puts "eco: $padded delay cells pad the lane inputs"
+puts "eco: $padded cells pad the lane inputs"
+
+# Lane paths kept
+# The post-route hold repair and sizing once resized lane 3's cells
+# after its window was set (0.336 to 0.503 ns at T20), so every cell and
+# net from a lane pin to its capture flop is kept as padded.
+set kept_cells 0
+set kept_nets 0
+foreach port [get_ports {lane*_data[*] lane*_frame}] {
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set_dont_touch $net
+    incr kept_nets
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $loads]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength [get_pins -of_objects $cell -filter "direction == input"]] != 1 || [llength $outputs] != 1} {
+      break
+    }
+    set_dont_touch $cell
+    incr kept_cells
+    set net [get_nets -of_objects $outputs]
+  }
+}
+puts "eco: $kept_cells cells and $kept_nets nets of the lane paths kept"
 
 detailed_placement
 global_connect
