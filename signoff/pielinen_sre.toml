@@ -143,3 +143,12 @@ reason = "the target is at most 96 and the equalizer output at most 512 in magni
 module = "timing_interpolator"
 text = ["rounded > 14'sd255", "rounded < -14'sd256"]
 reason = "6-bit samples through the cubic weights give at most 160 in magnitude (mu = 113, all samples at a rail), so the 9-bit clamp never acts"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# Release 2.0 cuts the block's power at the workload by 10% from release
+# 1.2's 135.05 mW (layout E1f): 135.05 x 0.9 = 121.55, rounded down.
+[[goal]]
+figure = "power_mw"
+max = 121.5

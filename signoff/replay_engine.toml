@@ -133,3 +133,13 @@ reason = "the target is at most 96 and the equalizer output at most 512 in magni
 module = "timing_interpolator"
 text = ["rounded > 14'sd255", "rounded < -14'sd256"]
 reason = "6-bit samples through the cubic weights give at most 160 in magnitude (mu = 113, all samples at a rail), so the 9-bit clamp never acts"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# The partition's share of the block's goal of 121.5 mW: the top's own
+# cells (30.05 mW in release 1.2) and banks (0.57 mW) leave 90.9 mW for
+# four instances, 22.7 mW each.
+[[goal]]
+figure = "power_mw"
+max = 22.7
