@@ -2,9 +2,9 @@
 .. mutants_read_logic.rst  Mutant draws with other seeds, read logic
 .. =====================================================================
 
-===========================================
+============================================
 Mutant draws with other seeds on release 2.0
-===========================================
+============================================
 
 1. Purpose
 ==========
