@@ -8,7 +8,7 @@ RE_SDC    := constraints/replay_engine_func.sdc
 RE_SDCS   := $(RE_SDC) /opt/signoff/sdc.tcl
 RE_RTL    ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                $(RE_JSON) 2>/dev/null)
-RE_LIB    := $(addprefix flow/lib/,kit.tcl stage.tcl report.tcl scan.tcl port_flops.tcl) flow/replay_engine/setup.tcl
+RE_LIB    := $(addprefix flow/lib/,kit.tcl stage.tcl report.tcl scan.tcl port_flops.tcl spares.tcl) flow/replay_engine/setup.tcl
 RE_KIT    := $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2 threads=$(THREADS)
 RE_STAMP   = $(call content_stamp,$(1),$(TOOL_VERSIONS) $(RE_KIT) $(2))
 

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/spares.tcl
 
 set step $::env(PLACE_STEP)
 
@@ -56,6 +57,23 @@ if {$step eq "global"} {
 
   estimate_parasitics -placement
   repair_design
+
+  # Spare cells
+  # The groups stand on a grid of 5 rows by 6 columns over the core,
+  # created after the chains are stitched so that no chain takes a spare
+  # flop.
+  set spare_rows    5
+  set spare_columns 6
+  set core [$block getCoreArea]
+  set points {}
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+      lappend points [list $row $column \
+        [expr {([$core xMin] + ($column + 0.5) * ([$core xMax] - [$core xMin]) / $spare_columns) / $dbu}] \
+        [expr {([$core yMin] + ($row + 0.5) * ([$core yMax] - [$core yMin]) / $spare_rows) / $dbu}]]
+    }
+  }
+  place_spares $points [[$block findBTerm core_clk] getNet]
   global_connect
 
   save_stage 3_1_global_place
