@@ -203,9 +203,16 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Spare flops belong to no chain.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^spare_\d+_\d+_\w+$} [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -266,7 +273,7 @@ for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
 
 set loose [lmap {name chain} $scan_flops {expr {$chain ? [continue] : $name}}]
 verdict scan_chains [expr {$chains_ok && [llength $lengths] == $target_scan_chains && [llength $loose] == 0}] \
-  "[llength $lengths] of $target_scan_chains chains, [dict size $scan_flops] scan flops, [llength $loose] on no chain[expr {[llength $loose] ? ": [join [lrange $loose 0 4] {, }]" : ""}]"
+  "[llength $lengths] of $target_scan_chains chains, [dict size $scan_flops] scan flops and $spare_flops spares, [llength $loose] on no chain[expr {[llength $loose] ? ": [join [lrange $loose 0 4] {, }]" : ""}]"
 
 # The enable must reach every scan flop through a buffer tree, never as
 # one net with all of them on it.
