@@ -74,9 +74,16 @@ Item                   Limit
                        printed in the layout log (``scan: chains of ...``)
 ``order/chainN``       top chain 2E+C runs through chain C of ``u_engineE``, and the
                        top's own chains 8 to 11 through no engine (plan, section 9)
-``trace/loose_flops``  no scan flop is left out of a chain
+``trace/loose_flops``  no functional scan flop is left out of a chain
+``trace/spare_flops``  as many spare flops as the floorplan datasheet gives (section
+                       13.2), 30 in the partition and 149 at the top with its
+                       engines, none of them in a chain
 ``shift/chainN``       no wrong or unknown bit at ``scan_out[N]`` and in any flop
 =====================  ===============================================================
+
+Spare flops are told apart by their names (``spare_ROW_COLUMN_KIND``)
+and are left out of the loose flops. The counts are set in
+``mk/checks.mk`` (``CHECK_RE_SPARE_FLOPS``, ``CHECK_TOP_SPARE_FLOPS``).
 
 The zero-delay simulation cannot see hold or setup in shift, which the
 sign-off shift mode times, and it does not prove the order that test

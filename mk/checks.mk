@@ -90,13 +90,19 @@ $(CHECK_CELLS): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 # ----------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------
-# $(call scan_check,LEVEL,TOP,NETLISTS,MODELS,CHAINS,STITCH_LOG,BLOCK_OPTIONS,FOLDER)
+# Spare flops of each level, as the floorplan datasheet gives them. The
+# top's netlist holds those of its four engines as well.
+CHECK_RE_SPARE_FLOPS  ?= 30
+CHECK_TOP_SPARE_FLOPS ?= 149
+
+# $(call scan_check,LEVEL,TOP,NETLISTS,MODELS,CHAINS,STITCH_LOG,BLOCK_OPTIONS,FOLDER,SPARE_FLOPS)
 define scan_check
 	@mkdir -p $(8)
 	@rm -f $(8)/chains.json $(8)/scan_trace.json $(8)/files.f $(8)/sim.log $(dir $(8))scan_shift.*
 	@echo "scan shift  $(1): $(3)"
 	-@$(CHECK_PYTHON) scripts/scan_chains.py prepare --level $(1) --top $(2) $(addprefix --netlist ,$(3)) \
-	  --cells $(CHECK_CELLS) --models $(4) --chains $(5) --stitch-log $(6) $(7) --out $(8) > $(8)/prepare.log 2>&1
+	  --cells $(CHECK_CELLS) --models $(4) --chains $(5) --stitch-log $(6) $(7) --spare-flops $(9) \
+	  --out $(8) > $(8)/prepare.log 2>&1
 	-@$(call sim_check_step,$(8)/files.f,scan_shift_tb,1) > $(8)/sim.log 2>&1
 	@$(CHECK_PYTHON) scripts/scan_chains.py judge --level $(1) --log $(8)/sim.log --out $(8)
 endef
@@ -104,7 +110,7 @@ endef
 checks-scan-replay_engine: $(CHECK_CELLS)
 	$(call check_inputs,$(CHECK_RE_NETLIST))
 	$(call scan_check,replay_engine,replay_engine,$(CHECK_RE_NETLIST),$(CHECK_CELL_MODELS),2,\
-	  $(CHECK_RE_STITCH_LOG),,$(CHECK_OUT)/replay_engine/scan)
+	  $(CHECK_RE_STITCH_LOG),,$(CHECK_OUT)/replay_engine/scan,$(CHECK_RE_SPARE_FLOPS))
 
 # Engine E chain C is top chain 2E+C, so the top's netlist is simulated
 # with the partition's netlist in every engine.
@@ -112,7 +118,7 @@ checks-scan-pielinen_sre: $(CHECK_CELLS)
 	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_RE_NETLIST))
 	$(call scan_check,pielinen_sre,pielinen_sre,$(CHECK_TOP_NETLIST) $(CHECK_RE_NETLIST),\
 	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),12,$(CHECK_TOP_STITCH_LOG),\
-	  --block-log $(CHECK_RE_STITCH_LOG) --block-chains 8,$(CHECK_OUT)/pielinen_sre/scan)
+	  --block-log $(CHECK_RE_STITCH_LOG) --block-chains 8,$(CHECK_OUT)/pielinen_sre/scan,$(CHECK_TOP_SPARE_FLOPS))
 
 # ----------------------------------------------------------------------
 # Four-state reset

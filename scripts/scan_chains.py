@@ -15,6 +15,7 @@ from netlist import cell_directions, read_netlists
 
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$")
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
+SPARE = re.compile(r"^spare_\d+_\d+_\w+$")
 
 
 # ----------------------------------------------------------------------
@@ -250,11 +251,21 @@ def prepare(args, report):
                     "= " + (" ".join(planned_blocks) or "none"), found["blocks"] == planned_blocks,
                     "partition chain that the top chain runs through")
 
+    # Spare flops stand in no chain and are counted apart, against the
+    # figure of the floorplan datasheet.
     every = design.scan_flops(args.top)
     placed = {flop for flops in chains for flop in flops}
-    loose = [name for name in every if name not in placed]
+    spares = [name for name in every if SPARE.match(name.rsplit("/", 1)[-1])]
+    functional = [name for name in every if name not in spares]
+    loose = [name for name in functional if name not in placed]
     report.item("trace/loose_flops", len(loose), "= 0", not loose,
-                f"of {len(every)} scan flops{': ' + ', '.join(loose[:4]) if loose else ''}")
+                f"of {len(functional)} functional scan flops{': ' + ', '.join(loose[:4]) if loose else ''}")
+    chained = [name for name in spares if name in placed]
+    text = f"named spare_ROW_COLUMN_KIND, {len(chained)} in a chain"
+    if chained:
+        text += f": {', '.join(chained[:4])}"
+    report.item("trace/spare_flops", len(spares), f"= {args.spare_flops}",
+                len(spares) == args.spare_flops and not chained, text)
 
     # Each chain is simulated with its traced length; a fault above still
     # leaves the others to be shifted.
@@ -309,10 +320,13 @@ def main():
     parser.add_argument("--block-log")
     parser.add_argument("--block-chains", type=int, default=0)
     parser.add_argument("--block-prefix", default="u_engine")
+    parser.add_argument("--spare-flops", type=int)
     parser.add_argument("--log")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.step == "prepare":
+        if args.spare_flops is None:
+            parser.error("prepare needs --spare-flops")
         run("scan_trace", args.level, args.out, lambda report: prepare(args, report))
     else:
         run("scan_shift", args.level, Path(args.out).parent, lambda report: judge(args, report))
