@@ -324,6 +324,10 @@ Case                        Generator                          Fault and failing
                                                                ``trace/chain9`` and ``trace/chain10``
 ``scan_reordered``          ``scan_faults.py reordered``       chain inputs of ``u_engine1`` exchanged,
                                                                ``order/chain2`` and ``order/chain3``
+``scan_loose``              ``scan_faults.py loose``           a partition chain passes one functional flop by,
+                                                               ``trace/loose_flops``
+``spare_lost``              ``scan_faults.py spare_lost``      one spare flop taken out of the partition's
+                                                               netlist, ``trace/spare_flops``
 ``reset_lost``              ``lost_reset.py``                  no reset of the result stage count,
                                                                ``unknown_cycles``
 ``flat_slow_input``         ``slow_pin.py``                    12 delay cells behind ``job_valid`` of the

@@ -340,6 +340,14 @@ checks-bad-cases: $(CHECK_CELLS)
 	  --out $(CASE_DIR)/scan_reordered/pielinen_sre.v
 	$(call expect_fail,scan_reordered,$(CASE_MAKE) checks-scan-pielinen_sre \
 	  CHECK_TOP_NETLIST=$(CASE_DIR)/scan_reordered/pielinen_sre.v CHECK_OUT=$(CASE_DIR)/scan_reordered,order/chain[23])
+	@$(CHECK_PYTHON) tests/cases/scan_faults.py loose --netlist $(CHECK_RE_NETLIST) \
+	  --out $(CASE_DIR)/scan_loose/replay_engine.v
+	$(call expect_fail,scan_loose,$(CASE_MAKE) checks-scan-replay_engine \
+	  CHECK_RE_NETLIST=$(CASE_DIR)/scan_loose/replay_engine.v CHECK_OUT=$(CASE_DIR)/scan_loose,loose_flops)
+	@$(CHECK_PYTHON) tests/cases/scan_faults.py spare_lost --netlist $(CHECK_RE_NETLIST) \
+	  --out $(CASE_DIR)/spare_lost/replay_engine.v
+	$(call expect_fail,spare_lost,$(CASE_MAKE) checks-scan-replay_engine \
+	  CHECK_RE_NETLIST=$(CASE_DIR)/spare_lost/replay_engine.v CHECK_OUT=$(CASE_DIR)/spare_lost,spare_flops)
 
 	@$(CHECK_PYTHON) tests/cases/lost_reset.py --out $(CASE_DIR)/reset_lost/result_mux.sv
 	$(call expect_fail,reset_lost,$(CASE_MAKE) checks-reset-pielinen_sre CHECK_OUT=$(CASE_DIR)/reset_lost \

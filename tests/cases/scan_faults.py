@@ -4,9 +4,12 @@
 # ======================================================================
 #
 # Generates cases for the scan shift check, which must fail on each:
-#   broken     the scan data pin of one flop is tied low
-#   swapped    two scan outputs of the top trade places
-#   reordered  the two chain inputs of one engine trade places
+#   broken      the scan data pin of one flop is tied low
+#   swapped     two scan outputs of the top trade places
+#   reordered   the two chain inputs of one engine trade places
+#   loose       the chain passes one functional flop by, which is left
+#               on no chain
+#   spare_lost  one spare flop is taken out of the netlist
 
 import argparse
 import re
@@ -48,9 +51,47 @@ def reordered(text, args):
     return text[:start] + changed + text[end:]
 
 
+def instance_span(text, position):
+    """Start and end of the instance statement around position."""
+    return text.rindex(";", 0, position) + 1, text.index(";", position) + 1
+
+
+def loose(text, args):
+    pattern = re.compile(r"\.SCD\(([^()]+)\)")
+    matches = list(pattern.finditer(text))
+    for match in matches[args.index:]:
+        start, end = instance_span(text, match.start())
+        instance = text[start:end]
+        if re.search(r"\sspare_\d+_\d+_\w+\s*\(", instance):
+            continue
+        output = re.search(r"\.Q\(([^()]+)\)", instance)
+        if not output:
+            continue
+        net = output.group(1).strip()
+        following = [other for other in matches if other.group(1).strip() == net]
+        if len(following) != 1:
+            continue
+        name = instance.split("(")[0].split()[-1]
+        print(f"case: {name} left out of its chain, the next flop reads {match.group(1).strip()}")
+        edits = sorted([(match, "1'b0"), (following[0], match.group(1))], key=lambda edit: -edit[0].start(1))
+        for edited, value in edits:
+            text = text[:edited.start(1)] + value + text[edited.end(1):]
+        return text
+    sys.exit(f"case: no functional flop from scan data pin {args.index} on has a single next flop")
+
+
+def spare_lost(text, args):
+    match = re.search(r"\s(sg13g2_\w+)\s+(spare_\d+_\d+_flop)\s*\(", text)
+    if not match:
+        sys.exit("case: the netlist holds no spare flop")
+    start, end = instance_span(text, match.start(2))
+    print(f"case: spare flop {match.group(2)} removed")
+    return text[:start] + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["broken", "swapped", "reordered"])
+    parser.add_argument("fault", choices=["broken", "swapped", "reordered", "loose", "spare_lost"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--index", type=int, default=2000)
@@ -58,7 +99,8 @@ def main():
     parser.add_argument("--instance", default="u_engine1")
     args = parser.parse_args()
     text = Path(args.netlist).read_text()
-    text = {"broken": broken, "swapped": swapped, "reordered": reordered}[args.fault](text, args)
+    text = {"broken": broken, "swapped": swapped, "reordered": reordered, "loose": loose,
+            "spare_lost": spare_lost}[args.fault](text, args)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
 
