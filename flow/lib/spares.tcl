@@ -113,3 +113,47 @@ proc place_spares {points clock_net} {
   return $count
 }
 
+# ----------------------------------------------------------------------
+# Picture marks
+# ----------------------------------------------------------------------
+# The viewer has no highlight without its window, so each group is
+# outlined in cyan on the saved image of area (um), and drawn at
+# least 8 pixels across so that it shows on the top's picture too.
+proc mark_spare_groups {image area} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  lassign $area x0 y0 x1 y1
+  lassign [exec identify -format "%w %h" $image] width height
+  set x_pixels [expr {$width / ($x1 - $x0)}]
+  set y_pixels [expr {$height / ($y1 - $y0)}]
+
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_\w+$} [$inst getName] -> group]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $groups $group]} {
+      lassign [dict get $groups $group] left bottom right top
+      set edges [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+                      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+    dict set groups $group $edges
+  }
+
+  set marks {}
+  dict for {group edges} $groups {
+    lassign $edges left bottom right top
+    set centre_x [expr {(($left + $right) / 2.0 / $scale - $x0) * $x_pixels}]
+    set centre_y [expr {$height - (($bottom + $top) / 2.0 / $scale - $y0) * $y_pixels}]
+    set half_x [expr {max(4.0, ($right - $left) / 2.0 / $scale * $x_pixels + 2)}]
+    set half_y [expr {max(4.0, ($top - $bottom) / 2.0 / $scale * $y_pixels + 2)}]
+    lappend marks [format "rectangle %.1f,%.1f %.1f,%.1f" [expr {$centre_x - $half_x}] \
+      [expr {$centre_y - $half_y}] [expr {$centre_x + $half_x}] [expr {$centre_y + $half_y}]]
+  }
+  if {[llength $marks]} {
+    exec convert $image -fill none -stroke cyan -strokewidth 2 -draw [join $marks " "] $image
+  }
+  return [llength $marks]
+}
