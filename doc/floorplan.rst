@@ -420,3 +420,123 @@ takes every driver whose slew exceeds 0.5 ns at the slow corner, on a
 path with less than 1.0 ns of setup slack, to the smallest size of 4 or
 more that the library holds, or else to its largest size. Registers and
 cells that are not to be touched keep their size.
+
+13. Spare cells
+===============
+
+13.1 Groups
+-----------
+
+Both levels carry groups of spare cells, so that a logic change after
+release can be made in the metal layers alone. Every group holds the
+cells listed below, and every cell is named ``spare_ROW_COLUMN_KIND``
+after its place in the level's grid. The flow, the checks and any later
+change find the spares by that pattern alone.
+
+========  ====================  =====================================================
+Kind      Cell                  Inputs
+========  ====================  =====================================================
+inv0      ``sg13g2_inv_2``      ``tielo0``
+inv1      ``sg13g2_inv_2``      ``tielo0``
+nand      ``sg13g2_nand2_1``    ``tielo0``
+nor       ``sg13g2_nor2_1``     ``tielo0``
+mux       ``sg13g2_mux2_1``     S on ``tielo0``, A0 and A1 on ``tielo1``
+aoi       ``sg13g2_a21oi_1``    ``tielo1``
+buf       ``sg13g2_buf_2``      ``tielo0``
+flop      ``sg13g2_sdfrbpq_1``  D, SCD and SCE on ``tielo1``, RESET_B on ``tiehi``,
+                                CLK on ``core_clk``
+tielo0    ``sg13g2_tielo``
+tielo1    ``sg13g2_tielo``
+tiehi     ``sg13g2_tiehi``
+========  ====================  =====================================================
+
+The eight spare cells of a group have 17 inputs to tie, and the Liberty
+fanout limit is 8, so each group has two low ties and one high tie,
+and no tie net drives more than 8 pins. Every output is left open. The
+flop's clock pin is a sink of the ``core_clk`` tree like any other
+flop, its reset is held inactive, and it takes a 0 in both modes. It
+stands in no scan chain. A change that uses a spare cuts its inputs from
+the tie net and joins them to the logic in metal, and a spare flop is
+brought into the function the same way.
+
+The cells of a group are set side by side in rows no wider than the
+flop (16.8 um), centred on the group's grid point, so that a group also
+fits in a channel.
+
+13.2 Grid and count
+-------------------
+
+The spare cells make up about 1% of each level's synthesized cells. The
+grids are listed below with the counts of the synthesized netlists at
+hand.
+
+===============================  ======================  ======================
+Quantity                         ``replay_engine``       ``pielinen_sre``
+===============================  ======================  ======================
+synthesized cells                23,955                  23,271
+groups                           30                      29
+spare cells (8 a group)          240 (1.00%)             232 (1.00%)
+tie cells (3 a group)            90                      87
+spare flops                      30                      29
+cell area (150.6 um^2 a group)   4,518 um^2              4,367 um^2
+===============================  ======================  ======================
+
+The partition spreads its groups over the whole core, on 5 rows by 6
+columns. The pitch is 159.44 um in x and 142.13 um in y, and each group
+stands in the middle of its pitch, so no cell of the core is more than
+about 80 um across and 71 um up or down from a group. The groups take
+0.66 points of the core's utilization.
+
+The top's logic stands in the south band, the crossbar band and the
+channels, so its groups stand there alone, as listed below. Rows run
+from the south edge (0) to the crossbar band (2), and columns from the
+west edge.
+
+=====  =================  ==================================================  =======
+Row    Band               Places                                              Groups
+=====  =================  ==================================================  =======
+0      south band         12 columns at a pitch of 334.52 um, at y 108.22 um  12
+                          midway between the port flop strip and the
+                          partitions' halo
+1      partition row      middle of each side margin and channel, at y        5
+                          540.54 um
+2      crossbar band      the same 12 columns, at y 984.69 um midway between  12
+                          the partitions' and the banks' halos
+=====  =================  ==================================================  =======
+
+The top's netlist holds 149 spare flops in all, its own 29 and 30 in
+each engine. These are the counts that the scan check holds the
+netlists to.
+
+13.3 Flow
+---------
+
+The groups are created at the end of global placement, after the scan
+chains are stitched and the design is repaired, so that no chain takes a
+spare flop and no repair sees the groups until they stand. Detailed
+placement then legalizes them with the other cells. The gates, the tie
+cells and the tie nets are marked dont_touch, so that no later repair
+resizes, removes or buffers them. The flops are left free, because the
+tree builder cannot hang a dont_touch sink. Global connection joins
+their supply pins, so the final DEF and netlist hold every spare with
+its tie nets for sign-off's LVS. The layout pictures outline each group
+in cyan.
+
+The first layout with spare cells was rebuilt from synthesis at both
+levels. Its figures are listed below.
+
+=================================  ==========================  ==========================
+Figure                             ``replay_engine``           ``pielinen_sre``
+=================================  ==========================  ==========================
+spare cells in the final netlist   330 of 330                  319 of 319
+spare flops hung on the tree       30, on ``sg13g2_buf_4``     29, on ``sg13g2_buf_4``
+                                   leaves                      leaves
+largest tie net                    8 pins, unbuffered          8 pins, unbuffered
+widest group after legalization    38.4 um                     75.6 um (channel)
+placed utilization                 59.2% (58.5% without)       77.6% (77.5% without)
+=================================  ==========================  ==========================
+
+No spare cell changed its size or lost its dont_touch mark between
+placement and the final database. A channel group is spread up and
+down the channel by legalization, because repeaters take the rows beside
+the grid point.
