@@ -7,7 +7,9 @@
 # ----------------------------------------------------------------------
 # Every group holds the same gates and one scan flop, named
 # spare_ROW_COLUMN_KIND. No tie net drives more than 8 pins, which is
-# the Liberty fanout limit, so repair has no reason to buffer one.
+# the Liberty fanout limit, so repair has no reason to buffer one. A tie
+# net takes its cell's name with _net added, because a net and a cell of
+# one name stop the netlist readers of sign-off.
 set ::spare_cells {
   inv0   sg13g2_inv_2
   inv1   sg13g2_inv_2
@@ -52,7 +54,7 @@ proc place_spare_group {row column x y clock_net} {
   }
 
   foreach {tie pins} $::spare_ties {
-    set net [odb::dbNet_create $block ${prefix}_$tie]
+    set net [odb::dbNet_create $block ${prefix}_${tie}_net]
     foreach iterm [$cells($tie) getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
@@ -108,7 +110,7 @@ proc place_spares {points clock_net} {
   }
   set_dont_touch [get_cells spare_*]
   unset_dont_touch [get_cells spare_*_flop]
-  set_dont_touch [get_nets spare_*_tie*]
+  set_dont_touch [get_nets spare_*_net]
   puts "spares: [llength $points] groups, $count cells, [llength [get_cells spare_*_flop]] flops on [$clock_net getName]"
   return $count
 }
