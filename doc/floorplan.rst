@@ -430,8 +430,10 @@ cells that are not to be touched keep their size.
 Both levels carry groups of spare cells, so that a logic change after
 release can be made in the metal layers alone. Every group holds the
 cells listed below, and every cell is named ``spare_ROW_COLUMN_KIND``
-after its place in the level's grid. The flow, the checks and any later
-change find the spares by that pattern alone.
+after its place in the level's grid. Each tie net takes the name of its
+tie cell with ``_net`` added, since a net and a cell of one name stop
+sign-off's netlist readers. The flow, the checks and any later change
+find the spares by these patterns alone.
 
 ========  ====================  =====================================================
 Kind      Cell                  Inputs
@@ -540,3 +542,8 @@ No spare cell changed its size or lost its dont_touch mark between
 placement and the final database. A channel group is spread up and
 down the channel by legalization, because repeaters take the rows beside
 the grid point.
+
+Sign-off of the partition in this layout passed every check but the
+record. Its cell area of 417,050 um^2 lies 9,030 um^2 above the recorded
+408,022 um^2, past the record's bound of 2%. The spare cells take
+4,518 um^2 of that, and the clock tree and the repairs the rest.
