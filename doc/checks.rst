@@ -31,10 +31,11 @@ the top. The targets are listed below.
 ===================================  ===============  =====================================================
 Target                               Level            Checks
 ===================================  ===============  =====================================================
-``checks-replay_engine``             partition        scan shift, utilization, grid currents, fill margin
+``checks-replay_engine``             partition        scan shift, utilization, grid currents, fill margin,
+                                                      gate enables
 ``checks-pielinen_sre``              top              scan shift, four-state reset, flat timing, clock
                                                       trees and lane skew, channels, IR split, grid
-                                                      currents, fill margin
+                                                      currents, fill margin, gate enables
 ``checks-fillrules-pielinen_sre``    top              the kit's fill rules on the top's filled GDS
 ``checks-bad-cases``                 both             every check on a bad input, which must fail
 ===================================  ===============  =====================================================
@@ -283,6 +284,19 @@ rules alone taken from the extra deck, which must yield 30 of them. Any
 marker fails the check, as does a deck that stops or writes no report.
 ``make signoff`` runs it after the top's layout and fill.
 
+3.12 Gate enables
+-----------------
+
+Release 2.0 puts register groups that hold their value behind clock
+gates (implementation plan, section 8.4). The gates stand in the RTL,
+so sign-off's equivalence compares each enable with itself.
+``make checks-gating-replay_engine`` and ``checks-gating-pielinen_sre``
+prove each level's placed netlist (``3_2_place.v``, scan enable held at
+0, from reset) equal to the RTL of commit ``6a4110a``, in which every
+group loads through its own condition on the free clock. The partition
+and the banks are black boxes at the top, and with several clocks
+glitches and crossings are left to sign-off. Only a proof passes.
+
 4. Bad inputs
 =============
 
@@ -328,6 +342,9 @@ Case                        Generator                          Fault and failing
                                                                the M2Fil markers
 ``fill_margin_negative``    ``fill_margin/`` (written by       a loss of 0.120 ns on a sign-off slack of
                             hand)                              0.080 ns, ``slow/setup/estimate``
+``gate_enable``             ``gate_enable.patch``              the word pair gate misses the shifts after the
+                                                               last word, partition synthesized again,
+                                                               ``gating/replay_engine``
 ``fill_margin_unmatched``   ``fill_margin/`` (written by       a sign-off endpoint missing from the fill table,
                             hand)                              ``fast/hold/matched``
 ==========================  =================================  ===================================================
