@@ -469,6 +469,20 @@ checks-bad-cases: $(CHECK_CELLS)
 # paths, for a top layout in LANE_DIR.
 .PHONY: lane-windows
 
+## gated-arrivals            clock arrival of each gated group against the mean (GATED_LEVEL, GATED_STAGE)
+GATED_LEVEL ?= replay_engine
+GATED_STAGE ?= 6_final
+GATED_DIR    = build/$(GATED_LEVEL)
+GATED_SDC    = $(if $(filter pielinen_sre,$(GATED_LEVEL)),$(TOP_SDC),$(RE_SDC))
+GATED_ENV    = $(if $(filter pielinen_sre,$(GATED_LEVEL)),$(TOP_ENV)) LEVEL=$(GATED_LEVEL) STAGE=$(GATED_STAGE)
+
+.PHONY: gated-arrivals
+gated-arrivals:
+	$(call check_inputs,$(GATED_DIR)/$(GATED_STAGE).odb)
+	$(call pnr_step,scripts/gated_arrivals.tcl,$(GATED_DIR),$(GATED_SDC),gated_arrivals,$(GATED_ENV) \
+	  OUT_FILE=$(abspath $(GATED_DIR))/reports/gated_arrivals.tsv)
+	@column -t $(GATED_DIR)/reports/gated_arrivals.tsv
+
 ## lane-windows              per-bit lane windows of a top layout (LANE_DIR, LANE_STAGE)
 LANE_DIR   ?= $(TOP_DIR)
 LANE_STAGE ?= 6_final
