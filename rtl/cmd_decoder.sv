@@ -88,7 +88,7 @@ module cmd_decoder (
   logic [31:0] event_word;
   logic        queue_push;
   logic [31:0] queue_word;
-  logic [31:0] queue [4];
+  logic [3:0][31:0] queue;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  queue_count;

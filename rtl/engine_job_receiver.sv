@@ -27,7 +27,7 @@ module engine_job_receiver (
   // Word buffer
   // ====================================================================
 
-  logic [31:0] buffer [DEPTH];
+  logic [DEPTH-1:0][31:0] buffer;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;

@@ -17,7 +17,7 @@ module engine_result_sender (
   localparam int DEPTH = 4;
   localparam int CREDITS = 4;
 
-  logic [31:0] fifo [DEPTH];
+  logic [DEPTH-1:0][31:0] fifo;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;

@@ -91,7 +91,7 @@ module engine_word_reader (
   // Word FIFO
   // ====================================================================
 
-  logic [63:0] fifo [DEPTH];
+  logic [DEPTH-1:0][63:0] fifo;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic        write;

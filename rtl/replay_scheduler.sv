@@ -447,6 +447,8 @@ module replay_scheduler (
   end
 
   // Each engine's job word loads only when it is sent.
+  logic [3:0][31:0] job_word_q;
+
   for (genvar e = 0; e < 4; e++) begin : g_job_word
     logic word_clk;
 
@@ -458,8 +460,10 @@ module replay_scheduler (
     );
 
     always_ff @(posedge word_clk) begin
-      job_data[e] <= word_out[e];
+      job_word_q[e] <= word_out[e];
     end
+
+    assign job_data[e] = job_word_q[e];
   end
 
 endmodule
