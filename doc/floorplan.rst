@@ -547,3 +547,9 @@ Sign-off of the partition in this layout passed every check but the
 record. Its cell area of 417,050 um^2 lies 9,030 um^2 above the recorded
 408,022 um^2, past the record's bound of 2%. The spare cells take
 4,518 um^2 of that, and the clock tree and the repairs the rest.
+
+Sign-off of the top in the same layout passed every check but two. The
+levels check follows the partition's verdict, and the record holds 22,795
+synthesized cells and 4.92 m of wire, where this layout has 23,251 cells
+and 4.82 m. The spare cells are created after synthesis and are not
+counted in the first figure.
