@@ -187,3 +187,57 @@ earlier runs E1a to E1e are described in the record "ECO 1: read-back
 on the release 1.1 top". Its
 overflow is that of the stage's last incremental global route, from its
 congestion report; its area is sign-off's cell area.
+
+3. Release 2.0 runs
+===================
+
+The layout attempts of release 2.0 are listed below, each with its
+power at the workload. Slacks, overflow, DRC and area are as in the
+tables above (the top's area is its own cells). The power of a run
+whose sign-off was not run whole is sign-off's power group alone on
+that layout (``--only power``), and the top's figure then adds four
+times its partition's. These are marked as estimates.
+
+====  ==============  ===========  ========  ========  ==============  =====  ============  ================
+Run   Change          Stage        WNS (ns)  Hold      Overflow        DRC    Area (um^2)   Power (mW)
+====  ==============  ===========  ========  ========  ==============  =====  ============  ================
+11    five gates      3_2_place    +0.147    +0.087    --              --     389,305
+11    five gates      6_final      +0.293    +0.083    0               0      408,432       22.16 (estimate)
+12    word pair gate  3_2_place    -0.136    +0.087    --              --     387,714
+12    word pair gate  4_cts        +0.117    +0.062    --              --     404,335
+12    word pair gate  5_1_grt      -0.067    +0.056    0               --     404,335
+12    word pair gate  6_final      +0.287    +0.079    0               0      405,459       21.74 (estimate)
+13    spare cells     4_cts        +0.196    +0.061    --              --     408,697
+13    spare cells     6_final      +0.286    +0.084    0               0      411,675       22.17
+14    packed storage  3_2_place    +0.109    +0.087    --              --     393,153
+14    packed storage  4_cts        +0.054    +0.062    --              --     408,053
+14    packed storage  5_1_grt      +0.029    +0.054    0               --     408,053
+14    packed storage  6_final      +0.255    +0.066    0               0      411,466       22.35
+T21   gates, lane 3   3_2_place    +0.549    -0.295    --              --     667,962
+T21   gates, lane 3   4_cts        +0.409    +0.077    --              --     721,518
+T21   gates, lane 3   5_1_grt      +0.325    +0.080    6 (7 tracks)    --     737,524
+T21   gates, lane 3   6_final      +0.310    +0.117    --              0      778,403       115.49 (estimate)
+T22   spare cells     3_2_place    +0.324    -0.293    --              --     673,335
+T22   spare cells     4_cts        +0.514    +0.078    --              --     730,071
+T22   spare cells     5_1_grt      +0.281    +0.080    5 (8 tracks)    --     748,879
+T22   spare cells     6_final      +0.552    +0.121    --              0      795,072
+T23   packed storage  3_2_place    +0.710    -0.301    --              --     673,972
+T23   packed storage  4_cts        +0.392    +0.080    --              --     732,727
+T23   packed storage  5_1_grt      +0.128    +0.080    7 (9 tracks)    --     745,700
+T23   packed storage  6_final      +0.311    +0.106    --              0      787,736
+====  ==============  ===========  ========  ========  ==============  =====  ============  ================
+
+Partition runs 11 and 12 carry the clock gates of the implementation
+plan, section 8.4, without and with the front-end word pair's gate,
+run 13 adds the spare cells, and run 14 holds the gated storage in
+packed arrays, because sign-off's RTL reader made a memory of the
+unpacked arrays that it could not map (its ``rtl`` check failed on run
+13). The top's runs T21 to T23 take the views of partition runs 12, 13
+and 14. T21 carries the top's gates and the lane 3 fix of the last
+timing round (lane paths kept after padding, window 0.25 ns), T22 adds
+the spare cells and T23 the packed storage. The top's overflow is the
+router's count of gcell edges over the adjusted capacity at the end of
+``5_1_grt`` and the tracks they exceed it by, all with free tracks
+left. Its hold figure up to ``5_1_grt`` is the functional mode's, and
+the test modes' are in the stage reports. The runs are described in the
+record "Release 2.0 layout attempts".

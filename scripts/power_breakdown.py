@@ -89,6 +89,8 @@ def attribute(rows, netlist_path, models, macros):
             units[name] = "clock tree and gates"
         elif name.startswith("hold"):
             units[name] = "hold buffers"
+        elif name.startswith("spare_"):
+            units[name] = "spare cells"
         elif re.match(r"(FILLER|ANTENNA|antenna|TAP|tie)", name):
             units[name] = "fill, taps and diodes"
         elif unit:
