@@ -1,18 +1,18 @@
 name,figure,value
 pielinen_sre,bench_pass_cycles,20624
-pielinen_sre,cell_area_um2,789295
+pielinen_sre,cell_area_um2,787736
 pielinen_sre,core_area_um2,7.55657e+06
 pielinen_sre,die_area_um2,7.55657e+06
 pielinen_sre,excepted_endpoints,292
 pielinen_sre,exceptions,15
-pielinen_sre,hold_slack_ns,0.110517
+pielinen_sre,hold_slack_ns,0.094549
 pielinen_sre,max_delays_ns,8
 pielinen_sre,period_ns,8.333
-pielinen_sre,power_mw,135.016
-pielinen_sre,setup_slack_ns,0.423381
-pielinen_sre,synth_cells,22795
-pielinen_sre,timed_endpoints,48550
-pielinen_sre,wire_length_um,4.92452e+06
+pielinen_sre,power_mw,118.984
+pielinen_sre,setup_slack_ns,0.276118
+pielinen_sre,synth_cells,22712
+pielinen_sre,timed_endpoints,48508
+pielinen_sre,wire_length_um,5.08273e+06
 pielinen_sre_eco1,bench_pass_cycles,20624
 pielinen_sre_eco1,cell_area_um2,797857
 pielinen_sre_eco1,core_area_um2,7.55657e+06
@@ -28,15 +28,15 @@ pielinen_sre_eco1,synth_cells,23318
 pielinen_sre_eco1,timed_endpoints,48550
 pielinen_sre_eco1,wire_length_um,5.07881e+06
 replay_engine,bench_pass_cycles,20624
-replay_engine,cell_area_um2,408022
+replay_engine,cell_area_um2,411466
 replay_engine,core_area_um2,679827
 replay_engine,die_area_um2,693954
 replay_engine,excepted_endpoints,0
 replay_engine,exceptions,1
-replay_engine,hold_slack_ns,0.077409
+replay_engine,hold_slack_ns,0.07559
 replay_engine,period_ns,8.333
-replay_engine,power_mw,26.1087
-replay_engine,setup_slack_ns,0.318016
-replay_engine,synth_cells,23955
-replay_engine,timed_endpoints,15012
-replay_engine,wire_length_um,912695
+replay_engine,power_mw,22.3462
+replay_engine,setup_slack_ns,0.20396
+replay_engine,synth_cells,22556
+replay_engine,timed_endpoints,15033
+replay_engine,wire_length_um,924613
