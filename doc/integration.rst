@@ -16,34 +16,38 @@ its grid, routes its south-edge pins and times it from the views of
 section 2. The partition's views are handed off as well, so that the
 block can be timed or checked flat.
 
-Every figure below names the run that produced it. Release 1.2
-(commit ``a978ba3``) handed off the top as layout E1f, which adds the
-``READ`` command of the command link (interface datasheet, section 4.3)
-to layout T20 of release 1.1 by a functional ECO, with the partition of
-release 1.1 (run 10, unchanged). E1f is T20 with the status queue's data
-cones replaced and routed again. Sign-off's frozen check showed its
-ports, pins, pin order, outline, clock tree and the placement of every
-T20 cell unchanged (record "ECO 1: read-back on the release 1.1 top").
-Figures that depend on the new logic or wires were taken again on E1f
-and name it. The others were taken on T20 and stand for E1f, because the
-frozen check keeps what they describe. The ECO level is no longer
-built from this tree, so release 1.2's views are rebuilt from that
-commit. The RTL here holds ``READ`` in the base top, which has not yet
-been laid out with it, so every figure below is that of the release
-that it names.
+Release 2.0 hands off layout T23 of the top with partition run 14.
+Both are new base layouts, built from the RTL and signed off whole:
+SIGNOFF PASS in 28 checks at the partition and in 30 at the top, and
+every check of the project's own passed after them. The ``READ``
+command of the command link (interface datasheet, section 4.3) is a
+base function of the RTL. Clock gates in front of the registers that
+hold their value for most of the workload bring the block's power at
+the workload down to 118.98 mW, against a goal of 121.5 mW
+(implementation plan, section 8). Both levels carry spare cells for
+metal-only changes (floorplan datasheet, section 13). The top's last
+timing round keeps the lane paths untouched after their padding, with
+a lane window of 0.25 ns, and lane 3's capture spread is 0.196 ns
+(section 5.3). The outlines, the top's pins, the supply straps and the
+port budgets are those of release 1.2. The partition's pins keep their
+edges, layer and count, but were placed again (section 3.3).
 
-Release 1.1 is built from layout T20 of the top and partition run 10. Its clock insertion
-delays, sign-off slacks, port timing, fill, density and timing with fill
-were taken on those layouts by sign-off and the project's own checks on
-the working tree (``runs/pielinen_sre_fill_margin.rst``). The release
-run on a fresh clone of release 1.1 (commit ``28dc63a``) rebuilt
-identical DEFs and filled GDS and gave the same sign-off and check
-figures (``runs/release_1_1.rst``). Figures that
-name layout T17 are those of release 1.0 (commit ``6fe85ea``,
-``runs/release_1_0.rst``) and were not taken again on T20. T20 keeps
-T17's floorplan, pins and partition, and differs in the result link's
-output buffers, the ECO round and the fill (record "Result link output
-margin with fill").
+Every figure below names the run that produced it. Figures that name
+layout T23 or partition run 14 are release 2.0's, taken by the whole
+sign-off of each level and by the project's own checks after it. The
+few figures that were not taken again on the new layouts name the
+earlier run that they come from, and the text says so.
+
+Release 1.2 (commit ``a978ba3``) handed off layout E1f, which added
+``READ`` to layout T20 of release 1.1 by a functional ECO, with
+partition run 10 (record "ECO 1: read-back on the release 1.1 top").
+The ECO level is history. It is no longer built from this tree, so
+release 1.2's views are rebuilt from its own commit (``git checkout
+a978ba3; make signoff``). Release 1.1 (commit ``28dc63a``, layout T20)
+and release 1.0 (commit ``6fe85ea``, layout T17) used partition run 10
+as well (records "Release run of Pielinen-SRE 1.1" and "Release run of
+Pielinen-SRE 1.0"). Figures of these layouts are given below for
+comparison only.
 
 2. Hand-off views
 =================
@@ -110,7 +114,7 @@ Sign-off picks that register at each corner in a session of its own.
 On partition run 8 the two choices moved the worst hold slack at the
 fast corner by 0.8 ps (hand-off session, +0.1048 ns, against
 +0.1056 ns at sign-off). This was not measured again on partition
-run 10.
+runs 10 or 14.
 
 The written file is read back in a session of its own, without the
 helper, and ``scripts/handoff_sdc.py`` judges it by the items below. A
@@ -161,8 +165,9 @@ calls the helper.
 3.1 Outline
 -----------
 
-The outlines were fixed at RTL freeze, and layouts T17 and T20 and
-partition run 10 keep them. They are listed below.
+The outlines were fixed at RTL freeze, and every layout since keeps
+them, layout T23 and partition run 14 included (sign-off's die
+figures). They are listed below.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
@@ -174,8 +179,8 @@ Cell               Outline (um)         Area (um2)          Orientation   Signal
 The block is placed in R0 with its pin edge toward the pad ring, since
 its lane order follows the ring only in that orientation. The
 partitions stand in R0 at x = 29.76, 1025.76, 2021.76 and 3017.76 um
-and y = 181.44 um in the top (``u_engine0`` to ``u_engine3``, layouts
-T17 and T20).
+and y = 181.44 um in the top (``u_engine0`` to ``u_engine3``, layout
+T23 as T17).
 
 3.2 Top pins
 ------------
@@ -192,20 +197,20 @@ east.
 ==========  ==============================================================  =====  ==============  =============  ===============
 Group       Pins, west to east                                              Count  First pin (um)  Last pin (um)  Source
 ==========  ==============================================================  =====  ==============  =============  ===============
-lane 0      ``lane0_data[0:11]``, ``rx_clk0``, ``lane0_data[12:23]``,       26     190.56          310.56         layout T17
+lane 0      ``lane0_data[0:11]``, ``rx_clk0``, ``lane0_data[12:23]``,       26     190.56          310.56         layout T23
             ``lane0_frame``
-lane 1      as lane 0, for lane 1                                           26     692.64          812.64         layout T17
-lane 2      as lane 0, for lane 2                                           26     1194.24         1314.24        layout T17
-lane 3      as lane 0, for lane 3                                           26     1695.84         1815.84        layout T17
-links       ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data[0:31]``,     70     2844.96         3176.16        layout T17
+lane 1      as lane 0, for lane 1                                           26     692.64          812.64         layout T23
+lane 2      as lane 0, for lane 2                                           26     1194.24         1314.24        layout T23
+lane 3      as lane 0, for lane 3                                           26     1695.84         1815.84        layout T23
+links       ``core_clk``, ``rst_n``, ``cmd_valid``, ``cmd_data[0:31]``,     70     2844.96         3176.16        layout T23
             ``cmd_ready``, ``res_valid``, ``res_data[0:31]``,
             ``res_ready``
-scan        ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and             26     3200.16         3320.16        layout T17
+scan        ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and             26     3200.16         3320.16        layout T23
             ``scan_out[n]`` for n = 0 to 11
 ==========  ==============================================================  =====  ==============  =============  ===============
 
-Layout T20 keeps every pin group where T17 has it (first and last pin
-of the lane 0, lane 3, link and scan groups read from T20's final DEF).
+Every signal pin of layout T23 stands where layout T20 has it, and
+so where T17 placed it (all 200 pins compared in the two final DEFs).
 
 The x figures are the pin centres in the PINS section of the final
 DEF, all at y = 0.36 um. Four pitches are left free between
@@ -216,17 +221,23 @@ given in section 7.2.
 3.3 Partition pins
 ------------------
 
-The partition's pins are listed below (partition run 10). They are
+The partition's pins are listed below (partition run 14). They are
 0.20 um wide and 0.72 um deep, at least 11.52 um apart.
 
 ======  =======  ====================================================================  =====  ================
 Edge    Layer    Ports                                                                 Count  x (um)
 ======  =======  ====================================================================  =====  ================
-south   Metal4   ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,               76     10.56 to 955.20
+south   Metal4   ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,               76     10.56 to 874.56
                  ``scan_out[1:0]``, ``job_*``, ``out_*``
 north   Metal4   ``rd_req``, ``rd_bank[3:0]``, ``rd_addr[8:0]``, ``rd_valid``,         79     10.56 to 909.12
                  ``rd_word[63:0]``
 ======  =======  ====================================================================  =====  ================
+
+Run 14 placed the pins again on the same edges and layer. 146 of the
+155 pins stand elsewhere than in run 10, and the south edge now ends at
+874.56 um (955.20 um in run 10). The top of release 2.0 is laid out
+with run 14's abstract, so the partition's views fit only the top
+of the same release.
 
 3.4 Routing over the block
 --------------------------
@@ -266,7 +277,8 @@ The block has one supply, ``VDD`` at 1.20 V, and its ground ``VSS``.
 ``VDDARRAY!`` of the banks joins ``VDD`` inside the block. The chip's
 grid connects to the block's TopMetal2 straps, which run the full width
 of the block and end at its east and west edges. The straps of both
-levels are listed below (layout T17, partition run 10).
+levels are listed below (layout T23, partition run 14, as in T17 and
+run 10).
 
 ==================  =====  =========  =======  ========  ==================================
 Level               Net    Layer      Width    Pitch     Centres
@@ -289,28 +301,37 @@ straps by short stacks.
 Sign-off computes the power of each level at the typical corner with
 the activity of the workload run. The current of each rail is that power
 over 1.20 V. It is an average over the workload and an estimate, since
-it rests on the typical corner alone and, at the top, on each partition
-at the power of its own run.
+it rests on the typical corner alone, leaves out glitch power (the
+activity comes from a run without cell delays) and, at the top, counts
+each partition at the power of its own run.
 
 ===================  ============  =================  ==========================  ==================
 Level                Power         Current per rail   Run                         Estimate
 ===================  ============  =================  ==========================  ==================
-``pielinen_sre``     135.02 mW     112.5 mA           layout T20, release 1.1     yes, typical only
-``replay_engine``    26.11 mW      21.8 mA            partition run 10            yes, typical only
+``pielinen_sre``     118.98 mW     99.2 mA            layout T23                  yes, typical only
+``replay_engine``    22.35 mW      18.6 mA            partition run 14            yes, typical only
 ===================  ============  =================  ==========================  ==================
 
-Sign-off's macro share of the top (105.00 mW) holds the four partitions
-and the banks together. They are given apart below, with the top's own
-cells, for release 1.2 (layout E1f, 135.05 mW).
+The block meets the goal of 121.5 mW in the top's sign-off. Release 1.2
+took 135.05 mW (layout E1f) and 26.11 mW in each partition (run 10).
 
-========================  ===========  ==========================================
-Part                      Power        Basis
-========================  ===========  ==========================================
-four partitions           104.44 mW    4 x 26.11 mW, partition run 10
-16 banks                  0.57 mW      SRAM macros at the workload's activity
-top's own cells           30.05 mW     logic, lanes, clock tree, hold buffers
-block                     135.05 mW
-========================  ===========  ==========================================
+Sign-off's macro share of the top (89.95 mW) holds the four partitions
+and the banks together. They are given apart below with the top's own
+cells (layout T23, partition run 14). The banks are the power of the 16
+macro instances in sign-off's instance report, and the top's own cells
+the rest of the top, with its units as ``scripts/power_breakdown.py``
+counts them.
+
+========================  ===========  ============  ==========================================
+Part                      Power        Current       Basis
+========================  ===========  ============  ==========================================
+four partitions           89.38 mW     74.5 mA       4 x 22.346 mW, partition run 14
+16 banks                  0.57 mW      0.5 mA        SRAM macros at the workload's activity
+top's own cells           29.03 mW     24.2 mA       logic, lanes, clock tree and gates
+                                                     (10.43 mW), hold buffers, spare cells
+                                                     (0.15 mW)
+block                     118.98 mW    99.2 mA
+========================  ===========  ============  ==========================================
 
 4.3 IR drop
 -----------
@@ -323,18 +344,22 @@ one crossing in four of the top's TopMetal1 straps with its Metal5
 straps. The chip's own drop down to the TopMetal2 straps comes on top
 of them.
 
-===================  ============  ==================  ==========================
-Level                Share         Worst drop          Run
-===================  ============  ==================  ==========================
-``pielinen_sre``     1.5% (18 mV)  1.414 mV (0.118%)   layout E1f, release 1.2
-                                                        (T20: 1.414 mV)
-``replay_engine``    1.5% (18 mV)  0.953 mV (0.079%)   partition run 10
-both, summed         3% (36 mV)    0.196% on VDD       layout T20, release 1.1
-===================  ============  ==================  ==========================
+===================  ============  =========================  ===================================
+Level                Share         Worst drop                 Run
+===================  ============  =========================  ===================================
+``pielinen_sre``     1.5% (18 mV)  1.21 mV (0.101%) on VSS,   layout T23
+                                   1.20 mV (0.100%) on VDD
+``replay_engine``    1.5% (18 mV)  0.996 mV (0.083%) on VSS,  partition run 14
+                                   0.984 mV (0.082%) on VDD
+both, summed         3% (36 mV)    0.184% on VSS, 0.182% on   layout T23 on partition run 14
+                                   VDD
+===================  ============  =========================  ===================================
 
 The sum comes from ``scripts/ir_split.py`` (``make
 checks-ir-pielinen_sre``). It is an upper bound, since the worst points
-of the two levels need not lie on one path.
+of the two levels need not lie on one path. Release 1.2 gave 1.414 mV
+(0.118%) at the top (layout E1f) and 0.953 mV (0.079%) in the partition
+(run 10).
 
 4.4 Electromigration
 --------------------
@@ -347,22 +372,22 @@ for average current only.
 =====================  ======================  =========================================
 Layers                 Limit                   Worst segment
 =====================  ======================  =========================================
-Metal1                 1 mA/um                 0.28 mA/um in the top, 0.071 mA/um in
+Metal1                 1 mA/um                 0.27 mA/um in the top, 0.086 mA/um in
                                                the partition
-Metal2 to Metal5       2 mA/um                 0.48 mA/um on a partition's Metal5 pin in
+Metal2 to Metal5       2 mA/um                 0.40 mA/um on a partition's Metal5 pin in
                                                the top, 0.087 mA/um in the partition
-Via1 to Via4           0.4 mA per cut          0.0056 mA per cut in the top, 0.013 mA
+Via1 to Via4           0.4 mA per cut          0.0060 mA per cut in the top, 0.012 mA
                                                per cut in the partition
-TopVia1, TopVia2       1.4 and 10 mA per cut   0.17 and 0.19 mA per cut
-TopMetal1, TopMetal2   15 and 16 mA/um         0.19 mA/um on TopMetal1, none on the
+TopVia1, TopVia2       1.4 and 10 mA per cut   0.15 and 0.16 mA per cut
+TopMetal1, TopMetal2   15 and 16 mA/um         0.16 mA/um on TopMetal1, none on the
                                                TopMetal2 straps that sign-off feeds
 =====================  ======================  =========================================
 
-The figures of the top are those of layout T20 in the release 1.1 run
-(0.46 mA/um on Metal1 in T17), and those of the partition those of
-partition run 10. The currents are those of the
-typical corner, so the worst segments are estimates for the other
-corners.
+The figures of the top are those of layout T23 and those of the
+partition those of partition run 14. In release 1.2 the worst segments
+took 0.48 mA/um in the top (layout T20) and 0.087 mA/um in the
+partition (run 10). The currents are those of the typical corner, so
+the worst segments are estimates for the other corners.
 
 5. Clocks
 =========
@@ -393,39 +418,50 @@ registers of each clock, from the clock pin, as sign-off reports them
 in func. The chip balances its own clock trees against them.
 
 ==============  =========  ==========  =========  ===========  ===========
-Clock           Slow       Typical     Fast       Run          Release 1.0
-                                                               (T17), slow
+Clock           Slow       Typical     Fast       Run          Release 1.2
+                                                               (T20), slow
 ==============  =========  ==========  =========  ===========  ===========
-``core_clk``    2.937 ns   1.864 ns    1.255 ns   layout T20   2.921 ns
-``rx_clk0``     1.257 ns   0.800 ns    0.543 ns   layout T20   1.242 ns
-``rx_clk1``     1.119 ns   0.716 ns    0.485 ns   layout T20   1.117 ns
-``rx_clk2``     1.450 ns   0.922 ns    0.622 ns   layout T20   1.439 ns
-``rx_clk3``     1.687 ns   1.064 ns    0.710 ns   layout T20   1.722 ns
+``core_clk``    3.112 ns   2.032 ns    1.404 ns   layout T23   2.937 ns
+``rx_clk0``     1.048 ns   0.677 ns    0.464 ns   layout T23   1.257 ns
+``rx_clk1``     1.141 ns   0.738 ns    0.502 ns   layout T23   1.119 ns
+``rx_clk2``     1.344 ns   0.857 ns    0.578 ns   layout T23   1.450 ns
+``rx_clk3``     1.762 ns   1.117 ns    0.751 ns   layout T23   1.687 ns
 ==============  =========  ==========  =========  ===========  ===========
 
-The port flops of the links are clocked ahead of the mean, by 0.393 ns
-at most at the slow corner in layout T20 (sign-off's ``port_skew``,
-limit 0.5 ns).
+The port flops of the links are clocked ahead of the mean, by 0.395 ns
+at most at the slow corner in layout T23 (sign-off's ``port_skew``,
+limit 0.5 ns). The lane capture flops stay within 0.052 ns of their
+lane clock's mean.
 
-Inside the partitions ``core_clk`` reaches the flops 1.406 ns after the
+Inside the partitions ``core_clk`` reaches the flops 1.514 ns after the
 partition's clock pin at the slow corner on average, with a skew of
-0.059 ns (partition run 10). The flat view of the top, with the
-partitions' netlists and parasitics in place, gives the earliest and
-latest arrival at every flop of each clock, listed below. The figures
-come from ``scripts/clock_tree.tcl`` (``make
-checks-clocks-pielinen_sre``, layout T20 on partition run 10) and use
+0.128 ns (partition run 14, 1.406 and 0.059 ns in run 10). The flat
+view of the top, with the partitions' netlists and parasitics in place,
+gives the earliest and latest arrival at every flop of each clock,
+listed below. The figures come from ``scripts/clock_tree.tcl`` (``make
+checks-clocks-pielinen_sre``, layout T23 on partition run 14) and use
 nominal delays without the OCV derates. No flat figure was taken at the
 typical corner.
 
 =========================================  ==================  ==================
 Clock and flops                            Slow                Fast
 =========================================  ==================  ==================
-``core_clk``, 11,940 partition flops       2.632 to 2.705 ns   1.120 to 1.188 ns
-``rx_clk0``, 245 flops                     1.226 to 1.281 ns   0.524 to 0.556 ns
-``rx_clk1``, 245 flops                     1.086 to 1.125 ns   0.468 to 0.496 ns
-``rx_clk2``, 245 flops                     1.439 to 1.454 ns   0.617 to 0.627 ns
-``rx_clk3``, 245 flops                     1.663 to 1.695 ns   0.702 to 0.726 ns
+``core_clk``, 12,060 partition flops       2.838 to 3.034 ns   1.286 to 1.406 ns
+``rx_clk0``, 245 flops                     1.026 to 1.051 ns   0.444 to 0.469 ns
+``rx_clk1``, 245 flops                     1.120 to 1.143 ns   0.489 to 0.509 ns
+``rx_clk2``, 245 flops                     1.331 to 1.393 ns   0.573 to 0.600 ns
+``rx_clk3``, 245 flops                     1.744 to 1.810 ns   0.745 to 0.762 ns
 =========================================  ==================  ==================
+
+The ``core_clk`` skew over the partition flops of the four instances is
+thus 0.196 ns at the slow corner and 0.120 ns at the fast one, against
+a limit of 0.8 ns. The partition flops include the 30 spare flops of
+each instance. The clock gates of release 2.0 stay inside the block. In
+the flow's own extraction the gated groups arrive within -0.310 to
++0.233 ns of the mean of all ``core_clk`` flops at the slow corner in
+layout T23, and within -0.015 to +0.065 ns in partition run 14 (flow
+reports of the gated arrivals). Sign-off times every gated path, so
+the chip needs no figure of them beyond the mean insertion above.
 
 5.3 Lane clocks and data
 ------------------------
@@ -443,11 +479,11 @@ Figure                                     Value            Limit     Run
 =========================================  ===============  ========  ==========================
 data after the lane clock, earliest        2.0 ns                     functional constraints
 data after the lane clock, latest          6.5 ns                     functional constraints
-lane spread in the block, slow, lane 0     0.169 ns         0.6 ns    layout T20
-lane spread in the block, slow, lane 1     0.085 ns         0.6 ns    layout T20
-lane spread in the block, slow, lane 2     0.360 ns         0.6 ns    layout T20
-lane spread in the block, slow, lane 3     0.503 ns         0.6 ns    layout T20
-lane spread in the block, fast, each lane  0.02 to 0.21 ns  0.6 ns    layout T20
+lane spread in the block, slow, lane 0     0.066 ns         0.6 ns    layout T23
+lane spread in the block, slow, lane 1     0.078 ns         0.6 ns    layout T23
+lane spread in the block, slow, lane 2     0.148 ns         0.6 ns    layout T23
+lane spread in the block, slow, lane 3     0.196 ns         0.6 ns    layout T23
+lane spread in the block, fast, each lane  0.02 to 0.09 ns  0.6 ns    layout T23
 =========================================  ===============  ========  ==========================
 
 The lane spread is the data arrival at each lane's capture flops less
@@ -455,12 +491,15 @@ the lane clock there, over the lane's pins, from ``scripts/clock_tree.tcl``
 (``make checks-clocks-pielinen_sre``). The pin-by-pin figures are in
 ``lane_skew_slow.rpt`` and ``lane_skew_fast.rpt`` of the hand-off. They
 use nominal delays without the OCV derates, and pin and package skew
-outside the block are not seen. In release 1.0 (layout T17) the slow
-spreads were 0.101, 0.077, 0.125 and 0.336 ns. T20 differs from T17 from
-the clock tree on (result link output buffers, and the ECO round at
-each corner's wire capacitance), and lane 3's spread grew to 0.503 ns,
-which keeps 0.097 ns of the 0.6 ns. Which repair changed it was not
-traced.
+outside the block are not seen. On layout T20 of release 1.1, which E1f
+kept within 0.007 ns, the slow spreads were 0.169, 0.085, 0.360 and
+0.503 ns. Lane 3 had grown because the post-route hold repair resized
+its cells after the lane window was set (record "Lane 3 capture spread,
+T17 to T20 and ECO 1"). The last timing round of T23 marks the cells
+and nets from each lane pin to its capture flop dont_touch after the
+lane padding and sets the lane window to 0.25 ns, so lane 3 now keeps
+0.404 ns of the 0.6 ns (record "Replay engine partition layout runs",
+section 3).
 
 6. Resets
 =========
@@ -542,65 +581,61 @@ slow corner and hold at each corner.
 ====================  ==========  ===========================  ==========================
 Level, mode           Setup       Hold, slow / typ / fast      Run
 ====================  ==========  ===========================  ==========================
-top, func             +0.342 ns   +0.289 / +0.202 / +0.111 ns  layout E1f, release 1.2
-top, shift            +15.537 ns  +0.289 / +0.192 / +0.111 ns  layout E1f, release 1.2
-top, capture          +15.537 ns  +0.289 / +0.192 / +0.111 ns  layout E1f, release 1.2
-top, func             +0.423 ns   +0.290 / +0.202 / +0.111 ns  layout T20, release 1.1
-top, shift            +15.631 ns  +0.290 / +0.192 / +0.111 ns  layout T20, release 1.1
-top, capture          +15.631 ns  +0.290 / +0.192 / +0.111 ns  layout T20, release 1.1
-partition, func       +0.318 ns   +0.251 / +0.141 / +0.077 ns  partition run 10
-partition, shift      +28.512 ns  +0.251 / +0.141 / +0.077 ns  partition run 10
+top, func             +0.276 ns   +0.354 / +0.196 / +0.095 ns  layout T23
+top, shift            +16.878 ns  +0.348 / +0.196 / +0.095 ns  layout T23
+top, capture          +16.878 ns  +0.348 / +0.196 / +0.095 ns  layout T23
+partition, func       +0.204 ns   +0.311 / +0.167 / +0.076 ns  partition run 14
+partition, shift      +28.582 ns  +0.311 / +0.167 / +0.076 ns  partition run 14
 ====================  ==========  ===========================  ==========================
 
-In release 1.2 (E1f) the top's worst setup in func is the output
-``cmd_ready``, +0.342 ns (+0.538 ns on T20), whose flop also drives the
-status queue's new data cones. The worst register path is still the
-bank address register ``g_bank[12].u_bank.address_q[4]``, +0.347 ns,
-and the ``READ`` path into the status queue keeps +0.435 ns. On T20 the
-top's worst setup in func is the bank address register
-``g_bank[12].u_bank.address_q[4]`` from the crossbar, and the worst
-output is ``res_data[12]`` with +0.526 ns (+0.105 ns at ``res_data[24]``
-in release 1.0, layout T17). Each result link output now has its buffer
-beside its port flop, so the flop drives a short wire and the buffer
-the long one to the pin, and the outputs carry no capture hold delay
-(section 8.3). In shift and capture the worst setup is the half-cycle
-path from the lockup latch of chain 11 to its first lane flop. These
-slacks are without fill (section 9.3).
+On T23 the top's worst setup in func is the output ``res_data[28]``,
++0.276 ns. The worst register path is the ``READ`` answer from
+``u_cmd.command_word[18]`` into the status queue, +0.657 ns, and the
+worst hold is the bank write strobe ``g_bank[3].u_bank.write_q`` into
+its macro's ``A_WEN`` at the fast corner. The partition's worst setup is
+its ``scan_en`` pin into the test enable of the datapath clock gate, and
+its worst hold is a scan path into the result FIFO. In release 1.2
+(layout E1f, partition run 10) the top kept +0.342 ns of setup at
+``cmd_ready`` and +0.111 ns of hold, the partition +0.318 and
++0.077 ns. Each result link output has its buffer beside its port flop,
+so the flop drives a short wire and the buffer the long one to the pin,
+and the outputs carry no capture hold delay (section 8.3). In shift and
+capture the worst setup is the half-cycle path from the lockup latch of
+chain 11 to its first lane flop. These slacks are without fill
+(section 9.3).
 
 The worst port of each mode at the top is listed below: setup at the
 slow corner, hold at the worse of the slow and fast corners, inputs to
-their first register and outputs from their flop (sign-off, layout T20).
+their first register and outputs from their flop (sign-off, layout
+T23).
 
 ============  ==========================  ==========================  ===========================  ==========================
 Mode, run     Input setup                 Input hold                  Output setup                 Output hold
 ============  ==========================  ==========================  ===========================  ==========================
-func, E1f     +0.529 ns ``res_ready``     +0.325 ns ``cmd_data[24]``  +0.342 ns ``cmd_ready``      +1.246 ns ``res_data[13]``
-func, T20     +0.547 ns ``res_ready``     +0.319 ns ``scan_in[4]``    +0.526 ns ``res_data[12]``   +1.236 ns ``res_data[13]``
-shift, T20    +25.964 ns ``res_ready``    +0.319 ns ``scan_in[4]``    +23.577 ns ``scan_out[8]``   +1.236 ns ``res_data[13]``
-capture, T20  +22.905 ns ``res_ready``    +1.508 ns ``scan_in[4]``    +26.636 ns ``scan_out[8]``   +8.047 ns ``res_data[13]``
+func, T23     +0.675 ns ``res_ready``     +0.323 ns ``scan_in[7]``    +0.276 ns ``res_data[28]``   +1.339 ns ``res_data[20]``
+shift, T23    +25.527 ns ``scan_in[8]``   +0.323 ns ``scan_in[7]``    +23.075 ns ``scan_out[8]``   +1.339 ns ``res_data[20]``
+capture, T23  +22.273 ns ``scan_in[8]``   +1.654 ns ``scan_in[7]``    +26.329 ns ``scan_out[8]``   +8.007 ns ``res_data[20]``
 ============  ==========================  ==========================  ===========================  ==========================
 
-Flat timing in func on E1f gave +0.341 ns of setup (``cmd_ready``) and
-+0.111 ns of hold over the block, and +2.015 ns and +0.236 ns through
-the partition pins (the top's checks in the release 1.2 run). On T20, flat
-timing in func, with the partitions' netlists and parasitics in
-place, gave +0.422 ns of setup and +0.111 ns of hold over the block, and
-+2.066 ns and +0.234 ns on the paths through the partition pins
-(``scripts/flat_timing.tcl``, ``make checks-flat-pielinen_sre``, layout
-T20 on partition run 10).
+Flat timing in func on T23, with the netlists and parasitics of
+partition run 14 in place, gave +0.276 ns of setup (``res_data[28]``)
+and +0.075 ns of hold (inside ``u_engine0``'s result FIFO) over the
+block, and +2.760 ns and +0.165 ns on the paths through the partition
+pins (``scripts/flat_timing.tcl``, ``make checks-flat-pielinen_sre``).
+On E1f the same check gave +0.341, +0.111, +2.015 and +0.236 ns.
 
 Every scan port is timed in shift on the same flat view, setup at the
 slow corner and hold at the fast one (``scripts/scan_port_timing.tcl``,
-``make checks-scanports-pielinen_sre``, layout T20 on partition run
-10). The worst port of each kind is listed below.
+``make checks-scanports-pielinen_sre``, layout T23 on partition run
+14). The worst port of each kind is listed below.
 
 ==============  ============  =================  ===========  ==========================
 Ports           Check         Worst port         Slack        Run
 ==============  ============  =================  ===========  ==========================
-``scan_in``     setup, slow   ``scan_in[8]``     +26.598 ns   layout T20
-``scan_out``    setup, slow   ``scan_out[8]``    +23.578 ns   layout T20
-``scan_in``     hold, fast    ``scan_in[4]``     +0.299 ns    layout T20
-``scan_out``    hold, fast    ``scan_out[4]``    +1.385 ns    layout T20
+``scan_in``     setup, slow   ``scan_in[8]``     +25.529 ns   layout T23
+``scan_out``    setup, slow   ``scan_out[8]``    +23.083 ns   layout T23
+``scan_in``     hold, fast    ``scan_in[7]``     +0.288 ns    layout T23
+``scan_out``    hold, fast    ``scan_out[6]``    +1.490 ns    layout T23
 ==============  ============  =================  ===========  ==========================
 
 8. Scan
@@ -616,16 +651,22 @@ bit for half a clock before the lane flops that end the chain.
 =========  ====================================  =================  ============  ==================
 Chains     Contents                              Length (flops)     Lockup latch  Run
 =========  ====================================  =================  ============  ==================
-0 to 7     chain C of ``u_engineE`` is chain     1,492 (C = 0),     none          partition run 10
+0 to 7     chain C of ``u_engineE`` is chain     1,492 (C = 0),     none          partition run 14
            2E+C                                  1,493 (C = 1)
-8 to 11    top flops, then lane c's flops        1,805, 1,806,      one each      layout T17
-           for chain 8+c                         1,806, 1,806
+8 to 11    top flops, then lane c's flops        1,806 each         one each      layout T23
+           for chain 8+c
 =========  ====================================  =================  ============  ==================
 
 The lengths are those that the stitch printed in the layout log and
 that ``scripts/scan_chains.py`` traced in the final netlists (``make
 checks-scan-LEVEL``). The longest chain takes 1,806 shift cycles, which
-is 72.24 us at 40 ns.
+is 72.24 us at 40 ns. Chain 8 had 1,805 flops on layout T17.
+
+Every clock gate takes ``scan_en`` as its test enable, so shift clocks
+the flops behind the gates too. The same check shifted a pattern
+through every chain of the final netlists of T23 and run 14 with no
+wrong bit. The block's 149 spare flops, 29 in the top and 30 in each
+partition, stand in no chain.
 
 8.2 Shift procedure
 -------------------
@@ -698,37 +739,40 @@ block's clock and output wires near its edge.
 =============================  =======================================  ==========================
 Shapes kept clear              Keep-out                                 Run
 =============================  =======================================  ==========================
-clock and output wires, same   1.0 um (the kit's smallest space is      partition run 10, layout
-layer                          0.42 um)                                 T20
-clock and output wires, metal  0.5 um beyond the wire's edges: no       partition run 10, layout
-layer above and below          fill over or under them                  T20
-partitions' pins, top's wires  3 um inside the partition's outline      partition run 10
+clock and output wires, same   1.0 um (the kit's smallest space is      partition run 14, layout
+layer                          0.42 um)                                 T23
+clock and output wires, metal  0.5 um beyond the wire's edges: no       partition run 14, layout
+layer above and below          fill over or under them                  T23
+partitions' pins, top's wires  3 um inside the partition's outline      partition run 14
 =============================  =======================================  ==========================
 
-The top kept 28,892 clock and 962 output wire shapes clear, the
-partition 8,978 and 768.
+The top kept 29,740 clock and 1,125 output wire shapes clear, the
+partition 10,166 and 869 (28,892 and 962, 8,978 and 768 in release
+1.2).
 
 9.2 Density
 -----------
 
 The densities are listed below against the kit's limits for the whole
-layout. The partition's figures with fill were measured by
-``scripts/density.sh`` on its filled GDS of partition run 10 with the
-keep-outs, and the top's are the sums that the fill stage printed for
-layout T20 (record "Result link output margin with fill", section 4).
+layout. They are the sums that the fill stage printed for partition run
+14 and layout T23. The partition's fill stage leaves Metal5 and the top
+metals alone and prints no figure for them. There the partition holds
+only its grid straps, which run 14 keeps from run 10, where
+``scripts/density.sh`` measured 10.48% on Metal5 and nothing on the top
+metals in its filled GDS.
 
 ==========  ===========  ============  ============  ============  ============
 Layer       Limit        Partition,    Partition,    Top, before   Top, with
                          before fill   with fill     its own fill  its own fill
 ==========  ===========  ============  ============  ============  ============
-Activ       35 to 55%    36.12%        36.12%        33.54%        36.11%
-Metal1      35 to 60%    29.59%        43.84%        34.79%        44.71%
-Metal2      35 to 60%    9.32%         38.22%        28.29%        41.05%
-Metal3      35 to 60%    13.25%        38.45%        31.04%        40.75%
-Metal4      35 to 60%    9.06%         49.70%        36.26%        47.87%
-Metal5      35 to 60%    10.48%        10.48%        24.94%        49.06%
-TopMetal1   25 to 70%    0.00%         0.00%         16.09%        43.91%
-TopMetal2   25 to 70%    0.00%         0.00%         15.94%        45.43%
+Activ       35 to 55%    36.29%        36.29%        33.61%        36.18%
+Metal1      35 to 60%    29.76%        44.38%        34.98%        44.85%
+Metal2      35 to 60%    9.34%         37.73%        28.14%        40.81%
+Metal3      35 to 60%    13.34%        37.26%        30.70%        40.35%
+Metal4      35 to 60%    9.28%         49.26%        36.13%        47.46%
+Metal5      35 to 60%    --            --            25.21%        49.09%
+TopMetal1   25 to 70%    --            --            16.09%        43.84%
+TopMetal2   25 to 70%    --            --            15.94%        45.43%
 ==========  ===========  ============  ============  ============  ============
 
 The top's "before" column already holds the partitions' fill. The
@@ -736,10 +780,11 @@ top's sign-off runs the kit's density rules on its filled GDS. Its
 extra rules stay off there, as configured (over 10,000 cells), so the
 fill rules of both the main and the extra deck are run on the top's
 filled GDS by ``scripts/fill_rules.sh`` in ``make signoff`` after the
-top's fill; on layout T20 they gave 0 markers of 52 rules. The
-partition's Metal5 and top metals stay below their minimum in its own
-GDS, because the top routes and runs its straps there and fills them,
-so the partition's sign-off leaves the density rules off.
+top's fill. On layout T23 they gave 0 markers in 52 rules (22 of the
+main deck, 30 of the extra one), as on T20. The partition's Metal5 and
+top metals stay below their minimum in its own GDS, because the top
+routes and runs its straps there and fills them, so the partition's
+sign-off leaves the density rules off.
 
 9.3 Timing with fill
 --------------------
@@ -752,25 +797,29 @@ capacitance from above (``scripts/fill_timing.tcl``). ``make
 checks-fillmargin-replay_engine`` and ``checks-fillmargin-pielinen_sre``
 take each endpoint's loss from the slack that sign-off gave it, and
 fail if any endpoint's estimate is negative. The worst endpoints are
-listed below (record "Result link output margin with fill", section 5).
+listed below, from the checks after the sign-off of partition run 14
+and layout T23.
 
 ================  ===========  =========================================  ========  ======  ========
 Level             Check        Worst endpoint                             Sign-off  Loss    Estimate
 ================  ===========  =========================================  ========  ======  ========
-partition run 10  setup, slow  ``u_datapath_gate.u_cell/SCE``             +0.318    0.044   +0.274
-partition run 10  hold, fast   ``rd_word_q[43]`` D                        +0.077    -0.002  +0.080
-layout T20        setup, slow  ``g_bank[12].u_bank.address_q[4]`` D       +0.423    0.235   +0.188
-layout T20        setup, slow  ``res_data[12]`` (worst output)            +0.526    0.033   +0.493
-layout T20        hold, fast   ``g_lane[3].u_packer.samples[1][24]`` SCD  +0.111    0.000   +0.110
-layout E1f        setup, slow  ``g_bank[12].u_bank.address_q[4]`` D       +0.347    0.223   +0.124
-layout E1f        setup, slow  ``u_cmd.queue[3][5]`` D (read path)        +0.435    0.179   +0.256
-layout E1f        setup, slow  ``cmd_ready`` (worst output)               +0.342    0.032   +0.310
-layout E1f        hold, fast   ``g_lane[3].u_packer.samples[1][24]`` SCD  +0.111    0.000   +0.110
+partition run 14  setup, slow  ``u_datapath_gate.u_cell/SCE``             +0.204    0.036   +0.168
+partition run 14  hold, fast   ``u_result_sender.fifo[88]`` SCD           +0.076    -0.002  +0.077
+layout T23        setup, slow  ``res_data[28]`` (worst output)            +0.276    0.043   +0.233
+layout T23        setup, slow  ``g_bank[12].u_bank.read_q`` D (worst      +0.982    0.516   +0.466
+                               register)
+layout T23        setup, slow  ``u_cmd.queue[5]`` D (``READ`` path)       +0.657    0.179   +0.479
+layout T23        hold, fast   ``u_result.sent_code[3]`` SCD              +0.097    0.001   +0.096
+layout T23        hold, fast   ``g_bank[3].u_bank.u_macro/A_WEN`` (worst  +0.095    -0.013  +0.107
+                               at sign-off)
 ================  ===========  =========================================  ========  ======  ========
 
 Every functional endpoint of both levels keeps positive setup slack at
 the slow corner and hold slack at the fast one in this estimate
-(figures in ns).
+(figures in ns). In release 1.2 (layout E1f, partition run 10) the
+estimate left +0.124 ns of setup at the bank address register
+``g_bank[12].u_bank.address_q[4]`` and +0.110 ns of hold at the top,
+and +0.274 and +0.080 ns in the partition.
 
 10. Not checked
 ===============
@@ -793,8 +842,12 @@ timing with fill                  not in sign-off's extraction. The loss with fi
                                   fill, Activ fill and the test modes were not timed with fill
 timing views                      functional mode only, from the layout's own extraction and without
                                   fill
-rail current, IR drop, EM         typical corner and the workload's average only, estimates
+rail current, IR drop, EM         typical corner and the workload's average only, without glitch power,
+                                  estimates
 partition power in the top        the power of the partition's own run, an estimate
+gated clock arrivals              the gated groups' offsets from the mean come from the layout's own
+                                  extraction (section 5.2)
+spare cells                       tied off and in no scan chain, so untested until a change uses them
 lane spread                       nominal delays without derates, no package or board skew
 crosstalk                         not counted in any timing figure
 shift timing of the lane pins     not timed, held at 0 by the procedure
