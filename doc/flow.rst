@@ -283,7 +283,7 @@ Stage   Make target          Output                    Work
 2.1     floorplan-...        ``2_1_floorplan``         scan swap, outline, tracks, pins
 2.2     pdn-...              ``2_2_pdn``               supply nets and grid
 3.1     gplace-...           ``3_1_global_place``      placement, scan chains, port buffers,
-                                                       design repair
+                                                       design repair, spare cells
 3.2     place-...            ``3_2_place``             detailed placement, stage checks
 4       cts-...              ``4_cts``                 port flops to their pins, clock tree,
                                                        setup and hold repair
