@@ -77,6 +77,22 @@ The sign-off lines of the top's power and goals read:
    figures: ... power_mw=118.98 period_ns=8.333 setup_slack_ns=0.27612 hold_slack_ns=0.094549 ...
    SIGNOFF PASS pielinen_sre: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The ``cmd_ready`` port flop now drives only its output buffer and the
+scan chain's hold buffer, since the decoder's event-slot logic and the
+ready sample read ``ready_copy``. Its output keeps +0.322 ns at the slow
+corner, against +0.342 ns in release 1.2 and +0.538 ns in release 1.1,
+so the margin did not come back. The load is no longer the cause: the
+path is 0.431 ns from clock to output and 0.257 ns through the output
+buffer, and its clock reaches the flop at 2.874 ns on the port branch,
+which is hung 0.25 ns ahead of the core registers' mean of 3.125 ns.
+The tree as a whole is about 0.3 ns later than in release 1.2 (the
+partition flops' insertion rose from 2.64 to 2.72 ns to 2.97 to
+3.03 ns) with the added gates and spare flops, and the result link's
+outputs
+(``res_data[28]``, +0.276 ns) lead the block's setup for the same
+reason. An earlier tap for the port branch, within the 0.5 ns that
+sign-off allows, is left for the next layout.
+
 4. Gated groups and lanes
 =========================
 
