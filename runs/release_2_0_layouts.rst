@@ -104,11 +104,14 @@ groups lie 0.135 to 0.232 ns early and the job words up to 0.252 ns
 early at the slow corner, within the core tree's own spread.
 
 The lane spreads at the slow corner, read by ``make lane-windows`` with
-the flow's extraction, are listed below.
+the flow's extraction, are listed below. T17 is the layout of release
+1.0 and T20 that of release 1.1 (record "Lane 3 capture spread, T17 to
+T20 and ECO 1").
 
 ======  ======  ======  ======  ======
 Layout  Lane 0  Lane 1  Lane 2  Lane 3
 ======  ======  ======  ======  ======
+T17     0.108   0.081   0.129   0.342
 T20     0.178   0.087   0.362   0.508
 T21     0.174   0.108   0.236   0.233
 T23     0.068   0.084   0.154   0.202
