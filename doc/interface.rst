@@ -96,6 +96,15 @@ link) and abort (from an accepted ``ABORT`` to the acceptance of its
 ``ABORT_DONE`` word). A command that is accepted but not carried out is
 answered by a ``CMD_REFUSED`` status word with a reason code.
 
+The result link registers each handshake before the scheduler sees it,
+so the pass and abort states end one cycle after the handshake of their
+last word. With the ``ABORT_DONE`` handshake (``res_valid`` and
+``res_ready`` high) in cycle n, the block is still in the abort state
+for a command decoded in cycle n or n+1, and is idle for one decoded in
+cycle n+2. An ``ARM`` or ``START`` decoded in cycle n or n+1 is
+refused with reason 7. The same holds for ``PASS_DONE`` and the pass
+state, with reason 3.
+
 The outcome of each command in each state is listed below.
 
 ===============  ==============  ==============  ==============  ==============
@@ -105,11 +114,13 @@ Command          Idle            Capture         Pass            Abort
 ``SEED_WRITE``   written         written         written         written
 ``ARM``          capture         refused (2)     refused (3)     refused (7)
 ``START``        pass (4, 5)     refused (2)     refused (3)     refused (7)
-``ABORT``        abort           abort           abort           no effect
+``ABORT``        abort           abort           abort           no effect (1)
 ``LANE_RESET``   lane reset      lane reset      lane reset      lane reset
 ``STATUS``       status word     status word     status word     status word
 ``READ``         read word       read word       read word       read word
 ===============  ==============  ==============  ==============  ==============
+
+(1) Release 2.1 (ECO 2) refuses it with reason 7 (section 3.3).
 
 A read word is a ``READ_DATA`` status word, or a ``CMD_REFUSED`` word
 with reason 8 for an address that section 4.3 does not list.
@@ -135,6 +146,67 @@ is already queued, ``PASS_DONE`` is delivered and is followed by
 ``ABORT_DONE``. When ``START`` is both without a valid capture and
 without tracks, the reason is 4. The busy reasons 2, 3 and 7 take
 precedence over 4 and 5.
+
+3.3 ABORT in the abort state (ECO 2, release 2.1)
+--------------------------------------------------
+
+In the base design an ``ABORT`` decoded in the abort state has no effect
+and no answer. Release 2.1 refuses it with a ``CMD_REFUSED`` word
+(opcode 0x5, reason 7), as it refuses ``ARM`` and ``START`` in that
+state. The firmware then gets exactly one word for each ``ABORT`` that
+is answered before a core reset: ``ABORT_DONE`` for the one that starts
+an abort, and ``CMD_REFUSED`` with reason 7 for each one decoded while
+that abort is open. The state in the decode cycle decides, so an
+``ABORT`` decoded in the cycle after an accepted ``ABORT`` is refused.
+
+The refusal is a command answer. It enters the status queue in the
+decode cycle of its ``ABORT``, and the reservation rule of section 3.2
+keeps an entry free for it, so it never waits. ``cmd_ready`` follows
+the queue as before. An event word that is pending in that cycle waits
+and enters after the refusal. The words in the queue leave in the
+order in which they entered.
+
+The outcome of a second ``ABORT`` in each situation where it can meet
+another request is listed below. Cycle n is the ``ABORT_DONE``
+handshake.
+
+==============================================  ==============================================================
+Second ``ABORT`` decoded                        Outcome in release 2.1
+==============================================  ==============================================================
+in the cycle after the first is decoded         refused (7); the refusal comes before that abort's events
+while ``ABORT_DONE`` waits in the queue         refused (7); ``ABORT_DONE`` leaves first, then the refusal
+under ``res_ready`` low
+in cycle n or n+1                               refused (7), after ``ABORT_DONE``
+in cycle n+2                                    starts a new abort, answered by its own ``ABORT_DONE``
+in a cycle in which an event would enter        refused (7); the event enters in a later cycle, after the
+                                                refusal
+while event words hold the last free entries    refused (7) in its decode cycle; the entry was kept free
+                                                when the ``ABORT`` was accepted
+during the abort of a capture, before           refused (7); order ``CMD_REFUSED``, ``CAPTURE_END``
+``CAPTURE_END`` (``ABORTED``) enters the queue  (``ABORTED``), ``ABORT_DONE``
+during the abort of a capture, after            refused (7); order ``CAPTURE_END``, ``CMD_REFUSED``,
+``CAPTURE_END`` entered                         ``ABORT_DONE``
+during the abort of a pass, with                refused (7); order ``PASS_DONE``, ``CMD_REFUSED``,
+``PASS_DONE`` queued and engines draining       ``ABORT_DONE``; result words of the engines keep flowing
+during the abort of an idle block, before the   refused (7); the refusal comes before ``ABORT_DONE``
+engines have answered
+in the first cycle in which a command can be    idle after a core reset, so it starts an abort; an abort
+decoded after a core reset                      that was open when the reset came is closed by the reset
+in the first cycle after a lane reset ends      refused (7) if the abort is still open; a lane reset does
+                                                not change the block state
+==============================================  ==============================================================
+
+In short, the refusal is placed by its decode cycle alone. It follows
+every word that entered the queue before that cycle, ``ABORT_DONE``
+included, and precedes every event that enters later, also the
+``CAPTURE_END`` and ``ABORT_DONE`` of the abort that it was refused by.
+The firmware can therefore receive a refusal with reason 7 before the
+``ABORT_DONE`` that it waits for.
+
+The one-word rule holds for every ``ABORT`` answered before a core
+reset. An ``ABORT`` accepted in the cycle in which ``rst_n`` is first
+sampled low is discarded, and refusals still in the queue when the
+reset reaches the links are cleared with it (section 7.1).
 
 4. Configuration registers
 ==========================
@@ -558,6 +630,8 @@ Release  Commit       Interface
 1.1      ``28dc63a``  as release 1.0
 1.2      ``a978ba3``  ``READ`` (opcode 0x8), ``READ_DATA`` (code 0x06) and refusal
                       reason 8, added by a functional ECO on the routed top of 1.1
-2.0      --           ``READ`` as base function of the top's RTL, with the behaviour
+2.0      ``8bf6774``  ``READ`` as base function of the top's RTL, with the behaviour
                       of release 1.2
+2.1      --           ``ABORT`` in the abort state refused with reason 7 (section 3.3),
+                      added by a metal-only ECO (ECO 2) on the routed top of 2.0
 =======  ===========  ==================================================================
