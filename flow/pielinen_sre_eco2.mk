@@ -1,0 +1,169 @@
+# ======================================================================
+# pielinen_sre_eco2.mk  ECO 2: patched sources and the metal-only stage
+# ======================================================================
+
+ECO2_DIR      := build/eco2
+ECO2_SRC      := $(ECO2_DIR)/src
+ECO2_JSON     := designs/pielinen_sre_eco2.json
+ECO2_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO2_SCRIPT   := eco/metal.eco
+ECO2_SOURCES  := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*/* tests/cases/*.hex))
+ECO2_CASES    ?= abort
+ECO2_RTL      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(ECO2_JSON) 2>/dev/null)
+ECO2_START    := $(TOP_DIR)/6_final
+ECO2_STAMP     = $(call content_stamp,$(1),$(TOOL_VERSIONS) $(TOP_KIT) $(2))
+ECO2_CELL_LEF := $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+ECO2_ENV      := $(TOP_ENV) ECO_REPORTS_DIR=$(abspath $(ECO2_DIR))/reports
+
+## eco2                      ECO 2 on the release 2.0 top: patched sources, synthesis, metal-only stage, GDS, fill, views
+## eco2-src                  sources with eco/*.patch applied, and the cases that the change touches
+## eco2-synth                the top resynthesized from the patched sources
+## eco2-stage                the metal-only stage: patched DEF, database and netlist
+.PHONY: eco2 eco2-src eco2-synth eco2-stage eco2-gds eco2-fill eco2-views eco2-masks eco2-picture clean-eco2
+
+eco2:         $(ECO2_DIR)/6_fill.gds eco2-views eco2-masks
+eco2-src:     $(ECO2_SRC)/.applied
+eco2-synth:   $(ECO2_DIR)/1_synth.v
+eco2-stage:   $(ECO2_DIR)/6_final.def
+eco2-gds:     $(ECO2_DIR)/6_final.gds
+eco2-fill:    $(ECO2_DIR)/6_fill.gds
+eco2-views:   $(addprefix $(ECO2_DIR)/views/pielinen_sre,.lef _slow_1p08V_125C.lib _typ_1p20V_25C.lib _fast_1p32V_m40C.lib)
+eco2-masks:   $(ECO2_DIR)/reports/eco2_masks.txt
+eco2-picture: $(ECO2_DIR)/6_final.png
+
+# ----------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------
+# The release's sources are copied and patched in name order. The cases
+# of the runs that the change touches are written by the patched model.
+$(ECO2_DIR)/src.inputs: FORCE
+	$(call content_stamp,$(ECO2_SOURCES) $(ECO2_PATCHES),$(ECO2_CASES))
+
+$(ECO2_SRC)/.applied: $(ECO2_DIR)/src.inputs
+	@echo "patch      $(ECO2_PATCHES)"
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)/tests
+	@cp -r rtl model tb $(ECO2_SRC)/ && cp -r tests/cases $(ECO2_SRC)/tests/
+	@for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco2: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO2_SRC) && python3 model/gen_cases.py $(ECO2_CASES) > cases.log 2>&1 || { tail -20 cases.log; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+$(ECO2_DIR)/1_synth.inputs: $(ECO2_SRC)/.applied $(ENGINE_TARGET) FORCE
+	@test -n "$(ECO2_RTL)" || { echo "eco2: no RTL list in $(ECO2_JSON)"; exit 1; }
+	$(call ECO2_STAMP,$(ECO2_RTL) $(TOP_SDC) tools/synth.tcl $(ENGINE_FILES),$(ECO2_RTL))
+
+$(ECO2_DIR)/1_synth.v: private export SYNTH_MACRO_LIBS := $(TOP_SRAM_LIB) $(abspath $(word 2,$(ENGINE_FILES)))
+$(ECO2_DIR)/1_synth.v: private export SYNTH_BLACKBOXES := replay_engine
+$(ECO2_DIR)/1_synth.v: $(ECO2_DIR)/1_synth.inputs
+	$(call synth_step,pielinen_sre,$(ECO2_DIR),$(TOP_SDC),$(ECO2_RTL))
+
+# ----------------------------------------------------------------------
+# Metal-only stage
+# ----------------------------------------------------------------------
+# The patch script is applied to T23's DEF, the new nets and branches
+# are routed with every other wire held, and their routes are spliced
+# into T23's DEF. The final step of the base flow then writes the
+# database, netlist, parasitics and reports from the patched DEF.
+$(ECO2_DIR)/route.inputs: $(ECO2_START).def FORCE
+	$(call ECO2_STAMP,$< $(ECO2_SCRIPT) scripts/eco_def.py $(ECO2_CELL_LEF))
+
+$(ECO2_DIR)/route.def: $(ECO2_DIR)/route.inputs
+	@mkdir -p $(ECO2_DIR)/reports
+	@echo "eco        $(ECO2_SCRIPT) on $(ECO2_START).def"
+	@python3 scripts/eco_def.py prepare --start $(ECO2_START).def --lef $(ECO2_CELL_LEF) --patch $(ECO2_SCRIPT) \
+	  --route-def $@ --changes $(ECO2_DIR)/changes.json --route-nets $(ECO2_DIR)/route_nets.txt \
+	  | tee $(ECO2_DIR)/reports/eco2_prepare.txt
+
+$(ECO2_DIR)/routed.inputs: $(ECO2_DIR)/route.def FORCE
+	$(call ECO2_STAMP,$< $(ECO2_DIR)/route_nets.txt flow/eco2/route.tcl)
+
+$(ECO2_DIR)/routed.def: $(ECO2_DIR)/routed.inputs
+	$(call pnr_step,flow/eco2/route.tcl,$(ECO2_DIR),$(TOP_SDC),eco2_route,$(ECO2_ENV) \
+	  ECO_ROUTE_DEF=$(abspath $(ECO2_DIR)/route.def) ECO_ROUTE_NETS=$(abspath $(ECO2_DIR)/route_nets.txt) \
+	  ECO_ROUTED_DEF=$(abspath $@))
+
+$(ECO2_DIR)/6_eco.def: $(ECO2_DIR)/routed.def
+	@python3 scripts/eco_def.py splice --changes $(ECO2_DIR)/changes.json --routed $< --lef $(ECO2_CELL_LEF) \
+	  --out $@ | tee $(ECO2_DIR)/reports/eco2_splice.txt
+
+$(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/6_eco.def
+	$(call pnr_step,flow/eco2/load.tcl,$(ECO2_DIR),$(TOP_SDC),eco2_load,$(ECO2_ENV) ECO_DEF=$(abspath $<))
+
+$(ECO2_DIR)/6_final.inputs: $(ECO2_DIR)/6_eco.odb FORCE
+	$(call ECO2_STAMP,$< $(TOP_MODES) $(TOP_LIB) flow/pielinen_sre/finish.tcl)
+
+$(ECO2_DIR)/6_final.odb: $(ECO2_DIR)/6_final.inputs
+	$(call pnr_step,flow/pielinen_sre/finish.tcl,$(ECO2_DIR),$(TOP_SDC),6_final,$(TOP_ENV) ROUTED_STAGE=6_eco)
+
+$(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v: $(ECO2_DIR)/6_final.odb
+	@test -s $@
+
+# ----------------------------------------------------------------------
+# GDS, fill and the changed masks
+# ----------------------------------------------------------------------
+# Fill is made again on the changed metal layers alone. Activ and the
+# held layers keep T23's fill, shape for shape.
+ECO2_FILL_LAYERS := Metal1 Metal2 Metal3
+
+$(ECO2_DIR)/6_final_gds.inputs: $(ECO2_DIR)/6_final.def FORCE
+	$(call ECO2_STAMP,$< flow/lib/gds.py $(TOP_CELL_GDS) $(TOP_LEFS))
+
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final_gds.inputs
+	@echo "gds        eco2 6_final"
+	@klayout -zz -r flow/lib/gds.py -rd def_file=$(ECO2_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt -rd lef_files="$(TOP_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
+	  > $(ECO2_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/6_gds.log; exit 1; }
+
+$(ECO2_DIR)/6_fill_keepout.inputs: $(ECO2_DIR)/6_final.odb FORCE
+	$(call ECO2_STAMP,$< flow/lib/fill_keepout.tcl)
+
+$(ECO2_DIR)/6_fill_keepout.txt: $(ECO2_DIR)/6_fill_keepout.inputs
+	$(call pnr_step,flow/lib/fill_keepout.tcl,$(ECO2_DIR),$(TOP_SDC),6_fill_keepout,)
+
+$(ECO2_DIR)/6_fill.inputs: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/6_fill_keepout.txt $(TOP_DIR)/6_fill.gds FORCE
+	$(call ECO2_STAMP,$(filter-out FORCE,$^) flow/lib/fill.py flow/eco2/fill_held.py,$(ECO2_FILL_LAYERS) $(TOP_FILL_MACROS))
+
+$(ECO2_DIR)/6_fill.gds: $(ECO2_DIR)/6_fill.inputs
+	@echo "fill       eco2 6_fill ($(ECO2_FILL_LAYERS))"
+	@klayout -zz -r flow/lib/fill.py -rd input=$(ECO2_DIR)/6_final.gds -rd output=$(ECO2_DIR)/6_fill_changed.gds \
+	  -rd layers="$(ECO2_FILL_LAYERS)" -rd macros="$(TOP_FILL_MACROS)" -rd threads=$(THREADS) \
+	  -rd keepout=$(ECO2_DIR)/6_fill_keepout.txt > $(ECO2_DIR)/logs/6_fill.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/logs/6_fill.log; exit 1; }
+	@klayout -zz -r flow/eco2/fill_held.py -rd input=$(ECO2_DIR)/6_fill_changed.gds -rd base=$(TOP_DIR)/6_fill.gds \
+	  -rd output=$@ -rd changed="$(ECO2_FILL_LAYERS)" >> $(ECO2_DIR)/logs/6_fill.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/logs/6_fill.log; exit 1; }
+
+# Masks that differ between release 2.0's and 2.1's filled GDS
+$(ECO2_DIR)/reports/eco2_masks.txt: $(ECO2_DIR)/6_fill.gds $(TOP_DIR)/6_fill.gds scripts/gds_layers.py
+	@echo "masks      $(TOP_DIR)/6_fill.gds against $(ECO2_DIR)/6_fill.gds"
+	@$(PYTHON_EXE) scripts/gds_layers.py --base $(TOP_DIR)/6_fill.gds --new $(ECO2_DIR)/6_fill.gds \
+	  --map $(TOP_PLATFORM)/sg13g2.map --threads $(THREADS) --out $@
+
+# ----------------------------------------------------------------------
+# Views and picture
+# ----------------------------------------------------------------------
+$(ECO2_DIR)/views/pielinen_sre.lef: $(ECO2_DIR)/6_final.odb
+	$(call pnr_step,flow/pielinen_sre/views.tcl,$(ECO2_DIR),$(TOP_VIEW_SDC),views_lef,$(TOP_ENV) VIEW=lef)
+
+$(ECO2_DIR)/views/pielinen_sre_%.lib: $(ECO2_DIR)/6_final.odb $(TOP_VIEW_SDC)
+	$(call pnr_step,flow/pielinen_sre/views.tcl,$(ECO2_DIR),$(TOP_VIEW_SDC),views_$(firstword $(subst _, ,$*)),\
+	  $(TOP_ENV) VIEW=$(firstword $(subst _, ,$*)))
+
+# The picture marks the spare cells that the patch uses.
+$(ECO2_DIR)/6_final.png: $(ECO2_DIR)/6_final.def flow/eco2/picture.tcl $(ECO2_DIR)/route.def
+	@python3 -c 'import json, sys; c = json.load(open(sys.argv[1])); \
+	  print("\n".join(sorted({j[1] for j in c["joins"] if j[1].startswith("spare_")})))' \
+	  $(ECO2_DIR)/changes.json > $(ECO2_DIR)/reports/eco2_spares.txt
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1000 \
+	  PICTURE_LEFS="$(wordlist 3,4,$(TOP_LEFS))" PICTURE_CELLS=$(ECO2_DIR)/reports/eco2_spares.txt \
+	  openroad -no_init -exit flow/eco2/picture.tcl > $(ECO2_DIR)/logs/6_picture.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/logs/6_picture.log; exit 1; }
+	@convert $@ -colors 64 PNG8:$@
+
+clean-eco2:
+	rm -rf $(ECO2_DIR)
