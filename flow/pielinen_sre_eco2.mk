@@ -7,7 +7,7 @@ ECO2_SRC      := $(ECO2_DIR)/src
 ECO2_JSON     := designs/pielinen_sre_eco2.json
 ECO2_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO2_SCRIPT   := eco/metal.eco
-ECO2_SOURCES  := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*/* tests/cases/*.hex))
+ECO2_SOURCES  := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv) $(shell find tests/cases -type f 2>/dev/null))
 ECO2_CASES    ?= abort
 ECO2_RTL      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                    $(ECO2_JSON) 2>/dev/null)
@@ -142,7 +142,7 @@ $(ECO2_DIR)/6_fill.gds: $(ECO2_DIR)/6_fill.inputs
 $(ECO2_DIR)/reports/eco2_masks.txt: $(ECO2_DIR)/6_fill.gds $(TOP_DIR)/6_fill.gds scripts/gds_layers.py
 	@echo "masks      $(TOP_DIR)/6_fill.gds against $(ECO2_DIR)/6_fill.gds"
 	@$(PYTHON_EXE) scripts/gds_layers.py --base $(TOP_DIR)/6_fill.gds --new $(ECO2_DIR)/6_fill.gds \
-	  --map $(TOP_PLATFORM)/sg13g2.map --threads $(THREADS) --out $@
+	  --names $(TOP_PLATFORM)/sg13g2.lyp --out $@
 
 # ----------------------------------------------------------------------
 # Views and picture

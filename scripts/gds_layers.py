@@ -7,10 +7,11 @@
 Every cell of both files is compared shape by shape on each layer and
 datatype, and the top cells' instances by cell and placement. A changed
 instance counts on every layer of the cell that it places. The layer
-names are those of the platform's GDS map.
+names are those of the kit's layer properties.
 """
 
 import argparse
+import re
 import sys
 from collections import Counter, defaultdict
 
@@ -18,11 +19,14 @@ import pya
 
 
 def layer_names(path):
-    names = defaultdict(set)
-    for line in open(path):
-        fields = line.split()
-        if len(fields) == 4 and not line.startswith("#") and fields[2].isdigit():
-            names[int(fields[2])].add(fields[0])
+    """Layer names by GDS layer and datatype, from a KLayout layer properties file."""
+    text = open(path).read()
+    names = {}
+    for block in re.findall(r"<properties>(.*?)</properties>", text, re.S):
+        name = re.search(r"<name>([^<]*)</name>", block)
+        source = re.search(r"<source>(\d+)/(\d+)", block)
+        if name and source:
+            names[(int(source.group(1)), int(source.group(2)))] = name.group(1)
     return names
 
 
@@ -46,8 +50,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True)
     parser.add_argument("--new", required=True)
-    parser.add_argument("--map", required=True)
-    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--names", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -92,17 +95,17 @@ def main():
         for key in cell_layers(layout, cell):
             changed[key] += count
 
-    names = layer_names(arguments.map)
+    names = layer_names(arguments.names)
     with open(arguments.out, "w") as out:
         out.write(f"# {arguments.base} against {arguments.new}\n")
-        out.write(f"{'layer':<12} {'gds':>8} {'status':<8} {'shapes':>8}\n")
+        out.write(f"{'layer':<20} {'gds':>8} {'status':<8} {'shapes':>8}\n")
         for key in sorted(keys):
-            name = "/".join(sorted(names.get(key[0], {"?"})))
+            name = names.get(key, f"{key[0]}/{key[1]}")
             count = changed.get(key, 0)
-            out.write(f"{name:<12} {key[0]:>4}/{key[1]:<3} {'changed' if count else 'equal':<8} {count:>8}\n")
+            out.write(f"{name:<20} {key[0]:>4}/{key[1]:<3} {'changed' if count else 'equal':<8} {count:>8}\n")
         for note in notes:
             out.write(f"# {note}\n")
-    masks = sorted({"/".join(sorted(names.get(key[0], {'?'}))) for key, count in changed.items() if count})
+    masks = sorted({names.get(key, f"{key[0]}/{key[1]}").split(".")[0] for key, count in changed.items() if count})
     print(f"gds_layers: changed masks: {', '.join(masks) if masks else 'none'}")
 
 

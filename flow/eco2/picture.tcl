@@ -28,7 +28,7 @@ save_image -area [list $x0 $y0 $x1 $y1] -width $width \
   $::env(PICTURE_FILE)
 puts "picture: [mark_spare_groups $::env(PICTURE_FILE) [list $x0 $y0 $x1 $y1]] spare groups marked"
 
-# The spare cells that the patch uses are drawn over it as red dots. The
+# The spare cells that the patch uses are drawn over it as white rings. The
 # viewer has no highlight without its window, so they are drawn on the
 # image at the die's scale.
 set channel [open $::env(PICTURE_CELLS)]
@@ -41,11 +41,11 @@ foreach name [split [string trim [read $channel]] "\n"] {
   set box [$inst getBBox]
   set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $scale - $x0) * $width / ($x1 - $x0)}]
   set y [expr {$height - (([$box yMin] + [$box yMax]) / 2.0 / $scale - $y0) * $height / ($y1 - $y0)}]
-  lappend marks "circle [format %.1f $x],[format %.1f $y] [format %.1f [expr {$x + 2.5}]],[format %.1f $y]"
+  lappend marks "circle [format %.1f $x],[format %.1f $y] [format %.1f [expr {$x + 6}]],[format %.1f $y]"
 }
 close $channel
 if {[llength $marks] == 0} {
   error "picture: $::env(PICTURE_CELLS) names no cell"
 }
-exec convert $::env(PICTURE_FILE) -fill red -stroke red -draw [join $marks " "] $::env(PICTURE_FILE)
+exec convert $::env(PICTURE_FILE) -fill none -stroke white -strokewidth 2 -draw [join $marks " "] $::env(PICTURE_FILE)
 puts "picture: [llength $marks] used spare cells marked"
