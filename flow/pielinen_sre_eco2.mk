@@ -22,7 +22,7 @@ ECO2_ENV      := $(TOP_ENV) ECO_REPORTS_DIR=$(abspath $(ECO2_DIR))/reports
 ## eco2-stage                the metal-only stage: patched DEF, database and netlist
 .PHONY: eco2 eco2-src eco2-synth eco2-stage eco2-gds eco2-fill eco2-views eco2-masks eco2-picture clean-eco2
 
-eco2:         $(ECO2_DIR)/6_fill.gds eco2-views eco2-masks
+eco2:         $(ECO2_DIR)/1_synth.v $(ECO2_DIR)/6_fill.gds eco2-views eco2-masks eco2-picture
 eco2-src:     $(ECO2_SRC)/.applied
 eco2-synth:   $(ECO2_DIR)/1_synth.v
 eco2-stage:   $(ECO2_DIR)/6_final.def
@@ -89,7 +89,7 @@ $(ECO2_DIR)/routed.def: $(ECO2_DIR)/routed.inputs
 
 $(ECO2_DIR)/6_eco.def: $(ECO2_DIR)/routed.def
 	@python3 scripts/eco_def.py splice --changes $(ECO2_DIR)/changes.json --routed $< --lef $(ECO2_CELL_LEF) \
-	  --out $@ | tee $(ECO2_DIR)/reports/eco2_splice.txt
+	  --out $@ --nets $(ECO2_DIR)/reports/eco2_nets.txt | tee $(ECO2_DIR)/reports/eco2_splice.txt
 
 $(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/6_eco.def
 	$(call pnr_step,flow/eco2/load.tcl,$(ECO2_DIR),$(TOP_SDC),eco2_load,$(ECO2_ENV) ECO_DEF=$(abspath $<))

@@ -256,6 +256,14 @@ def tap_point(item, components, inst):
     return [best[1], best[2][0], best[2][1]]
 
 
+def held_element(element):
+    """Whether an element has metal or a cut from Via3 up."""
+    kind, layer, points, number = element_geometry(element)
+    if kind == "via":
+        return number >= 3
+    return layer not in ("Metal1", "Metal2", "Metal3")
+
+
 def pin_boxes(components, cells, inst, pin):
     """A pin's rectangles in DEF units, after the instance's placement."""
     master, x, y, orient = components[inst]
@@ -515,6 +523,21 @@ def splice(arguments):
         for element in dead_ends(item.elements, pins_here):
             item.elements.remove(element)
             trimmed += 1
+    # Every touched net keeps its wires and vias from Via3 up as they were.
+    rows = []
+    for name, item in sorted(nets.items()):
+        held_before = sorted(e for e in Net(chunks[name]).elements if held_element(e)) if name in chunks else []
+        held_after = sorted(e for e in item.elements if held_element(e))
+        if held_before != held_after:
+            sys.exit(f"eco_def: {name} would change its wiring on a held layer")
+        role = "new" if name not in chunks else ", ".join(sorted(
+            {"cut" for cut in changes["cuts"] if cut[0] == name}
+            | {"joined" for join in changes["joins"] if join[0] == name}))
+        rows.append(f"{name:<28} {role:<12} {len(held_before):>6}")
+    if arguments.nets:
+        with open(arguments.nets, "w") as out:
+            out.write(f"{'net':<28} {'change':<12} {'held':>6}\n")
+            out.write("\n".join(rows) + "\n")
     write_def(arguments.out, head, order, chunks, nets, tail)
     print(f"eco_def: {trimmed} dead ends trimmed, {len(nets)} nets patched, {len(order) + len(changes['new'])} nets in {arguments.out}")
 
@@ -534,6 +557,7 @@ def main():
     second.add_argument("--routed", required=True)
     second.add_argument("--lef", nargs="+", required=True)
     second.add_argument("--out", required=True)
+    second.add_argument("--nets", help="table of the touched nets and their held shapes")
     arguments = parser.parse_args()
     prepare(arguments) if arguments.command == "prepare" else splice(arguments)
 
