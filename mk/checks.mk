@@ -475,6 +475,21 @@ checks-bad-cases: $(CHECK_CELLS)
 	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_negative),slow/setup/estimate)
 	$(call expect_fail,fill_margin_unmatched,$(call fill_margin_command,replay_engine,tests/cases/fill_margin/reports,\
 	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_unmatched),fast/hold/matched)
+	@mkdir -p $(CASE_DIR)/base_changed
+	@awk '!/^#/ && !done {sub(/^./, ($$0 ~ /^0/) ? "1" : "0"); done = 1} {print}' $(CHECK_BASE_RECORD) \
+	  > $(CASE_DIR)/base_changed/release.sha256
+	$(call expect_fail,base_changed,$(CASE_MAKE) checks-base-release \
+	  CHECK_BASE_RECORD=$(CASE_DIR)/base_changed/release.sha256,differs)
+	$(call expect_fail,eco2_join_used,$(CHECK_PYTHON) scripts/eco_def.py prepare --start $(TOP_DIR)/6_final.def \
+	  --lef $(ECO2_CELL_LEF) --patch tests/cases/eco2/join_used.eco --route-def $(CASE_DIR)/eco2_join_used/route.def \
+	  --changes $(CASE_DIR)/eco2_join_used/changes.json --route-nets $(CASE_DIR)/eco2_join_used/route_nets.txt,\
+	  not on a spare tie net)
+	@mkdir -p $(CASE_DIR)/eco2_held_route
+	@awk '/^    - eco2_/ {in_net = 1} in_net && /NEW Metal3/ && !done {sub(/NEW Metal3/, "NEW Metal4"); done = 1} \
+	  {print}' $(ECO2_DIR)/routed.def > $(CASE_DIR)/eco2_held_route/routed.def
+	$(call expect_fail,eco2_held_route,$(CHECK_PYTHON) scripts/eco_def.py splice --changes $(ECO2_DIR)/changes.json \
+	  --routed $(CASE_DIR)/eco2_held_route/routed.def --lef $(ECO2_CELL_LEF) \
+	  --out $(CASE_DIR)/eco2_held_route/6_eco.def,held layer)
 	@echo "bad cases: every check failed where it must"
 
 # ----------------------------------------------------------------------

@@ -66,7 +66,7 @@ def split_def(text):
     start = re.search(r"^NETS (\d+) ;\n", text, re.M)
     end = re.search(r"^END NETS\n", text, re.M)
     if not start or not end:
-        sys.exit("eco_def: no NETS section")
+        sys.exit("FAIL  eco_def: no NETS section")
     body = text[start.end():end.start()]
     nets = {}
     order = []
@@ -252,7 +252,7 @@ def tap_point(item, components, inst):
             if best is None or distance < best[0]:
                 best = (distance, layer_name, point)
     if best is None:
-        sys.exit(f"eco_def: {item.name} has no Metal2 or Metal3 metal to tap")
+        sys.exit(f"FAIL  eco_def: {item.name} has no Metal2 or Metal3 metal to tap")
     return [best[1], best[2][0], best[2][1]]
 
 
@@ -281,7 +281,7 @@ def pin_boxes(components, cells, inst, pin):
         elif orient == "FS":
             box = (x + x1, y + height - y2, x + x2, y + height - y1)
         else:
-            sys.exit(f"eco_def: orientation {orient} of {inst} is not read")
+            sys.exit(f"FAIL  eco_def: orientation {orient} of {inst} is not read")
         boxes.append((layer, box))
     return boxes
 
@@ -309,14 +309,14 @@ def read_patch(path, components):
         elif words[0] == "drive" and len(words) == 6 and words[4] == "replaces":
             edits.append(("drive", cell_name(words[1], groups, components, where), words[2], words[3], words[5], where))
         else:
-            sys.exit(f"eco_def: {where}: cannot read '{line.strip()}'")
+            sys.exit(f"FAIL  eco_def: {where}: cannot read '{line.strip()}'")
     return groups, edits
 
 
 def nearest_group(components, anchor, where):
     """The spare group (spare_ROW_COLUMN_KIND) whose cells lie nearest to a cell."""
     if anchor not in components:
-        sys.exit(f"eco_def: {where}: no cell {anchor}")
+        sys.exit(f"FAIL  eco_def: {where}: no cell {anchor}")
     _, ax, ay, _ = components[anchor]
     centres = {}
     for name, (_, x, y, _) in components.items():
@@ -324,7 +324,7 @@ def nearest_group(components, anchor, where):
         if match:
             centres.setdefault(match.group(1), []).append((x, y))
     if not centres:
-        sys.exit(f"eco_def: {where}: the DEF has no spare cells")
+        sys.exit(f"FAIL  eco_def: {where}: the DEF has no spare cells")
     distance = {group: min(abs(x - ax) + abs(y - ay) for x, y in points) for group, points in centres.items()}
     return min(distance, key=distance.get)
 
@@ -333,10 +333,10 @@ def cell_name(reference, groups, components, where):
     if "." in reference:
         group, kind = reference.split(".", 1)
         if group not in groups:
-            sys.exit(f"eco_def: {where}: no group {group}")
+            sys.exit(f"FAIL  eco_def: {where}: no group {group}")
         reference = f"{groups[group]}_{kind}"
     if reference not in components:
-        sys.exit(f"eco_def: {where}: no cell {reference}")
+        sys.exit(f"FAIL  eco_def: {where}: no cell {reference}")
     return reference
 
 
@@ -367,14 +367,14 @@ def prepare(arguments):
         if kind == "drive":
             old = pin_net.get((old_driver, pin))
             if old != target:
-                sys.exit(f"eco_def: {where}: {old_driver} {pin} does not drive {target}")
+                sys.exit(f"FAIL  eco_def: {where}: {old_driver} {pin} does not drive {target}")
             cuts.append((target, old_driver, pin))
             driver_cuts.add((target, old_driver, pin))
         current = pin_net.get((inst, pin))
         if kind == "move" and current is None:
-            sys.exit(f"eco_def: {where}: {inst} {pin} is on no net")
+            sys.exit(f"FAIL  eco_def: {where}: {inst} {pin} is on no net")
         if kind == "join" and current is not None and not re.match(r"^spare_\d+_\d+_tie\w+_net$", current):
-            sys.exit(f"eco_def: {where}: {inst} {pin} is on {current}, not on a spare tie net")
+            sys.exit(f"FAIL  eco_def: {where}: {inst} {pin} is on {current}, not on a spare tie net")
         if current is not None:
             cuts.append((current, inst, pin))
         joins.append((target, inst, pin))
@@ -384,7 +384,7 @@ def prepare(arguments):
     for name, inst, pin in cuts:
         item = net(name)
         if (inst, pin) not in item.pins:
-            sys.exit(f"eco_def: {inst} {pin} is not on {name}")
+            sys.exit(f"FAIL  eco_def: {inst} {pin} is not on {name}")
         item.pins.remove((inst, pin))
         boxes = pin_boxes(components, cells, inst, pin)
         kept = []
@@ -398,11 +398,11 @@ def prepare(arguments):
             else:
                 kept.append(element)
         if not hits and item.elements:
-            sys.exit(f"eco_def: no stub of {inst} {pin} found on {name}")
+            sys.exit(f"FAIL  eco_def: no stub of {inst} {pin} found on {name}")
         for element in hits:
             layer, points, via = element_shapes(element)
             if via and not re.match(r"Via1_", via):
-                sys.exit(f"eco_def: the stub of {inst} {pin} on {name} is {element}, not Metal1 or Via1")
+                sys.exit(f"FAIL  eco_def: the stub of {inst} {pin} on {name} is {element}, not Metal1 or Via1")
         item.elements = kept
         removed += [{"net": name, "inst": inst, "pin": pin, "element": element} for element in hits]
 
@@ -499,14 +499,14 @@ def splice(arguments):
     nets = {name: Net(text) for name, text in changes["nets"].items()}
     for name in changes["route"]:
         if name not in routed_chunks:
-            sys.exit(f"eco_def: the router's DEF has no net {name}")
+            sys.exit(f"FAIL  eco_def: the router's DEF has no net {name}")
         wiring = Net(routed_chunks[name]).elements
         if not wiring:
-            sys.exit(f"eco_def: the router left {name} unrouted")
+            sys.exit(f"FAIL  eco_def: the router left {name} unrouted")
         for element in wiring:
             layer, points, via = element_shapes(element)
             if layer not in ("Metal1", "Metal2", "Metal3") or (via and not re.match(r"Via[12]_", via)):
-                sys.exit(f"eco_def: {name} is routed on a held layer: {element}")
+                sys.exit(f"FAIL  eco_def: {name} is routed on a held layer: {element}")
         target = changes["branches"][name]["net"] if name in changes["branches"] else name
         nets[target].elements += wiring
     # The trunk of a replaced driver and a tapped wire can now end in
@@ -529,7 +529,7 @@ def splice(arguments):
         held_before = sorted(e for e in Net(chunks[name]).elements if held_element(e)) if name in chunks else []
         held_after = sorted(e for e in item.elements if held_element(e))
         if held_before != held_after:
-            sys.exit(f"eco_def: {name} would change its wiring on a held layer")
+            sys.exit(f"FAIL  eco_def: {name} would change its wiring on a held layer")
         role = "new" if name not in chunks else ", ".join(sorted(
             {"cut" for cut in changes["cuts"] if cut[0] == name}
             | {"joined" for join in changes["joins"] if join[0] == name}))
