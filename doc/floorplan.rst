@@ -560,3 +560,23 @@ levels check follows the partition's verdict, and the record holds 22,795
 synthesized cells and 4.92 m of wire, where this layout has 23,251 cells
 and 4.82 m. The spare cells are created after synthesis and are not
 counted in the first figure.
+
+13.4 Spares used by release 2.1
+-------------------------------
+
+ECO 2 (release 2.1) takes its cells from the two top groups nearest the
+status queue logic in the south band, ``spare_0_6`` and ``spare_0_7``,
+in their places and sizes. The cells that it uses and those left are
+listed below. Every other group of both levels is whole.
+
+=============  ==========================================  =======================
+Group          Used                                        Left
+=============  ==========================================  =======================
+``spare_0_6``  inv0, inv1, nand, nor, mux, aoi, buf        flop
+``spare_0_7``  inv0, inv1, nand, nor, mux, aoi             buf, flop
+=============  ==========================================  =======================
+
+The top keeps 27 whole groups and three single cells, the partition
+its 30 groups. A later change by the command decoder would reach
+``spare_0_5`` (x about 1,832 um) or ``spare_0_8`` (x about 2,842 um) in
+the south band next.
