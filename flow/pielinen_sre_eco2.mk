@@ -165,5 +165,30 @@ $(ECO2_DIR)/6_final.png: $(ECO2_DIR)/6_final.def flow/eco2/picture.tcl $(ECO2_DI
 	  || { tail -20 $(ECO2_DIR)/logs/6_picture.log; exit 1; }
 	@convert $@ -colors 64 PNG8:$@
 
+# ----------------------------------------------------------------------
+# Changed paths
+# ----------------------------------------------------------------------
+# Slack through the points that the change touches, from the sign-off
+# runs of the base top and of the ECO level, at both corners.
+## eco2-paths                slack of the changed paths, base top against ECO level (sign-off parasitics)
+ECO2_PATHS_BASE ?= build/signoff/pielinen_sre
+ECO2_PATHS_ECO  ?= build/signoff/pielinen_sre_eco2
+ECO2_PATHS_DIR  := $(ECO2_DIR)/paths
+
+.PHONY: eco2-paths
+eco2-paths:
+	$(call pnr_step,scripts/eco_paths.tcl,$(ECO2_PATHS_DIR),$(TOP_SDC),paths_base_slow,$(TOP_ENV) PATHS_CORNER=slow \
+	  PATHS_SIGNOFF=$(abspath $(ECO2_PATHS_BASE)) PATHS_OUT=$(abspath $(ECO2_PATHS_DIR))/base_slow.tsv)
+	$(call pnr_step,scripts/eco_paths.tcl,$(ECO2_PATHS_DIR),$(TOP_SDC),paths_base_fast,$(TOP_ENV) PATHS_CORNER=fast \
+	  PATHS_SIGNOFF=$(abspath $(ECO2_PATHS_BASE)) PATHS_OUT=$(abspath $(ECO2_PATHS_DIR))/base_fast.tsv)
+	$(call pnr_step,scripts/eco_paths.tcl,$(ECO2_PATHS_DIR),$(TOP_SDC),paths_eco_slow,$(TOP_ENV) PATHS_CORNER=slow \
+	  PATHS_SIGNOFF=$(abspath $(ECO2_PATHS_ECO)) PATHS_OUT=$(abspath $(ECO2_PATHS_DIR))/eco_slow.tsv)
+	$(call pnr_step,scripts/eco_paths.tcl,$(ECO2_PATHS_DIR),$(TOP_SDC),paths_eco_fast,$(TOP_ENV) PATHS_CORNER=fast \
+	  PATHS_SIGNOFF=$(abspath $(ECO2_PATHS_ECO)) PATHS_OUT=$(abspath $(ECO2_PATHS_DIR))/eco_fast.tsv)
+	@paste $(ECO2_PATHS_DIR)/base_slow.tsv $(ECO2_PATHS_DIR)/eco_slow.tsv $(ECO2_PATHS_DIR)/base_fast.tsv \
+	  $(ECO2_PATHS_DIR)/eco_fast.tsv | awk -F'\t' 'NR == 1 {printf "%-22s %10s %10s %10s %10s\n", "point", \
+	  "setup base", "setup ECO", "hold base", "hold ECO"; next} {printf "%-22s %10s %10s %10s %10s\n", $$1, $$3, $$6, \
+	  $$9, $$12}' | tee $(ECO2_PATHS_DIR)/eco2_paths.txt
+
 clean-eco2:
 	rm -rf $(ECO2_DIR)
