@@ -474,3 +474,94 @@ listed below with the test or run that covers it.
      - None needed: a project list with such rows and an own key passes
        the lock.
      - sign-off's lock check
+
+6. Release 2.1 review
+=====================
+
+The release 2.1 plan (ABORT refused in the abort state, as a metal-only
+ECO from the release 2.0 top's spare cells) was reviewed twice. The
+findings R21-1 to R21-7 came from the review of the change request
+before it was filed. One fresh reviewer then read the requirements,
+the request, the interface, implementation and floorplan datasheets
+and the ECO 2 plan with its frozen table and stage steps, worked
+concrete cases through them, and reported the findings E2-1 onward.
+Each is listed below with the test or run that covers it.
+
+.. list-table:: Findings of the release 2.1 reviews
+   :header-rows: 1
+   :widths: 6 34 8 29 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21-1
+     - With the ``ABORT_DONE`` handshake in cycle n, the result link
+       registers it, so the scheduler leaves the abort state at the end
+       of n+1. An ``ABORT`` decoded in n+1 is refused, where a plan
+       that ended the state at n would start a new abort, and spare
+       cells cannot change the state machine.
+     - serious
+     - The interface datasheet states n and n+1 refused (``ARM`` and
+       ``START`` too) and n+2 a new abort, for the base design as well
+       (sections 3.2 and 3.3).
+     - ECO testbench cases in n, n+1 and n+2
+   * - R21-2
+     - The nets that the patch taps run about 1.2 mm through the south
+       band; tearing up their wiring and routing it again loses their
+       shapes from Via3 up, and the frozen layers check fails.
+     - serious
+     - A tapped net keeps its wiring and gains a branch on Metal2 or
+       Metal3; a load is cut at its Via1 stub. Five touched nets have
+       shapes from Via3 up in T23 (31, 7, 3, 3 and 103); the splice
+       refuses any change to them. Cut tie nets count in the nets
+       rerouted.
+     - sign-off's frozen check with the held layers; the per-layer
+       GDS comparison (``eco2_masks.txt``); the splice's own refusal
+       (bad case ``eco2_held_route``)
+   * - R21-3
+     - OR-ing the refusal into the ``READ`` answer push adds a stage
+       on the path into the queue's gate enables, count, write pointer
+       and ``cmd_ready`` copy, with no fallback in metal and unsized
+       spares up to about 170 um off the path.
+     - serious
+     - The refusal enters on the event side of the queue, through the
+       abort done request, which arrives early; T23's slack was taken
+       at every entry point first (ECO 2 plan, section 3).
+     - sign-off's slack and clock-gating checks on the ECO level; the
+       changed paths' slack before and after (``make eco2-paths``)
+   * - R21-4
+     - The base abort run sends a second ``ABORT`` while ``ABORT_DONE``
+       waits and expects no word; on the patched design it gets
+       ``CMD_REFUSED`` reason 7.
+     - minor
+     - The testbench patch carries that case regenerated from the
+       patched model.
+     - the patched bench
+   * - R21-5
+     - An ``ABORT`` accepted in the cycle in which the core reset is
+       first sampled is dropped, and words in the queue are cleared by
+       the reset, so one word for every ``ABORT`` fails across a reset.
+     - minor
+     - The rule holds for every ``ABORT`` answered before a core reset
+       (interface datasheet, section 3.3).
+     - the reset cases of the patched bench
+   * - R21-6
+     - Every output comes from an ungated ``core_clk`` flop, and the
+       lane data change at a fixed 3.0 ns, before the falling edge, so
+       an output monitor cannot catch a clock mutant with an inverted
+       clock.
+     - minor
+     - The lane data change moves within the 2.0 to 6.5 ns budget,
+       sometimes after the falling edge; gated registers are checked
+       inside the bench or each instance is argued uncatchable.
+     - the rerun mutant draws (record "Mutant draws of release 2.1")
+   * - R21-7
+     - The gate enable proof reads the placed netlist, and the ECO
+       level has no placement stage; T23's placed netlist lacks the
+       patch.
+     - minor
+     - The proof reads the netlist that the metal-only stage writes,
+       against the ungated RTL with the RTL patch applied.
+     - ``make checks-pielinen_sre_eco2`` (gate enables)
