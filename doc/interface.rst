@@ -173,7 +173,8 @@ handshake.
 ==============================================  ==============================================================
 Second ``ABORT`` decoded                        Outcome in release 2.1
 ==============================================  ==============================================================
-in the cycle after the first is decoded         refused (7); the refusal comes before that abort's events
+in the cycle after the first is decoded         refused (7); the refusal comes before those events of that
+                                                abort that have not entered the queue yet
 while ``ABORT_DONE`` waits in the queue         refused (7); ``ABORT_DONE`` leaves first, then the refusal
 under ``res_ready`` low
 in cycle n or n+1                               refused (7), after ``ABORT_DONE``
@@ -186,6 +187,9 @@ during the abort of a capture, before           refused (7); order ``CMD_REFUSED
 ``CAPTURE_END`` (``ABORTED``) enters the queue  (``ABORTED``), ``ABORT_DONE``
 during the abort of a capture, after            refused (7); order ``CAPTURE_END``, ``CMD_REFUSED``,
 ``CAPTURE_END`` entered                         ``ABORT_DONE``
+after a first ``ABORT`` decoded in the cycle    refused (7); ``CAPTURE_END`` (``ABORTED``) entered with the
+in which the capture's ``CAPTURE_END`` enters   first ``ABORT``, so the order is ``CAPTURE_END``,
+(capture end phase)                             ``CMD_REFUSED``, ``ABORT_DONE``
 during the abort of a pass, with                refused (7); order ``PASS_DONE``, ``CMD_REFUSED``,
 ``PASS_DONE`` queued and engines draining       ``ABORT_DONE``; result words of the engines keep flowing
 during the abort of an idle block, before the   refused (7); the refusal comes before ``ABORT_DONE``
@@ -197,10 +201,12 @@ in the first cycle after a lane reset ends      refused (7) if the abort is stil
 ==============================================  ==============================================================
 
 In short, the refusal is placed by its decode cycle alone. It follows
-every word that entered the queue before that cycle, ``ABORT_DONE``
-included, and precedes every event that enters later, also the
-``CAPTURE_END`` and ``ABORT_DONE`` of the abort that it was refused by.
-The firmware can therefore receive a refusal with reason 7 before the
+every word that entered the queue in an earlier cycle, ``ABORT_DONE``
+included, and precedes every event that enters in a later one. When a capture has ended and its ``CAPTURE_END`` enters the queue in
+the decode cycle of the first ``ABORT``, that word is marked
+``ABORTED`` and comes before every refusal. Otherwise the
+``CAPTURE_END`` and ``ABORT_DONE`` of the abort can follow a refusal, so
+the firmware can receive a refusal with reason 7 before the
 ``ABORT_DONE`` that it waits for.
 
 The one-word rule holds for every ``ABORT`` answered before a core
