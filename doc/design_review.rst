@@ -484,7 +484,8 @@ findings R21-1 to R21-7 came from the review of the change request
 before it was filed. One fresh reviewer then read the requirements,
 the request, the interface, implementation and floorplan datasheets
 and the ECO 2 plan with its frozen table and stage steps, worked
-concrete cases through them, and reported the findings E2-1 onward.
+concrete cases through them, and reported the four findings E2-1 to
+E2-4.
 Each is listed below with the test or run that covers it.
 
 .. list-table:: Findings of the release 2.1 reviews
@@ -565,3 +566,45 @@ Each is listed below with the test or run that covers it.
      - The proof reads the netlist that the metal-only stage writes,
        against the ungated RTL with the RTL patch applied.
      - ``make checks-pielinen_sre_eco2`` (gate enables)
+   * - E2-1
+     - A capture in its end phase: ``CAPTURE_END`` is granted in the
+       cycle in which the first ``ABORT`` is decoded and enters marked
+       ``ABORTED``; a second ``ABORT`` in the next cycle is refused
+       after it. The interface datasheet said the refusal comes before
+       that abort's events.
+     - serious
+     - Section 3.3 of the interface datasheet places the refusal by its
+       decode cycle alone and lists the capture end phase as a case of
+       its own (order ``CAPTURE_END``, ``CMD_REFUSED``, ``ABORT_DONE``).
+     - ECO testbench case with the first ``ABORT`` in the capture's end
+       phase
+   * - E2-2
+     - The plan gave ``_16921_`` A +1.554 ns where its worst path has
+       +1.415 ns, took R's arrival from the rising edge of ``_01606_``
+       (4.88 ns) though R rises when it falls (5.30 ns), and called the
+       abort done request early, though it is the latest input of
+       ``_16921_`` (6.09 ns).
+     - minor
+     - The ECO 2 plan's section 3 is corrected and gives the slack
+       after the stage from sign-off's parasitics beside T23's.
+     - ``make eco2-paths`` on the sign-off runs of the base top and the
+       ECO level
+   * - E2-3
+     - The west group is full, so bit 18's mux stands in the east group,
+       about 350 um from its input and from its load, against the
+       request's about 170 um, with about 700 um of new wire.
+     - minor
+     - Kept and stated as an exception with its routed lengths
+       (352 um each) and slack (+1.944 ns at bit 18); moving the OR to
+       the queue end would need four load cuts and about 400 um.
+     - the ECO 2 plan's section 3.4; sign-off's slack on the ECO level
+   * - E2-4
+     - The random comparison of the patched netlist never raised the
+       abort done request (all inputs of ``_16751_`` high), so a patch
+       without the east nand on ``_17364_`` B would have passed it.
+     - minor
+     - The plan says what the comparison covers; the proofs cover the
+       grant, and the run record keeps the equivalence verdict.
+     - sign-off's ``equiv`` and ``rtl`` on the ECO level; ECO testbench
+       case with the second ``ABORT`` in the cycle in which the abort
+       done request rises

@@ -42,9 +42,10 @@ In T23's netlist the answer push (``answer_push``) is a single node
 answer's push into the queue's gate enables, count, write pointer and
 ``cmd_ready`` copy, which the power plan (implementation plan,
 section 8) does not allow, and dropping the gate is no fallback in
-metal. The event side is reached from ``abort_done_request``
-(``_01389_``), whose flops are early, so the refusal (R) joins the push
-there. The grants of ``CAPTURE_END`` (``_03421_``) and ``ABORT_DONE``
+metal. The event side is reached at the input of ``_16921_`` that takes
+``abort_done_request`` (``_01389_``), which the ``READ`` answer's path
+does not use, so the refusal (R) joins the push there without a stage
+on that path. The grants of ``CAPTURE_END`` (``_03421_``) and ``ABORT_DONE``
 (``_17364_``) are held off by R, and the word logic sees R as an
 answer (``_18859_``, ``_18873_``, ``_18883_``). Three word bits need R
 directly: bit 17 and bit 18 (reason 7 in place of the default reason 1
@@ -102,9 +103,12 @@ from the patched RTL by simulation of both on the same random values
 at every register and input, with the refusal's conditions made likely
 (8,192 and 16,384 patterns, three seeds): every register input, gate
 enable and output agreed but the four ``scan_out`` bits that layout
-stitches. Equivalence then proved the patched netlist equal to the
-patched RTL. Sign-off's ``equiv`` and ``rtl`` checks repeat both
-proofs on the netlist that the metal stage writes.
+stitches. The abort done request needs all inputs of ``_16751_`` high,
+so those patterns held off its grant too rarely to show it; the proofs
+cover it. Equivalence proved the patched netlist equal to the patched
+RTL, and sign-off's ``equiv`` (against the resynthesized netlist) and
+``rtl`` checks passed on the netlist that the metal stage writes (run
+E2a).
 
 3. Timing
 =========
@@ -112,25 +116,27 @@ proofs on the netlist that the metal stage writes.
 3.1 Budget
 ----------
 
-The refusal enters the push through ``_16921_`` A, off the ``READ``
-answer's path. The enable of each queue entry gate has the power
-plan's budget of 7.0 to 7.4 ns at the gate pin. The other changed
-paths end at the queue word's D pins, the scheduler's state and
-``capture_end_request``, and ``abort_waiting``, with a full cycle.
+The refusal enters the push through ``_16921_`` A, whose other input
+carries the ``READ`` answer's path. That input keeps its stages. The
+enable of each queue entry gate has the power plan's budget of 7.0 to
+7.4 ns at the gate pin, which sign-off times as a clock-gating check.
+The other changed paths end at the queue word's D pins, the
+scheduler's state and ``capture_end_request``, and ``abort_waiting``,
+with a full cycle.
 
-3.2 Slack at the entry points in T23
-------------------------------------
+3.2 Estimate before the stage
+-----------------------------
 
-The slack below is T23's at the patch's entry points and ends, from
-sign-off's parasitics of the release 2.0 run (func mode).
+The slack below is T23's from sign-off's parasitics of the release 2.0
+run (func mode), at the worst path through each point.
 
 ==========================  ============  ==========  ===========================
 Point                       Setup, slow   Hold, fast  Use
 ==========================  ============  ==========  ===========================
-``_16921_`` A               +1.554 ns     +0.782 ns   push, east nor
-queue entry gate enables    +1.915 ns     +0.509 ns   push into the gates
-``cmd_ready`` D             +1.112 ns     +0.426 ns   push into the count
-``ready_copy`` D            +1.267 ns     +0.376 ns   push into the count
+``_16921_`` A               +1.415 ns     +0.760 ns   push, east nor
+queue entry gate enables    +1.915 ns     +0.508 ns   push into the gates
+``cmd_ready`` D             +1.111 ns     +0.426 ns   push into the count
+``ready_copy`` D            +1.266 ns     +0.364 ns   push into the count
 ``_18859_`` A               +3.449 ns     +0.597 ns   west nand
 ``_18873_`` A1              +3.746 ns     +0.814 ns   west inv1
 ``_18883_`` A2              +3.798 ns     +0.820 ns   west inv1
@@ -141,20 +147,61 @@ queue entry gate enables    +1.915 ns     +0.509 ns   push into the gates
 ``_18871_`` B (bit 18)      +4.849 ns     +0.599 ns   east mux
 ==========================  ============  ==========  ===========================
 
-3.3 Estimate
+The abort done request (``_01389_``) is the latest input of
+``_16921_`` at 6.09 ns at the slow corner, so the east inverter and nor
+add to the push's worst path. R rises when ``_01606_`` falls, at
+5.30 ns, and reaches ``_16921_`` A at about 6.1 ns through the mux,
+the buffer, about 350 um of wire and the nor. The push was therefore
+expected to lose about 0.2 to 0.4 ns of its +1.415 ns at
+``_16921_`` A and at the gate enables. Every word path gains one or two
+unsized cells and at most about 700 um of wire against 2.1 ns or more
+of slack. Hold only gains delay.
+
+3.3 After the stage
+-------------------
+
+The slack below is that of sign-off's parasitics of the ECO level
+against T23's, at the worst path through each point
+(``make eco2-paths``, sign-off run E2a).
+
+======================  ===========  ==========  ==========  ==========
+Point                   Setup, T23   Setup, E2   Hold, T23   Hold, E2
+======================  ===========  ==========  ==========  ==========
+``_16921_`` A           +1.415 ns    +1.223 ns   +0.760 ns   +0.853 ns
+queue gate enables      +1.915 ns    +1.723 ns   +0.508 ns   +0.508 ns
+``cmd_ready`` D         +1.111 ns    +1.111 ns   +0.426 ns   +0.426 ns
+``ready_copy`` D        +1.266 ns    +1.266 ns   +0.364 ns   +0.364 ns
+queue count D           +1.786 ns    +1.786 ns   +0.327 ns   +0.327 ns
+write pointer D         +2.255 ns    +2.063 ns   +0.294 ns   +0.294 ns
+queue word D, all       +0.656 ns    +0.656 ns   +0.327 ns   +0.327 ns
+queue word bit 17       +2.564 ns    +1.483 ns   +0.400 ns   +0.675 ns
+queue word bit 18       +2.092 ns    +1.944 ns   +0.534 ns   +0.534 ns
+queue word bit 24       +2.412 ns    +2.256 ns   +0.578 ns   +0.578 ns
+queue word bit 25       +3.002 ns    +2.485 ns   +0.545 ns   +0.621 ns
+``_18859_`` A           +3.449 ns    +2.902 ns   +0.597 ns   +0.707 ns
+scheduler state D       +2.160 ns    +2.159 ns   +0.251 ns   +0.251 ns
+``capture_end_request``  +2.295 ns    +2.297 ns   +0.467 ns   +0.467 ns
+``abort_waiting`` D     +3.380 ns    +3.335 ns   +0.390 ns   +0.392 ns
+======================  ===========  ==========  ==========  ==========
+
+The push lost 0.19 ns at ``_16921_`` A and at the gate enables, inside
+the estimate, and ``cmd_ready`` keeps its slack, since its worst path
+is elsewhere. Bit 17 lost 1.08 ns: its aoi drives the old driver's
+trunk, about 380 um of Metal3, from the west group.
+
+3.4 Distance
 ------------
 
-On the push, R arrives at ``_16921_`` A at about 5.8 ns at the slow
-corner (``_01606_`` at 4.88 ns, then the mux, the buffer, about 330 um
-of Metal3 and the nor), earlier than ``_01389_`` arrives there today
-(6.09 ns). The request itself passes the east inverter and nor and
-about 80 um of branch, about 0.35 ns more, so the push's slack at
-``cmd_ready`` falls from +1.41 ns to about +1.05 ns, and at the gate
-enables from +1.95 ns to about +1.6 ns. The ``READ`` answer's path
-gains no stage and loads one more pin (the west nand on ``_01555_``,
-about 60 um of branch). Every word path gains one or two unsized cells
-and at most about 700 um of wire (bit 18, whose mux stands east of its
-inputs), against 2.1 ns or more of slack. Hold only gains delay.
+The request puts the spare cells within about 170 um of their logic.
+Every branch and new net is within that but two, both of bit 18: the
+west group was full, so its mux is the east group's, and
+``eco2_busy_class`` (352 um) and the branch of ``_03503_`` (352 um)
+cross the south band between the groups. The refusal's east copy
+(``eco2_refuse_east``, 354 um, driven by the west buffer) crosses it
+once by design. Bit 18 keeps +1.944 ns, and the added load on
+``_03503_`` costs its other path (into ``_18866_``) about 0.5 ns of its
++4.98 ns. The new wires total 2,020 um, on Metal2 (862 um) and Metal3
+(1,158 um).
 
 4. Metal-only stage
 ===================
