@@ -13,7 +13,7 @@ ECO2_RTL      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(
                    $(ECO2_JSON) 2>/dev/null)
 ECO2_START    := $(TOP_DIR)/6_final
 ECO2_STAMP     = $(call content_stamp,$(1),$(TOOL_VERSIONS) $(TOP_KIT) $(2))
-ECO2_CELL_LEF := $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+ECO2_CELL_LEF := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
 ECO2_ENV      := $(TOP_ENV) ECO_REPORTS_DIR=$(abspath $(ECO2_DIR))/reports
 
 ## eco2                      ECO 2 on the release 2.0 top: patched sources, synthesis, metal-only stage, GDS, fill, views
@@ -77,19 +77,35 @@ $(ECO2_DIR)/route.def: $(ECO2_DIR)/route.inputs
 	@echo "eco        $(ECO2_SCRIPT) on $(ECO2_START).def"
 	@python3 scripts/eco_def.py prepare --start $(ECO2_START).def --lef $(ECO2_CELL_LEF) --patch $(ECO2_SCRIPT) \
 	  --route-def $@ --changes $(ECO2_DIR)/changes.json --route-nets $(ECO2_DIR)/route_nets.txt \
-	  | tee $(ECO2_DIR)/reports/eco2_prepare.txt
+	  > $(ECO2_DIR)/reports/eco2_prepare.txt || { cat $(ECO2_DIR)/reports/eco2_prepare.txt; exit 1; }
+	@cat $(ECO2_DIR)/reports/eco2_prepare.txt
 
 $(ECO2_DIR)/routed.inputs: $(ECO2_DIR)/route.def FORCE
 	$(call ECO2_STAMP,$< $(ECO2_DIR)/route_nets.txt flow/eco2/route.tcl)
 
+# One pass a group: the new nets first, then the branches in batches.
+# Each pass holds the routes of the earlier ones.
 $(ECO2_DIR)/routed.def: $(ECO2_DIR)/routed.inputs
-	$(call pnr_step,flow/eco2/route.tcl,$(ECO2_DIR),$(TOP_SDC),eco2_route,$(ECO2_ENV) \
-	  ECO_ROUTE_DEF=$(abspath $(ECO2_DIR)/route.def) ECO_ROUTE_NETS=$(abspath $(ECO2_DIR)/route_nets.txt) \
-	  ECO_ROUTED_DEF=$(abspath $@))
+	@cp $(ECO2_DIR)/route.def $(ECO2_DIR)/routed_state.def
+	@for group in $$(awk '{print $$1}' $(ECO2_DIR)/route_nets.txt | sort -nu); do \
+	  $(MAKE) --no-print-directory eco2-route-pass ECO2_PASS=$$group || exit 1; \
+	  python3 scripts/eco_def.py absorb --changes $(ECO2_DIR)/changes.json --state $(ECO2_DIR)/routed_state.def \
+	    --routed $(ECO2_DIR)/routed_$$group.def --out $(ECO2_DIR)/routed_state.def \
+	    --nets $$(awk -v g=$$group '$$1 == g {print $$2}' $(ECO2_DIR)/route_nets.txt) || exit 1; \
+	done
+	@mv $(ECO2_DIR)/routed_state.def $@
+
+.PHONY: eco2-route-pass
+eco2-route-pass:
+	$(call pnr_step,flow/eco2/route.tcl,$(ECO2_DIR),$(TOP_SDC),eco2_route_$(ECO2_PASS),$(ECO2_ENV) \
+	  ECO_ROUTE_DEF=$(abspath $(ECO2_DIR)/routed_state.def) ECO_ROUTE_NETS=$(abspath $(ECO2_DIR)/route_nets.txt) \
+	  ECO_ROUTE_GROUP=$(ECO2_PASS) ECO_ROUTED_DEF=$(abspath $(ECO2_DIR)/routed_$(ECO2_PASS).def))
 
 $(ECO2_DIR)/6_eco.def: $(ECO2_DIR)/routed.def
 	@python3 scripts/eco_def.py splice --changes $(ECO2_DIR)/changes.json --routed $< --lef $(ECO2_CELL_LEF) \
-	  --out $@ --nets $(ECO2_DIR)/reports/eco2_nets.txt | tee $(ECO2_DIR)/reports/eco2_splice.txt
+	  --out $@ --nets $(ECO2_DIR)/reports/eco2_nets.txt > $(ECO2_DIR)/reports/eco2_splice.txt \
+	  || { cat $(ECO2_DIR)/reports/eco2_splice.txt; exit 1; }
+	@cat $(ECO2_DIR)/reports/eco2_splice.txt
 
 $(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/6_eco.def
 	$(call pnr_step,flow/eco2/load.tcl,$(ECO2_DIR),$(TOP_SDC),eco2_load,$(ECO2_ENV) ECO_DEF=$(abspath $<))

@@ -10,10 +10,14 @@ stub of a cut pin removed, and one branch net for each new pin on an
 existing net, which joins the new pin to the nearest old pin of that
 net. It also writes the change list that splice reads.
 
-splice: writes the patched DEF. Every net that the patch does not name
-is copied from the start DEF unchanged. A net that the patch names
-keeps its start wiring less the cut stubs, and gains the wiring that the
-router drew for its new pins. New nets take the router's wiring.
+absorb: takes the routes of one routing pass into the state DEF that
+the next pass reads. A branch joins the net that it taps there.
+
+splice: writes the patched DEF from the last state. Every net that the
+patch does not name is copied from the start DEF unchanged. A net that
+the patch names keeps its start wiring less the cut stubs, and gains
+the wiring that the router drew for its new pins; no shape of it from
+Via3 up may change. New nets take the router's wiring.
 """
 
 import argparse
@@ -25,6 +29,11 @@ from pathlib import Path
 # A via lands on a pin where its enclosure overlaps it, so its centre
 # may lie this far outside the pin's rectangles.
 PIN_REACH = 150
+HELD_LANDING = 1000
+TAP_WINDOW = 600
+TAP_CLEAR = 900
+GROUP_SPACING = 30000
+LANDING_DETOUR = 30000
 
 
 # ----------------------------------------------------------------------
@@ -59,6 +68,24 @@ def read_lef_pins(paths):
             elif words[0] == "END" and len(words) == 2 and cell is not None and words[1] in cell["pins"]:
                 pin = None
     return cells
+
+
+def read_lef_vias(paths):
+    """Each via's rectangles by layer, in DEF units, from its LEF definition."""
+    vias = {}
+    for path in paths:
+        via = layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0].upper() == "VIA":
+                via = vias.setdefault(words[1], {})
+            elif via is not None and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif via is not None and words[:1] == ["RECT"] and layer:
+                via.setdefault(layer, []).append(tuple(round(float(value) * 1000) for value in words[1:5]))
+            elif via is not None and words[:1] == ["END"]:
+                via = layer = None
+    return vias
 
 
 def split_def(text):
@@ -196,64 +223,127 @@ def attachments(element, elements, pins_here):
     return [places]
 
 
-def dead_ends(elements, pins_here):
-    """Elements on Metal1 to Metal3, Via1 and Via2 that lead nowhere.
+def dead_via(element, elements, pins_here):
+    sides = attachments(element, elements, pins_here)
+    return not all(sides)
+
+
+def dead_ends(elements, pins_here, vias, keep=()):
+    """The elements left when wire that leads nowhere is taken away.
 
     A via with nothing on one side, a segment that meets other metal or
-    a pin at one place at most, and a patch that meets no wire are
-    removed until none is left."""
+    a pin at one place at most, and a patch that meets no wire go, on
+    Metal1 to Metal3, Via1 and Via2, until none is left. Metal3 within a
+    micron of a via to Metal4 stays, or that via's landing could fall
+    below the minimum area; a Via2 there gives way to a patch of its
+    Metal3. Elements in keep stay."""
     elements = list(elements)
-    removed = []
+    held_vias = [element_geometry(e)[2][0] for e in elements
+                 if element_geometry(e)[0] == "via" and element_geometry(e)[3] >= 3]
     while True:
-        found = None
-        for element in elements:
+        changed = False
+        for index, element in enumerate(elements):
+            if element in keep:
+                continue
             kind, layer, points, number = element_geometry(element)
             if kind == "via" and number > 2 or kind != "via" and layer not in ("Metal1", "Metal2", "Metal3"):
                 continue
             if kind == "patch":
                 wires = [other for other in elements if element_geometry(other)[0] != "patch"]
-                sides = attachments(element, wires + [element], pins_here)
-                dead = not sides[0]
+                dead = not attachments(element, wires + [element], pins_here)[0]
+            elif kind == "via":
+                dead = dead_via(element, elements, pins_here)
             else:
-                sides = attachments(element, elements, pins_here)
-                dead = not all(sides) if kind == "via" else len(sides[0]) <= 1
-            if dead:
-                found = element
-                break
-        if found is None:
-            return removed
-        elements.remove(found)
-        removed.append(found)
+                dead = len(attachments(element, elements, pins_here)[0]) <= 1
+            if not dead:
+                continue
+            near_held = (layer == "Metal3" or kind == "via" and number == 2) and any(
+                abs(x - hx) <= HELD_LANDING and abs(y - hy) <= HELD_LANDING
+                for x, y in points for hx, hy in held_vias)
+            if near_held and not (kind == "via" and number == 2):
+                continue
+            if near_held:
+                name = element.split()[-1]
+                rects = vias.get(name, {}).get("Metal3")
+                if not rects:
+                    sys.exit(f"FAIL  eco_def: no Metal3 of via {name} in the LEF")
+                x1, y1, x2, y2 = rects[0]
+                elements[index] = f"Metal3 ( {points[0][0]} {points[0][1]} ) RECT ( {x1} {y1} {x2} {y2} )"
+            else:
+                del elements[index]
+            changed = True
+            break
+        if not changed:
+            return elements
 
 
 def tap_point(item, components, inst):
-    """The point of a net's Metal2 or Metal3 metal nearest to a cell.
+    """The point of a net's plain Metal2 or Metal3 wire nearest to a cell.
 
-    Segments, via landings and patches all count, since the router
-    sees the net's metal around the point cut away and lands on a pin
-    there."""
+    The router sees the net's Metal2 and Metal3 cut away within
+    TAP_WINDOW of the point and lands on a pin there. No via, patch or
+    other segment end of the net lies within TAP_CLEAR of the point, so
+    that the cut-away metal is a plain piece of one wire, which the
+    branch joins on its track or from the layer above or below."""
     _, px, py, _ = components[inst]
+    others = []
+    for element in item.elements:
+        kind, layer, points, number = element_geometry(element)
+        if kind == "via":
+            others += [(f"Metal{number}", points[0]), (f"Metal{number + 1}", points[0])]
+        elif kind == "patch":
+            others.append((layer, points[0]))
+        elif kind == "segment":
+            others += [(layer, points[0]), (layer, points[1])]
     best = None
     for element in item.elements:
         kind, layer, points, number = element_geometry(element)
-        candidates = []
-        if kind == "segment" and layer in ("Metal2", "Metal3"):
-            (x1, y1), (x2, y2) = points
-            length = max(abs(x2 - x1), abs(y2 - y1))
-            for step in range(0, length + 1, 120):
-                share = step / max(length, 1)
-                candidates.append((layer, (round(x1 + (x2 - x1) * share), round(y1 + (y2 - y1) * share))))
-        elif kind == "via" and number in (1, 2, 3):
-            candidates.append(("Metal3" if number >= 2 else "Metal2", points[0]))
-        elif kind == "patch" and layer in ("Metal2", "Metal3"):
-            candidates.append((layer, points[0]))
-        for layer_name, point in candidates:
+        if kind != "segment" or layer not in ("Metal2", "Metal3"):
+            continue
+        (x1, y1), (x2, y2) = points
+        length = max(abs(x2 - x1), abs(y2 - y1))
+        for step in range(0, length + 1, 120):
+            share = step / max(length, 1)
+            point = (round(x1 + (x2 - x1) * share), round(y1 + (y2 - y1) * share))
+            if any(abs(point[0] - x) <= TAP_CLEAR and abs(point[1] - y) <= TAP_CLEAR
+                   for other_layer, (x, y) in others if other_layer in ("Metal2", "Metal3")):
+                continue
             distance = abs(point[0] - px) + abs(point[1] - py)
             if best is None or distance < best[0]:
-                best = (distance, layer_name, point)
+                best = (distance, layer, point)
+    # A net of a few short pieces, or one that stays on the upper layers
+    # near the cell, has no such wire there; its nearest landing of a via
+    # on Metal3 then serves, where the router keeps clear of the cuts.
+    landing = None
+    for element in item.elements:
+        kind, layer, points, number = element_geometry(element)
+        if kind == "via" and number in (2, 3):
+            distance = abs(points[0][0] - px) + abs(points[0][1] - py)
+            if landing is None or distance < landing[0]:
+                landing = (distance, "Metal3", points[0])
+    if landing is not None and (best is None or best[0] > landing[0] + LANDING_DETOUR):
+        best = landing
     if best is None:
-        sys.exit(f"FAIL  eco_def: {item.name} has no Metal2 or Metal3 metal to tap")
+        sys.exit(f"FAIL  eco_def: {item.name} has no Metal2 or Metal3 wire to tap")
     return [best[1], best[2][0], best[2][1]]
+
+
+def route_groups(new_nets, branches):
+    """Routing passes: the new nets first, then the branches in batches
+    whose tap points lie GROUP_SPACING apart, so that no branch is routed
+    while another's tap window is open near it."""
+    groups = [sorted(new_nets)] if new_nets else []
+    batches = []
+    for name in sorted(branches, key=lambda n: int(n.rsplit("_", 1)[1])):
+        tap = branches[name]["tap"]
+        for batch in batches:
+            if all(abs(tap[1] - branches[o]["tap"][1]) + abs(tap[2] - branches[o]["tap"][2]) > GROUP_SPACING
+                   for o in batch):
+                batch.append(name)
+                break
+        else:
+            batches.append([name])
+    return groups + batches
 
 
 def held_element(element):
@@ -347,6 +437,7 @@ def prepare(arguments):
     text = Path(arguments.start).read_text()
     components = read_components(text)
     cells = read_lef_pins(arguments.lef)
+    vias = read_lef_vias(arguments.lef)
     head, order, chunks, tail = split_def(text)
     nets = {}
     pin_net = {}
@@ -420,12 +511,16 @@ def prepare(arguments):
                       if i in components and components[i][0] in cells]
         def start_pins_here(layer, point, terminals=start_pins):
             return any(inside(point, box, PIN_REACH) for boxes in terminals for pin_layer, box in boxes if pin_layer == layer)
-        already = dead_ends(Net(chunks[name]).elements, start_pins_here)
-        for element in dead_ends(item.elements, pins_here):
-            if element in already:
-                continue
-            item.elements.remove(element)
-            removed.append({"net": name, "element": element, "dead_end": True})
+        start_elements = Net(chunks[name]).elements
+        already = set(start_elements) - set(dead_ends(start_elements, start_pins_here, vias))
+        kept = dead_ends(item.elements, pins_here, vias, keep=already)
+        for element in item.elements:
+            if element not in kept:
+                removed.append({"net": name, "element": element, "dead_end": True})
+        for element in kept:
+            if element not in item.elements:
+                removed.append({"net": name, "element": element, "patch_added": True})
+        item.elements = kept
 
     # New pins: on a new net they are routed with it, on an existing net
     # through a branch net to the nearest old pin.
@@ -470,13 +565,18 @@ def prepare(arguments):
         "nets": {name: item.text() for name, item in nets.items()},
     }
     Path(arguments.changes).write_text(json.dumps(changes, indent=1) + "\n")
+    passes = route_groups([n for n in changes["route"] if n not in branches], branches)
+    changes["passes"] = passes
+    Path(arguments.changes).write_text(json.dumps(changes, indent=1) + "\n")
     with open(arguments.route_nets, "w") as out:
-        for name in changes["route"]:
-            tap = branches[name]["tap"] if name in branches else None
-            out.write(f"{name} {branches[name]['net']} {tap[0]} {tap[1]} {tap[2]}\n" if tap else f"{name}\n")
+        for number, group in enumerate(passes):
+            for name in group:
+                tap = branches[name]["tap"] if name in branches else None
+                out.write(f"{number} {name} {branches[name]['net']} {tap[0]} {tap[1]} {tap[2]}\n" if tap
+                          else f"{number} {name}\n")
     print(f"eco_def: groups {', '.join(f'{k} = {v}' for k, v in groups.items())}; {len(cuts)} pins cut "
           f"({len(removed)} stubs), {len(joins)} pins joined, {len(changes['new'])} new nets, "
-          f"{len(branches)} branches, {len(changes['touched'])} nets touched")
+          f"{len(branches)} branches in {len(passes)} routing passes, {len(changes['touched'])} nets touched")
 
 
 def write_def(path, head, order, chunks, changed, tail):
@@ -496,33 +596,37 @@ def splice(arguments):
     changes = json.loads(Path(arguments.changes).read_text())
     head, order, chunks, tail = split_def(Path(changes["start"]).read_text())
     _, _, routed_chunks, _ = split_def(Path(arguments.routed).read_text())
-    nets = {name: Net(text) for name, text in changes["nets"].items()}
-    for name in changes["route"]:
+    nets = {}
+    for name in changes["nets"]:
         if name not in routed_chunks:
-            sys.exit(f"FAIL  eco_def: the router's DEF has no net {name}")
-        wiring = Net(routed_chunks[name]).elements
-        if not wiring:
-            sys.exit(f"FAIL  eco_def: the router left {name} unrouted")
-        for element in wiring:
+            sys.exit(f"FAIL  eco_def: the routed DEF has no net {name}")
+        nets[name] = Net(routed_chunks[name])
+        start_elements = set(Net(chunks[name]).elements) if name in chunks else set()
+        for element in nets[name].elements:
+            if element in start_elements:
+                continue
             layer, points, via = element_shapes(element)
             if layer not in ("Metal1", "Metal2", "Metal3") or (via and not re.match(r"Via[12]_", via)):
                 sys.exit(f"FAIL  eco_def: {name} is routed on a held layer: {element}")
-        target = changes["branches"][name]["net"] if name in changes["branches"] else name
-        nets[target].elements += wiring
+    for name in changes["route"]:
+        if name in changes["branches"] and name in routed_chunks:
+            sys.exit(f"FAIL  eco_def: branch {name} was not joined to its net")
+
     # The trunk of a replaced driver and a tapped wire can now end in
     # nothing. Such ends go, on Metal1 to Metal3 and Via1 and Via2.
     text = Path(changes["start"]).read_text()
     components = read_components(text)
     cells = read_lef_pins(arguments.lef)
+    vias = read_lef_vias(arguments.lef)
     trimmed = 0
     for name, item in nets.items():
         terminals = [pin_boxes(components, cells, i, q) for i, q in item.pins
                      if i in components and components[i][0] in cells]
         def pins_here(layer, point, terminals=terminals):
             return any(inside(point, box, PIN_REACH) for boxes in terminals for pin_layer, box in boxes if pin_layer == layer)
-        for element in dead_ends(item.elements, pins_here):
-            item.elements.remove(element)
-            trimmed += 1
+        kept = dead_ends(item.elements, pins_here, vias)
+        trimmed += len(set(item.elements) - set(kept))
+        item.elements = kept
     # Every touched net keeps its wires and vias from Via3 up as they were.
     rows = []
     for name, item in sorted(nets.items()):
@@ -542,6 +646,40 @@ def splice(arguments):
     print(f"eco_def: {trimmed} dead ends trimmed, {len(nets)} nets patched, {len(order) + len(changes['new'])} nets in {arguments.out}")
 
 
+# ----------------------------------------------------------------------
+# absorb
+# ----------------------------------------------------------------------
+def absorb(arguments):
+    """The router's wiring of one pass's nets, into the state DEF.
+
+    A branch joins its net there, pins and wiring, so that later passes
+    hold it as part of that net."""
+    changes = json.loads(Path(arguments.changes).read_text())
+    head, order, chunks, tail = split_def(Path(arguments.state).read_text())
+    _, _, routed_chunks, _ = split_def(Path(arguments.routed).read_text())
+    changed = {}
+    for name in arguments.nets:
+        if name not in routed_chunks or name not in chunks:
+            sys.exit(f"FAIL  eco_def: no net {name} in both DEFs")
+        wiring = Net(routed_chunks[name]).elements
+        if not wiring:
+            sys.exit(f"FAIL  eco_def: the router left {name} unrouted")
+        if name in changes["branches"]:
+            parent_name = changes["branches"][name]["net"]
+            parent = changed.get(parent_name) or Net(chunks[parent_name])
+            parent.pins += Net(chunks[name]).pins
+            parent.elements += wiring
+            changed[parent_name] = parent
+            order.remove(name)
+            del chunks[name]
+        else:
+            item = Net(chunks[name])
+            item.elements = wiring
+            changed[name] = item
+    write_def(arguments.out, head, order, chunks, changed, tail)
+    print(f"eco_def: {len(arguments.nets)} nets routed into {arguments.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -558,8 +696,14 @@ def main():
     second.add_argument("--lef", nargs="+", required=True)
     second.add_argument("--out", required=True)
     second.add_argument("--nets", help="table of the touched nets and their held shapes")
+    third = commands.add_parser("absorb")
+    third.add_argument("--changes", required=True)
+    third.add_argument("--state", required=True)
+    third.add_argument("--routed", required=True)
+    third.add_argument("--nets", nargs="+", required=True)
+    third.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    prepare(arguments) if arguments.command == "prepare" else splice(arguments)
+    {"prepare": prepare, "splice": splice, "absorb": absorb}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -1,13 +1,14 @@
 # ======================================================================
-# route.tcl  ECO 2 routes with every other wire held
+# route.tcl  ECO 2 routes of one pass, every other wire held
 # ======================================================================
 #
-# Reads ECO_ROUTE_DEF and routes the nets listed in ECO_ROUTE_NETS on
-# Metal2 and Metal3 alone. Every other net becomes a special net whose
-# wires are held as they are, so the router can neither move nor rip
-# them. A branch net also gets a pin at its tap point on the net that it
-# joins, where that net's Metal2 and Metal3 are cut away within a small
-# window. The routes are written to ECO_ROUTED_DEF for the splice.
+# Reads ECO_ROUTE_DEF and routes the nets of pass ECO_ROUTE_GROUP in
+# ECO_ROUTE_NETS on Metal2 and Metal3 alone. Every other net, the
+# routes of earlier passes included, becomes a special net whose wires
+# are held as they are, so the router can neither move nor rip them. A
+# branch net gets a pin at its tap point on the net that it joins, and
+# that net's Metal2 and Metal3 are cut away around it in this session
+# alone. The routes are written to ECO_ROUTED_DEF.
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lef     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -22,14 +23,17 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # ----------------------------------------------------------------------
-# Nets to route and tap points
+# Nets of this pass and their tap points
 # ----------------------------------------------------------------------
-# Each line: NET, or BRANCH PARENT LAYER X Y
+# Each line: PASS NET, or PASS BRANCH PARENT LAYER X Y
 set route_nets {}
 set taps {}
 set channel [open $::env(ECO_ROUTE_NETS) r]
 foreach line [split [string trim [read $channel]] \n] {
-  lassign $line name parent layer x y
+  lassign $line group name parent layer x y
+  if {$group != $::env(ECO_ROUTE_GROUP)} {
+    continue
+  }
   if {[$block findNet $name] eq "NULL"} {
     error "eco route: no net $name"
   }
@@ -39,9 +43,14 @@ foreach line [split [string trim [read $channel]] \n] {
   }
 }
 close $channel
+if {[llength $route_nets] == 0} {
+  error "eco route: pass $::env(ECO_ROUTE_GROUP) has no net"
+}
 
+# The window is that of the patch script's reader (TAP_WINDOW). Cuts in
+# it stay held, so no new via lands on an old one.
 set window 600
-set clipped_layers {Metal2 Metal3 Via2}
+set clipped_layers {Metal2 Metal3}
 
 foreach parent [dict keys $taps] {
   lassign [dict get $taps $parent] name layer x y
@@ -123,7 +132,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco route: $held nets held with $shapes shapes, [llength $route_nets] nets to route, [dict size $taps] taps"
+puts "eco route: pass $::env(ECO_ROUTE_GROUP), $held nets held with $shapes shapes,\
+[llength $route_nets] nets to route, [dict size $taps] taps"
 
 # ----------------------------------------------------------------------
 # Routes on Metal2 and Metal3
@@ -131,11 +141,11 @@ puts "eco route: $held nets held with $shapes shapes, [llength $route_nets] nets
 set_routing_layers -signal Metal2-Metal3
 global_route -verbose
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal3 \
-  -output_drc $::env(ECO_REPORTS_DIR)/eco2_route_drc.rpt -verbose 1
+  -output_drc $::env(ECO_REPORTS_DIR)/eco2_route_$::env(ECO_ROUTE_GROUP)_drc.rpt -verbose 1
 
 # The held wires served the router only. Some pieces of them are odd
-# in size and cannot be written as special wires, and the splice takes
-# the routed nets alone.
+# in size and cannot be written as special wires, and the next step
+# takes the routed nets alone.
 foreach net [$block getNets] {
   if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     $net destroySWires
