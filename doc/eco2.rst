@@ -217,11 +217,11 @@ once by design. Bit 18 keeps +1.944 ns, and the added load on
    free. A replaced driver's trunk stays, because the new driver joins
    the net there. Each new pin on an existing net gets a branch net to
    the nearest point of that net's Metal2 or Metal3.
-3. ``flow/eco2/route.tcl`` routes the new nets and branches on Metal2
-   and Metal3. Every other net becomes a special net with its wires
-   held as they are, so the router can neither move nor rip any of
-   them. Around each tap point the tapped net's Metal2 and Metal3 are
-   cut away in this session alone and a pin stands there.
+3. ``flow/eco2/route.tcl`` routes the new nets and then the branches
+   on Metal2 and Metal3, in passes. Every other net becomes a special
+   net with its wires held as they are, so the router can neither move
+   nor rip any of them. Around each tap point the tapped net's Metal2
+   and Metal3 are cut away in that pass alone and a pin stands there.
 4. ``scripts/eco_def.py splice`` writes the patched DEF: every net
    that the script does not name is T23's, byte for byte, and each
    named net keeps its T23 wiring less the cut stubs and gains the
