@@ -235,3 +235,14 @@
          OP_SCAN: scan_mode = selector[0];
          OP_STREAM: begin
            lane_base = selector[0] ? 4 * 2048 : 0;
+@@ -904,8 +936,8 @@
+       lane_stopped[lane] = 1'b0;
+     end
+     #0;
+-    folder = {"tests/cases/", test_name};
+-    $readmemh("tests/cases/lanes.hex", lane_memory);
++    folder = {"build/eco2/src/tests/cases/", test_name};
++    $readmemh("build/eco2/src/tests/cases/lanes.hex", lane_memory);
+     $readmemh({folder, "/script.hex"}, script_memory);
+     $readmemh({folder, "/status.hex"}, status_memory);
+     $readmemh({folder, "/tracks.hex"}, track_memory);
