@@ -8,7 +8,7 @@
  
  READY_HIGH = 0
  READY_RANDOM = 1
-@@ -844,11 +845,157 @@
+@@ -844,11 +845,173 @@
      case.command(model.status())
      case.start(0x8000, 0)
      case.finish_pass()
@@ -24,6 +24,10 @@
 +ABORT_STREAM = 24
 +LANE_RESET_STREAM = 40
 +UNUSED_ADDRESS = 0x13
++
++# The capture ends about 7,790 cycles after ARM.
++CAPTURE_END_WAIT = 7700
++CAPTURE_END_STREAM = 200
 +
 +
 +def command_deferred(case, word, at_once=False):
@@ -117,6 +121,18 @@
 +    case.command(abort)
 +    case.wait(1)
 +    case.command(abort)
++    case.finish_abort()
++
++    # Capture complete, its CAPTURE_END held back by a STATUS in every
++    # cycle. The ABORT decoded while it waits marks it ABORTED, and it
++    # enters in that cycle, ahead of the second ABORT's refusal.
++    case.arm()
++    case.wait(CAPTURE_END_WAIT)
++    case.command(model.status())
++    for _ in range(CAPTURE_END_STREAM):
++        case.command(model.status(), at_once=True)
++    case.command(abort, at_once=True)
++    case.command(abort, at_once=True)
 +    case.finish_abort()
 +
 +    # Aborted capture with the result link stopped. Two STATUS answers
