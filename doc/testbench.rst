@@ -284,6 +284,98 @@ The run has 582 status words and five passes, within the testbench
 memories. In ``make bench`` on the RTL of commit ``6a4110a`` it took
 0.8 s in Verilator, and the twelve runs 9.5 s together.
 
+4.3 ABORT checks in the abort run (release 2.1)
+-----------------------------------------------
+
+Release 2.1 refuses an ``ABORT`` decoded in the abort state with a
+``CMD_REFUSED`` word, opcode 0x5 and reason 7 (interface datasheet,
+section 3.3). These checks are made in the ``abort`` run of the patched
+sources, so the bench keeps twelve runs. The patched model gives the
+refusal, and the existing ``ABORT`` sent while ``ABORT_DONE`` waits at
+the result link now expects it. ``make eco2-src`` writes the cases of
+``abort`` alone, because the patched model gives the same cases as
+before for the other eleven runs. The patched testbench reads every run
+from ``build/eco2/src/tests/cases``.
+
+The parts added at the end of the run are listed below, in run order.
+Each part expects the status words in the order given.
+
+=============================================  ==============================================================
+Second ``ABORT`` decoded                       Status words expected
+=============================================  ==============================================================
+100 cycles after the first, in a 4-track       refusal, then ``ABORT_DONE`` once every track is complete
+pass whose engines hold their last words at
+a stopped result link
+in the cycle after the first, with             three ``STATUS`` answers, ``PASS_DONE``, refusal,
+``PASS_DONE`` in the status queue              ``ABORT_DONE``
+in cycles n, n+1 and n+2 of the                ``ABORT_DONE``, two refusals, then the ``ABORT_DONE`` of the
+``ABORT_DONE`` handshake (cycle n)             new abort. The next two aborts are met by ``ARM`` and ``START``
+                                               in n and n+1 (refused, 7) and by ``ABORT`` and ``STATUS``
+                                               (idle) in n+2.
+100 cycles after the first, with the result    three ``STATUS`` answers, ``ABORT_DONE``, refusal
+link stopped and ``ABORT_DONE`` in the queue
+in each of the 24 cycles after an ``ABORT``    24 refusals, then ``ABORT_DONE``
+in idle
+in the cycle after an ``ABORT`` in             refusal, ``CAPTURE_END`` (``ABORTED``), ``ABORT_DONE``
+mid-capture
+two cycles after an ``ABORT`` in mid-capture   ``CAPTURE_END`` (``ABORTED``), refusal, ``ABORT_DONE``
+in the cycle after an ``ABORT`` that meets a   200 ``STATUS`` answers (capture open), ``CAPTURE_END``
+completed capture whose ``CAPTURE_END`` is     (``ABORTED``), refusal, ``ABORT_DONE``
+held back by a ``STATUS`` in every cycle
+in the cycle in which ``CAPTURE_END`` of an    five ``STATUS`` answers, ``CAPTURE_END`` (``ABORTED``),
+aborted capture takes the third queue entry,   refusal, ``ABORT_DONE``
+with the result link stopped
+in each of 40 cycles after a ``LANE_RESET``    ``STATUS`` with lane 1 in reset, 40 refusals, ``STATUS`` with
+of lane 1 in an idle abort                     no lane in reset, ``ABORT_DONE``
+in the cycle after an ``ABORT`` held across a  refusal, ``ABORT_DONE``. The held ``ABORT`` starts a new
+core reset that ends an open abort             abort, and the first ``ABORT_DONE`` is lost with the reset.
+=============================================  ==============================================================
+
+Every command of a part after its first is accepted in the cycle after
+the one before it, or the run fails. The refusals in every cycle keep
+``ABORT_DONE`` out of the queue, so the abort stays open for the whole
+series. In a run with a monitor on the decoder, lane 1 was still in
+reset at the decode of the first 16 of the 40 refused ``ABORT``
+commands, and the completed capture's ``CAPTURE_END`` waited behind 121
+``STATUS`` answers before the ``ABORT``.
+
+The model does not time the event words, so the generator places
+``CAPTURE_END`` against the refusal as the interface datasheet orders
+it. One new step serves these checks. It is listed below.
+
+=============  ====================================================================
+Step           Action
+=============  ====================================================================
+release        holds the ``PASS_DONE`` or ``ABORT_DONE`` presented at the result
+               link until the next command is accepted, and accepts it in the
+               following cycle, so that command is decoded in cycle n. Fails
+               unless such a word is presented then.
+=============  ====================================================================
+
+The run has 341 status words and 19 passes. In ``signoff run
+signoff/pielinen_sre_eco2.toml --only bench,coverage`` on commit
+``041cf78`` every run passed on the patched design. Coverage reached
+1,237 of 1,237 lines and 491 of 494 branches. The branch of an
+``ABORT`` decoded while ``CAPTURE_END`` waits (section 6.2) is reached
+by the completed capture's part. The branches not reached are the
+``else`` arms at ``engine_job_receiver.sv`` line 112,
+``engine_track_control.sv`` line 199 and ``timing_front_end.sv`` line
+70.
+
+On the release 2.0 RTL with the patched testbench, the run fails at the
+existing ``ABORT`` while ``ABORT_DONE`` waits (status word 9 expected
+``0xC1570000``, got ``0xC5000400``). Each of the eleven parts was also
+run alone on that RTL, with the earlier parts' expectations of the base
+design, and each fails at its first expected refusal. The release step
+fails with "no PASS_DONE or ABORT_DONE held when command 4 was accepted"
+when it is given with no such word at the link.
+
+An ``ABORT`` accepted in the cycle in which ``rst_n`` is first sampled
+low, and a refusal still in the queue when the reset reaches the links,
+are not checked. The order of the refusal against the engines' result
+words is not checked, because result words and status words are
+checked as separate streams.
+
 5. Crossing simulation
 ======================
 
