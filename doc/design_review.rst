@@ -595,7 +595,7 @@ Each is listed below with the test or run that covers it.
        request's about 170 um, with about 700 um of new wire.
      - minor
      - Kept and stated as an exception with its routed lengths
-       (352 um each) and slack (+1.944 ns at bit 18); moving the OR to
+       (352 um each) and slack (+1.887 ns at bit 18); moving the OR to
        the queue end would need four load cuts and about 400 um.
      - the ECO 2 plan's section 3.4; sign-off's slack on the ECO level
    * - E2-4

@@ -107,8 +107,8 @@ stitches. The abort done request needs all inputs of ``_16751_`` high,
 so those patterns held off its grant too rarely to show it; the proofs
 cover it. Equivalence proved the patched netlist equal to the patched
 RTL, and sign-off's ``equiv`` (against the resynthesized netlist) and
-``rtl`` checks passed on the netlist that the metal stage writes (run
-E2a).
+``rtl`` checks passed on the netlist that the metal stage writes (runs
+E2a and E2b, record "ECO 2 on the release 2.0 top").
 
 3. Timing
 =========
@@ -160,34 +160,13 @@ of slack. Hold only gains delay.
 3.3 After the stage
 -------------------
 
-The slack below is that of sign-off's parasitics of the ECO level
-against T23's, at the worst path through each point
-(``make eco2-paths``, sign-off run E2a).
-
-======================  ===========  ==========  ==========  ==========
-Point                   Setup, T23   Setup, E2   Hold, T23   Hold, E2
-======================  ===========  ==========  ==========  ==========
-``_16921_`` A           +1.415 ns    +1.223 ns   +0.760 ns   +0.853 ns
-queue gate enables      +1.915 ns    +1.723 ns   +0.508 ns   +0.508 ns
-``cmd_ready`` D         +1.111 ns    +1.111 ns   +0.426 ns   +0.426 ns
-``ready_copy`` D        +1.266 ns    +1.266 ns   +0.364 ns   +0.364 ns
-queue count D           +1.786 ns    +1.786 ns   +0.327 ns   +0.327 ns
-write pointer D         +2.255 ns    +2.063 ns   +0.294 ns   +0.294 ns
-queue word D, all       +0.656 ns    +0.656 ns   +0.327 ns   +0.327 ns
-queue word bit 17       +2.564 ns    +1.483 ns   +0.400 ns   +0.675 ns
-queue word bit 18       +2.092 ns    +1.944 ns   +0.534 ns   +0.534 ns
-queue word bit 24       +2.412 ns    +2.256 ns   +0.578 ns   +0.578 ns
-queue word bit 25       +3.002 ns    +2.485 ns   +0.545 ns   +0.621 ns
-``_18859_`` A           +3.449 ns    +2.902 ns   +0.597 ns   +0.707 ns
-scheduler state D       +2.160 ns    +2.159 ns   +0.251 ns   +0.251 ns
-``capture_end_request``  +2.295 ns    +2.297 ns   +0.467 ns   +0.467 ns
-``abort_waiting`` D     +3.380 ns    +3.335 ns   +0.390 ns   +0.392 ns
-======================  ===========  ==========  ==========  ==========
-
-The push lost 0.19 ns at ``_16921_`` A and at the gate enables, inside
-the estimate, and ``cmd_ready`` keeps its slack, since its worst path
-is elsewhere. Bit 17 lost 1.08 ns: its aoi drives the old driver's
-trunk, about 380 um of Metal3, from the west group.
+The slack after the stage is listed in the record "ECO 2 on the release
+2.0 top", section 5, beside T23's, from sign-off's parasitics of both
+(``make eco2-paths``). The push lost 0.25 ns at ``_16921_`` A and at
+the gate enables (+1.667 ns left), inside the estimate, and
+``cmd_ready`` keeps its slack, since its worst path is elsewhere. Bit 17
+lost 1.12 ns (+1.447 ns left): its aoi drives the old driver's trunk,
+about 380 um of Metal3, from the west group.
 
 3.4 Distance
 ------------
@@ -198,7 +177,7 @@ west group was full, so its mux is the east group's, and
 ``eco2_busy_class`` (352 um) and the branch of ``_03503_`` (352 um)
 cross the south band between the groups. The refusal's east copy
 (``eco2_refuse_east``, 354 um, driven by the west buffer) crosses it
-once by design. Bit 18 keeps +1.944 ns, and the added load on
+once by design. Bit 18 keeps +1.887 ns, and the added load on
 ``_03503_`` costs its other path (into ``_18866_``) about 0.5 ns of its
 +4.98 ns. The new wires total 2,020 um, on Metal2 (862 um) and Metal3
 (1,158 um).
