@@ -224,7 +224,7 @@ T22   spare cells     6_final      +0.552    +0.121    --              0      79
 T23   packed storage  3_2_place    +0.710    -0.301    --              --     673,972
 T23   packed storage  4_cts        +0.392    +0.080    --              --     732,727
 T23   packed storage  5_1_grt      +0.128    +0.080    7 (9 tracks)    --     745,700
-T23   packed storage  6_final      +0.311    +0.106    --              0      787,736
+T23   packed storage  6_final      +0.311    +0.106    --              0      787,736       118.98
 ====  ==============  ===========  ========  ========  ==============  =====  ============  ================
 
 Partition runs 11 and 12 carry the clock gates of the implementation
@@ -240,4 +240,23 @@ router's count of gcell edges over the adjusted capacity at the end of
 ``5_1_grt`` and the tracks they exceed it by, all with free tracks
 left. Its hold figure up to ``5_1_grt`` is the functional mode's, and
 the test modes' are in the stage reports. The runs are described in the
-record "Release 2.0 layout attempts".
+record "Release 2.0 layout attempts". T23's power is that of the
+release 2.0 run's whole sign-off of the top (record "Release run of
+Pielinen-SRE 2.0").
+
+4. Release 2.1 runs
+===================
+
+The ECO 2 stage runs on T23 are listed below. They change Metal1 to
+Metal3 alone, so their area is T23's. Slack is sign-off's, from the
+ECO level's runs without the function groups, and the router's
+violations are those on routed nets at the end of the stage.
+
+====  ==================  ========  ========  =======  =======  ============  ==================================
+Run   Change              WNS (ns)  Hold      Router   DRC      Area (um^2)   Sign-off
+====  ==================  ========  ========  =======  =======  ============  ==================================
+E2a   one routing pass    +0.276    +0.095    0        --       787,736       routing failed 4 items (record)
+E2b   six routing passes  +0.276    +0.095    0        0        787,736       frozen, routing, DRC, LVS passed
+====  ==================  ========  ========  =======  =======  ============  ==================================
+
+The runs are described in the record "ECO 2 on the release 2.0 top".
