@@ -37,6 +37,13 @@ Target                               Level            Checks
                                                       trees and lane skew, channels, IR split, grid
                                                       currents, fill margin, gate enables
 ``checks-fillrules-pielinen_sre``    top              the kit's fill rules on the top's filled GDS
+``checks-pielinen_sre_eco2``         ECO 2 top        the top's checks on ``build/eco2`` and its sign-off
+                                                      run, the gate enable proof on the metal stage's
+                                                      netlist
+``checks-fillrules-pielinen_sre_     ECO 2 top        the kit's fill rules on the ECO's filled GDS
+eco2``
+``checks-base-release``              both             base levels' DEF, database, filled GDS and the
+                                                      partition's views against ``runs/release_2_0.sha256``
 ``checks-bad-cases``                 both             every check on a bad input, which must fail
 ===================================  ===============  =====================================================
 
@@ -296,6 +303,9 @@ prove each level's placed netlist (``3_2_place.v``, scan enable held at
 group loads through its own condition on the free clock. The partition
 and the banks are black boxes at the top, and with several clocks
 glitches and crossings are left to sign-off. Only a proof passes.
+On the ECO 2 level the proof reads the netlist that the metal-only stage
+writes (``build/eco2/6_final.v``), against the RTL of ``6a4110a`` with
+the ECO's RTL patch applied (``GATING_PATCHES``).
 
 4. Bad inputs
 =============
@@ -347,6 +357,11 @@ Case                        Generator                          Fault and failing
                                                                ``gating/replay_engine``
 ``fill_margin_unmatched``   ``fill_margin/`` (written by       a sign-off endpoint missing from the fill table,
                             hand)                              ``fast/hold/matched``
+``base_changed``            the release checksums, edited      one checksum changed, ``differs``
+``eco2_join_used``          ``eco2/join_used.eco`` (written    a functional input joined as if it were a spare,
+                            by hand)                           ``not on a spare tie net``
+``eco2_held_route``         ECO 2 routes, edited               one new net's Metal3 segment moved to Metal4,
+                                                               ``held layer``
 ==========================  =================================  ===================================================
 
 The lane case is timed with propagated clocks even before the top has a
