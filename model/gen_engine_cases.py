@@ -7,11 +7,16 @@
 Each case is one $readmemh image of 64-bit entries:
 
   [0] number of jobs J
-  [1] abort mode: 0 none, 1 abort during the first job, 2 abort while idle
-  [2] datapath cycles of the first job before the abort (mode 1)
+  [1] mode: 0 none, 1 abort during the first job, 2 abort while idle,
+      3 core reset during the first job, 4 abort during the first job with
+      the next jobs queued, 5 abort while the first job's trailer waits
+  [2] datapath cycles of the first job before the abort (modes 1, 4), or
+      the word of the first bank whose request the reset follows (mode 3)
   [3] 1 for random result back-pressure, 0 for none
   [4] number of expected result words E
-  [5..7] zero
+  [5] mode 3: words of the whole first job, of which a prefix may precede
+      the reset; mode 5: words after which result credits stop
+  [6..7] zero
   then 10 job words for each job, 512 bank words for each job and the E
   expected result words in the order the engine sends them.
 """
@@ -104,6 +109,17 @@ def bank_words(samples, dropped):
     return words
 
 
+# Core resets after the request of these words of the first bank: in
+# mid-track, and in the first burst of requests, while the reader still
+# issues one request a cycle.
+RESET_WORDS = (330, 0)
+
+# Result credits stop after this many words of a 325-word track, so that
+# the engine sends 4 more, its FIFO takes the metrics and the trailer
+# waits for room.
+REPORT_STOP = 316
+
+
 # ----------------------------------------------------------------------
 # Jobs and cases
 # ----------------------------------------------------------------------
@@ -136,15 +152,20 @@ class Job:
                               self.err_limit, self.taps, eq_taps=eq_taps, abort_at=abort_at)
 
 
-def write_case(folder, eq_taps, name, jobs, abort_mode=0, abort_at=0, pressure=0):
+def write_case(folder, eq_taps, name, jobs, abort_mode=0, abort_at=0, pressure=0, mode_value=0):
     expected = []
     if abort_mode == 2:
         expected.append(engine.idle_abort_word())
     for number, job in enumerate(jobs):
-        cut = abort_at if (abort_mode == 1 and number == 0) else None
-        expected.extend(job.results(eq_taps, cut))
+        cut = abort_at if (abort_mode in (1, 4) and number == 0) else None
+        words = job.results(eq_taps, cut)
+        if abort_mode == 5 and number == 0:
+            words[-1] |= engine.FLAG_ABORTED << 16
+        expected.extend(words)
+    if abort_mode == 3:
+        mode_value = len(jobs[0].results(eq_taps))
 
-    image = [len(jobs), abort_mode, abort_at, pressure, len(expected), 0, 0, 0]
+    image = [len(jobs), abort_mode, abort_at, pressure, len(expected), mode_value, 0, 0]
     for job in jobs:
         image.extend(job.words())
     for job in jobs:
@@ -196,6 +217,26 @@ def main():
                                 [Job(2, 1, clamp_signal, lms_step=2, taps=clamp_taps),
                                  Job(3, 1, dict(seed=121, noise=0.8))],
                                 abort_mode=1, abort_at=cut))
+    for number, word in enumerate(RESET_WORDS):
+        names.append(write_case(folder, taps, "c%02d_reset_%d" % (10 + number, word),
+                                [Job(8 + number, 2, dict(seed=130 + number, delay=0.4, ppm=-250.0, noise=0.9)),
+                                 Job(11 + number, 2, dict(seed=132 + number, delay=0.7, noise=0.9),
+                                     seed=0x000037, err_limit=24)],
+                                abort_mode=3, abort_at=word))
+    names.append(write_case(folder, taps, "c12_abort_queued",
+                            [Job(4, 5, dict(seed=140, delay=0.2, noise=0.8)),
+                             Job(10, 5, dict(seed=141, delay=0.5, ppm=150.0, noise=0.8)),
+                             Job(14, 5, dict(seed=142, delay=0.8, noise=0.8), seed=0x180046)],
+                            abort_mode=4, abort_at=1500))
+    names.append(write_case(folder, taps, "c13_abort_report",
+                            [Job(15, 9, dict(seed=150, delay=0.3, noise=0.8)),
+                             Job(1, 9, dict(seed=151, noise=0.8))],
+                            abort_mode=5, mode_value=REPORT_STOP))
+    names.append(write_case(folder, taps, "c14_loop_gain",
+                            [Job(6, 12, dict(seed=160, delay=0.45, ppm=900.0, noise=1.5), seed=0xC07F10),
+                             Job(7, 12, dict(seed=161, delay=0.1, ppm=-900.0, noise=1.5), seed=0x208016),
+                             Job(12, 12, dict(seed=162, noise=2.5), lms_step=3, err_limit=8)],
+                            pressure=1))
 
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in names:
