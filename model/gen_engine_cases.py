@@ -115,9 +115,9 @@ def bank_words(samples, dropped):
 RESET_WORDS = (330, 0)
 
 # Result credits stop after this many words of a 325-word track, so that
-# the engine sends 4 more, its FIFO takes the metrics and the trailer
-# waits for room.
-REPORT_STOP = 316
+# the engine sends 4 more and its FIFO takes the last DATA word and
+# metrics 0 to 2. The abort then meets metric 3 and the trailer unsent.
+REPORT_STOP = 315
 
 
 # ----------------------------------------------------------------------
@@ -194,6 +194,10 @@ def main():
     clamp_taps = default_taps()
     clamp_taps[5] = 0x800
     clamp_signal = dict(seed=120, delay=0.3, ppm=100.0, noise=0.8)
+    # After an abort the FIR line still holds samples of the cut track,
+    # which the clear must remove before tap 7 reaches them.
+    tail_taps = default_taps()
+    tail_taps[7] = 0x200
     names = [
         write_case(folder, taps, "c01_clean", [Job(3, 1, dict(seed=101))]),
         write_case(folder, taps, "c02_timing", [Job(7, 2, dict(seed=102, delay=0.35, ppm=350.0, noise=1.2))],
@@ -225,7 +229,7 @@ def main():
                                 abort_mode=3, abort_at=word))
     names.append(write_case(folder, taps, "c12_abort_queued",
                             [Job(4, 5, dict(seed=140, delay=0.2, noise=0.8)),
-                             Job(10, 5, dict(seed=141, delay=0.5, ppm=150.0, noise=0.8)),
+                             Job(10, 5, dict(seed=141, delay=0.5, ppm=150.0, noise=0.8), taps=tail_taps),
                              Job(14, 5, dict(seed=142, delay=0.8, noise=0.8), seed=0x180046)],
                             abort_mode=4, abort_at=1500))
     names.append(write_case(folder, taps, "c13_abort_report",
