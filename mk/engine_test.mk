@@ -25,7 +25,7 @@ ENGINE_CASES   := tests/cases/engine
 
 test-engine: $(ENGINE_BUILD)/tb/Vreplay_engine_tb
 	$(ENGINE_BUILD)/tb/Vreplay_engine_tb +cases=$(ENGINE_CASES) | tee $(ENGINE_BUILD)/test.log
-	grep -q "ALL .* CASES PASSED" $(ENGINE_BUILD)/test.log
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(ENGINE_BUILD)/test.log | tail -1)" = "BENCH PASS"
 
 $(ENGINE_BUILD)/tb/Vreplay_engine_tb: $(ENGINE_RTL) $(ENGINE_TB)
 	mkdir -p $(ENGINE_BUILD)/tb
