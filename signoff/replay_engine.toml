@@ -117,6 +117,18 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------
+# The top's bench drives the engines only as the scheduler does. This
+# bench adds the engine's own link rules, exact aborts, a core reset in
+# mid-track and noise on the data inputs between valid words.
+[[extra_bench]]
+top = "replay_engine_tb"
+files = ["tb/replay_engine_tb.sv"]
+plusargs = ["+cases=tests/cases/engine"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
 [[coverage.exclude]]
