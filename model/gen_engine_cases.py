@@ -11,12 +11,14 @@ Each case is one $readmemh image of 64-bit entries:
       3 core reset during the first job, 4 abort during the first job with
       the next jobs queued, 5 abort while the first job's trailer waits
   [2] datapath cycles of the first job before the abort (modes 1, 4), or
-      the word of the first bank whose request the reset follows (mode 3)
+      the word after which the reset comes (mode 3)
   [3] 1 for random result back-pressure, 0 for none
   [4] number of expected result words E
   [5] mode 3: words of the whole first job, of which a prefix may precede
       the reset; mode 5: words after which result credits stop
-  [6..7] zero
+  [6] mode 3: 0 for the request of a word of the first bank, 1 for a
+      word of the job link
+  [7] zero
   then 10 job words for each job, 512 bank words for each job and the E
   expected result words in the order the engine sends them.
 """
@@ -109,10 +111,11 @@ def bank_words(samples, dropped):
     return words
 
 
-# Core resets after the request of these words of the first bank: in
-# mid-track, and in the first burst of requests, while the reader still
-# issues one request a cycle.
-RESET_WORDS = (330, 0)
+# Core resets: after the request of a word of the first bank in
+# mid-track, and of word 0 while the reader still issues one request a
+# cycle; after job word 6, while the receiver takes words and owes
+# credits.
+RESETS = (("request", 330), ("request", 0), ("job_word", 6))
 
 # Result credits stop after this many words of a 325-word track, so that
 # the engine sends 4 more and its FIFO takes the last DATA word and
@@ -152,7 +155,7 @@ class Job:
                               self.err_limit, self.taps, eq_taps=eq_taps, abort_at=abort_at)
 
 
-def write_case(folder, eq_taps, name, jobs, abort_mode=0, abort_at=0, pressure=0, mode_value=0):
+def write_case(folder, eq_taps, name, jobs, abort_mode=0, abort_at=0, pressure=0, mode_value=0, trigger=0):
     expected = []
     if abort_mode == 2:
         expected.append(engine.idle_abort_word())
@@ -165,7 +168,7 @@ def write_case(folder, eq_taps, name, jobs, abort_mode=0, abort_at=0, pressure=0
     if abort_mode == 3:
         mode_value = len(jobs[0].results(eq_taps))
 
-    image = [len(jobs), abort_mode, abort_at, pressure, len(expected), mode_value, 0, 0]
+    image = [len(jobs), abort_mode, abort_at, pressure, len(expected), mode_value, trigger, 0]
     for job in jobs:
         image.extend(job.words())
     for job in jobs:
@@ -178,6 +181,14 @@ def write_case(folder, eq_taps, name, jobs, abort_mode=0, abort_at=0, pressure=0
         for value in image:
             handle.write("%016x\n" % value)
     return name
+
+
+def reset_case(folder, eq_taps, number, trigger, word):
+    first = number - 10
+    return write_case(folder, eq_taps, "c%02d_reset_%s_%d" % (number, trigger, word),
+                      [Job((8 + first) % 16, 2, dict(seed=130 + first, delay=0.4, ppm=-250.0, noise=0.9)),
+                       Job((11 + first) % 16, 2, dict(seed=132 + first, delay=0.7, noise=0.9), seed=0x000037, err_limit=24)],
+                      abort_mode=3, abort_at=word, trigger=int(trigger == "job_word"))
 
 
 def main():
@@ -221,12 +232,8 @@ def main():
                                 [Job(2, 1, clamp_signal, lms_step=2, taps=clamp_taps),
                                  Job(3, 1, dict(seed=121, noise=0.8))],
                                 abort_mode=1, abort_at=cut))
-    for number, word in enumerate(RESET_WORDS):
-        names.append(write_case(folder, taps, "c%02d_reset_%d" % (10 + number, word),
-                                [Job(8 + number, 2, dict(seed=130 + number, delay=0.4, ppm=-250.0, noise=0.9)),
-                                 Job(11 + number, 2, dict(seed=132 + number, delay=0.7, noise=0.9),
-                                     seed=0x000037, err_limit=24)],
-                                abort_mode=3, abort_at=word))
+    for number, (trigger, word) in enumerate(RESETS[:2]):
+        names.append(reset_case(folder, taps, 10 + number, trigger, word))
     names.append(write_case(folder, taps, "c12_abort_queued",
                             [Job(4, 5, dict(seed=140, delay=0.2, noise=0.8)),
                              Job(10, 5, dict(seed=141, delay=0.5, ppm=150.0, noise=0.8), taps=tail_taps),
@@ -241,6 +248,7 @@ def main():
                              Job(7, 12, dict(seed=161, delay=0.1, ppm=-900.0, noise=1.5), seed=0x208016),
                              Job(12, 12, dict(seed=162, noise=2.5), lms_step=3, err_limit=8)],
                             pressure=1))
+    names.append(reset_case(folder, taps, 15, *RESETS[2]))
 
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in names:

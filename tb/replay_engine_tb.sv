@@ -107,6 +107,7 @@ module replay_engine_tb;
   int          pressure;
   int          expected_count;
   int          mode_value;
+  int          trigger;
   int          expected_base;
 
   function automatic void load_case(input string path);
@@ -120,6 +121,7 @@ module replay_engine_tb;
     pressure       = int'(image[3]);
     expected_count = int'(image[4]);
     mode_value     = int'(image[5]);
+    trigger        = int'(image[6]);
     expected_base  = HEADER + job_count * (JOB_WORDS + TRACK_WORDS);
     for (int j = 0; j < job_count; j++) begin
       job_track[j] = image[HEADER + j * JOB_WORDS][27:24];
@@ -369,6 +371,14 @@ module replay_engine_tb;
     end
   endtask
 
+  task automatic wait_job_word(input int word);
+    int start;
+    start = cycle;
+    while (job_sent <= word && cycle - start < TIMEOUT) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   task automatic wait_request(input int address);
     int start;
     start = cycle;
@@ -451,9 +461,13 @@ module replay_engine_tb;
       MODE_RESET: begin
         // Both jobs are sent, so the second is pending at the reset and
         // is sent again after it. The reset follows the request of word
-        // event_at of the first bank.
+        // event_at of the first bank, or job word event_at.
         job_limit = job_count * JOB_WORDS;
-        wait_request(event_at);
+        if (trigger == 0) begin
+          wait_request(event_at);
+        end else begin
+          wait_job_word(event_at);
+        end
         core_reset();
         $display("NOTE %s: %0d words before the reset", name, received);
         if (received > mode_value) begin
