@@ -21,7 +21,7 @@ ENGINE_RTL     := rtl/clock_gate.sv \
 ENGINE_TB      := tb/sg13g2_slgcp_1.sv tb/replay_engine_tb.sv
 ENGINE_CASES   := tests/cases/engine
 
-.PHONY: test-engine lint-engine engine-cases
+.PHONY: test-engine test-engine-four-state lint-engine engine-cases
 
 test-engine: $(ENGINE_BUILD)/tb/Vreplay_engine_tb
 	$(ENGINE_BUILD)/tb/Vreplay_engine_tb +cases=$(ENGINE_CASES) | tee $(ENGINE_BUILD)/test.log
@@ -32,6 +32,14 @@ $(ENGINE_BUILD)/tb/Vreplay_engine_tb: $(ENGINE_RTL) $(ENGINE_TB)
 	verilator --binary --timing --assert -Wno-fatal -O2 -j $(ENGINE_JOBS) --top-module replay_engine_tb \
 	  -Mdir $(ENGINE_BUILD)/tb $(ENGINE_TB) $(ENGINE_RTL) > $(ENGINE_BUILD)/tb/build.log 2>&1 \
 	  || (tail -40 $(ENGINE_BUILD)/tb/build.log; false)
+
+$(ENGINE_BUILD)/four_state/files.f: $(ENGINE_RTL) $(ENGINE_TB)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ENGINE_TB) $(ENGINE_RTL) > $@
+
+test-engine-four-state: $(ENGINE_BUILD)/four_state/files.f
+	$(call sim_command,$<,replay_engine_tb,1) +cases=$(ENGINE_CASES) | tee $(ENGINE_BUILD)/four_state/test.log
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(ENGINE_BUILD)/four_state/test.log | tail -1)" = "BENCH PASS"
 
 lint-engine:
 	verilator --lint-only -Wall --top-module replay_engine tb/sg13g2_slgcp_1.sv $(ENGINE_RTL)
