@@ -249,6 +249,10 @@ def main():
                              Job(12, 12, dict(seed=162, noise=2.5), lms_step=3, err_limit=8)],
                             pressure=1))
     names.append(reset_case(folder, taps, 15, *RESETS[2]))
+    names.append(write_case(folder, taps, "c16_flag_counts",
+                            [Job(5, 14, dict(seed=170, delay=0.25, noise=1.0, dropouts=((1000, 1600),),
+                                             overrange=((2800, 2200, 2.6),)))],
+                            pressure=1))
 
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in names:
