@@ -253,6 +253,11 @@ def main():
                             [Job(5, 14, dict(seed=170, delay=0.25, noise=1.0, dropouts=((1000, 1600),),
                                              overrange=((2800, 2200, 2.6),)))],
                             pressure=1))
+    names.append(write_case(folder, taps, "c17_drift",
+                            [Job(track, 15, dict(seed=180 + track, delay=0.3, noise=1.0, dropouts=((4900, 220),)),
+                                 seed=0x0080FF)
+                             for track in (2, 3)],
+                            pressure=1))
 
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in names:

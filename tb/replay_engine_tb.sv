@@ -249,6 +249,8 @@ module replay_engine_tb;
   // ====================================================================
 
   // Between words the link carries noise, which the engine must not take.
+  // In the back-pressure cases a word also waits a cycle at random while
+  // a credit is held.
   int job_credits = CREDITS;
   int job_sent;
   int job_limit;
@@ -267,7 +269,7 @@ module replay_engine_tb;
           fail($sformatf("cycle %0d: job credit beyond %0d", cycle, CREDITS));
         end
       end
-      if (job_sent < job_limit && job_credits > 0) begin
+      if (job_sent < job_limit && job_credits > 0 && (pressure == 0 || $urandom_range(0, 3) != 0)) begin
         if (job_sent == job_first && first_word_cycle < 0) begin
           first_word_cycle = cycle;
         end
