@@ -456,3 +456,146 @@ Target                   Action
 ``bench-four-state``     runs every run in the four-state simulator
 ``bench-random-sync``    runs ``workload`` and ``arm_sweep`` with the random-delay synchronizer
 =======================  =================================================================
+
+8. Partition testbench
+======================
+
+8.1 Design
+----------
+
+The testbench ``replay_engine_tb`` (``tb/replay_engine_tb.sv``) holds
+one replay engine as ``dut`` and drives it only through its ports
+(interface datasheet, section 8). It runs the cases listed in
+``tests/cases/engine/index.txt`` one after another in a single run and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. Every case is written by
+``model/gen_engine_cases.py`` from the engine model, and the layout of a
+case image is given in the generator. The core clock period is taken
+from ``+period_ns``.
+
+The links are modelled as the top drives them. A job word is sent only
+against a job credit, and in the back-pressure cases it waits a cycle
+with a chance of one in four. Bank words return 5 cycles after their
+request, and the read pipeline is cleared by a core reset. Result
+credits are returned in the cycle after each word, or with a chance of
+one in four per cycle in the back-pressure cases. While ``job_valid``
+or ``rd_valid`` is low, ``job_data`` or ``rd_word`` carries random
+data, so that a word taken without its valid shows in the results.
+
+An abort is placed by the cycle budget of the replay engine datasheet
+(section 11). Without back-pressure the first job word leads the init
+cycle by 25 cycles and every step takes one cycle, so the pulse for an
+abort at A is raised on the falling edge of cycle 25 + A after the
+first job word. The testbench reads nothing inside the engine, so it
+needs no change to run on a flattened netlist, such as the mutated one
+of sign-off's mutant check.
+
+8.2 Checks
+----------
+
+The checks below apply in every case.
+
+===========================  ====================================================================
+Check                        Rule
+===========================  ====================================================================
+Result words                 Each word equals the next expected word, and no word is extra.
+Result credits               ``out_valid`` rises only while the engine holds a result credit.
+Job credits                  The engine never returns more than 4 credits, and all 4 are back at
+                             the end of each case.
+Bank requests                Each job's bank is read from word 0 to 511 in order, and after an
+                             abort from word 0 again. At most 4 words are in flight.
+Cycle budget                 Without back-pressure, the last trailer comes 25 + n x 5,120 +
+                             (n - 1) x 20 + 21 cycles after the first job word of n tracks
+                             (not checked in the abort cases).
+Reset                        ``out_valid``, ``job_credit`` and ``rd_req`` are low from the second
+                             cycle of a core reset on.
+Unknown values               After the first reset, ``out_valid``, ``job_credit`` and ``rd_req``
+                             are never unknown, nor the data that goes with them.
+Watchdog                     Each wait ends within 40,000 cycles, the run within 300,000.
+===========================  ====================================================================
+
+8.3 Cases
+---------
+
+Cases ``c01`` to ``c09`` are those of the replay engine datasheet
+(section 13). The cases added for the mutant draws of release 2.1 are
+listed below.
+
+==========================  ======================================================================
+Case                        Content
+==========================  ======================================================================
+``c10_reset_request_330``   Core reset of 8 cycles after the request of word 330 of the first
+                            bank, with the second job pending. Only a prefix of the first
+                            track's words may come before it, then the second job is sent again.
+``c11_reset_request_0``     As ``c10``, after the request of word 0, while the reader still issues
+                            one request a cycle.
+``c12_abort_queued``        Three jobs sent at once and an abort at A = 1,500, while the second
+                            job waits in the receiver and the third fills the job word buffer.
+                            Both are sent again after the trailer. The second has tap 7 at 2.0.
+``c13_abort_report``        Result credits stop after word 315, so the abort meets metric 3 and
+                            the trailer unsent. The trailer must carry flag bit 16, and the
+                            pending job is sent again after it.
+``c14_loop_gain``           Three tracks under back-pressure: seeds 0xC07F10 and 0x208016
+                            (FREQ 127 and -128, KP_SHIFT 1, KI_SHIFT 0 and 6) at +900 and
+                            -900 ppm, and a noisy track. The loop output saturates both ways,
+                            and the first track's trailer counts 1,538 slips.
+``c15_reset_job_word_6``    As ``c10``, after job word 6, while the receiver takes words and
+                            owes credits.
+``c16_flag_counts``         Dropout flags on 320 half words and overrange flags on 417, so that
+                            both flag counts pass 256.
+``c17_drift``               Two tracks with seed 0x0080FF (FREQ -128, both gains 2^-15), whose
+                            phase slips 249 and 250 samples behind, so that the reader drains
+                            about 25 words after the last step. Dropout flags lie in them.
+==========================  ======================================================================
+
+The cycle budget holds only while the words left after step 5,119 are
+drained within the 13 flush cycles. ``c17`` leaves more and runs under
+back-pressure, where the budget is not checked. In ``make test-engine``
+the seventeen cases take 0.37 s of simulation, and ``make
+test-engine-four-state`` runs them in the four-state simulator.
+
+8.4 Sign-off
+------------
+
+The partition's sign-off configuration runs this testbench as an extra
+bench with one run (``+cases=tests/cases/engine``). It counts in the
+partition's coverage and mutant checks, but not at a release, where the
+top-level testbench alone binds. The sign-off bench check does not run
+an extra bench, so the run on the unmutated RTL is the one that the
+mutant check makes before its draw.
+
+8.5 Clock gates
+---------------
+
+A clock gate mutant that inverts the clock at the gate cell loads the
+gated registers on the falling edge, half a cycle early and with the
+same data. It shows at the ports only where a register is read in the
+cycle in which it is written. The engine's gates are listed below.
+
+=====================================  ==================================================================
+Gate                                   Inverted clock
+=====================================  ==================================================================
+``u_datapath_gate``                    caught: the datapath runs half a cycle ahead of the control, so
+                                       the last trailer comes 1 cycle early per track (cycle budget) and
+                                       ``c08`` sends a wrong word after the abort
+``u_front_end.u_pair_gate``            caught: the window of a step that shifts the word pair reads the
+                                       new pair with the old position, in every case
+``u_job_receiver.g_entry[*].u_gate``   none: an entry written in a cycle is counted from the next, and
+                                       the entry at the write pointer holds no unread word unless the
+                                       buffer is full, when no word arrives
+``u_job_receiver.u_field_gate``        none: the job fields are read only while the job is ready, and no
+                                       word is taken then, so they are never loaded in a cycle in which
+                                       they are read
+``u_track_control.u_field_gate``       none: the active fields load in the init cycle, whose datapath
+                                       edge clears the datapath, and are first read by step 0
+``u_word_reader.g_entry[*].u_gate``    none: an entry written in a cycle is counted from the next, and
+                                       the reader never requests more words than the FIFO has room for
+``u_result_sender.g_entry[*].u_gate``  none: an entry written in a cycle is counted from the next, and
+                                       nothing is pushed while the FIFO is full
+=====================================  ==================================================================
+
+The gates' enables and data come from flops, so
+they are stable through the cycle. The verdicts were seen with the
+inversion applied by hand to a copy of the RTL, one gate at a time
+(``g_entry[0]`` and ``g_entry[2]`` of the job buffer, ``g_entry[0]`` of
+the word FIFO, ``g_entry[0]`` and ``g_entry[3]`` of the result FIFO).
+The gates marked none passed all seventeen cases.
