@@ -559,9 +559,12 @@ test-engine-four-state`` runs them in the four-state simulator.
 The partition's sign-off configuration runs this testbench as an extra
 bench with one run (``+cases=tests/cases/engine``). It counts in the
 partition's coverage and mutant checks, but not at a release, where the
-top-level testbench alone binds. The sign-off bench check does not run
-an extra bench, so the run on the unmutated RTL is the one that the
-mutant check makes before its draw.
+top-level testbench alone binds. The sign-off bench and gate-level
+checks do not run an extra bench, so the runs on the unmutated RTL are
+those of the coverage check and of the mutant check before its draw.
+Built by hand on the flattened synthesis netlist of the partition and
+the cell models of sign-off's gate-level check, the testbench passed
+from three random starts and from all ones.
 
 8.5 Clock gates
 ---------------
