@@ -258,6 +258,10 @@ def main():
                                  seed=0x0080FF)
                              for track in (2, 3)],
                             pressure=1))
+    names.append(write_case(folder, taps, "c18_abort_lms_step",
+                            [Job(4, 1, dict(seed=802, delay=0.3, noise=1.0), lms_step=0),
+                             Job(9, 1, dict(seed=812, delay=0.6, noise=1.0), lms_step=1)],
+                            abort_mode=1, abort_at=3333))
 
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in names:
