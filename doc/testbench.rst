@@ -545,12 +545,15 @@ Case                        Content
 ``c17_drift``               Two tracks with seed 0x0080FF (FREQ -128, both gains 2^-15), whose
                             phase slips 249 and 250 samples behind, so that the reader drains
                             about 25 words after the last step. Dropout flags lie in them.
+``c18_abort_lms_step``      Abort at A = 3,333 of a track with ``LMS_STEP`` 0, then a track with
+                            ``LMS_STEP`` 1. The LMS update stage left loaded by the abort must
+                            not reach the second track's taps.
 ==========================  ======================================================================
 
 The cycle budget holds only while the words left after step 5,119 are
 drained within the 13 flush cycles. ``c17`` leaves more and runs under
 back-pressure, where the budget is not checked. In ``make test-engine``
-the seventeen cases take 0.37 s of simulation, and ``make
+the eighteen cases run in about 0.3 s, and ``make
 test-engine-four-state`` runs them in the four-state simulator.
 
 8.4 Sign-off
@@ -601,4 +604,4 @@ they are stable through the cycle. The verdicts were seen with the
 inversion applied by hand to a copy of the RTL, one gate at a time
 (``g_entry[0]`` and ``g_entry[2]`` of the job buffer, ``g_entry[0]`` of
 the word FIFO, ``g_entry[0]`` and ``g_entry[3]`` of the result FIFO).
-The gates marked none passed all seventeen cases.
+The gates marked none passed all eighteen cases.
