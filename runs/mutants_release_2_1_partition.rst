@@ -19,8 +19,8 @@ applied to it.
 
 For release 2.1 the partition testbench (testbench datasheet, section 8)
 was rewritten so that it reaches the engine only through its ports, and
-the partition's sign-off configuration runs it as an extra bench. Eight
-cases (``c10`` to ``c17``) were added. The RTL is that of release 2.0
+the partition's sign-off configuration runs it as an extra bench. Nine
+cases (``c10`` to ``c18``) were added. The RTL is that of release 2.0
 and was not changed.
 
 2. Runs
@@ -35,14 +35,24 @@ control logic. The runs are listed below.
 Set        Project tree                                          Benches
 =========  ====================================================  ===========================
 before     commit ``3996e44`` (release 2.0 RTL and benches)      top-level testbench
-now        commit ``4f717ff``                                    top-level and partition
+now        commit ``0d66996``                                    top-level and partition
 =========  ====================================================  ===========================
 
 Release 2.0 ran only the default draw at this level. The seeded draws
 at this level were first run for this record, in the set named before.
 
-The inputs of the two sets differ only in the partition testbench, and
-their mutant lists are the same. Each survivor of the set now is a
+On commit ``f161187`` (the set now's testbench and cases), ``signoff run
+signoff/replay_engine.toml --only bench,coverage`` passed. The bench
+check passed 15 of 15 items, and coverage reached 553 of 553 lines and
+218 of 221 branches, with the partition testbench's run passing in it.
+The three branches not reached are the hold branches of the job field,
+active field and word pair registers, whose gates open only with their
+load condition or the reset.
+
+A first set now, on commit ``4f717ff`` without case ``c18``, gave the
+same figures but for seed 10 (27 of 30 over all modules). The inputs
+of the two sets differ only in the partition testbench, and their
+mutant lists are the same. Each survivor of the set now is a
 survivor of the set before.
 
 3. Results
@@ -62,7 +72,7 @@ seed 6   not run  not run      28          17              29       18          
 seed 7   not run  not run      28          20              28       20           pass
 seed 8   not run  not run      28          18              28       19           pass
 seed 9   not run  not run      28          18              29       18           pass
-seed 10  not run  not run      27          20              27       20           pass
+seed 10  not run  not run      27          20              28       20           pass
 seed 11  not run  not run      28          20              29       20           pass
 seed 12  not run  not run      27          18              28       18           pass
 seed 13  not run  not run      27          19              28       19           pass
@@ -75,7 +85,7 @@ seed 19  not run  not run      28          20              29       20          
 =======  =======  ===========  ==========  ==============  =======  ===========  ====
 
 Every draw meets both bars in both sets. Over the 19 draws the partition
-testbench adds 8 mutants caught over all modules (532 to 540 of 570)
+testbench adds 9 mutants caught over all modules (532 to 541 of 570)
 and 5 in control logic (356 to 361 of 380). The default draw gains
 nothing, because its four survivors cannot be caught (section 5).
 Release 2.0's figures were drawn from an earlier RTL, in which the job
@@ -104,11 +114,13 @@ seed 6, 105   ``pending_requested``, the request branch's value inverted at   ``
               the abort branch
 seed 8, 93    ``job_credit`` without its reset                                ``c15``, ``job_credit`` high in reset
 seed 9, 22    ``pending_requested`` set by the reset                          ``c01``, cycle budget (5,167 cycles)
+seed 10, 0    LMS accumulator clamped high without ``delta_valid``, so an     ``c18``, result words
+              update left loaded by an abort reaches the next track
 seed 11, 10   bit 7 of the overrange count stuck at 0                         ``c16``, metric 1
 seed 12, 29   ``pending_requested``, the init branch's value inverted at the  ``c01``, cycle budget (5,167 cycles)
               request branch
-seed 13, 28   bit 1 of ``LMS_STEP`` left out of its test for 0, so a step    ``c08``, result words
-              of 2 counts as 0
+seed 13, 28   bit 1 of ``LMS_STEP`` left out of its test for 0, so a          ``c08``, result words
+              step of 2 counts as 0
 seed 14, 106  bit 0 of the job buffer write pointer cleared while no word     ``c03``, bank request order (a job
               arrives                                                         word read from the wrong entry)
 seed 14, 108  datapath not stopped by the abort                               ``c08``, result words
@@ -143,8 +155,8 @@ seed 3, 16    survivor bit 18 set at the clear                 none: the bit is 
                                                                ACS count 32) and past the decision bits 16 to 19 (from count 17)
 seed 4, 101   phase or position held by a stuck ``stepping``   none: the hold branch is taken only after step 5,119, and the next
 seed 9, 100   condition                                        init cycle loads both registers
-seed 5, 0     address bit 2 of ``metric[2*p]`` inverted in     open: not caught by the seventeen cases nor by 24 further tracks
-              the flush's pair metric                          with noise up to 3 LSB
+seed 5, 0     address bit 2 of ``metric[2*p]`` inverted in     open: not caught by the eighteen cases nor by 84 further tracks
+              the flush's pair metric                          with noise up to 4.5 LSB
 seed 5, 4     request start without ``!pending_requested``     none: while the request flag is set the reader is busy with that
                                                                bank, whose 512 requests need pops that start only at its init
                                                                cycle, so ``reader_idle`` is low
@@ -165,22 +177,20 @@ seed 13, 10   also seed 14, 2                                  clamp acts (the c
 seed 8, 27    pass number of the job receiver at reset         none: loaded by job word 0 before any use
 seed 8, 99    drain pop while flushing, also seed 9, 107       none: the abort that starts the flush sets ``popped`` to 512 in
                                                                the same edge, so the drain has stopped
-seed 10, 0    LMS accumulator updated without                  open: not caught by the seventeen cases nor by 24 further tracks
-              ``delta_valid``
 seed 10, 2    ``step_count`` bit 4 in the test against 5,120   none: 5,120 has bit 4 clear and the count never passes 5,120
 seed 10, 14   ``popped`` at reset, bit 6                       none: read only in a running track, and loaded by its init cycle
 seed 12, 8    integrator's lower clamp at -32,764              open: the integrator sum must come within 3 of the lower rail,
                                                                which neither ``c14`` nor 8 more high-gain tracks showed
-seed 12, 14   path metric of one state at the clear, bit 0     open: not caught by the cases
-seed 16, 33   or bit 2 set
+seed 12, 14   path metric of one state at the clear, bit 0     open: not caught by the cases nor by 60 further tracks with noise
+seed 16, 33   or bit 2 set                                     up to 4.5 LSB
 seed 12, 104  survivor bit 0 at the clear                      open: the bit can reach the decision bits at ACS count 17. Not
-                                                               caught by the cases
+                                                               caught by the cases nor by 60 further tracks
 seed 13, 101  ``bit_valid`` without ``acs_valid``              none: ``acs_valid`` is high in every cycle in which the ACS count
                                                                lies from 32 to 5,119
 seed 14, 22   flush flag's enable stuck at 1                   none: ``flush_step`` reaches 3 only while the detector is finished
 seed 15, 96   job buffer entry 1 loaded without ``job_valid``  none: see section 7
 seed 19, 3    bit 0 of ``pair_metric[3]`` inverted in the      open: moves only a tie or a difference of 1 between pairs 2 and 3.
-              best state's compare                             Not caught by the cases
+              best state's compare                             Not caught by the cases nor by 60 further tracks
 ============  ===============================================  ==================================================================
 
 6. Engine survivors of the top-level draws
@@ -190,7 +200,7 @@ Release 2.0's top-level draws (the default and seeds 2 to 19) left 66
 survivors in the engine units. Those that no argument settled, and a
 few more, were applied by hand to a copy of the partition's RTL in the
 form that their text describes, and the partition testbench of commit
-``4f717ff`` was run on each. A hand form may differ in detail from the
+``0d66996`` was run on each. A hand form may differ in detail from the
 mutant that sign-off applied at the top, and its verdict holds for the
 form only.
 
@@ -201,27 +211,28 @@ differs from the mutant that survived at the top.
 ====================  ===================================================  ========================================
 Top draw, number      Hand form                                            Caught by
 ====================  ===================================================  ========================================
-seed 3, 28 *          survivors exchanged without ``branch_valid``         all 17 cases
+seed 3, 28 *          survivors exchanged without ``branch_valid``         all 18 cases
 seed 3, 92            no drain pop                                         ``c04``, ``c05``, ``c14``
 seed 7, 16            datapath gate on the inverted clock                  ``c01`` and 8 more, cycle budget
 seed 7, 17            request start on ``pending_requested`` inverted      ``c01`` to ``c05``
 seed 7, 93            drain pop on ``word_count == 0``                     ``c04``, ``c05``, ``c14``
-seed 7, 105 *         path metric always from candidate 1                  all 17 cases
-seed 8, 6 *           idle abort state after a report                      all 17 cases
-seed 9, 18 *          held bit 11 inverted                                 all 17 cases
+seed 7, 105 *         path metric always from candidate 1                  all 18 cases
+seed 8, 6 *           idle abort state after a report                      all 18 cases
+seed 9, 18 *          held bit 11 inverted                                 all 18 cases
 seed 9, 95            job buffer entries 0 and 2 without ``job_valid``     ``c07``, ``c12``, ``c14``, ``c17``
 seed 10, 0            ``owed`` bit 1 left out of the credit test           ``c12``, ``c13``, ``c14``, job credits
-seed 10, 101          ``product_valid`` set by the clear after an abort    ``c08``, ``c12``
-seed 11, 14 *         held bit 13 inverted                                 all 17 cases
+seed 10, 101          ``product_valid`` set by the clear after an abort    ``c08``, ``c12``, ``c18``
+seed 11, 14 *         held bit 13 inverted                                 all 18 cases
 seed 11, 21           upper clamp of the loop output at 24,575             ``c14``
+seed 13, 105          LMS accumulator clamped high, ``delta_valid`` stuck   ``c18``
 seed 13, 17           no lower clamp of the loop output                    ``c14``
 seed 14, 16           slip count bit 10 stuck at 0                         ``c14``
-seed 17, 4 *          pass number bit 1 inverted                           all 17 cases
-seed 19, 25 *         active track cleared at the init                     15 of 17 cases
+seed 17, 4 *          pass number bit 1 inverted                           all 18 cases
+seed 19, 25 *         active track cleared at the init                     16 of 18 cases
 ====================  ===================================================  ========================================
 
 The others are listed below with the reason that no input shows them,
-or as open. Those marked hand were applied and passed all seventeen
+or as open. Those marked hand were applied and passed all eighteen
 cases.
 
 ====================================  ============================================================================
@@ -270,7 +281,6 @@ seed 19, 11 (hand)                    none: the abort clears the FIFO pointers a
 seed 2, 22 (hand)                     open: the integrator sum must come within 2 of the upper rail
 seed 9, 12                            open: not applied by hand. The report index is read only in the report,
                                       but whether the forced branch acts there depends on the branch order
-seed 13, 105 (hand)                   open, as seed 10, 0 of the partition
 seed 14, 0 (hand)                     open: moves the flush's best state only when pairs 2 and 3 lie within 16
 seed 18, 103 (hand)                   open: needs an abort in the drain cycles, for which the replay engine
                                       datasheet gives no metric counts
@@ -335,9 +345,19 @@ The points below were left open or unchecked.
 - An extra bench does not count at a release. A release sign-off of
   the partition still judges its mutants with the top-level testbench
   alone, as in the set before.
-- Seven survivors of the partition's draws stay open (section 5), and
-  five of the top's hand forms (section 6). None of them was shown to
-  change no output.
+- Six survivors of the partition's draws stay open (section 5), and
+  four of the top's engine survivors (section 6). None of them was
+  shown to change no output.
+- The replay engine datasheet (section 9) gives no metric counts for an
+  abort after step 5,119, while the reader drains the words that the
+  phase did not reach. The RTL counts the flags of the words drained
+  before the abort. No case aborts there.
+- The cycle budget check fails on legal tracks that end far behind
+  their last word, because the drain then outlasts the 13 flush cycles.
+  Three open-loop tracks tried for ``c17`` without back-pressure, and
+  one of 60 extra tracks with noise of 4.5 LSB (5,169 cycles against
+  5,166), did so on the unmutated RTL. The cases that the check applies
+  to stay within it, but a new case must be checked for this.
 - The hand forms of section 6 follow the survivors' text. Seven of them
   fail nearly every case, which suggests that they differ from the
   mutants that the top's draws applied.
