@@ -495,8 +495,8 @@ module replay_engine_tb;
         resend_after_abort(leading_words() + 1);
       end
       MODE_ABORT_REPORT: begin
-        // Credits stop after word mode_value, so the last report word of
-        // the first track waits for room when the abort comes.
+        // Credits stop after word mode_value, so the first track's last
+        // report words wait for room when the abort comes.
         job_limit = job_count * JOB_WORDS;
         wait_words(mode_value);
         credits_stopped = 1'b1;
