@@ -346,9 +346,11 @@ each tap, most of them in the FIR and LMS multipliers.
 ``tests/cases/engine/``, and ``make test-engine`` runs them in
 ``tb/replay_engine_tb.sv``. The testbench models the bank read link with
 its fixed latency of 5 cycles, the job credits and the result credits
-with random back-pressure, and compares every result word. It reads the
-front-end step counter to place the abort of the abort case. The cases
-are listed below.
+with random back-pressure, and compares every result word. It drives
+the engine through its ports alone and places the abort of an abort
+case by the cycle budget of section 11, counted from the first job
+word. The cases up to ``c09`` are listed below, and the testbench
+datasheet lists all of them.
 
 ========================  ===============================================================
 Case                      Content
