@@ -55,9 +55,14 @@ wraps. Because every frame of the periodic stream holds the same samples,
 the expected bank contents do not depend on which strobe a capture
 takes.
 
-Lane data change 3 ns after the rising edge of the lane clock, or 1 ns
-after the rising edge of ``core_clk`` in ``scan_clock``. The lane
-clock phases and strobe offsets are listed below. A positive offset sends
+Lane data change within the lane input window of 2.0 to 6.5 ns after
+the rising edge of the lane clock. Of every five samples of a lane, three
+change 3.0 ns after the edge and two change 6.4 ns after it, which is
+after the falling edge at 6.25 ns. A lane flop that took its sample on
+the falling edge would therefore see some samples twice and miss others.
+In ``scan_clock`` the same pattern is applied against ``core_clk``, with
+the data changing 2.0 ns after its rising edge or 1.5 ns after its
+falling edge. The lane clock phases and strobe offsets are listed below. A positive offset sends
 the lane's strobe earlier than lane 0's.
 
 ================  ========================  ============================  ======================

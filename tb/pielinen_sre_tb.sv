@@ -154,21 +154,37 @@ module pielinen_sre_tb;
   bit  lane_frames  [4];
   bit  lanes_go     = 1'b0;
 
+  // The data change early in the input window for three samples of five
+  // and after the falling clock edge for the other two. A lane flop that
+  // took its sample on the falling edge would then see a sample twice and
+  // skip the next.
+  function automatic bit late_sample(input int lane, input int index);
+    return (index + lane) % 5 >= 3;
+  endfunction
+
+  task automatic next_sample(input int lane);
+    logic [24:0] entry;
+    lane_index[lane] = (lane_index[lane] + 1) % lane_length;
+    entry = lane_memory[lane_base + lane * lane_length + lane_index[lane]];
+    lane_data[lane] = entry[23:0];
+    lane_frame[lane] = entry[24] & lane_frames[lane];
+  endtask
+
   // In scan mode the lane pins are sampled on core_clk, so the lanes then
   // send one sample a core cycle and their own clocks stay low.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     initial begin
-      logic [24:0] entry;
       wait (lanes_go);
       lane_index[lane] = (lane_offset[lane] + lane_length - 1) % lane_length;
       if (scan_mode) begin
         forever begin
           @(posedge core_clk);
-          #1.0;
-          lane_index[lane] = (lane_index[lane] + 1) % lane_length;
-          entry = lane_memory[lane_base + lane * lane_length + lane_index[lane]];
-          lane_data[lane] = entry[23:0];
-          lane_frame[lane] = entry[24] & lane_frames[lane];
+          if (late_sample(lane, lane_index[lane] + 1)) begin
+            #(period_ns / 2.0 + 1.5);
+          end else begin
+            #2.0;
+          end
+          next_sample(lane);
         end
       end
       #(lane_phase[lane]);
@@ -176,14 +192,19 @@ module pielinen_sre_tb;
         if (!lane_stopped[lane]) begin
           rx_clk[lane] = 1'b1;
         end
-        #3.0;
-        lane_index[lane] = (lane_index[lane] + 1) % lane_length;
-        entry = lane_memory[lane_base + lane * lane_length + lane_index[lane]];
-        lane_data[lane] = entry[23:0];
-        lane_frame[lane] = entry[24] & lane_frames[lane];
-        #3.25;
-        rx_clk[lane] = 1'b0;
-        #6.25;
+        if (late_sample(lane, lane_index[lane] + 1)) begin
+          #6.25;
+          rx_clk[lane] = 1'b0;
+          #0.15;
+          next_sample(lane);
+          #6.1;
+        end else begin
+          #3.0;
+          next_sample(lane);
+          #3.25;
+          rx_clk[lane] = 1'b0;
+          #6.25;
+        end
       end
     end
   end
