@@ -142,6 +142,7 @@ class Case:
 
     # script
     def op(self, code, a8=0, a16=0, b=0):
+        self.fresh = code == OP_RESET
         self.script.append((code << 56) | ((a8 & 0xFF) << 48) | ((a16 & 0xFFFF) << 32) | (b & 0xFFFFFFFF))
 
     def expect(self, word, mask=0):
@@ -174,18 +175,23 @@ class Case:
     def ready(self, mode, parameter=0):
         self.op(OP_READY, mode, 0, parameter)
 
-    def poll(self):
+    def poll(self, in_reset=0):
+        """STATUS until no lane is in reset; the first answer must show the lanes in in_reset."""
+        if self.fresh:
+            in_reset = (1 << model.LANES) - 1
         self.sync()
-        self.op(OP_POLL, 0, 0, self.block.status_word())
+        self.op(OP_POLL, in_reset, 0, self.block.status_word())
 
     def reset(self, cycles, held=None):
         self.block.reset()
         self.op(OP_RESET, int(held is not None), cycles, held or 0)
         if held is not None:
-            # the lanes may still be in their reset handshake
-            mask = 0x0F if held >> 28 == model.STATUS else 0
+            # The held command is decoded two cycles after the links leave
+            # reset, while every lane still waits for its status to read low.
             for answer in self.block.command(held):
-                self.expect(answer, mask)
+                if held >> 28 == model.STATUS:
+                    answer = self.block.status_word(in_reset=(1 << model.LANES) - 1)
+                self.expect(answer)
 
     def query(self, in_reset=0, stuck=0, mask=0):
         self.block.command(model.status())
@@ -405,6 +411,13 @@ def run_multipass(streams):
     case.command(model.seed_write(1, 0x000048))
     case.command(model.cfg_write(model.TAP_INIT + 4, 0x0E0))
     case.command(model.cfg_write(model.LMS_STEP, 0x0007))
+
+    # STATUS in every cycle from the presentation of the pass's last word,
+    # so that an answer enters the status queue in every cycle in which
+    # PASS_DONE could, and PASS_DONE must wait for the last answer
+    case.op(OP_WAIT_LAST)
+    for number in range(PASS_END_STATUS):
+        case.command(model.status(), at_once=number > 0)
     case.finish_pass()
 
     errors = {track: metric(words, 0) for track, words in
@@ -516,7 +529,7 @@ def run_lane_reset(streams):
         # reset in mid-capture, then an access as soon as the lane is back
         case.wait_lane(lane, cut)
         case.command(model.lane_reset(1 << lane))
-        case.poll()
+        case.poll(in_reset=1 << lane)
         case.command(model.arm())
         case.capture(faults={lane: (model.FAULT_LANE_RESET, cut)})
 
@@ -534,8 +547,19 @@ def run_lane_reset(streams):
 
 STOP_CUT = 1850
 STALL_LIMIT = 64
+STALL_BEFORE = 50
+STALL_AFTER = 72
+PASS_END_STATUS = 6
 STALL_BURST_WAIT = 50
 STALL_BURST = 24
+
+
+def stall_queries(case, lanes):
+    """STATUS well before and just after the stall limit of lanes whose clocks are stopped."""
+    case.wait(STALL_BEFORE)
+    case.query(in_reset=lanes)
+    case.wait(STALL_AFTER - STALL_BEFORE - 1)
+    case.query(in_reset=lanes, stuck=lanes)
 
 
 def run_rx_stop(streams):
@@ -545,6 +569,14 @@ def run_rx_stop(streams):
     case.wait(300)
     case.query(in_reset=0x8, stuck=0x8)
     case.op(OP_RX_START, 3)
+    case.poll()
+
+    # lane 0 clock stopped in idle and reset
+    case.op(OP_RX_STOP, 0)
+    case.wait(20)
+    case.command(model.lane_reset(0x1))
+    stall_queries(case, 0x1)
+    case.op(OP_RX_START, 0)
     case.poll()
 
     # lane 2 and lane 3 clocks stop in mid-capture
@@ -557,8 +589,11 @@ def run_rx_stop(streams):
     case.command(model.status())
     case.capture(faults={lane: (model.FAULT_WINDOW, cut) for lane, cut in cuts.items()})
 
+    # each stopped lane is reported as stopped only after its stall limit,
+    # counted from the decode of its LANE_RESET
     case.command(model.lane_reset(0xC))
-    case.wait(300)
+    stall_queries(case, 0xC)
+    case.wait(230)
     case.query(in_reset=0xC, stuck=0xC)
     case.query(in_reset=0xC, stuck=0xC)
     case.op(OP_RX_START, 2)

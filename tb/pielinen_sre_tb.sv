@@ -712,7 +712,11 @@ module pielinen_sre_tb;
     end
   endtask
 
-  task automatic poll_lanes(input logic [31:0] template);
+  // The first answer must show the lanes of first_in_reset in reset. A
+  // lane whose handshake has ended never returns to reset during a poll,
+  // and only a lane in reset can be reported as stopped.
+  task automatic poll_lanes(input logic [31:0] template, input logic [3:0] first_in_reset);
+    logic [3:0] in_reset = 4'hF;
     for (int attempt = 0; attempt < 100; attempt++) begin
       poll_active = 1'b1;
       poll_answered = 1'b0;
@@ -728,6 +732,18 @@ module pielinen_sre_tb;
       if ((poll_answer & 32'hFFFF_FF00) != (template & 32'hFFFF_FF00)) begin
         fail($sformatf("STATUS while polling expected %08x got %08x", template, poll_answer));
       end
+      if (attempt == 0 && (poll_answer[3:0] & first_in_reset) != first_in_reset) begin
+        fail($sformatf("first STATUS of a poll %08x shows lanes %b out of reset", poll_answer,
+                       first_in_reset & ~poll_answer[3:0]));
+      end
+      if ((poll_answer[3:0] & ~in_reset) != 4'h0) begin
+        fail($sformatf("STATUS %08x shows lanes %b back in reset during a poll", poll_answer,
+                       poll_answer[3:0] & ~in_reset));
+      end
+      if ((poll_answer[7:4] & ~poll_answer[3:0]) != 4'h0) begin
+        fail($sformatf("STATUS %08x reports lanes stopped that are out of reset", poll_answer));
+      end
+      in_reset = poll_answer[3:0];
       if (poll_answer[7:0] == 8'h00) begin
         return;
       end
@@ -902,7 +918,7 @@ module pielinen_sre_tb;
           end
           lanes_go = 1'b1;
         end
-        OP_POLL: poll_lanes(value);
+        OP_POLL: poll_lanes(value, selector[3:0]);
         OP_WAIT_PENDING: wait_pending(int'(selector));
         OP_FLOOD: flood_status(value);
         OP_FILL: fill_queue(value, int'(extent));
