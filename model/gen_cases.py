@@ -472,6 +472,13 @@ def run_config(streams):
     case.command(model.cfg_write(model.ERR_LIMIT, 0x0002))
     case.start(0x2184, 1)
     case.finish_pass()
+
+    # Loop gains of 1 drive the timing correction past both of its clamps
+    # in every engine.
+    for seed, mask in ((model.seed_value(0x80, 0x7F, 0, 0), 0x000F), (model.seed_value(0x00, 0x80, 1, 0), 0xF000)):
+        case.command(model.seed_write(3, seed))
+        case.start(mask, 3)
+        case.finish_pass()
     case.end()
     return case
 
