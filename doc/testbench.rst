@@ -96,6 +96,9 @@ Reset                              ``cmd_ready`` and ``res_valid`` are low from 
                                    the last low sample of ``rst_n``.
 Unknown values                     After the first reset, ``cmd_ready``, ``res_valid`` and ``scan_out`` are never
                                    unknown, nor ``res_data`` while ``res_valid`` is high.
+Lanes in reset                     A ``STATUS`` decoded within a few cycles of the links leaving reset, or of a
+                                   ``LANE_RESET``, shows the lanes concerned in reset. During a poll no lane
+                                   returns to reset, and no lane out of reset is reported as stopped.
 Watchdog                           Every run ends within 700,000 cycles, and every wait has its own limit.
 =================================  ==========================================================================
 
@@ -143,19 +146,24 @@ Run               Content                                                       
                   Prints ``FIGURE pass_cycles N`` and fails above 21,000 cycles.
 ``multipass``     A 16-track pass, then retries of the six and three tracks with the most errors,     R5
                   each with another seed. Seed and register writes during each pass apply only
-                  to the next pass.
+                  to the next pass. From the presentation of the second pass's last word,
+                  ``STATUS`` is accepted in six consecutive cycles, so ``PASS_DONE`` must follow
+                  the six answers.
 ``config``        Non-default taps, ``LMS_STEP``, ``ERR_LIMIT`` and seeds, writes to unused           R5
                   addresses, bits above each field, ``STATUS`` words in each state, writes
-                  accepted in the cycle before ``START``, and an LMS step of 1.
+                  accepted in the cycle before ``START``, an LMS step of 1, and two 4-track
+                  passes with loop gains of 1 (``KP_SHIFT`` 0), which drive the timing
+                  correction past both of its clamps in every engine.
 ``core_reset``    ``rst_n`` for 3 cycles in mid-capture with ``START`` held across it (refused, 4),   R1, S4
                   a one-cycle pulse in mid-pass with ``STATUS`` held across it, registers back at
                   their reset values, then a pass under back-pressure.
 ``lane_reset``    Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
                   as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
                   with ``ARM`` in the next cycle.
-``rx_stop``       Lane 3 clock starting after the reset, lane 2 and lane 3 clocks stopped in          R1, R2, S5
-                  mid-capture (fault 2), ``STATUS`` naming the stuck lanes after their
-                  ``LANE_RESET``, lane 1 clock stopped across a core reset with ``STATUS`` in every
+``rx_stop``       Lane 3 clock starting after the reset, lane 0 clock stopped in idle and reset,      R1, R2, S5
+                  lane 2 and lane 3 clocks stopped in mid-capture (fault 2), ``STATUS`` accepted 51
+                  cycles after each ``LANE_RESET`` of a stopped lane (not yet stuck) and 73 after
+                  it (stuck), lane 1 clock stopped across a core reset with ``STATUS`` in every
                   cycle across its 64-cycle stall limit, and lane 3 clock stopped four lane cycles
                   after a ``LANE_RESET``, so that its lane side stays in reset across a core reset.
 ``arm_sweep``     ``ARM`` at ten offsets across the strobe spread of four lanes about four cycles     R4
