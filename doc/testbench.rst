@@ -159,7 +159,8 @@ Run               Content                                                       
                   their reset values, then a pass under back-pressure.
 ``lane_reset``    Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
                   as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
-                  with ``ARM`` in the next cycle.
+                  with ``ARM`` in the next cycle. Each mid-capture reset cuts a bank word in its
+                  first half, so both dropout flags of that word are set.
 ``rx_stop``       Lane 3 clock starting after the reset, lane 0 clock stopped in idle and reset,      R1, R2, S5
                   lane 2 and lane 3 clocks stopped in mid-capture (fault 2), ``STATUS`` accepted 51
                   cycles after each ``LANE_RESET`` of a stopped lane (not yet stuck) and 73 after

@@ -524,7 +524,7 @@ def run_lane_reset(streams):
     case.poll()
 
     for lane in range(model.LANES):
-        cut = 600 + 320 * lane
+        cut = 598 + 320 * lane
         if lane == 0:
             # lane reset in idle with ARM in the next cycle
             case.wait_lane(0, -ARM_LEAD)
