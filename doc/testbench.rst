@@ -28,7 +28,9 @@ Each run is a script of steps, such as a command, a wait, a wait for a
 number of status words, a core reset, a lane clock stop or start, or the
 start of a pass's expectations. Commands are driven and ``res_ready`` is
 set on the falling edge of ``core_clk``, and every port is sampled on the
-rising edge.
+rising edge. While ``cmd_valid`` is low, ``cmd_data`` carries a new
+pseudo-random word in every cycle, so words of every opcode pass the
+port unaccepted.
 
 2. Stimulus
 ===========
@@ -70,7 +72,7 @@ Runs              Phases (ns)               Strobe offset (lane cycles)   Strobe
 ================  ========================  ============================  ======================
 most runs         1.0, 4.1, 7.2, 10.3       0, +1, 0, 0                   0, -1.1, +0.7, +1.1
 ``arm_sweep``     5.0, 9.167, 7.5, 0.833    0, -1, 0, +1                  0, +2.0, +0.3, -2.0
-``lane_fault``    1.0, 4.1, 7.2, 10.3       0, +21, -20, 0                0, -31.1, +30.7, +1.1
+``lane_fault``    1.0, 4.1, 7.2, 10.3       0, +21, -20, +21              0, -31.1, +30.7, -30.4
 ================  ========================  ============================  ======================
 
 The last column is in core cycles, positive where the lane's strobe comes
@@ -179,13 +181,15 @@ Run               Content                                                       
                   the ``FRAME_WAIT`` limit (``NO_FRAME``), an aborted capture, and ``STATUS``
                   commands with the result link stopped, then the ``READ`` checks of section 4.2.
 ``abort``         ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
-                  commands while ``ABORT_DONE`` waits, a pass after the aborted one with taps 5 to 7
-                  set, and the pass number counted round to 15 and back to 0 by one-track passes
+                  an ``ARM`` after an aborted capture's ``CAPTURE_END`` was accepted while
+                  ``ABORT_DONE`` waits (refused, 7), commands while ``ABORT_DONE`` waits, a
+                  pass after the aborted one with taps 5 to 7 set, and the pass number counted
+                  round to 15 and back to 0 by one-track passes
                   aborted 0 to 39 cycles after ``START``. The aborted pass has ``TAP_INIT[5]`` =
                   0x800 and ``LMS_STEP`` 0 and stops at step 2,878, where tap 5 of every engine
                   lies on its lower clamp with a negative step pending.
-``lane_fault``    Lane 1 strobe 31 cycles early and lane 2 strobe 31 cycles late (fault 1), their     S1
-                  tracks replayed as dropout.
+``lane_fault``    Lanes 1 and 3 strobe 31 and 30 cycles early and lane 2 strobe 31 cycles late        S1
+                  (fault 1), their tracks replayed as dropout.
 ``scan_clock``    ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
                   sending one sample every core cycle. A capture and a pass must give the same
                   results as in functional mode.

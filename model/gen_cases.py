@@ -833,6 +833,19 @@ def run_abort(streams):
     case.command(model.abort())
     case.finish_abort()
 
+    # ARM after the aborted capture's CAPTURE_END has been accepted, while
+    # ABORT_DONE waits at the result link
+    case.arm()
+    case.wait(2000)
+    case.ready(READY_HOLD_DONE)
+    case.command(model.abort())
+    case.expect(case.block.abort_done())
+    case.op(OP_WAIT_PENDING, model.ABORT_DONE)
+    case.command(model.arm())
+    case.ready(READY_HIGH)
+    case.sync()
+    case.block.done_accepted()
+
     # commands while ABORT_DONE waits at the result link
     case.ready(READY_HOLD_DONE)
     case.command(model.abort())
@@ -1037,11 +1050,11 @@ def check_read_queue(case):
 
 
 def run_lane_fault(streams):
-    # lane 1 strobe 30 cycles early, lane 2 strobe 30 cycles late
-    case = Case("lane_fault", streams, deltas=(0, 21, -20, 0))
+    # lanes 1 and 3 strobe 30 cycles early, lane 2 strobe 30 cycles late
+    case = Case("lane_fault", streams, deltas=(0, 21, -20, 21))
     case.poll()
     case.arm()
-    case.capture(faults={1: (model.FAULT_STROBE, 0), 2: (model.FAULT_STROBE, 0)})
+    case.capture(faults={1: (model.FAULT_STROBE, 0), 2: (model.FAULT_STROBE, 0), 3: (model.FAULT_STROBE, 0)})
     case.start(0x1331, 0)
     case.finish_pass()
     case.end()

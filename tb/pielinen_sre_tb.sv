@@ -630,6 +630,23 @@ module pielinen_sre_tb;
     repeat (cycles) @(negedge core_clk);
   endtask
 
+  // While cmd_valid is low, cmd_data carries words of every opcode, so
+  // that logic which decodes a word without its valid shows.
+  logic [31:0] idle_state = 32'h1F2E_3D4C;
+
+  function automatic logic [31:0] idle_word();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!cmd_valid) begin
+      cmd_data = idle_word();
+    end
+  end
+
   task automatic wait_until_accepted(input int accepted_before, input int limit, input string what);
     int waited = 0;
     while (commands_accepted == accepted_before) begin
@@ -665,7 +682,7 @@ module pielinen_sre_tb;
     end
     wait_until_accepted(accepted_before, 20000, $sformatf("command %08x", word));
     cmd_valid = 1'b0;
-    cmd_data = '0;
+    cmd_data = idle_word();
   endtask
 
   task automatic wait_status(input int count, input int limit);
@@ -701,7 +718,7 @@ module pielinen_sre_tb;
       cmd_data = word;
       wait_until_accepted(accepted_before, 200, "command held across reset");
       cmd_valid = 1'b0;
-      cmd_data = '0;
+      cmd_data = idle_word();
     end else begin
       for (int waited = 0; cmd_ready !== 1'b1; waited++) begin
         next_cycle();
@@ -777,7 +794,7 @@ module pielinen_sre_tb;
     ready_mode = READY_HIGH;
     wait_until_accepted(commands_accepted, 2000, "STATUS after the result link restarted");
     cmd_valid = 1'b0;
-    cmd_data = '0;
+    cmd_data = idle_word();
     for (int waited = 0; flood_left > 0; waited++) begin
       next_cycle();
       if (waited > 2000) begin
@@ -826,7 +843,7 @@ module pielinen_sre_tb;
           next_cycle();
         end
         cmd_valid = 1'b0;
-        cmd_data = '0;
+        cmd_data = idle_word();
         fill_holding = 1'b0;
       end
     join_none
