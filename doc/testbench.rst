@@ -428,6 +428,11 @@ the pass after the abort. With the mutant in ``u_engine3`` the other
 eleven runs of ``make bench`` pass, and so does the ``abort`` case of
 the commit before.
 
+The top's draws on the release 2.1 testbench (the default draw and
+seeds 2 to 19), the survivors that its changes catch and the verdict
+on every remaining survivor are in the record "Mutant draws of the top
+on the 2.1 testbench".
+
 6.4 Fault found by a unit case
 ------------------------------
 
