@@ -18,7 +18,7 @@ survivors, and nine of the 18 seeded draws missed the bar of 26 of 30
 over all modules. The RTL stays as released in 2.0. Only the
 testbench, its cases and the block model's case generator changed.
 
-Most survivors fall into four groups:
+The survivors include four kinds:
 
 * mutants that move a whole clock domain by half a cycle (an inverted
   clock mux or clock gate input), which the testbench could not see
@@ -36,11 +36,10 @@ Most survivors fall into four groups:
 The changes are listed below with the release 2.0 survivors that each
 was seen to catch. Each survivor was run alone, with the draw's mutated
 design built against the changed testbench and the draw's
-``+signoff_mutant`` number. The first failing run and its message are
-given.
+``+signoff_mutant`` number. A failing run and its message are given.
 
 ==============================================  ============  =============  =================================================
-Change (commit)                                 Draw, no.     First failure  Message
+Change (commit)                                 Draw, no.     Run            Message
 ==============================================  ============  =============  =================================================
 Lane data change 3.0 or 6.4 ns after the lane   seed 13, 24   workload       pass 0 track 8 word 0 expected 20008300 got
 clock edge, or 2.0 ns or 1.5 ns after the                                    20009700
@@ -101,7 +100,7 @@ equivalent and set 20 aside, and drew others in their place. Of release
 aside and 79 still survive.
 
 The figures per draw are listed below, as mutants caught over all
-modules and in control logic.
+modules and in control logic. The verdict is that of release 2.1.
 
 =========  ==============  ==============  =======
 Draw       Release 2.0     Release 2.1     Verdict
