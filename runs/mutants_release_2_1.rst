@@ -468,12 +468,13 @@ The following was not run or not settled:
 * 16 of the survivors in section 1.4 were not analysed, and two only in part.
 * Arguments marked "none seen" or "none found" rest on unchanged port
   traces and a reading of the RTL, not on a proof.
-* The final netlists were not simulated with the changed testbench
-  (sign-off's gate-level runs need the layout's netlists, which this
-  worktree did not build), nor was the four-state simulator run.
+* The netlists were not simulated with the changed testbench
+  (sign-off's gate-level runs need the synthesis and layout netlists,
+  which this worktree did not build).
 * Seed 12 misses the bar of 26 of 30 over all modules.
 
 On commit ``8836726``, ``make bench`` passed all twelve runs
 (``pass_cycles`` 20,624 in ``workload``), and ``signoff run
 signoff/pielinen_sre.toml --only bench,coverage`` passed both checks
-(bench 19 of 19 items, coverage 8 of 8).
+(bench 19 of 19 items, coverage 8 of 8), and so did all twelve runs
+in the four-state simulator (``make bench-four-state``).
