@@ -28,7 +28,9 @@ Each run is a script of steps, such as a command, a wait, a wait for a
 number of status words, a core reset, a lane clock stop or start, or the
 start of a pass's expectations. Commands are driven and ``res_ready`` is
 set on the falling edge of ``core_clk``, and every port is sampled on the
-rising edge.
+rising edge. While ``cmd_valid`` is low, ``cmd_data`` carries a new
+pseudo-random word in every cycle, so words of every opcode pass the
+port unaccepted.
 
 2. Stimulus
 ===========
@@ -55,9 +57,14 @@ wraps. Because every frame of the periodic stream holds the same samples,
 the expected bank contents do not depend on which strobe a capture
 takes.
 
-Lane data change 3 ns after the rising edge of the lane clock, or 1 ns
-after the rising edge of ``core_clk`` in ``scan_clock``. The lane
-clock phases and strobe offsets are listed below. A positive offset sends
+Lane data change within the lane input window of 2.0 to 6.5 ns after
+the rising edge of the lane clock. Of every five samples of a lane, three
+change 3.0 ns after the edge and two change 6.4 ns after it, which is
+after the falling edge at 6.25 ns. A lane flop that took its sample on
+the falling edge would therefore see some samples twice and miss others.
+In ``scan_clock`` the same pattern is applied against ``core_clk``, with
+the data changing 2.0 ns after its rising edge or 1.5 ns after its
+falling edge. The lane clock phases and strobe offsets are listed below. A positive offset sends
 the lane's strobe earlier than lane 0's.
 
 ================  ========================  ============================  ======================
@@ -65,7 +72,7 @@ Runs              Phases (ns)               Strobe offset (lane cycles)   Strobe
 ================  ========================  ============================  ======================
 most runs         1.0, 4.1, 7.2, 10.3       0, +1, 0, 0                   0, -1.1, +0.7, +1.1
 ``arm_sweep``     5.0, 9.167, 7.5, 0.833    0, -1, 0, +1                  0, +2.0, +0.3, -2.0
-``lane_fault``    1.0, 4.1, 7.2, 10.3       0, +21, -20, 0                0, -31.1, +30.7, +1.1
+``lane_fault``    1.0, 4.1, 7.2, 10.3       0, +21, -20, +21              0, -31.1, +30.7, -30.4
 ================  ========================  ============================  ======================
 
 The last column is in core cycles, positive where the lane's strobe comes
@@ -91,6 +98,9 @@ Reset                              ``cmd_ready`` and ``res_valid`` are low from 
                                    the last low sample of ``rst_n``.
 Unknown values                     After the first reset, ``cmd_ready``, ``res_valid`` and ``scan_out`` are never
                                    unknown, nor ``res_data`` while ``res_valid`` is high.
+Lanes in reset                     A ``STATUS`` decoded within a few cycles of the links leaving reset, or of a
+                                   ``LANE_RESET``, shows the lanes concerned in reset. During a poll no lane
+                                   returns to reset, and no lane out of reset is reported as stopped.
 Watchdog                           Every run ends within 700,000 cycles, and every wait has its own limit.
 =================================  ==========================================================================
 
@@ -138,19 +148,25 @@ Run               Content                                                       
                   Prints ``FIGURE pass_cycles N`` and fails above 21,000 cycles.
 ``multipass``     A 16-track pass, then retries of the six and three tracks with the most errors,     R5
                   each with another seed. Seed and register writes during each pass apply only
-                  to the next pass.
+                  to the next pass. From the presentation of the second pass's last word,
+                  ``STATUS`` is accepted in six consecutive cycles, so ``PASS_DONE`` must follow
+                  the six answers.
 ``config``        Non-default taps, ``LMS_STEP``, ``ERR_LIMIT`` and seeds, writes to unused           R5
                   addresses, bits above each field, ``STATUS`` words in each state, writes
-                  accepted in the cycle before ``START``, and an LMS step of 1.
+                  accepted in the cycle before ``START``, an LMS step of 1, and two 4-track
+                  passes with loop gains of 1 (``KP_SHIFT`` 0), which drive the timing
+                  correction past both of its clamps in every engine.
 ``core_reset``    ``rst_n`` for 3 cycles in mid-capture with ``START`` held across it (refused, 4),   R1, S4
                   a one-cycle pulse in mid-pass with ``STATUS`` held across it, registers back at
                   their reset values, then a pass under back-pressure.
 ``lane_reset``    Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
                   as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
-                  with ``ARM`` in the next cycle.
-``rx_stop``       Lane 3 clock starting after the reset, lane 2 and lane 3 clocks stopped in          R1, R2, S5
-                  mid-capture (fault 2), ``STATUS`` naming the stuck lanes after their
-                  ``LANE_RESET``, lane 1 clock stopped across a core reset with ``STATUS`` in every
+                  with ``ARM`` in the next cycle. Each mid-capture reset cuts a bank word in its
+                  first half, so both dropout flags of that word are set.
+``rx_stop``       Lane 3 clock starting after the reset, lane 0 clock stopped in idle and reset,      R1, R2, S5
+                  lane 2 and lane 3 clocks stopped in mid-capture (fault 2), ``STATUS`` accepted 51
+                  cycles after each ``LANE_RESET`` of a stopped lane (not yet stuck) and 73 after
+                  it (stuck), lane 1 clock stopped across a core reset with ``STATUS`` in every
                   cycle across its 64-cycle stall limit, and lane 3 clock stopped four lane cycles
                   after a ``LANE_RESET``, so that its lane side stays in reset across a core reset.
 ``arm_sweep``     ``ARM`` at ten offsets across the strobe spread of four lanes about four cycles     R4
@@ -165,13 +181,15 @@ Run               Content                                                       
                   the ``FRAME_WAIT`` limit (``NO_FRAME``), an aborted capture, and ``STATUS``
                   commands with the result link stopped, then the ``READ`` checks of section 4.2.
 ``abort``         ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
-                  commands while ``ABORT_DONE`` waits, a pass after the aborted one with taps 5 to 7
-                  set, and the pass number counted round to 15 and back to 0 by one-track passes
+                  an ``ARM`` after an aborted capture's ``CAPTURE_END`` was accepted while
+                  ``ABORT_DONE`` waits (refused, 7), commands while ``ABORT_DONE`` waits, a
+                  pass after the aborted one with taps 5 to 7 set, and the pass number counted
+                  round to 15 and back to 0 by one-track passes
                   aborted 0 to 39 cycles after ``START``. The aborted pass has ``TAP_INIT[5]`` =
                   0x800 and ``LMS_STEP`` 0 and stops at step 2,878, where tap 5 of every engine
                   lies on its lower clamp with a negative step pending.
-``lane_fault``    Lane 1 strobe 31 cycles early and lane 2 strobe 31 cycles late (fault 1), their     S1
-                  tracks replayed as dropout.
+``lane_fault``    Lanes 1 and 3 strobe 31 and 30 cycles early and lane 2 strobe 31 cycles late        S1
+                  (fault 1), their tracks replayed as dropout.
 ``scan_clock``    ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
                   sending one sample every core cycle. A capture and a pass must give the same
                   results as in functional mode.
@@ -501,6 +519,11 @@ fails for each of the four, at the first word of that engine's track in
 the pass after the abort. With the mutant in ``u_engine3`` the other
 eleven runs of ``make bench`` pass, and so does the ``abort`` case of
 the commit before.
+
+The top's draws on the release 2.1 testbench (the default draw and
+seeds 2 to 19), the survivors that its changes catch and the verdict
+on every remaining survivor are in the record "Mutant draws of the top
+on the 2.1 testbench".
 
 6.4 Fault found by a unit case
 ------------------------------

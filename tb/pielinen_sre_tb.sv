@@ -154,21 +154,37 @@ module pielinen_sre_tb;
   bit  lane_frames  [4];
   bit  lanes_go     = 1'b0;
 
+  // The data change early in the input window for three samples of five
+  // and after the falling clock edge for the other two. A lane flop that
+  // took its sample on the falling edge would then see a sample twice and
+  // skip the next.
+  function automatic bit late_sample(input int lane, input int index);
+    return (index + lane) % 5 >= 3;
+  endfunction
+
+  task automatic next_sample(input int lane);
+    logic [24:0] entry;
+    lane_index[lane] = (lane_index[lane] + 1) % lane_length;
+    entry = lane_memory[lane_base + lane * lane_length + lane_index[lane]];
+    lane_data[lane] = entry[23:0];
+    lane_frame[lane] = entry[24] & lane_frames[lane];
+  endtask
+
   // In scan mode the lane pins are sampled on core_clk, so the lanes then
   // send one sample a core cycle and their own clocks stay low.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     initial begin
-      logic [24:0] entry;
       wait (lanes_go);
       lane_index[lane] = (lane_offset[lane] + lane_length - 1) % lane_length;
       if (scan_mode) begin
         forever begin
           @(posedge core_clk);
-          #1.0;
-          lane_index[lane] = (lane_index[lane] + 1) % lane_length;
-          entry = lane_memory[lane_base + lane * lane_length + lane_index[lane]];
-          lane_data[lane] = entry[23:0];
-          lane_frame[lane] = entry[24] & lane_frames[lane];
+          if (late_sample(lane, lane_index[lane] + 1)) begin
+            #(period_ns / 2.0 + 1.5);
+          end else begin
+            #2.0;
+          end
+          next_sample(lane);
         end
       end
       #(lane_phase[lane]);
@@ -176,14 +192,19 @@ module pielinen_sre_tb;
         if (!lane_stopped[lane]) begin
           rx_clk[lane] = 1'b1;
         end
-        #3.0;
-        lane_index[lane] = (lane_index[lane] + 1) % lane_length;
-        entry = lane_memory[lane_base + lane * lane_length + lane_index[lane]];
-        lane_data[lane] = entry[23:0];
-        lane_frame[lane] = entry[24] & lane_frames[lane];
-        #3.25;
-        rx_clk[lane] = 1'b0;
-        #6.25;
+        if (late_sample(lane, lane_index[lane] + 1)) begin
+          #6.25;
+          rx_clk[lane] = 1'b0;
+          #0.15;
+          next_sample(lane);
+          #6.1;
+        end else begin
+          #3.0;
+          next_sample(lane);
+          #3.25;
+          rx_clk[lane] = 1'b0;
+          #6.25;
+        end
       end
     end
   end
@@ -609,6 +630,23 @@ module pielinen_sre_tb;
     repeat (cycles) @(negedge core_clk);
   endtask
 
+  // While cmd_valid is low, cmd_data carries words of every opcode, so
+  // that logic which decodes a word without its valid shows.
+  logic [31:0] idle_state = 32'h1F2E_3D4C;
+
+  function automatic logic [31:0] idle_word();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!cmd_valid) begin
+      cmd_data = idle_word();
+    end
+  end
+
   task automatic wait_until_accepted(input int accepted_before, input int limit, input string what);
     int waited = 0;
     while (commands_accepted == accepted_before) begin
@@ -644,7 +682,7 @@ module pielinen_sre_tb;
     end
     wait_until_accepted(accepted_before, 20000, $sformatf("command %08x", word));
     cmd_valid = 1'b0;
-    cmd_data = '0;
+    cmd_data = idle_word();
   endtask
 
   task automatic wait_status(input int count, input int limit);
@@ -680,7 +718,7 @@ module pielinen_sre_tb;
       cmd_data = word;
       wait_until_accepted(accepted_before, 200, "command held across reset");
       cmd_valid = 1'b0;
-      cmd_data = '0;
+      cmd_data = idle_word();
     end else begin
       for (int waited = 0; cmd_ready !== 1'b1; waited++) begin
         next_cycle();
@@ -691,7 +729,11 @@ module pielinen_sre_tb;
     end
   endtask
 
-  task automatic poll_lanes(input logic [31:0] template);
+  // The first answer must show the lanes of first_in_reset in reset. A
+  // lane whose handshake has ended never returns to reset during a poll,
+  // and only a lane in reset can be reported as stopped.
+  task automatic poll_lanes(input logic [31:0] template, input logic [3:0] first_in_reset);
+    logic [3:0] in_reset = 4'hF;
     for (int attempt = 0; attempt < 100; attempt++) begin
       poll_active = 1'b1;
       poll_answered = 1'b0;
@@ -707,6 +749,18 @@ module pielinen_sre_tb;
       if ((poll_answer & 32'hFFFF_FF00) != (template & 32'hFFFF_FF00)) begin
         fail($sformatf("STATUS while polling expected %08x got %08x", template, poll_answer));
       end
+      if (attempt == 0 && (poll_answer[3:0] & first_in_reset) != first_in_reset) begin
+        fail($sformatf("first STATUS of a poll %08x shows lanes %b out of reset", poll_answer,
+                       first_in_reset & ~poll_answer[3:0]));
+      end
+      if ((poll_answer[3:0] & ~in_reset) != 4'h0) begin
+        fail($sformatf("STATUS %08x shows lanes %b back in reset during a poll", poll_answer,
+                       poll_answer[3:0] & ~in_reset));
+      end
+      if ((poll_answer[7:4] & ~poll_answer[3:0]) != 4'h0) begin
+        fail($sformatf("STATUS %08x reports lanes stopped that are out of reset", poll_answer));
+      end
+      in_reset = poll_answer[3:0];
       if (poll_answer[7:0] == 8'h00) begin
         return;
       end
@@ -740,7 +794,7 @@ module pielinen_sre_tb;
     ready_mode = READY_HIGH;
     wait_until_accepted(commands_accepted, 2000, "STATUS after the result link restarted");
     cmd_valid = 1'b0;
-    cmd_data = '0;
+    cmd_data = idle_word();
     for (int waited = 0; flood_left > 0; waited++) begin
       next_cycle();
       if (waited > 2000) begin
@@ -789,7 +843,7 @@ module pielinen_sre_tb;
           next_cycle();
         end
         cmd_valid = 1'b0;
-        cmd_data = '0;
+        cmd_data = idle_word();
         fill_holding = 1'b0;
       end
     join_none
@@ -881,7 +935,7 @@ module pielinen_sre_tb;
           end
           lanes_go = 1'b1;
         end
-        OP_POLL: poll_lanes(value);
+        OP_POLL: poll_lanes(value, selector[3:0]);
         OP_WAIT_PENDING: wait_pending(int'(selector));
         OP_FLOOD: flood_status(value);
         OP_FILL: fill_queue(value, int'(extent));
