@@ -557,7 +557,8 @@ Each is listed below with the test or run that covers it.
      - The lane data change moves within the 2.0 to 6.5 ns budget,
        sometimes after the falling edge; gated registers are checked
        inside the bench or each instance is argued uncatchable.
-     - the rerun mutant draws (record "Mutant draws of release 2.1")
+     - the rerun mutant draws (records "Mutant draws of the top on the
+       2.1 testbench" and "Partition mutant draws for release 2.1")
    * - R21-7
      - The gate enable proof reads the placed netlist, and the ECO
        level has no placement stage; T23's placed netlist lacks the
