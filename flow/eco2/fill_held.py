@@ -41,4 +41,7 @@ for name, number in FILL_LAYERS.items():
     eco_top.shapes(target).insert(held_top.shapes(held_index))
     print(f"fill_held: {name} takes {held_top.shapes(held_index).size()} fill shapes of {base}")
 
-eco.write(output)
+# Without time stamps the same input gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+eco.write(output, options)
