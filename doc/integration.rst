@@ -18,7 +18,7 @@ block can be timed or checked flat.
 
 Release 2.0 hands off layout T23 of the top with partition run 14.
 Both are new base layouts, built from the RTL and signed off whole:
-SIGNOFF PASS in 28 checks at the partition and in 30 at the top, and
+SIGNOFF PASS in 29 checks at the partition and in 31 at the top, and
 every check of the project's own passed after them. The ``READ``
 command of the command link (interface datasheet, section 4.3) is a
 base function of the RTL. Clock gates in front of the registers that
