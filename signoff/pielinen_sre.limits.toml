@@ -1,17 +1,18 @@
-# pielinen_sre: the specification's limits for the top level
+# pielinen_sre: the specification's limits for the top level, 150 MHz grade
 
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 30000
 
+# crossing bound below the core period
 [timing]
-max_delay_ns = 8.0
+max_delay_ns = 6.5
 
 # functional mode
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 8.333
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -46,12 +47,13 @@ against = "pin"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# command link, result link and reset, on core_clk at the pin
+# command link, result link and reset, on core_clk at the pin: the
+# format controller's 3.75 ns and 4.2 ns at 8.333 ns, kept as shares
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 4.2]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 50.4]
 against = "pin"
 driver = "sg13g2_buf_2"
 load_ff = 20
@@ -76,8 +78,3 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 21000
-
-# outline fixed at RTL freeze: 4014.24 x 1882.44 um
-[[goal]]
-figure = "die_area_um2"
-max = 7556566

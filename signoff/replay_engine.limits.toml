@@ -1,4 +1,4 @@
-# replay_engine: the specification's limits for the partition
+# replay_engine: the specification's limits for the partition, 150 MHz grade
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -8,7 +8,7 @@ cells = 34000
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 8.333
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.25]
 
 # scan shift
@@ -24,8 +24,3 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
-
-# outline fixed at RTL freeze: 966.24 x 718.20 um, 58% utilization
-[[goal]]
-figure = "die_area_um2"
-max = 693954

@@ -41,6 +41,7 @@ module pielinen_sre_tb;
   localparam logic [7:0] OP_SCAN         = 8'h11;
   localparam logic [7:0] OP_FILL         = 8'h12;
   localparam logic [7:0] OP_WAIT_LAST    = 8'h13;
+  localparam logic [7:0] OP_RELEASE      = 8'h20;
 
   localparam int READY_HIGH      = 0;
   localparam int READY_RANDOM    = 1;
@@ -49,6 +50,7 @@ module pielinen_sre_tb;
   localparam int READY_HOLD_DONE = 4;
   localparam int READY_ONE       = 5;
   localparam int READY_HOLD_LAST = 6;
+  localparam int READY_RELEASE   = 16;
 
   localparam logic [31:0] STATUS_COMMAND = 32'h7000_0000;
 
@@ -248,6 +250,14 @@ module pielinen_sre_tb;
         ready_mode = READY_LOW;
       end
       READY_HOLD_LAST: res_ready = !(res_valid === 1'b1 && ends_pass(res_data));
+      READY_RELEASE: begin
+        if (release_due()) begin
+          res_ready = 1'b1;
+          ready_mode = READY_HOLD_DONE;
+        end else begin
+          res_ready = !(res_valid && done_word(res_data));
+        end
+      end
       default: res_ready = 1'b0;
     endcase
   end
@@ -623,6 +633,24 @@ module pielinen_sre_tb;
   end
 
   // --------------------------------------------------------------------
+  // Release of a held PASS_DONE or ABORT_DONE
+  // --------------------------------------------------------------------
+
+  // The held word is accepted in the cycle after the next command, so
+  // that command is decoded in the cycle of the word's handshake.
+  int release_mark = 0;
+
+  function automatic bit release_due();
+    if (commands_accepted == release_mark) begin
+      return 1'b0;
+    end
+    if (!(res_valid === 1'b1 && done_word(res_data))) begin
+      fail($sformatf("no PASS_DONE or ABORT_DONE held when command %0d was accepted", commands_accepted));
+    end
+    return 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------
   // Script
   // --------------------------------------------------------------------
 
@@ -940,6 +968,10 @@ module pielinen_sre_tb;
         OP_FLOOD: flood_status(value);
         OP_FILL: fill_queue(value, int'(extent));
         OP_WAIT_LAST: wait_last();
+        OP_RELEASE: begin
+          release_mark = commands_accepted;
+          ready_mode = READY_RELEASE;
+        end
         OP_SCAN: scan_mode = selector[0];
         OP_STREAM: begin
           lane_base = selector[0] ? 4 * 2048 : 0;
