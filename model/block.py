@@ -282,7 +282,7 @@ class Block:
             return []
         if opcode == ABORT:
             if self.state == ABORTING:
-                return []
+                return [refused_word(opcode, REASON_ABORT)]
             words = []
             if self.state == CAPTURING:
                 words.append(capture_end_word(aborted=True))
