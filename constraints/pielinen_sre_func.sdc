@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name core_clk -period 6.667 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
@@ -39,7 +39,7 @@ set_case_analysis 0 [get_ports scan_en]
 set lane_scan_inputs [get_pins -quiet -of_objects [all_registers -clock [get_clocks rx_clk*]] \
                         -filter "name == SCD"]
 if {[llength $lane_scan_inputs] > 0} {
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_scan_inputs
+  set_max_delay 6.5 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_scan_inputs
   set_false_path -hold -from [get_clocks core_clk] -to $lane_scan_inputs
 }
 
@@ -66,9 +66,9 @@ foreach lane {0 1 2 3} {
 # ----------------------------------------------------------------------
 set core_inputs  [get_ports {rst_n cmd_valid cmd_data[*] res_ready}]
 set core_outputs [get_ports {cmd_ready res_valid res_data[*]}]
-set_input_delay  -clock core_clk -max 3.75 $core_inputs
+set_input_delay  -clock core_clk -max 3.0  $core_inputs
 set_input_delay  -clock core_clk -min 0.0  $core_inputs
-set_output_delay -clock core_clk -max 4.2  $core_outputs
+set_output_delay -clock core_clk -max 3.36 $core_outputs
 set_output_delay -clock core_clk -min 0.0  $core_outputs
 
 # ----------------------------------------------------------------------
@@ -128,7 +128,7 @@ foreach cell [get_fanin -to $word_ends -startpoints_only -only_cells -flat] {
 # Both kinds of crossing are asynchronous. Their delay is bounded within
 # one core period less margin, from source flop to destination pin
 # without clock latency, and hold does not apply.
-set_max_delay 8.0 -ignore_clock_latency -from $sync_sources -to $sync_inputs
+set_max_delay 6.5 -ignore_clock_latency -from $sync_sources -to $sync_inputs
 set_false_path -hold -from $sync_sources -to $sync_inputs
-set_max_delay 8.0 -ignore_clock_latency -from $word_sources -to $word_ends
+set_max_delay 6.5 -ignore_clock_latency -from $word_sources -to $word_ends
 set_false_path -hold -from $word_sources -to $word_ends

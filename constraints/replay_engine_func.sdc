@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name core_clk -period 6.667 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
@@ -34,7 +34,7 @@ set data_outputs [all_outputs]
 # Each input lands on a flop beside its pin and each output leaves a
 # flop, so the engine keeps 2.08 ns of the cycle at an input and 2.58 ns
 # at an output, and the top has the rest.
-set_input_delay  {*}$core_edge -max 6.00 $data_inputs
+set_input_delay  {*}$core_edge -max 4.333 $data_inputs
 set_input_delay  {*}$core_edge -min 0.00 $data_inputs
-set_output_delay {*}$core_edge -max 5.50 $data_outputs
+set_output_delay {*}$core_edge -max 3.833 $data_outputs
 set_output_delay {*}$core_edge -min 0.00 $data_outputs

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "rx_clk0",

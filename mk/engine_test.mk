@@ -20,11 +20,12 @@ ENGINE_RTL     := rtl/clock_gate.sv \
                   rtl/replay_engine.sv
 ENGINE_TB      := tb/sg13g2_slgcp_1.sv tb/replay_engine_tb.sv
 ENGINE_CASES   := tests/cases/engine
+ENGINE_PERIOD_NS := 6.667
 
 .PHONY: test-engine test-engine-four-state lint-engine engine-cases
 
 test-engine: $(ENGINE_BUILD)/tb/Vreplay_engine_tb
-	$(ENGINE_BUILD)/tb/Vreplay_engine_tb +cases=$(ENGINE_CASES) | tee $(ENGINE_BUILD)/test.log
+	$(ENGINE_BUILD)/tb/Vreplay_engine_tb +cases=$(ENGINE_CASES) +period_ns=$(ENGINE_PERIOD_NS) | tee $(ENGINE_BUILD)/test.log
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(ENGINE_BUILD)/test.log | tail -1)" = "BENCH PASS"
 
 $(ENGINE_BUILD)/tb/Vreplay_engine_tb: $(ENGINE_RTL) $(ENGINE_TB)
@@ -38,7 +39,7 @@ $(ENGINE_BUILD)/four_state/files.f: $(ENGINE_RTL) $(ENGINE_TB)
 	printf '%s\n' $(ENGINE_TB) $(ENGINE_RTL) > $@
 
 test-engine-four-state: $(ENGINE_BUILD)/four_state/files.f
-	$(call sim_command,$<,replay_engine_tb,1) +cases=$(ENGINE_CASES) | tee $(ENGINE_BUILD)/four_state/test.log
+	$(call sim_command,$<,replay_engine_tb,1) +cases=$(ENGINE_CASES) +period_ns=$(ENGINE_PERIOD_NS) | tee $(ENGINE_BUILD)/four_state/test.log
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(ENGINE_BUILD)/four_state/test.log | tail -1)" = "BENCH PASS"
 
 lint-engine:
