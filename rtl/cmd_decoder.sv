@@ -75,6 +75,13 @@ module cmd_decoder (
   localparam logic [7:0] ADDR_ERR_LIMIT  = 8'h11;
   localparam logic [7:0] ADDR_FRAME_WAIT = 8'h12;
 
+  localparam int GROUP_TAP       = 0;
+  localparam int GROUP_REGISTER  = 1;
+  localparam int GROUP_SEED      = 2;
+  localparam int GROUP_PASS_TAP  = 3;
+  localparam int GROUP_PASS_REG  = 4;
+  localparam int GROUP_PASS_SEED = 5;
+
   logic        command_valid;
   logic [31:0] command_word;
   logic        ready_delayed;
@@ -91,14 +98,21 @@ module cmd_decoder (
   logic [3:0][31:0] queue;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
-  logic [2:0]  queue_count;
-  logic [2:0]  queue_count_next;
+  logic [3:0]  queue_fill;
+  logic [3:0]  queue_fill_next;
   logic        queue_pop;
+  logic        pending;
+  logic [1:0]  pending_slot;
+  logic [31:0] pending_word;
+  logic [31:0] entry_word;
   logic [16:0] register_write;
   logic [16:0] register_clk;
   logic        ready_copy;
   logic [7:0]  read_address;
   logic        read_hit;
+  logic [5:0]  read_decode;
+  logic [5:0]  read_group;
+  logic [15:0] read_line;
   logic [15:0] read_value;
   logic        abort_refused;
 
@@ -121,44 +135,9 @@ module cmd_decoder (
 
   // A word sat in the port flops is accepted when ready was high in the
   // cycle it was sampled.
-  assign accepted = command_valid && ready_delayed;
-  assign opcode   = command_word[31:28];
-
-  // ====================================================================
-  // Read-back
-  // ====================================================================
-
-  // Bit 6 of the address selects the copy that the last START took.
+  assign accepted     = command_valid && ready_delayed;
+  assign opcode       = command_word[31:28];
   assign read_address = command_word[23:16];
-
-  always_comb begin
-    read_hit   = 1'b1;
-    read_value = 16'd0;
-    casez (read_address)
-      8'b0000_????: begin
-        read_hit = read_address[3:0] < 4'd14;
-        if (read_hit) begin
-          read_value = {4'd0, tap_init[read_address[3:0]]};
-        end
-      end
-      8'h10:        read_value = {12'd0, lms_step};
-      8'h11:        read_value = {8'd0, error_limit};
-      8'h12:        read_value = frame_wait;
-      8'b0010_0???: read_value = seed_entries[read_address[2:0]][15:0];
-      8'b0010_1???: read_value = {8'd0, seed_entries[read_address[2:0]][23:16]};
-      8'b0100_????: begin
-        read_hit = read_address[3:0] < 4'd14;
-        if (read_hit) begin
-          read_value = {4'd0, pass_tap[read_address[3:0]]};
-        end
-      end
-      8'h50:        read_value = {12'd0, pass_lms_step};
-      8'h51:        read_value = {8'd0, pass_error_limit};
-      8'h60:        read_value = pass_seed[15:0];
-      8'h68:        read_value = {8'd0, pass_seed[23:16]};
-      default:      read_hit = 1'b0;
-    endcase
-  end
 
   // ====================================================================
   // Decode
@@ -227,7 +206,7 @@ module cmd_decoder (
         OP_READ: begin
           answer_push = 1'b1;
           if (read_hit) begin
-            answer_word = {2'b11, CODE_READ_DATA, read_address, read_value};
+            answer_word = {2'b11, CODE_READ_DATA, read_address, 16'd0};
           end else begin
             answer_word = {2'b11, CODE_CMD_REFUSED, opcode, 4'd8, 16'd0};
           end
@@ -328,7 +307,7 @@ module cmd_decoder (
     abort_done_grant  = 1'b0;
     event_push        = 1'b0;
     event_word        = {2'b11, CODE_ABORT_DONE, 24'd0};
-    if (!answer_push && (3'd4 - queue_count) > {2'b00, ready_copy}) begin
+    if (!answer_push && !(ready_copy ? queue_fill[2] : queue_fill[3])) begin
       if (abort_refused) begin
         event_push = 1'b1;
       end else if (capture_end_request) begin
@@ -348,42 +327,175 @@ module cmd_decoder (
 
   assign queue_push = answer_push || event_push;
   assign queue_word = (answer_push || abort_refused) ? answer_word : event_word;
-  assign queue_pop  = status_pop && queue_count != 3'd0;
+  assign queue_pop  = status_pop && queue_fill[0];
+
+  // Count, pointers and cmd_ready follow the push in its own cycle. The
+  // word itself waits one cycle in pending_word and is written from
+  // there, so the entry gates are enabled from registers alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= queue_push;
+    end
+    pending_slot <= write_pointer;
+    pending_word <= queue_word;
+  end
+
+  // A READ_DATA word waits with a zero value, which the read is merged
+  // into. read_value is zero for every other word.
+  assign entry_word = pending_word | {16'd0, read_value};
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic entry_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push && write_pointer == 2'(e)),
+      .enable      (pending && pending_slot == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      queue[e] <= queue_word;
+      queue[e] <= entry_word;
     end
   end
 
-  assign queue_count_next = queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+  // The fill level is kept as a thermometer code (bit i set while more
+  // than i entries are taken), so cmd_ready needs no adder behind the
+  // late push and pop.
+  always_comb begin
+    case ({queue_push, queue_pop})
+      2'b10:   queue_fill_next = {queue_fill[2:0], 1'b1};
+      2'b01:   queue_fill_next = {1'b0, queue_fill[3:1]};
+      default: queue_fill_next = queue_fill;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      queue_count   <= '0;
+      queue_fill    <= '0;
       cmd_ready     <= 1'b0;
       ready_copy    <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, queue_push};
       read_pointer  <= read_pointer + {1'b0, queue_pop};
-      queue_count   <= queue_count_next;
-      cmd_ready     <= reset_sample && (queue_count_next <= 3'd2);
-      ready_copy    <= reset_sample && (queue_count_next <= 3'd2);
+      queue_fill    <= queue_fill_next;
+      cmd_ready     <= reset_sample && !queue_fill_next[2];
+      ready_copy    <= reset_sample && !queue_fill_next[2];
     end
   end
 
-  assign status_valid = (queue_count != 3'd0);
-  assign status_word  = queue[read_pointer];
+  // The result link can take an entry in the cycle after its push,
+  // before the entry is written, so the pending word is passed on.
+  assign status_valid = queue_fill[0];
+  assign status_word  = (pending && pending_slot == read_pointer) ? entry_word : queue[read_pointer];
+
+  // ====================================================================
+  // Read-back
+  // ====================================================================
+
+  // The address of a READ is decoded in its decode cycle into a register
+  // group and a one-hot line, and the registers are read in the next
+  // cycle, when the entry is written. Bit 6 of the address selects the
+  // copy that the last START took.
+  always_comb begin
+    read_hit    = 1'b1;
+    read_decode = '0;
+    casez (read_address)
+      8'b0000_????: begin
+        read_hit               = read_address[3:0] < 4'd14;
+        read_decode[GROUP_TAP] = 1'b1;
+      end
+      8'h10, 8'h11, 8'h12: begin
+        read_decode[GROUP_REGISTER] = 1'b1;
+      end
+      8'b0010_????: begin
+        read_decode[GROUP_SEED] = 1'b1;
+      end
+      8'b0100_????: begin
+        read_hit                    = read_address[3:0] < 4'd14;
+        read_decode[GROUP_PASS_TAP] = 1'b1;
+      end
+      8'h50, 8'h51: begin
+        read_decode[GROUP_PASS_REG] = 1'b1;
+      end
+      8'h60, 8'h68: begin
+        read_decode[GROUP_PASS_SEED] = 1'b1;
+      end
+      default: begin
+        read_hit = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_group <= '0;
+    end else if (accepted && opcode == OP_READ && read_hit) begin
+      read_group <= read_decode;
+    end else begin
+      read_group <= '0;
+    end
+    read_line <= 16'd1 << read_address[3:0];
+  end
+
+  // Seed entry n is line n for the low half and line 8+n for the high
+  // half, as in the address.
+  always_comb begin
+    read_value = 16'd0;
+    for (int n = 0; n < 14; n++) begin
+      if (read_line[n] && read_group[GROUP_TAP]) begin
+        read_value = read_value | {4'd0, tap_init[n]};
+      end
+      if (read_line[n] && read_group[GROUP_PASS_TAP]) begin
+        read_value = read_value | {4'd0, pass_tap[n]};
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (read_line[n] && read_group[GROUP_SEED]) begin
+        read_value = read_value | seed_entries[n][15:0];
+      end
+      if (read_line[8 + n] && read_group[GROUP_SEED]) begin
+        read_value = read_value | {8'd0, seed_entries[n][23:16]};
+      end
+    end
+    if (read_group[GROUP_REGISTER]) begin
+      read_value = read_value | ({16{read_line[0]}} & {12'd0, lms_step})
+                              | ({16{read_line[1]}} & {8'd0, error_limit})
+                              | ({16{read_line[2]}} & frame_wait);
+    end
+    if (read_group[GROUP_PASS_REG]) begin
+      read_value = read_value | ({16{read_line[0]}} & {12'd0, pass_lms_step})
+                              | ({16{read_line[1]}} & {8'd0, pass_error_limit});
+    end
+    if (read_group[GROUP_PASS_SEED]) begin
+      read_value = read_value | ({16{read_line[0]}} & pass_seed[15:0])
+                              | ({16{read_line[8]}} & {8'd0, pass_seed[23:16]});
+    end
+  end
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+
+  // The value of a READ is taken one cycle after its decode. That is
+  // the value of the decode cycle only while no readable register is
+  // loaded at the end of that cycle.
+  for (genvar r = 0; r < 14; r++) begin : g_tap_check
+    tap_held: assert property (@(posedge clk) disable iff (!rst_n)
+      (read_group != '0) |-> (tap_init[r] === $past(tap_init[r]) && pass_tap[r] === $past(pass_tap[r])));
+  end
+
+  for (genvar n = 0; n < 8; n++) begin : g_seed_check
+    seed_held: assert property (@(posedge clk) disable iff (!rst_n)
+      (read_group != '0) |-> seed_entries[n] === $past(seed_entries[n]));
+  end
+
+  registers_held: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_group != '0) |-> ({lms_step, error_limit, frame_wait, pass_lms_step, pass_error_limit, pass_seed}
+                            === $past({lms_step, error_limit, frame_wait, pass_lms_step, pass_error_limit, pass_seed})));
 
 endmodule
