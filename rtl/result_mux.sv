@@ -54,10 +54,11 @@ module result_mux (
   logic [2:0]  credit_owed  [4];
   logic        credit_issue [4];
 
-  logic [7:0]  source_ready;
+  logic [4:0]  source_ready;
+  logic [4:0]  after_last;
+  logic [4:0]  ready_after_last;
+  logic [4:0]  priority_ready;
   logic [4:0]  grant;
-  logic [2:0]  last_grant;
-  logic [2:0]  candidate;
   logic        stage_push;
   logic [31:0] stage_word;
   logic [31:0] stage [2];
@@ -66,6 +67,10 @@ module result_mux (
   logic [1:0]  stage_count;
   logic        port_load;
   logic        stage_pop;
+  logic        stage_ready;
+  logic [31:0] stage_head;
+  logic [31:0] word_if_taken;
+  logic [31:0] word_if_held;
 
   logic        ready_sampled;
   logic        sent_valid;
@@ -146,20 +151,18 @@ module result_mux (
     for (int e = 0; e < 4; e++) begin
       source_ready[e] = buffer_count[e] != 3'd0;
     end
-    source_ready[4]   = status_valid;
-    source_ready[7:5] = 3'd0;
+    source_ready[4] = status_valid;
   end
 
+  // Round robin as a mask of the sources after the last grant, so the
+  // grant is the lowest ready source of a fixed vector and needs no
+  // rotation. The status queue's pop and cmd_ready hang on grant[4].
   always_comb begin
-    grant     = '0;
-    candidate = last_grant;
+    ready_after_last = source_ready & after_last;
+    priority_ready   = (ready_after_last != 5'd0) ? ready_after_last : source_ready;
+    grant            = '0;
     if (stage_count != 2'd2) begin
-      for (int k = 0; k < 5; k++) begin
-        candidate = (candidate == 3'd4) ? 3'd0 : candidate + 3'd1;
-        if (grant == 5'd0 && source_ready[candidate]) begin
-          grant[candidate] = 1'b1;
-        end
-      end
+      grant = priority_ready & ~(priority_ready - 5'd1);
     end
   end
 
@@ -177,13 +180,9 @@ module result_mux (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'd4;
-    end else begin
-      for (int s = 0; s < 5; s++) begin
-        if (grant[s]) begin
-          last_grant <= 3'(s);
-        end
-      end
+      after_last <= '0;
+    end else if (grant != 5'd0) begin
+      after_last <= ~(grant | (grant - 5'd1));
     end
   end
 
@@ -194,8 +193,9 @@ module result_mux (
   // Only the port register and the read side of the two-word stage
   // follow res_ready in the same cycle. Everything else works from
   // the sampled copy, one cycle later.
-  assign port_load = !res_valid || res_ready;
-  assign stage_pop = port_load && stage_count != 2'd0;
+  assign stage_ready = stage_count != 2'd0;
+  assign port_load   = !res_valid || res_ready;
+  assign stage_pop   = port_load && stage_ready;
 
   always_ff @(posedge clk) begin
     if (stage_push) begin
@@ -208,21 +208,31 @@ module result_mux (
       stage_write <= 1'b0;
       stage_read  <= 1'b0;
       stage_count <= '0;
-      res_valid   <= 1'b0;
     end else begin
       stage_write <= stage_write ^ stage_push;
       stage_read  <= stage_read ^ stage_pop;
       stage_count <= stage_count + {1'b0, stage_push} - {1'b0, stage_pop};
-      if (port_load) begin
-        res_valid <= (stage_count != 2'd0);
-      end
+    end
+  end
+
+  // The port flops sit on an early clock tap, so res_ready only chooses
+  // between two words made from registers before it arrives.
+  assign stage_head    = stage[stage_read];
+  assign word_if_taken = stage_ready ? stage_head : res_data;
+  assign word_if_held  = (stage_ready && !res_valid) ? stage_head : res_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else if (res_ready) begin
+      res_valid <= stage_ready;
+    end else begin
+      res_valid <= res_valid || stage_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_pop) begin
-      res_data <= stage[stage_read];
-    end
+    res_data <= res_ready ? word_if_taken : word_if_held;
   end
 
   // Accepted words, seen one cycle late
