@@ -147,8 +147,9 @@ reason = "6-bit samples through the cubic weights give at most 160 in magnitude 
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
-# Release 2.0 cuts the block's power at the workload by 10% from release
-# 1.2's 135.05 mW (layout E1f): 135.05 x 0.9 = 121.55, rounded down.
+# The 150 MHz grade: release 2.1's 121.08 mW at 120 MHz on the same
+# testbench, scaled by 150/120 and allowed 10% for the added stages and
+# larger cells: 121.08 x 1.25 x 1.1 = 166.49, rounded down.
 [[goal]]
 figure = "power_mw"
-max = 121.5
+max = 166.4

@@ -149,9 +149,9 @@ reason = "6-bit samples through the cubic weights give at most 160 in magnitude 
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
-# The partition's share of the block's goal of 121.5 mW: the top's own
-# cells (30.05 mW in release 1.2) and banks (0.57 mW) leave 90.9 mW for
-# four instances, 22.7 mW each.
+# The 150 MHz grade: release 2.1's 22.35 mW at 120 MHz, scaled by
+# 150/120 and allowed 10% for the added stages and larger cells:
+# 22.35 x 1.25 x 1.1 = 30.73, rounded down.
 [[goal]]
 figure = "power_mw"
-max = 22.7
+max = 30.7
