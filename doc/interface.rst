@@ -20,8 +20,9 @@ capture, the sample banks, the bank crossbar, the scheduler and both
 links. Each of the four replay engines (``replay_engine``, instances
 ``u_engine0`` to ``u_engine3``) is a hardened partition.
 
-All times below are in core cycles of ``core_clk`` (120 MHz, 8.333 ns)
-unless another clock is named.
+All times below are in core cycles of ``core_clk`` (150 MHz, 6.667 ns)
+unless another clock is named. Where a time is also given, it is taken
+at 150 MHz.
 
 2. Top-level ports
 ==================
@@ -36,7 +37,7 @@ Port                    Dir    Width  Clock     Function
 ``rx_clk0..3``          in     1      (clock)   Lane clock forwarded by the front end, 80 MHz
 ``lane0_data..3``       in     24     rx_clkN   Four 6-bit samples, track t in bits [6t+5:6t]
 ``lane0_frame..3``      in     1      rx_clkN   Frame strobe, high for the first sample of a frame
-``core_clk``            in     1      (clock)   Core clock, 120 MHz
+``core_clk``            in     1      (clock)   Core clock, 150 MHz
 ``rst_n``               in     1      core_clk  Synchronous reset, active low
 ``cmd_valid``           in     1      core_clk  Command word valid
 ``cmd_data``            in     32     core_clk  Command word
@@ -60,6 +61,48 @@ so no command is accepted then, and ``res_valid`` is low in reset.
 
 In functional mode ``scan_mode`` and ``scan_en`` are low. In scan shift
 mode both are high and the lane domains are clocked from ``core_clk``.
+
+2.1 Link timing
+---------------
+
+The command and result links are timed against the rising edge of
+``core_clk`` at its pin. The budgets below are the external delays at
+the block pins. They are kept as shares of the core period, so the
+format controller, which runs on the same clock, keeps its own share at
+any grade. The lane inputs are timed against their own lane clock pin.
+
+=====================================================  ==========  =============  =================
+Ports                                                  Delay       At 6.667 ns    Share of period
+=====================================================  ==========  =============  =================
+``cmd_valid``, ``cmd_data``, ``res_ready``, ``rst_n``  input max   3.0 ns         45.0%
+``cmd_ready``, ``res_valid``, ``res_data``             output max  3.36 ns        50.4%
+command and result links                               min         0.0 ns
+``laneN_data``, ``laneN_frame``                        input       2.0 to 6.5 ns  after ``rx_clkN``
+=====================================================  ==========  =============  =================
+
+2.2 Limits in core cycles
+-------------------------
+
+The limits that the block counts in core cycles are listed below with
+their time at 150 MHz. The capture window timeout is set so that a
+window of 5,120 samples at 80 MS/s (64 us, 9,600 cycles) still fits with
+a margin of 640 cycles. Every other limit keeps its count, so it is 20%
+shorter in time than at 120 MHz.
+
+===========================================  ==================  ============  =========
+Limit                                        Cycles              At 150 MHz    Section
+===========================================  ==================  ============  =========
+frame wait unit (``FRAME_WAIT`` x 16)        16 per unit         106.7 ns      5.2
+frame wait at the reset value 0x0400         16,384              109.2 us      5.2
+frame wait at 0xFFFF                         1,048,560           6.99 ms       5.2
+strobe window around lane 0's strobe         4 before, 4 after   26.7 ns       5.1
+capture window timeout (lane fault 2)        10,240              68.3 us       5.2
+lane taken as stopped (``STATUS`` [7:4])     more than 64        426.7 ns      6.4
+lane reset status low before the request     4                   26.7 ns       7.2
+core reset stretch                           at least 16         106.7 ns      7.1
+links released after the engines             4                   26.7 ns       7.1
+16-track pass, ``START`` to ``PASS_DONE``    at most 21,000      140.0 us      6.1
+===========================================  ==================  ============  =========
 
 3. Command link
 ===============
@@ -114,13 +157,11 @@ Command          Idle            Capture         Pass            Abort
 ``SEED_WRITE``   written         written         written         written
 ``ARM``          capture         refused (2)     refused (3)     refused (7)
 ``START``        pass (4, 5)     refused (2)     refused (3)     refused (7)
-``ABORT``        abort           abort           abort           no effect (1)
+``ABORT``        abort           abort           abort           refused (7)  
 ``LANE_RESET``   lane reset      lane reset      lane reset      lane reset
 ``STATUS``       status word     status word     status word     status word
 ``READ``         read word       read word       read word       read word
 ===============  ==============  ==============  ==============  ==============
-
-(1) Release 2.1 (ECO 2) refuses it with reason 7 (section 3.3).
 
 A read word is a ``READ_DATA`` status word, or a ``CMD_REFUSED`` word
 with reason 8 for an address that section 4.3 does not list.
@@ -147,13 +188,12 @@ is already queued, ``PASS_DONE`` is delivered and is followed by
 without tracks, the reason is 4. The busy reasons 2, 3 and 7 take
 precedence over 4 and 5.
 
-3.3 ABORT in the abort state (ECO 2, release 2.1)
---------------------------------------------------
+3.3 ABORT in the abort state
+----------------------------
 
-In the base design an ``ABORT`` decoded in the abort state has no effect
-and no answer. Release 2.1 refuses it with a ``CMD_REFUSED`` word
-(opcode 0x5, reason 7), as it refuses ``ARM`` and ``START`` in that
-state. The firmware then gets exactly one word for each ``ABORT`` that
+An ``ABORT`` decoded in the abort state is refused with a
+``CMD_REFUSED`` word (opcode 0x5, reason 7), as ``ARM`` and ``START``
+are in that state. The firmware then gets exactly one word for each ``ABORT`` that
 is answered before a core reset: ``ABORT_DONE`` for the one that starts
 an abort, and ``CMD_REFUSED`` with reason 7 for each one decoded while
 that abort is open. The state in the decode cycle decides, so an
@@ -171,7 +211,7 @@ another request is listed below. Cycle n is the ``ABORT_DONE``
 handshake.
 
 ==============================================  ==============================================================
-Second ``ABORT`` decoded                        Outcome in release 2.1
+Second ``ABORT`` decoded                        Outcome                      
 ==============================================  ==============================================================
 in the cycle after the first is decoded         refused (7); the refusal comes before those events of that
                                                 abort that have not entered the queue yet
@@ -357,8 +397,8 @@ Where a ``READ`` meets another request on one resource:
 An accepted ``ARM`` clears the valid-capture flag and arms the capture.
 The capture starts on the first frame strobe of lane 0, as seen at the
 core side of its lane FIFO, after the ``ARM``. Each other lane starts on
-its own strobe when that strobe is seen within 4 cycles before or after
-lane 0's. Every lane's core-side stream is delayed so that a strobe up to
+its own strobe when that strobe is seen within 4 cycles (26.7 ns) before
+or after lane 0's. Every lane's core-side stream is delayed so that a strobe up to
 4 cycles ahead of lane 0's is kept.
 
 From its strobe sample on, each lane writes 5,120 samples of each of its
@@ -381,7 +421,8 @@ are written as zero.
 
 When every lane has written its 512 words, the block sends
 ``CAPTURE_END`` with no fault bits and sets the valid-capture flag. At
-80 MS/s a window takes 5,120 lane cycles, which is 7,680 core cycles.
+80 MS/s a window takes 5,120 lane cycles (64 us), which is 9,600 core
+cycles.
 
 5.2 Lane faults
 ---------------
@@ -395,7 +436,7 @@ word keeps data of an earlier capture. The faults are listed below.
 Reason  Fault
 ======  =========================================================================
 1       the lane's strobe was not seen within 4 cycles of lane 0's
-2       the lane did not fill its window within 8,192 cycles of lane 0's strobe
+2       the lane did not fill its window within 10,240 cycles (68.3 us) of lane 0's strobe
 3       the lane was reset (``LANE_RESET``) while its capture was open
 ======  =========================================================================
 
@@ -403,8 +444,8 @@ The capture still ends with ``CAPTURE_END``, whose fault fields name each
 lane and its reason, and the valid-capture flag is set, because every
 word is either captured or flagged.
 
-When lane 0's strobe does not come within ``FRAME_WAIT`` x 16 cycles of
-the ``ARM`` (a strobe at exactly that count is late, and a value of 0
+When lane 0's strobe does not come within ``FRAME_WAIT`` x 16 cycles
+(106.7 ns for each unit) of the ``ARM`` (a strobe at exactly that count is late, and a value of 0
 gives ``NO_FRAME`` at once), no bank is written, ``CAPTURE_END`` reports
 ``NO_FRAME`` and the valid-capture flag stays clear.
 
@@ -436,8 +477,9 @@ two engines never read one bank at the same time. Every track of the pass
 uses the same seed.
 
 A pass of all 16 tracks gives each engine four tracks of 5,120 samples.
-The pass takes at most 21,000 cycles from the accepted ``START`` to the
-acceptance of ``PASS_DONE``, with ``res_ready`` held high.
+The pass takes at most 21,000 cycles (140.0 us) from the accepted
+``START`` to the acceptance of ``PASS_DONE``, with ``res_ready`` held
+high.
 
 6.2 Result words
 ----------------
@@ -508,8 +550,8 @@ open), 4 (no valid capture), 5 (empty track mask), 7 (abort open) and 8
 (no register at a ``READ``'s address).
 
 The ``STATUS`` word holds [3:0] lanes in reset, [7:4] lanes whose reset
-handshake has waited for more than 64 cycles (their lane clock is taken
-as stopped), [8] capture open, [9] pass open, [10] abort open, [11]
+handshake has waited for more than 64 cycles, 426.7 ns (their lane clock
+is taken as stopped), [8] capture open, [9] pass open, [10] abort open, [11]
 valid capture and [15:12] the next pass number.
 
 7. Resets
@@ -614,11 +656,14 @@ it on.
 ------------------
 
 A request reads word ``rd_addr`` of bank ``rd_bank``. Its word returns
-with ``rd_valid`` at the engine's pins exactly 5 cycles after the
-request was at its pins (a request in cycle n returns in cycle n+5), in
-request order. The engine may request once per cycle. The engine
-issues a request only while its word buffer has room for every word in
-flight. When two engines request one bank in the same cycle, the lower
+with ``rd_valid`` at the engine's pins exactly 8 cycles after the
+request was at its pins (a request in cycle n returns in cycle n+8), in
+request order. A bank read occupies its bank for two cycles, so the
+engine requests at most once every second cycle: ``rd_req`` is low in
+the cycle after every cycle in which it is high. The engine issues a
+request only while its word buffer has room for every word in flight.
+It counts words in flight, not cycles, so its function does not depend
+on the latency. When two engines request one bank in the same cycle, the lower
 engine number's address is read and both receive that word. The
 scheduler never assigns one bank to two engines, so this happens only
 through a fault.
@@ -627,7 +672,12 @@ through a fault.
 ==================
 
 The interface of each release is listed below. Releases 1.0 and 1.1
-refuse opcode 0x8 with reason 1, like any unknown opcode.
+refuse opcode 0x8 with reason 1, like any unknown opcode. Releases 1.0
+to 2.1 run ``core_clk`` at 120 MHz (8.333 ns), with link budgets of
+3.75 ns and 4.2 ns (the shares of section 2.1), a capture window
+timeout of 8,192 cycles and an engine read latency of 5 cycles with a
+request allowed in every cycle. Every other cycle count is the same in
+all releases.
 
 =======  ===========  ==================================================================
 Release  Commit       Interface
@@ -640,4 +690,7 @@ Release  Commit       Interface
                       of release 1.2
 2.1      --           ``ABORT`` in the abort state refused with reason 7 (section 3.3),
                       added by a metal-only ECO (ECO 2) on the routed top of 2.0
+3.0      --           150 MHz grade (sections 2.1 and 2.2), with the refusal of
+                      section 3.3 as base function of the top's RTL and the
+                      behaviour of release 2.1
 =======  ===========  ==================================================================
