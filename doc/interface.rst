@@ -157,7 +157,7 @@ Command          Idle            Capture         Pass            Abort
 ``SEED_WRITE``   written         written         written         written
 ``ARM``          capture         refused (2)     refused (3)     refused (7)
 ``START``        pass (4, 5)     refused (2)     refused (3)     refused (7)
-``ABORT``        abort           abort           abort           refused (7)  
+``ABORT``        abort           abort           abort           refused (7)
 ``LANE_RESET``   lane reset      lane reset      lane reset      lane reset
 ``STATUS``       status word     status word     status word     status word
 ``READ``         read word       read word       read word       read word
@@ -211,7 +211,7 @@ another request is listed below. Cycle n is the ``ABORT_DONE``
 handshake.
 
 ==============================================  ==============================================================
-Second ``ABORT`` decoded                        Outcome                      
+Second ``ABORT`` decoded                        Outcome
 ==============================================  ==============================================================
 in the cycle after the first is decoded         refused (7); the refusal comes before those events of that
                                                 abort that have not entered the queue yet

@@ -15,8 +15,9 @@ replays a captured window of raw samples from all 16 tracks of the head.
 It runs timing recovery and equalizer adaptation again from other seeds
 over several passes, and detects again only the tracks that still fail.
 
-The kit is IHP SG13G2. The main clock is ``core_clk`` at 120 MHz
-(8.333 ns). The ports, packets, registers and result words are given in
+The kit is IHP SG13G2. The main clock is ``core_clk`` at 150 MHz
+(6.667 ns) from release 3.0, and at 120 MHz (8.333 ns) up to release
+2.1. Section 12 gives what the faster grade changes. The ports, packets, registers and result words are given in
 the interface datasheet, the engine's arithmetic in the engine
 datasheet.
 
@@ -33,6 +34,10 @@ Level        Module              Instances                        Estimate     P
 top          ``pielinen_sre``    1                                15,000       23,119        4014.24 x 1882.44 um     16 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each  23,831 each   966.24 x 718.20 um       none
 ===========  ==================  ===============================  ===========  ============  =======================  ==========================================
+
+The table gives the levels up to release 2.1. Release 3.0 fixes its
+planned sizes and the partition's height at its RTL freeze (section
+12.6).
 
 The planned sizes are the own cells of each level in the synthesized
 netlist that sign-off read at RTL freeze (commit ``3791d70``), scan
@@ -66,7 +71,7 @@ the port names.
 ==========================  ==========  =====================================================
 Clock                       Period      Domain
 ==========================  ==========  =====================================================
-``core_clk``                8.333 ns    everything except the lane write sides
+``core_clk``                6.667 ns    everything except the lane write sides
 ``rx_clk0`` to ``rx_clk3``  12.5 ns     lane capture flops and the FIFO write side of the lane
 ==========================  ==========  =====================================================
 
@@ -84,7 +89,7 @@ Three timing modes are checked. They are listed below.
 =========  =============  ===========  ==============  ==================================================
 Mode       ``scan_mode``  ``scan_en``  ``core_clk``    Purpose
 =========  =============  ===========  ==============  ==================================================
-func       0              0            8.333 ns        normal operation, crossings bounded
+func       0              0            6.667 ns        normal operation, crossings bounded
 shift      1              1            40 ns           scan shift through all 12 chains
 capture    1              0            40 ns           scan capture, every domain on ``core_clk``
 =========  =============  ===========  ==============  ==================================================
@@ -148,11 +153,13 @@ A 16-track pass gives each engine four tracks of 5,120 samples, which is
 accepted ``START`` to the acceptance of ``PASS_DONE``, so the engine's
 overhead for each track, the job dispatch and the result drain together
 must stay under 520 cycles. The testbench prints the figure as
-``FIGURE pass_cycles N``.
+``FIGURE pass_cycles N``. The 8-cycle read link of release 3.0 adds
+about 50 cycles to a pass (section 12.3).
 
 A capture window of 5,120 samples takes 5,120 lane cycles at 80 MS/s,
-which is 7,680 core cycles. The window timeout of 8,192 cycles leaves
-512 cycles of margin for the strobe spread and the FIFO latency.
+which is 9,600 core cycles at 150 MHz. The window timeout of 10,240
+cycles leaves 640 cycles of margin for the strobe spread and the FIFO
+latency (section 12.1).
 
 6. Crossings
 ============
@@ -170,8 +177,9 @@ lane reset request       core_clk     rx_clkN      two-flop synchronizer
 lane reset status        rx_clkN      core_clk     two-flop synchronizer
 =======================  ===========  ===========  ================================================
 
-Crossings are bounded by ``set_max_delay 8.0`` with ``set_false_path
--hold``. Synchronizers are instances of ``sync_2ff``. Each lane FIFO
+Crossings are bounded by ``set_max_delay 6.5`` with ``set_false_path
+-hold``, below the core period, which is the shorter clock of every
+crossing. Synchronizers are instances of ``sync_2ff``. Each lane FIFO
 carries assertions for the Gray pointer protocol, after "Research on
 verification method of signal clock domain crossing transmission based
 on SoC", section 1.2: one bit changes per clock, no write when full, no
@@ -185,15 +193,17 @@ the same paper.
 7.1 SRAM read path
 ------------------
 
-The SRAM read access at the slow corner is 6.42 to 6.73 ns. The margin
-left for the clock skew between the bank and its DOUT register is
+The SRAM read access at the slow corner is 6.42 to 6.73 ns. Up to
+release 2.1 the read took one cycle of 8.333 ns, and the margin left for
+the clock skew between the bank and its DOUT register was
 
     8.333 - 0.25 - 1.05 x 6.73 - 0.30 = 0.72 ns
 
 where 0.25 ns is the setup uncertainty, 1.05 the late derate and
-0.30 ns the setup of a scan flop. The DOUT register therefore stands at
-the SRAM pins with no logic in between, and the bank clock pins are
-taken from an earlier tap of the tree than their registers. The early
+0.30 ns the setup of a scan flop. At 6.667 ns one cycle fails, so
+release 3.0 reads in two cycles (section 12.2). In both the DOUT register
+stands at the SRAM pins with no logic in between, and the bank clock
+pins are taken from an earlier tap of the tree than their registers. The early
 bank clock also eases hold into the SRAM inputs, whose hold requirement
 reaches 1.4 ns at the slow corner.
 
@@ -201,11 +211,11 @@ reaches 1.4 ns at the slow corner.
 ---------
 
 Every port budget is measured against the clock pin. ``res_data`` must
-reach its pin 8.333 - 4.2 - 0.25 = 3.88 ns after the ``core_clk`` pin
+reach its pin 6.667 - 3.36 - 0.25 = 3.06 ns after the ``core_clk`` pin
 edge. The flops of the command link, the result link and ``rst_n``
 therefore stand by the south pins on an early branch of the tree, at
-3.0 ns or less at the slow corner, and their inputs get hold delay for
-the rest of the insertion.
+about 2.32 ns or less at the slow corner (section 12.5), and their inputs
+get hold delay for the rest of the insertion.
 
 Lane inputs arrive 2.0 to 6.5 ns after their lane clock pin. The lane
 capture flops stand by their pins on a short lane tree. Within a lane
@@ -330,8 +340,9 @@ gated net.
 An enable is launched at its flops' clock arrival and captured at the
 gate's clock pin, which leads the gated flops by the gate and its own
 subtree (about 0.6 ns for 32 flops, 1.1 ns for 120). Its budget is
-therefore 8.333 ns less the setup uncertainty of 0.25 ns, the gate's
-setup and that lead, with the 5% derate, and sign-off times it as a
+therefore the period less the setup uncertainty of 0.25 ns, the gate's
+setup and that lead, with the 5% derate (section 12.5 gives it at
+6.667 ns), and sign-off times it as a
 clock-gating check at the slow corner. The READ answer's push and the
 word pair's shift can take no added stage, so a gate whose enable
 misses its budget is dropped instead. Dropping the status queue and
@@ -388,7 +399,8 @@ in four bands: the south band with every signal pin, the partition row,
 the crossbar band and the bank row. The derivation of every band, channel
 and margin is given in the floorplan datasheet. The partition outline
 follows from its cell area at 58% utilization, as the flow datasheet
-derives. Both outlines are fixed at RTL freeze (section 2).
+derives. Both outlines are fixed at RTL freeze (section 2). Release 3.0
+keeps the partition's width and grows its height (section 12.6).
 
 11. Sign-off
 ============
@@ -398,3 +410,256 @@ The sign-off configurations are ``signoff/pielinen_sre.toml`` and
 its name. Utilization, clock skew and insertion delay, lane skew,
 channel width, flat timing, scan shift, four-state reset and
 electromigration are measured by project scripts.
+
+12. Release 3.0: 150 MHz grade
+==============================
+
+Release 3.0 is a faster grade of the same block for the same drive. The
+tape speed, the heads and the read channel stay, so the lanes still carry
+80 MS/s on 80 MHz lane clocks, and only ``core_clk`` rises, to 150 MHz
+(6.667 ns). A 16-track pass of about 20,600 cycles then takes about
+138 us instead of 172 us, so the firmware gets five retry passes in the
+time of four. The function is release 2.1's, with the ``ABORT`` refusal
+of ECO 2 as base function of the RTL, the model and the testbench
+(interface datasheet, section 3.3). The grade is laid out again at both
+levels. Release 2.1 stays buildable from its own commit.
+
+12.1 Clocks and port budgets
+----------------------------
+
+The grade's clocks and budgets are listed below against release 2.1.
+Uncertainties, modes, scan shift at 25 MHz, the insertion delay and skew
+targets, the lane skew budget, the IR-drop split, the layers and the pin
+order do not change.
+
+==========================================  ============  ============
+Item                                        Release 2.1   Release 3.0
+==========================================  ============  ============
+``core_clk`` in func                        8.333 ns      6.667 ns
+``rx_clk0`` to ``rx_clk3`` in func          12.5 ns       12.5 ns
+command link input delay at the pin         3.75 ns       3.0 ns
+result link output delay at the pin         4.2 ns        3.36 ns
+lane inputs against their lane clock pin    2.0 to 6.5    2.0 to 6.5
+crossing bound (``set_max_delay``)          8.0 ns        6.5 ns
+partition input delay                       6.00 ns       4.333 ns
+partition output delay                      5.50 ns       3.833 ns
+capture window timeout                      8,192         10,240
+engine read latency at the partition pins   5             8
+==========================================  ============  ============
+
+The format controller runs on the same ``core_clk``, so the link budgets
+keep their shares of the period: 3.75 / 8.333 = 45.0% at the inputs and
+4.2 / 8.333 = 50.4% at the outputs, which gives 0.450 x 6.667 = 3.0 ns
+and 0.504 x 6.667 = 3.36 ns. The crossing bound must stay below the
+shorter period of the two clocks of every crossing, which is now the
+core period, so it falls to 6.5 ns. The partition keeps 2.333 ns at its
+inputs and 2.833 ns at its outputs, as in release 2.1, because its pin
+flops and their drive do not get faster with the clock. The top's side
+of each partition link therefore loses the whole 1.667 ns.
+
+A capture window of 5,120 samples at 80 MS/s takes 64 us, which is 9,600
+cycles at 150 MHz and would run past the timeout of 8,192 cycles in
+every capture. The timeout rises to 10,240 cycles (68.3 us), the same
+time as 8,192 cycles at 120 MHz, and still fits the 14-bit window timer.
+The other limits counted in core cycles keep their counts and are 20%
+shorter in time. The interface datasheet, section 2.2, gives each of
+them in cycles and in time.
+
+12.2 Two-cycle bank read
+------------------------
+
+The 16 banks stay ``RM_IHPSG13_1P_512x64_c2_bm_bist``. Their read
+access at the slow corner is 6.42 to 6.73 ns, or 7.07 ns with the late
+derate of 5%. Even with the bank clock 1.0 ns ahead of its DOUT
+register, one cycle leaves
+
+    6.667 + 1.0 - 0.25 - 0.30 = 7.12 ns
+
+against 7.07 ns, and the derates on the two clock paths take about
+0.2 ns more, so one cycle fails. The read therefore takes two cycles,
+in the sequence below.
+
+=====  ==============================================================
+Cycle  Bank
+=====  ==============================================================
+k      the macro takes the enables and address registered in front of
+       it at the edge that starts the cycle, and reads
+k+1    the macro is not accessed, so DOUT holds, and the DOUT register
+       loads at the edge that ends the cycle, with its clock gate
+       enabled for that edge alone
+=====  ==============================================================
+
+The margin, without the bank clock's lead, is then
+
+    2 x 6.667 - 0.25 - 7.07 - 0.30 = 5.71 ns
+
+where 0.25 ns is the setup uncertainty and 0.30 ns the setup of a scan
+flop. The path from each macro's clock pin to its DOUT register is a
+multicycle path of setup 2 and hold 1 in the top's functional
+constraints, with its reason beside it. The bank clocks stay on an
+earlier tap of the tree than their registers, for hold into the SRAM
+inputs.
+
+Static timing covers every launch of such a path, so it cannot see a
+second read that reaches the macro in cycle k+1 and changes DOUT before
+the load. A bank therefore takes at most one read every second cycle,
+and the source enforces it: the engine's word reader issues no request
+in the cycle after a request (it issued up to four in a row at a track
+start in release 2.1). The RTL holds the rest with assertions, which
+are active in every simulation:
+
+- in ``bank_crossbar``, no bank is read in two consecutive cycles;
+- in ``sample_bank``, the macro is not accessed in the cycle after a
+  read, neither by a read nor by a write;
+- in ``sample_bank``, the DOUT register loads exactly two cycles after
+  each read and at no other edge, with this check off while the core
+  domain is in reset.
+
+Capture and replay never overlap, so no write meets a read's idle
+cycle, and the second check states it.
+
+12.3 Crossbar stages and read latency
+-------------------------------------
+
+Engine e reads banks e, e+4, e+8 and e+12 in a full pass, across the
+die. At 6.667 ns the single-cycle paths on both sides of the banks
+therefore miss by about 1.2 to 1.5 ns, scaled from release 2.1's
+layouts: the request side from the link end flops through the 16-way
+bank select into the bank's input registers (+0.423 ns at 8.333 ns,
+layout T20), and the return side from the DOUT registers through the
+64-bit 16-to-1 select into the engine's word register (+0.142 ns,
+layout T19). Each side gets one register stage. With the two-cycle
+read, the latency from the engine's request pins to its ``rd_valid``
+pin rises from 5 to 8 cycles. The top units datasheet gives the
+pipeline.
+
+The word reader counts reservations, not cycles, so it works with any
+fixed latency. The engine takes one word every 10 cycles while it runs,
+and its four-word prefetch covers a round trip of about 25 cycles, so
+the 8-cycle link and the request every second cycle keep the engine's
+rate. Each track start waits about 3 cycles more for its first words.
+A 16-track pass grows by about 50 cycles (16 starts, counted as if none
+overlapped) and stays within 21,000 cycles. The engine unit testbench
+keeps its 5-cycle link, which stands in for the block's, and the top's
+testbench runs the real link.
+
+12.4 Top paths with fixed cycle behaviour
+-----------------------------------------
+
+Each engine still takes one sample per cycle. The timing loop closes
+within 8 cycles and the add-compare-select recursion advances one step
+every cycle. Long paths at both levels are cut in the RTL at the
+grade's first placement, as in release 1.0, until the placed slack at
+the slow corner, with scan flops, clock gates, OCV and uncertainty, is
+within 5% of the period (0.33 ns). A stage that changes a loop's latency in
+cycles is stated in the engine datasheet with its reason.
+
+Some top paths carry behaviour that the interface datasheet fixes cycle
+by cycle and the testbench checks, so none of them may take a stage that
+moves an event at the ports. They are listed below with their slack on
+release 2.0's top (layout T23) at 8.333 ns, which loses 1.667 ns at the
+grade, and the means that keeps each within its budget. Budgets count
+from the launching clock pin to the capturing one and include the setup
+uncertainty, the flop setup and the clock offsets of section 12.5. The
+top units datasheet specifies each means.
+
+=================================  ==========  ==================  ================================================
+Path                               T23 slack   Budget              Means
+=================================  ==========  ==================  ================================================
+``READ`` answer into queue word    +0.656 ns   6.60 ns             queue placed by the configuration registers
+                                                                   that it reads, value written one cycle after
+                                                                   its entry
+push into count and ``cmd_ready``  +1.111 ns   6.60 ns (count),    entry, count and ``cmd_ready`` reserved in the
+                                               6.12 ns             decode cycle as in release 2.1, from flags
+                                               (``cmd_ready``)     decoded beside the command port flops
+``res_ready`` into ``res_data``    +0.675 ns   5.44 ns             port flops loaded from a registered next word,
+                                                                   so ``res_ready`` only selects between two
+                                                                   registered words
+status queue gate enables          +1.915 ns   5.82 ns less the    enable from a registered write flag, once the
+                                               gate's setup        value is written a cycle later
+=================================  ==========  ==================  ================================================
+
+The budgets follow from the clock plan of section 12.5. A path from the
+command port flops (clocked at about 2.32 ns) into a core register
+(about 2.8 ns) has 6.667 - 0.25 - 0.30 + 0.48 = 6.60 ns, and one into
+another port flop such as ``cmd_ready`` has 6.12 ns. ``res_ready``
+arrives 3.0 ns after the clock pin edge and is captured by port flops
+clocked at 2.32 ns, which leaves 6.667 + 2.32 - 3.0 - 0.25 - 0.30 =
+5.44 ns. The gate enables' budget is derived in section 12.5. The
+abort state still ends one cycle after the ``ABORT_DONE`` handshake,
+from the registered copy of the handshake.
+
+12.5 Clock tree and ports
+-------------------------
+
+The result link leaves 6.667 - 3.36 - 0.25 = 3.06 ns from the
+``core_clk`` pin edge to the ``res_data`` pins. The port flop's clock to
+output and its output buffer took 0.733 ns for ``res_data[28]`` in
+release 2.0, so the port flops must be clocked by about 2.32 ns at the
+slow corner. Sign-off holds registers on port paths within 0.5 ns of the
+mean clock arrival of the top's registers, so that mean must come down
+from 3.125 ns (release 2.0) to about 2.8 ns or less, with the port
+branch tapped early in the tree. The earlier port branch costs the
+paths from core registers into the port flops, which section 12.4
+budgets.
+
+The top's ``core_clk`` tree is therefore designed for insertion as well
+as skew: its trunk from the south pin, its buffer sizes and its tap
+points. The bank clocks stay on an earlier tap than their registers.
+
+A clock gate's enable is captured at the gate's clock pin, which leads
+the gated flops by the gate and its own subtree (about 0.6 ns for 32
+flops, 1.1 ns for 120). Its budget at 6.667 ns is
+
+    6.667 - 0.25 - 0.6 = 5.82 ns for a group of 32 flops
+    6.667 - 0.25 - 1.1 = 5.32 ns for a group of 120 flops
+
+less the gate's setup, with the data path at the 5% late derate. At
+8.333 ns the same budgets were 7.48 and 6.98 ns. A gate whose enable
+still misses is dropped, as section 8.4 states, and its power is taken
+from the margin of section 12.7.
+
+12.6 Floorplan
+--------------
+
+The partition row sets the die width: 4 x 966.24 + 3 x 29.76 =
+3,954.24 um, against 3,931.44 um for the bank row. The partition's
+outline is derived again from the grade's synthesized cell area at 58%
+utilization. Its width stays 966.24 um, so the partition row stays
+3,954.24 um, the die stays 4,014.24 um wide with its side margins, and
+every pin keeps its position. The height grows to
+
+    height = cell area / (0.58 x 966.24 um), rounded up to whole rows
+
+and the top's height follows from the four bands of section 10, with the
+long edge south at about 2:1. The outline figures are listed below. They
+are fixed at the grade's RTL freeze, with the planned sizes of section 2.
+
+=======================  ============================
+Figure                   Release 3.0
+=======================  ============================
+partition width          966.24 um
+partition height         fixed at RTL freeze
+die width                4,014.24 um
+die height               fixed at RTL freeze
+planned cells, each      fixed at RTL freeze
+=======================  ============================
+
+12.7 Power
+----------
+
+Power rises with the clock. The goals at the workload and 150 MHz scale
+release 2.1's figures on the same testbench by 150 / 120 and allow 10%
+for the added stages and larger cells. They are listed below.
+
+=================  ============  ===========================  ============
+Level              Release 2.1   Scaled (x 150/120 x 1.1)     Goal
+=================  ============  ===========================  ============
+block              121.08 mW     166.49 mW                    166.4 mW
+partition, each    22.35 mW      30.73 mW                     30.7 mW
+=================  ============  ===========================  ============
+
+The cuts of section 8.4 stay. A flop costs about 6.5 uW at 150 MHz where
+section 8.2 gives 5.2 uW at 120 MHz. The top's clock tree and sizing
+down after routing, which release 2.0 left untouched, are the first
+places to recover power.
