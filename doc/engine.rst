@@ -111,9 +111,13 @@ shifts by one word, q falls by 10 and the next bank word is popped into
 once in five steps.
 
 The reader requests words only while the FIFO has room for every word
-requested and not yet popped, so it runs up to four words ahead. After
-step 5,119 it pops the words that the phase did not reach, one a cycle,
-so that every word of the track is popped.
+requested and not yet popped, so it runs up to four words ahead. It
+issues at most one request every second cycle and never one in the
+cycle after a request, because a bank read occupies its bank for two
+cycles (interface datasheet, section 8.4). The reader counts these
+reservations, not cycles, so its function does not depend on the read
+latency. After step 5,119 it pops the words that the phase did not
+reach, one a cycle, so that every word of the track is popped.
 
 4. Interpolator
 ===============
@@ -308,6 +312,12 @@ k+41     detected bit k enters the packer
 After step 5,119 the detector needs 13 datapath cycles to find the best
 state and send the last two ``DATA`` words.
 
+The timing loop latency of 8 steps and the add-compare-select step in
+every cycle are fixed by the architecture and stay at the 150 MHz
+grade. Any retiming that changes a loop's latency in cycles (the timing
+loop's cycles, the LMS update delay) is stated in this section with its
+reason, and the model follows it.
+
 11. Cycle budget
 ================
 
@@ -327,7 +337,17 @@ The 20 cycles between tracks are 13 for the detector flush, 5 for the
 metric and trailer words and 2 to start the next track. Four tracks
 take 25 + 4 x 5,120 + 3 x 20 + 21 = 20,586 cycles from the first job
 word to the last trailer, 414 cycles inside the 21,000 of the interface
-datasheet (section 6.1).
+datasheet (section 6.1). These figures were measured before the 150 MHz
+grade, with a reader that could request in consecutive cycles.
+
+In the block the read latency at the partition pins is 8 cycles. While
+a track runs the engine takes one word every 10 cycles, and the
+four-word prefetch covers a round trip of about 25 cycles, so the
+longer link and the request every second cycle leave the sample rate
+unchanged. A track start waits for its first two words, which costs
+about 3 cycles more than with the 5-cycle link. Counted as if none of
+the 16 starts of a pass overlapped, a pass grows by about 50 cycles and
+stays within 21,000.
 
 12. Size
 ========
@@ -345,7 +365,8 @@ each tap, most of them in the FIR and LMS multipliers.
 ``model/gen_engine_cases.py`` writes the unit cases to
 ``tests/cases/engine/``, and ``make test-engine`` runs them in
 ``tb/replay_engine_tb.sv``. The testbench models the bank read link with
-its fixed latency of 5 cycles, the job credits and the result credits
+a fixed latency of 5 cycles, which stands in for the block's 8 cycles
+because the reader counts reservations, not cycles, the job credits and the result credits
 with random back-pressure, and compares every result word. It drives
 the engine through its ports alone and places the abort of an abort
 case by the cycle budget of section 11, counted from the first job

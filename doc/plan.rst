@@ -508,11 +508,11 @@ in the cycle after a request (it issued up to four in a row at a track
 start in release 2.1). The RTL holds the rest with assertions, which
 are active in every simulation:
 
-- in ``bank_crossbar``, no bank is read in two consecutive cycles;
-- in ``sample_bank``, the macro is not accessed in the cycle after a
-  read, neither by a read nor by a write;
-- in ``sample_bank``, the DOUT register loads exactly two cycles after
-  each read and at no other edge, with this check off while the core
+- In ``bank_crossbar``, no bank is read in two consecutive cycles.
+- In ``sample_bank``, the macro is not accessed in the cycle after a
+  read, neither by a read nor by a write.
+- In ``sample_bank``, the DOUT register loads exactly two cycles after
+  each read and at no other edge. This check is off while the core
   domain is in reset.
 
 Capture and replay never overlap, so no write meets a read's idle

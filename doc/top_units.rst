@@ -161,8 +161,8 @@ lane side holds its FIFO write side in reset while its synchronized
 request is high, and that reset flop is the status returned.
 
 A counter starts at the beginning of each handshake and stops at
-RUNNING. When it passes 64 cycles the lane is reported as stopped in
-bits [7:4] of the ``STATUS`` word. With a running lane clock a handshake
+RUNNING. When it passes 64 cycles (426.7 ns at 150 MHz) the lane is
+reported as stopped in bits [7:4] of the ``STATUS`` word. With a running lane clock a handshake
 takes about 20 cycles.
 
 Two assertions check the order on the core side: the request rises only
@@ -172,7 +172,7 @@ after 4 low status reads, and falls only after a high one.
 =================
 
 ``ARM`` copies ``FRAME_WAIT`` into a down counter of FRAME_WAIT x 16
-cycles. Lane 0's raw strobe, seen in a cycle in which the counter has
+cycles (106.7 ns for each unit at 150 MHz). Lane 0's raw strobe, seen in a cycle in which the counter has
 not run out, starts the capture (cycle T0). A counter that has run out
 ends the capture with ``NO_FRAME``. With ``FRAME_WAIT`` at zero this
 happens in the first cycle of the wait.
@@ -189,10 +189,14 @@ The fault rules are listed below. A lane keeps its first reason.
 Reason  Set when
 ======  ======================================================================
 1       the window has closed (cycle T0+10) and the lane has not started
-2       8,192 cycles after T0 the lane is still taking samples
+2       10,240 cycles after T0 the lane is still taking samples
 3       ``LANE_RESET`` names the lane during the frame wait, or while the lane
         waits for its strobe or takes samples
 ======  ======================================================================
+
+The window timer is 14 bits wide and stops at the timeout of 10,240
+cycles (68.3 us at 150 MHz). A window of 5,120 samples at 80 MS/s takes
+9,600 cycles, so a lane on time never reaches it.
 
 A faulted lane stops taking samples and fills its remaining words, as
 section 6.2 describes. A lane faulted during the frame wait starts to
@@ -266,32 +270,80 @@ Pin                   Value
 other ``A_BIST_*``    0, including ``A_BIST_CLK``
 ====================  =====================================================
 
-``A_DOUT`` is registered at the macro pins with no logic in front, and
-that register is clocked only in the cycle after a read.
+``A_DOUT`` is registered at the macro pins with no logic in front. A
+read takes two cycles, because the access at the slow corner does not
+fit one period of 6.667 ns. The cycles of one read are listed below,
+with cycle k the first cycle of the macro's access.
+
+=======  ===================================  =====================================
+Cycle    Macro                                DOUT register
+=======  ===================================  =====================================
+k-1      input registers hold the read        holds the previous word
+k        takes enables and address at the     holds the previous word
+         edge that starts the cycle, reads
+k+1      not accessed, DOUT holds             loads at the edge that ends the cycle
+k+2      free for the next access             holds the word read
+=======  ===================================  =====================================
+
+The DOUT register's clock gate is enabled for the edge that ends cycle
+k+1 alone, from the read delayed by two registers. The path from the
+macro's clock pin to the DOUT register is a multicycle path of setup 2
+and hold 1. It holds only while no access reaches the macro in cycle
+k+1, and static timing cannot check that, so the unit carries the
+assertions below. They are active in every simulation.
+
+===========================  =============================================================
+Assertion                    Rule
+===========================  =============================================================
+``bank_idle_after_read``     when the input registers hold a read in one cycle, they hold
+                             no access, read or write, in the next
+``dout_load_after_read``     the DOUT gate's enable is high exactly in the second cycle
+                             after the input registers held a read, and in no other cycle;
+                             off while the core domain is in reset
+===========================  =============================================================
+
+Capture and replay never overlap, so no write meets a read's idle
+cycle. The first assertion checks this as well.
 
 8. Bank crossbar
 ================
 
 An engine request at the engine pins in cycle n returns its word at the
-engine pins in cycle n+5. The pipeline that gives this latency is listed
+engine pins in cycle n+8. The pipeline that gives this latency is listed
 below.
 
-=====  ==============================================================
+=====  ================================================================
 Cycle  Action
-=====  ==============================================================
+=====  ================================================================
 n      ``rd_req``, ``rd_bank`` and ``rd_addr`` leave the engine flops
 n+1    link end flops hold the request, bank select and address mux
-n+2    bank macro registers hold the access
-n+3    the macro reads at the end of the cycle
-n+4    DOUT register holds the word, 16-to-1 return multiplexer
-n+5    engine-side flops drive ``rd_valid`` and ``rd_word``
-=====  ==============================================================
+n+2    request stage holds each bank's read enable and address
+n+3    bank input registers hold the read
+n+4    macro reads (cycle k of section 7)
+n+5    macro not accessed, DOUT register loads at the end of the cycle
+n+6    DOUT register holds the word, 16-to-1 return multiplexer
+n+7    return stage holds each engine's word
+n+8    engine-side flops drive ``rd_valid`` and ``rd_word``
+=====  ================================================================
+
+The request stage and the return stage cut the two paths that cross
+the die between an engine and its banks, from the link end flops to the
+bank input registers and from the DOUT registers to the engine-side
+flops. The request stage is a set of 16 bank entries (read enable and
+9-bit address), the return stage one 64-bit word for each engine,
+clocked like the engine-side word only when a word is due.
 
 The request flag and bank number travel beside the access in flops of
-their own and select the returned word in cycle n+4. For each bank the
+their own and select the returned word in cycle n+6. For each bank the
 lowest engine that names it in cycle n+1 sets the address, and every
-engine that named it receives the word. The word register of each
-engine is clocked only when a word is due.
+engine that named it receives the word. The word registers of each
+engine are clocked only when a word is due.
+
+Each engine requests at most once every second cycle, and the scheduler
+never assigns one bank to two engines, so no bank is read in two
+consecutive cycles. The assertion ``bank_read_spacing`` checks this at
+the request stage for each bank. Only two engines that name one bank
+through a fault can break it.
 
 9. Scheduler
 ============
@@ -329,9 +381,47 @@ only when no answer enters in the same cycle and one entry stays free
 for a command that may be accepted in that cycle. Events are taken in
 the order ``CAPTURE_END``, ``PASS_DONE``, ``ABORT_DONE``.
 
+An ``ABORT`` decoded in the abort state is refused with reason 7. Its
+answer takes the event slot in its decode cycle, ahead of every event,
+so the answer push of the other commands has no added term. The entry
+is always free, because the ``ABORT`` was accepted while ``cmd_ready``
+was high.
+
 The configuration registers keep only the bits that the datasheet gives
 a function. Each register has its own clock gate, which also opens in
 reset to load the reset value.
+
+At 6.667 ns the paths from the command port flops into the queue word,
+the queue count and ``cmd_ready`` do not fit one cycle, and none of them
+may take a stage that moves an event at the ports. The queue therefore
+keeps its cycles at the ports by the means below.
+
+- Entry in the decode cycle. The push, the write pointer, the count,
+  ``cmd_ready`` and its copy change at the end of the decode cycle, as
+  in release 2.1. The push is computed from flags that are decoded from
+  ``cmd_data`` and load beside the command port flops (answered
+  opcode, ``ARM``, ``START``, ``ABORT``, empty track mask), so the
+  decode cycle holds only the state terms, the push and the count.
+- Word one cycle later. Every word is written into its entry in the
+  cycle after its push, from a holding register loaded at the push.
+  For a ``READ`` the holding register takes the address, and the value
+  is selected from the registers in that next cycle. Only the ``READ``
+  is decoded in its decode cycle, so no configuration register, seed
+  entry or pass copy changes at the end of it, and the value is the one
+  that the interface datasheet specifies.
+- Entry offered late. The queue offers an entry to the result link from
+  the second cycle after its push, from a copy of the count that trails
+  by one cycle, so the result link never takes an entry before its
+  word is written. ``cmd_ready`` still follows the queue's own count.
+- Placement. The queue entries and the holding register stand by the
+  configuration registers, seed entries and pass copies that a ``READ``
+  selects from.
+- Gate enables. An entry's clock gate is enabled by the registered push
+  and its pointer, so the enable leaves a flop.
+
+A status word thus reaches the result link one cycle later than in
+release 2.1. The interface datasheet fixes no latency from a command to
+its answer at the result port, and the order of the words is kept.
 
 11. Result link
 ===============
@@ -350,9 +440,18 @@ port register, since a word must leave the port register in the cycle
 after it is accepted. ``res_ready`` is also sampled into a port flop,
 and all other bookkeeping uses that copy one cycle later.
 
+At 6.667 ns ``res_ready`` arrives 3.0 ns after the clock pin edge, at
+port flops clocked early in the tree. The stage's head is therefore
+kept in a registered next word, and the port register loads from it.
+``res_ready`` only selects, in the port register, in ``res_valid`` and
+in the next word, between two registered words: the word held and the
+word that follows it.
+
 Trailers accepted at the port are counted during a pass. When the count
-reaches the track count of the pass, ``PASS_DONE`` is queued, and the
-pass ends when the port accepts it. After an abort the unit waits for a
+reaches the track count of the pass, ``PASS_DONE`` is queued. The pass
+and abort states end from the sampled handshake, one cycle after the
+port accepts ``PASS_DONE`` or ``ABORT_DONE``, as the interface datasheet
+specifies. After an abort the unit waits for a
 flag-16 trailer from every engine, for the buffers, link flops and
 output stages to hold no engine word, and for the ``CAPTURE_END`` of an
 aborted capture to be queued. It then queues ``ABORT_DONE``.
@@ -371,7 +470,8 @@ Seed table entries                 8      write of that entry, reset      change
 Pass shadow copy                   1      accepted ``START``              loaded once per pass
 Packer accumulators                4      sample taken                    idle outside capture
 Packer pair buses and odd words    4      bank write cycle                busy 2 cycles in 10
-Bank DOUT registers                16     cycle after a read              idle outside a pass
+Bank DOUT registers                16     second cycle after a read       idle outside a pass
+Crossbar return stage words        4      word due at the stage           idle outside a pass
 Crossbar return words              4      word due for the engine         idle outside a pass
 Result buffer entries              16     write of that entry             about 1 write in 16 cycles
 =================================  =====  ==============================  ===========================
@@ -379,6 +479,8 @@ Result buffer entries              16     write of that entry             about 
 13. Synthesis figures
 =====================
 
+The figures below are those of release 2.0 and 2.1, before the request
+stage, the return stage and the two-cycle read of the 150 MHz grade.
 The top was synthesized at the slow corner (1.08 V, 125 C) with the
 engines as black boxes. Cell counts are synthesis estimates, before scan,
 clock tree and layout buffers.
