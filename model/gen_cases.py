@@ -3,6 +3,8 @@
 # gen_cases.py  Testbench stimulus and expectations for every run
 # ======================================================================
 
+import argparse
+import math
 import os
 import sys
 from multiprocessing import Pool
@@ -36,6 +38,28 @@ ARM_LEAD = 60
 
 PHASES = (1000, 4100, 7200, 10300)
 DELTAS = (0, 1, 0, 0)
+
+# ----------------------------------------------------------------------
+# Clocks and capture timing
+# ----------------------------------------------------------------------
+
+CORE_PERIOD_NS = 6.667
+RX_PERIOD_NS = 12.5
+core_period_ns = CORE_PERIOD_NS
+
+# As seen in the testbench, lane 0's strobe reaches the scheduler the
+# lead in samples plus 5 cycles after ARM, and a complete window's
+# CAPTURE_END enters the lead and the window plus 15 cycles after ARM.
+STROBE_LATENCY = 5
+CAPTURE_LATENCY = 15
+
+
+def lane_cycles(samples):
+    return round(samples * RX_PERIOD_NS / core_period_ns)
+
+
+def capture_cycles(lead=ARM_LEAD):
+    return lane_cycles(lead + model.WINDOW) + CAPTURE_LATENCY
 
 # ----------------------------------------------------------------------
 # Script operations, as the testbench decodes them
@@ -725,10 +749,16 @@ def run_backpressure(streams):
     return case
 
 
-# A lead of 64 samples brings lane 0's strobe to the scheduler about 101
-# cycles after ARM, 4 cycles past the limit of 96 that FRAME_WAIT 6 gives.
+# The ARM lead is the shortest that brings lane 0's strobe to the
+# scheduler about 4 cycles past the limit of 96 that FRAME_WAIT 6 gives
+# (64 samples at 8.333 ns, 51 at 6.667 ns, where 49 is still on time).
 LATE_FRAME_WAIT = 0x0006
-LATE_LEAD = 64
+LATE_BY = 4
+
+
+def late_lead():
+    cycles = 16 * LATE_FRAME_WAIT + LATE_BY - STROBE_LATENCY
+    return math.ceil(cycles * core_period_ns / RX_PERIOD_NS)
 
 
 def run_refused(streams):
@@ -780,7 +810,7 @@ def run_refused(streams):
 
     # lane 0's strobe a few cycles after the FRAME_WAIT limit is late
     case.command(model.cfg_write(model.FRAME_WAIT, LATE_FRAME_WAIT))
-    case.arm(lead=LATE_LEAD)
+    case.arm(lead=late_lead())
     case.expect(case.block.capture_no_frame())
     case.sync()
 
@@ -913,8 +943,9 @@ ABORT_STREAM = 24
 LANE_RESET_STREAM = 40
 UNUSED_ADDRESS = 0x13
 
-# The capture ends about 7,790 cycles after ARM.
-CAPTURE_END_WAIT = 7700
+# The STATUS stream starts 85 cycles before the capture's CAPTURE_END
+# is due and runs about 115 cycles past it, at any clock ratio.
+CAPTURE_END_LEAD = 85
 CAPTURE_END_STREAM = 200
 
 
@@ -1015,7 +1046,7 @@ def check_second_abort(case):
     # cycle. The ABORT decoded while it waits marks it ABORTED, and it
     # enters in that cycle, ahead of the second ABORT's refusal.
     case.arm()
-    case.wait(CAPTURE_END_WAIT)
+    case.wait(capture_cycles() - CAPTURE_END_LEAD)
     case.command(model.status())
     for _ in range(CAPTURE_END_STREAM):
         case.command(model.status(), at_once=True)
@@ -1160,6 +1191,9 @@ def check_readback(case):
     case.reset(20, held=model.read(model.PASS_COPY | model.SEED_LOW))
 
 
+READ_QUEUE_HOLD = 300
+
+
 def check_read_queue(case):
     case.poll()
     case.command(model.cfg_write(model.TAP_INIT + 2, 0x0A5))
@@ -1173,7 +1207,7 @@ def check_read_queue(case):
     case.command(model.read(model.TAP_INIT + 2))
     case.fill(model.read(model.SEED_LOW + 2))
     case.expect(case.block.capture_done(0))
-    case.wait(10000)
+    case.wait(capture_cycles() + READ_QUEUE_HOLD)
     case.ready(READY_HIGH)
     case.sync()
 
@@ -1213,7 +1247,7 @@ def check_read_queue(case):
 
 
 def run_lane_fault(streams):
-    # lanes 1 and 3 strobe 30 cycles early, lane 2 strobe 30 cycles late
+    # lanes 1 and 3 strobe 21 samples early, lane 2 strobe 20 samples late
     case = Case("lane_fault", streams, deltas=(0, 21, -20, 21))
     case.poll()
     case.arm()
@@ -1255,11 +1289,25 @@ def write_lanes(streams, path):
 
 
 def main():
+    global core_period_ns
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*")
+    parser.add_argument("--period-ns", type=float, default=CORE_PERIOD_NS)
+    arguments = parser.parse_args()
+    core_period_ns = arguments.period_ns
+
+    # The window timer starts at lane 0's strobe. A complete window must
+    # end before the timeout, else every lane faults with reason 2.
+    window = capture_cycles() - lane_cycles(ARM_LEAD) - STROBE_LATENCY
+    if window >= model.WINDOW_TIMEOUT:
+        raise ValueError(f"a window takes {window} cycles at {core_period_ns} ns, "
+                         f"past the window timeout of {model.WINDOW_TIMEOUT}")
+
     streams = {kind: make_streams(kind) for kind in (PERIODIC, ALTERNATE)}
     os.makedirs(CASES, exist_ok=True)
     write_lanes(streams, os.path.join(CASES, "lanes.hex"))
 
-    selected = sys.argv[1:]
+    selected = arguments.runs
     cases = [run(streams) for run in RUNS if not selected or run.__name__[4:] in selected]
     resolve([job for case in cases for job in case.jobs()])
     for case in cases:
