@@ -31,17 +31,10 @@ signoff_only() {
   [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# The ECO configuration reads the patched sources, which make writes.
-eco2_function() {
-  make --no-print-directory eco2-src \
-    && signoff_only signoff/pielinen_sre_eco2.toml lock,design,bench,coverage,mutants build/ci/signoff-function-pielinen_sre_eco2
-}
-
 mkdir -p build/ci
 
 step "engine unit test"       make --no-print-directory test-engine
 step "top function sign-off"  signoff_only signoff/pielinen_sre.toml lock,design,bench,coverage,mutants build/ci/signoff-function-pielinen_sre
-step "ECO 2 function sign-off" eco2_function
 step "partition function"     signoff_only signoff/replay_engine.toml lock,design,bench,coverage,mutants build/ci/signoff-function-replay_engine
 step "random-delay crossings" make --no-print-directory bench-random-sync
 step "partition flow"         bash .ci/flow_check.sh

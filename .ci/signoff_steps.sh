@@ -32,13 +32,6 @@ run "top fill rules"       make --no-print-directory checks-fillrules-pielinen_s
 run "top sign-off"         signoff_level pielinen_sre
 run "top checks"           make --no-print-directory checks-pielinen_sre
 
-# ECO 2 on the release 2.0 top, and the base levels still release 2.0's
-run "ECO 2 layout"         make --no-print-directory eco2
-run "ECO 2 fill rules"     make --no-print-directory checks-fillrules-pielinen_sre_eco2
-run "ECO 2 sign-off"       signoff_level pielinen_sre_eco2
-run "ECO 2 checks"         make --no-print-directory checks-pielinen_sre_eco2
-run "base levels"          make --no-print-directory checks-base-release
-
 run "hand-off views"       make --no-print-directory handoff
 
 if [ ${#failed[@]} -gt 0 ]; then

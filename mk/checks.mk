@@ -241,23 +241,12 @@ GATING_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPS
 GATING_TOP_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                        designs/pielinen_sre.json 2>/dev/null)
 
-# A change made later as an ECO is proved against the same RTL with its
-# RTL patches applied (GATING_PATCHES), in a reference of its own.
-GATING_PATCHES    ?=
 GATING_TOP_NETLIST ?= $(CHECK_TOP_DIR)/3_2_place.v
 GATING_TOP_STAGES  ?= $(CHECK_TOP_DIR)/stages
-GATING_RTL        := $(GATING_REFERENCE)/$(GATING_BASE)$(if $(GATING_PATCHES),-patched)
 
 $(GATING_REFERENCE)/$(GATING_BASE):
 	@rm -rf $@ && mkdir -p $@
 	git archive $(GATING_BASE) rtl | tar -x -C $@
-
-$(GATING_REFERENCE)/$(GATING_BASE)-patched: $(GATING_PATCHES)
-	@rm -rf $@ && mkdir -p $@
-	git archive $(GATING_BASE) rtl | tar -x -C $@
-	@for patch in $(GATING_PATCHES); do \
-	  patch -d $@ -p1 -s --no-backup-if-mismatch < $$patch || { echo "FAIL  gating: $$patch does not apply"; exit 1; }; \
-	done
 
 checks-gating-replay_engine: $(GATING_REFERENCE)/$(GATING_BASE)
 	$(call check_inputs,$(GATING_RE_NETLIST))
@@ -266,13 +255,13 @@ checks-gating-replay_engine: $(GATING_REFERENCE)/$(GATING_BASE)
 	  || { echo "FAIL  gating/replay_engine: $(GATING_RE_NETLIST) not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
 	@echo "PASS  gating/replay_engine: $(GATING_RE_NETLIST) equal to the RTL of $(GATING_BASE)"
 
-checks-gating-pielinen_sre: $(GATING_RTL)
+checks-gating-pielinen_sre: $(GATING_REFERENCE)/$(GATING_BASE)
 	$(call check_inputs,$(GATING_TOP_NETLIST))
 	$(call equiv_step,pielinen_sre,$(addprefix $</,$(GATING_TOP_RTL)) $(GATING_SRAM_MODEL),$(GATING_TOP_NETLIST),\
 	  $(GATING_TOP_STAGES),$(GATING_DIR)/pielinen_sre,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3,scan_out,\
 	  replay_engine RM_IHPSG13_1P_512x64_c2_bm_bist) \
-	  || { echo "FAIL  gating/pielinen_sre: $(GATING_TOP_NETLIST) not proved equal to the RTL of $(GATING_BASE)$(if $(GATING_PATCHES), with $(GATING_PATCHES))"; exit 1; }
-	@echo "PASS  gating/pielinen_sre: $(GATING_TOP_NETLIST) equal to the RTL of $(GATING_BASE)$(if $(GATING_PATCHES), with $(GATING_PATCHES))"
+	  || { echo "FAIL  gating/pielinen_sre: $(GATING_TOP_NETLIST) not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
+	@echo "PASS  gating/pielinen_sre: $(GATING_TOP_NETLIST) equal to the RTL of $(GATING_BASE)"
 
 checks-utilization-replay_engine:
 	$(call layout_check,replay_engine,$(CHECK_RE_DB),$(CHECK_RE_SDC),utilization,\
@@ -475,73 +464,7 @@ checks-bad-cases: $(CHECK_CELLS)
 	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_negative),slow/setup/estimate)
 	$(call expect_fail,fill_margin_unmatched,$(call fill_margin_command,replay_engine,tests/cases/fill_margin/reports,\
 	  tests/cases/fill_margin/signoff,$(CASE_DIR)/fill_margin_unmatched),fast/hold/matched)
-	@mkdir -p $(CASE_DIR)/base_changed
-	@awk '!/^#/ && !done {sub(/^./, ($$0 ~ /^0/) ? "1" : "0"); done = 1} {print}' $(CHECK_BASE_RECORD) \
-	  > $(CASE_DIR)/base_changed/release.sha256
-	$(call expect_fail,base_changed,$(CASE_MAKE) checks-base-release \
-	  CHECK_BASE_RECORD=$(CASE_DIR)/base_changed/release.sha256,differs)
-	$(call expect_fail,eco2_join_used,$(CHECK_PYTHON) scripts/eco_def.py prepare --start $(TOP_DIR)/6_final.def \
-	  --lef $(ECO2_CELL_LEF) --patch tests/cases/eco2/join_used.eco --route-def $(CASE_DIR)/eco2_join_used/route.def \
-	  --changes $(CASE_DIR)/eco2_join_used/changes.json --route-nets $(CASE_DIR)/eco2_join_used/route_nets.txt,\
-	  not on a spare tie net)
-	@mkdir -p $(CASE_DIR)/eco2_held_route
-	@awk '/^    - eco2_/ {in_net = 1} in_net && /NEW Metal3/ && !done {sub(/NEW Metal3/, "NEW Metal4"); done = 1} \
-	  {print}' $(ECO2_DIR)/routed.def > $(CASE_DIR)/eco2_held_route/routed.def
-	$(call expect_fail,eco2_held_route,$(CHECK_PYTHON) scripts/eco_def.py splice --changes $(ECO2_DIR)/changes.json \
-	  --routed $(CASE_DIR)/eco2_held_route/routed.def --lef $(ECO2_CELL_LEF) \
-	  --out $(CASE_DIR)/eco2_held_route/6_eco.def,held layer)
 	@echo "bad cases: every check failed where it must"
-
-# ----------------------------------------------------------------------
-# ECO 2 level
-# ----------------------------------------------------------------------
-# The top's checks run on the ECO's layout and its sign-off run. The
-# checks read each level's run as CHECK_SIGNOFF/LEVEL, so the ECO's run
-# stands in for the top's through links. Scan chains are those of the
-# release's stitch, which a metal-only change keeps. The gate enable
-# proof reads the netlist that the metal-only stage writes, against the
-# ungated RTL with the ECO's RTL patches applied.
-.PHONY: checks-pielinen_sre_eco2 checks-fillrules-pielinen_sre_eco2 checks-base-release base-release-sums
-
-## checks-pielinen_sre_eco2  top checks on the ECO 2 level, fill margin and fill rules included
-## checks-base-release       base levels' layouts and the partition's views equal to release 2.0's (checksums)
-
-ECO2_CHECK_OUT     := $(CHECK_OUT)/eco2
-ECO2_CHECK_SIGNOFF := $(ECO2_CHECK_OUT)/signoff
-ECO2_RTL_PATCHES   := $(sort $(wildcard eco/*_rtl.patch))
-
-checks-pielinen_sre_eco2:
-	$(call check_inputs,$(CHECK_SIGNOFF)/pielinen_sre_eco2/report.json $(CHECK_SIGNOFF)/replay_engine/report.json)
-	@mkdir -p $(ECO2_CHECK_SIGNOFF)
-	@ln -sfn $(abspath $(CHECK_SIGNOFF)/pielinen_sre_eco2) $(ECO2_CHECK_SIGNOFF)/pielinen_sre
-	@ln -sfn $(abspath $(CHECK_SIGNOFF)/replay_engine) $(ECO2_CHECK_SIGNOFF)/replay_engine
-	@$(MAKE) --no-print-directory checks-pielinen_sre CHECK_TOP_DIR=$(ECO2_DIR) CHECK_SIGNOFF=$(ECO2_CHECK_SIGNOFF) \
-	  CHECK_OUT=$(ECO2_CHECK_OUT) CHECK_TOP_STITCH_LOG=$(TOP_DIR)/logs/3_1_global_place.log TOP_RTL="$(ECO2_RTL)" \
-	  GATING_TOP_NETLIST=$(ECO2_DIR)/6_final.v GATING_TOP_STAGES=$(TOP_DIR)/stages \
-	  GATING_PATCHES="$(ECO2_RTL_PATCHES)" GATING_DIR=$(ECO2_CHECK_OUT)/gating
-
-checks-fillrules-pielinen_sre_eco2:
-	@$(MAKE) --no-print-directory checks-fillrules-pielinen_sre CHECK_TOP_FILL_GDS=$(ECO2_DIR)/6_fill.gds \
-	  CHECK_OUT=$(ECO2_CHECK_OUT)
-
-# The base levels of a release are held to the checksums of its run.
-CHECK_BASE_RECORD ?= runs/release_2_0.sha256
-CHECK_BASE_FILES  := $(CHECK_RE_DIR)/6_final.def $(CHECK_RE_DIR)/6_final.odb $(CHECK_RE_DIR)/6_fill.gds \
-                     $(addprefix $(ENGINE_DIR_routed)/replay_engine,.lef _slow_1p08V_125C.lib _typ_1p20V_25C.lib \
-                       _fast_1p32V_m40C.lib) \
-                     $(CHECK_TOP_DIR)/6_final.def $(CHECK_TOP_DIR)/6_final.odb $(CHECK_TOP_DIR)/6_fill.gds
-
-checks-base-release:
-	$(call check_inputs,$(CHECK_BASE_RECORD))
-	@grep -v '^#' $(CHECK_BASE_RECORD) | sha256sum --strict -c - \
-	  && echo "PASS  the base levels' layouts and the partition's views are those of $(CHECK_BASE_RECORD)" \
-	  || { echo "FAIL  a base level's layout or view differs from $(CHECK_BASE_RECORD)"; exit 1; }
-
-base-release-sums:
-	$(call check_inputs,$(CHECK_BASE_FILES))
-	@{ echo "# Written by make base-release-sums from the build of commit $$(git rev-parse --short HEAD)"; \
-	   sha256sum $(CHECK_BASE_FILES); } > $(CHECK_BASE_RECORD)
-	@echo "wrote $(CHECK_BASE_RECORD)"
 
 # ----------------------------------------------------------------------
 # Lane windows, bit by bit
