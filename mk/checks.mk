@@ -241,12 +241,29 @@ GATING_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPS
 GATING_TOP_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                        designs/pielinen_sre.json 2>/dev/null)
 
+# Function merged into the base after GATING_BASE is applied to the
+# top's reference as the RTL change of its commit (GATING_MERGES). The
+# ABORT refusal of f2d6b4b changes the command decoder alone, so the
+# partition's reference needs none.
+GATING_MERGES     ?= f2d6b4b
 GATING_TOP_NETLIST ?= $(CHECK_TOP_DIR)/3_2_place.v
 GATING_TOP_STAGES  ?= $(CHECK_TOP_DIR)/stages
+GATING_RTL        := $(GATING_REFERENCE)/$(GATING_BASE)$(addprefix +,$(GATING_MERGES))
+GATING_WITH       := $(if $(GATING_MERGES), with the RTL changes of $(GATING_MERGES))
 
 $(GATING_REFERENCE)/$(GATING_BASE):
 	@rm -rf $@ && mkdir -p $@
 	git archive $(GATING_BASE) rtl | tar -x -C $@
+
+ifneq ($(strip $(GATING_MERGES)),)
+$(GATING_RTL):
+	@rm -rf $@ && mkdir -p $@
+	git archive $(GATING_BASE) rtl | tar -x -C $@
+	@for commit in $(GATING_MERGES); do \
+	  git diff $$commit~1 $$commit -- rtl | patch -d $@ -p1 -s --no-backup-if-mismatch \
+	    || { echo "FAIL  gating: the RTL change of $$commit does not apply"; exit 1; }; \
+	done
+endif
 
 checks-gating-replay_engine: $(GATING_REFERENCE)/$(GATING_BASE)
 	$(call check_inputs,$(GATING_RE_NETLIST))
@@ -255,13 +272,13 @@ checks-gating-replay_engine: $(GATING_REFERENCE)/$(GATING_BASE)
 	  || { echo "FAIL  gating/replay_engine: $(GATING_RE_NETLIST) not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
 	@echo "PASS  gating/replay_engine: $(GATING_RE_NETLIST) equal to the RTL of $(GATING_BASE)"
 
-checks-gating-pielinen_sre: $(GATING_REFERENCE)/$(GATING_BASE)
+checks-gating-pielinen_sre: $(GATING_RTL)
 	$(call check_inputs,$(GATING_TOP_NETLIST))
 	$(call equiv_step,pielinen_sre,$(addprefix $</,$(GATING_TOP_RTL)) $(GATING_SRAM_MODEL),$(GATING_TOP_NETLIST),\
 	  $(GATING_TOP_STAGES),$(GATING_DIR)/pielinen_sre,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3,scan_out,\
 	  replay_engine RM_IHPSG13_1P_512x64_c2_bm_bist) \
-	  || { echo "FAIL  gating/pielinen_sre: $(GATING_TOP_NETLIST) not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
-	@echo "PASS  gating/pielinen_sre: $(GATING_TOP_NETLIST) equal to the RTL of $(GATING_BASE)"
+	  || { echo "FAIL  gating/pielinen_sre: $(GATING_TOP_NETLIST) not proved equal to the RTL of $(GATING_BASE)$(GATING_WITH)"; exit 1; }
+	@echo "PASS  gating/pielinen_sre: $(GATING_TOP_NETLIST) equal to the RTL of $(GATING_BASE)$(GATING_WITH)"
 
 checks-utilization-replay_engine:
 	$(call layout_check,replay_engine,$(CHECK_RE_DB),$(CHECK_RE_SDC),utilization,\
