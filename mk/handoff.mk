@@ -15,17 +15,16 @@ HANDOFF_GDS_replay_engine ?= 6_fill.gds
 HANDOFF_DEF_pielinen_sre  ?= 6_final.def
 HANDOFF_DEF_replay_engine ?= 6_final.def
 
-# Layout folder and sign-off run of each level. Release 2.1 hands off
-# the ECO 2 level of the top with the partition of release 2.0.
-HANDOFF_BUILD_pielinen_sre  ?= $(ECO2_DIR)
+# Layout folder and sign-off run of each level
+HANDOFF_BUILD_pielinen_sre  ?= $(TOP_DIR)
 HANDOFF_BUILD_replay_engine ?= $(RE_DIR)
 
-HANDOFF_SIGNOFF_pielinen_sre  ?= build/signoff/pielinen_sre_eco2
+HANDOFF_SIGNOFF_pielinen_sre  ?= build/signoff/pielinen_sre
 HANDOFF_SIGNOFF_replay_engine ?= build/signoff/replay_engine
 
 HANDOFF_VIEWS_pielinen_sre  := $(HANDOFF_BUILD_pielinen_sre)/views
 HANDOFF_VIEWS_replay_engine := $(HANDOFF_BUILD_replay_engine)/abstract
-HANDOFF_FLAT_DIR            ?= $(CHECK_OUT)/eco2/pielinen_sre/flat
+HANDOFF_FLAT_DIR            ?= $(FLAT_DIR)
 
 HANDOFF_MODES_pielinen_sre  := func shift capture
 HANDOFF_MODES_replay_engine := func shift
@@ -33,7 +32,7 @@ HANDOFF_MODES_replay_engine := func shift
 .PHONY: handoff handoff-views handoff-bad-cases handoff-sdc-judge
 
 ## handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-handoff: $(HANDOFF_BUILD_pielinen_sre)/$(HANDOFF_GDS_pielinen_sre) eco2-views eco2-masks \
+handoff: $(HANDOFF_BUILD_pielinen_sre)/$(HANDOFF_GDS_pielinen_sre) $(TOP_VIEWS) \
          $(RE_DIR)/$(HANDOFF_GDS_replay_engine) abstract-replay_engine
 	@$(MAKE) --no-print-directory handoff-views
 
@@ -70,14 +69,9 @@ HANDOFF_LANE_ROWS = \
   lane_skew_slow.rpt|copy|$(HANDOFF_FLAT_DIR)/lane_skew_slow.rpt|-|$(HANDOFF_SIGNOFF_pielinen_sre)/parasitics/slow_1p08V_125C.spef \
   lane_skew_fast.rpt|copy|$(HANDOFF_FLAT_DIR)/lane_skew_fast.rpt|-|$(HANDOFF_SIGNOFF_pielinen_sre)/parasitics/fast_1p32V_m40C.spef
 
-# The masks that the metal-only change altered, from the per-layer
-# comparison of the base and ECO GDS
-HANDOFF_MASK_ROWS = \
-  pielinen_sre_masks.txt|copy|$(ECO2_DIR)/reports/eco2_masks.txt|-|$(HANDOFF_BUILD_pielinen_sre)/$(HANDOFF_GDS_pielinen_sre)
-
 HANDOFF_ROWS = \
   $(if $(filter pielinen_sre,$(HANDOFF_LEVELS)),$(call handoff_view_rows,pielinen_sre) \
-    $(call handoff_sdc_rows,pielinen_sre) $(HANDOFF_LANE_ROWS) $(HANDOFF_MASK_ROWS)) \
+    $(call handoff_sdc_rows,pielinen_sre) $(HANDOFF_LANE_ROWS)) \
   $(if $(filter replay_engine,$(HANDOFF_LEVELS)),$(call handoff_view_rows,replay_engine,$(handoff_top)) \
     $(call handoff_sdc_rows,replay_engine))
 
