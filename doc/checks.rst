@@ -37,13 +37,6 @@ Target                               Level            Checks
                                                       trees and lane skew, channels, IR split, grid
                                                       currents, fill margin, gate enables
 ``checks-fillrules-pielinen_sre``    top              the kit's fill rules on the top's filled GDS
-``checks-pielinen_sre_eco2``         ECO 2 top        the top's checks on ``build/eco2`` and its sign-off
-                                                      run, the gate enable proof on the metal stage's
-                                                      netlist
-``checks-fillrules-pielinen_sre_     ECO 2 top        the kit's fill rules on the ECO's filled GDS
-eco2``
-``checks-base-release``              both             base levels' DEF, database, filled GDS and the
-                                                      partition's views against ``runs/release_2_0.sha256``
 ``checks-bad-cases``                 both             every check on a bad input, which must fail
 ===================================  ===============  =====================================================
 
@@ -300,12 +293,13 @@ so sign-off's equivalence compares each enable with itself.
 ``make checks-gating-replay_engine`` and ``checks-gating-pielinen_sre``
 prove each level's placed netlist (``3_2_place.v``, scan enable held at
 0, from reset) equal to the RTL of commit ``6a4110a``, in which every
-group loads through its own condition on the free clock. The partition
-and the banks are black boxes at the top, and with several clocks
-glitches and crossings are left to sign-off. Only a proof passes.
-On the ECO 2 level the proof reads the netlist that the metal-only stage
-writes (``build/eco2/6_final.v``), against the RTL of ``6a4110a`` with
-the ECO's RTL patch applied (``GATING_PATCHES``).
+group loads through its own condition on the free clock. The function
+merged into the base after that commit is applied to the top's
+reference as the RTL change of its own commit (``GATING_MERGES``).
+The ABORT refusal (commit ``f2d6b4b``) is the only one, and it touches
+the command decoder alone. The partition and the banks are black boxes
+at the top, and with several clocks glitches and crossings are left to
+sign-off. Only a proof passes.
 
 4. Bad inputs
 =============
@@ -357,11 +351,6 @@ Case                        Generator                          Fault and failing
                                                                ``gating/replay_engine``
 ``fill_margin_unmatched``   ``fill_margin/`` (written by       a sign-off endpoint missing from the fill table,
                             hand)                              ``fast/hold/matched``
-``base_changed``            the release checksums, edited      one checksum changed, ``differs``
-``eco2_join_used``          ``eco2/join_used.eco`` (written    a functional input joined as if it were a spare,
-                            by hand)                           ``not on a spare tie net``
-``eco2_held_route``         ECO 2 routes, edited               one new net's Metal3 segment moved to Metal4,
-                                                               ``held layer``
 ==========================  =================================  ===================================================
 
 The lane case is timed with propagated clocks even before the top has a

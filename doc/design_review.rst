@@ -486,7 +486,10 @@ the request, the interface, implementation and floorplan datasheets
 and the ECO 2 plan with its frozen table and stage steps, worked
 concrete cases through them, and reported the four findings E2-1 to
 E2-4.
-Each is listed below with the test or run that covers it.
+Each is listed below with the test or run that covers it. The ECO level
+is no longer built from this tree, so the ECO 2 plan and the ECO
+level's make targets named below are those of release 2.1's commit
+``a23c067``.
 
 .. list-table:: Findings of the release 2.1 reviews
    :header-rows: 1

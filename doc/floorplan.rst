@@ -564,10 +564,12 @@ counted in the first figure.
 13.4 Spares used by release 2.1
 -------------------------------
 
-ECO 2 (release 2.1) takes its cells from the two top groups nearest the
-status queue logic in the south band, ``spare_0_6`` and ``spare_0_7``,
-in their places and sizes. The cells that it uses and those left are
-listed below. Every other group of both levels is whole.
+ECO 2 (release 2.1, commit ``a23c067``) took its cells from the two
+top groups nearest the status queue logic in the south band,
+``spare_0_6`` and ``spare_0_7``, in their places and sizes. The cells
+that it used and those left are listed below. Every other group of both
+levels stayed whole. The refusal is now in the RTL, so a new base
+layout has every group whole.
 
 =============  ==========================================  =======================
 Group          Used                                        Left
@@ -576,7 +578,7 @@ Group          Used                                        Left
 ``spare_0_7``  inv0, inv1, nand, nor, mux, aoi             buf, flop
 =============  ==========================================  =======================
 
-The top keeps 27 whole groups and three single cells, the partition
-its 30 groups. A later change by the command decoder would reach
+Release 2.1's top kept 27 whole groups and three single cells, the
+partition its 30 groups. A later change by the command decoder would reach
 ``spare_0_5`` (x about 1,832 um) or ``spare_0_8`` (x about 2,842 um) in
 the south band next.

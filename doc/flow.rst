@@ -498,64 +498,3 @@ files from ``3_2_place`` to ``build/replay_engine/abstract_placed/``,
 with an ideal clock and estimated wires, so that the top can start
 before the partition is routed. Those views have no insertion delay, and
 the top must not balance its tree on them.
-
-12. Metal-only ECO stage
-========================
-
-Release 2.1 is made by ECO 2 on the release 2.0 top (layout T23), in
-the metal layers alone. The change and its patch are in the ECO 2 plan.
-``make eco2`` runs the steps listed below into
-``build/eco2/``. The base levels are built by their own targets first,
-and are not changed.
-
-======  ===================  ==================  ==================================================
-Step    Target or script     Result              Work
-======  ===================  ==================  ==================================================
-1       ``eco2-src``         ``src/``            sources with ``eco/*.patch`` applied, and the
-                                                 cases of the runs that the change touches
-2       ``eco2-synth``       ``1_synth.v``       the top resynthesized from the patched sources,
-                                                 the reference of sign-off's ``equiv``
-3       ``eco_def.py         ``route.def``,      the patch script ``eco/metal.eco`` on T23's DEF:
-        prepare``            ``changes.json``    connections, cut stubs, branch nets
-4       ``flow/eco2/         ``routed.def``      new nets, then branches in batches, on Metal2 and
-        route.tcl``,                             Metal3, every other wire held; each pass's routes
-        ``eco_def.py                             are absorbed before the next
-        absorb``
-5       ``eco_def.py         ``6_eco.def``       T23's DEF with the routes spliced in, the touched
-        splice``                                 nets' held shapes checked unchanged
-6       ``load.tcl``,        ``6_final.*``       database, DEF, netlist, parasitics and reports,
-        ``finish.tcl``                           by the base flow's own final step
-7       ``gds.py``,          ``6_fill.gds``      GDS from the DEF, fill made again on Metal1 to
-        ``fill.py``,                             Metal3 with the keep-out, T23's fill on Activ and
-        ``fill_held.py``                         every held layer
-8       ``gds_layers.py``    ``reports/          per-layer comparison with T23's filled GDS
-                             eco2_masks.txt``
-9       ``views.tcl``        ``views/``          abstract LEF and Liberty of each corner
-======  ===================  ==================  ==================================================
-
-The router is given a scratch copy of the layout in which every net
-but the new ones is a special net with its wires held as special
-wires. The router then can neither move nor rip them, as it did in
-release 1.2's incremental route (about 2,500 untouched nets rerouted,
-the clock root among them). A new pin on an existing net is routed as a
-branch net to the nearest point of that net's plain Metal2 or Metal3
-wire, clear of its vias, or where none is near to the nearest landing of
-one of its vias on Metal3. A pin stands there in the scratch copy, and
-the net's own Metal2 and Metal3 are cut away within 0.6 um, so that the
-router lands on it. The cuts of vias in that window stay, so no new via
-lands on an old one. The router cannot see the cut-away metal, so no
-other net may be routed near it in the same pass: the new nets are
-routed first, then the branches in batches whose tap points lie 30 um
-apart. After each pass a branch joins the net that it taps, and later
-passes hold it with that net. The splice keeps the tapped net's wiring
-and adds the branch.
-
-A cut pin loses the Via1 that joined it to its net. Wire on Metal1 to
-Metal3 that then leads only to cut pins goes too, down to the first
-via to Metal4, so that the pin is free for its new net. Metal3 within a
-micron of a via to Metal4 stays, since that via's landing would fall
-below the minimum area, and a Via2 there gives way to a Metal3 patch of
-its size. The trunk of a
-replaced driver stays, since the new driver joins the net there. Wire
-that ends in nothing after the splice is trimmed on Metal1 to Metal3.
-Every tool step of the stage is listed in ``tools/README.rst``.

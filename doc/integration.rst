@@ -32,20 +32,16 @@ a lane window of 0.25 ns, and lane 3's capture spread is 0.196 ns
 port budgets are those of release 1.2. The partition's pins keep their
 edges, layer and count, but were placed again (section 3.3).
 
-Release 2.1 changes the top's function by ECO 2, in the metal layers
-alone: an ``ABORT`` decoded in the abort state is refused with
-``CMD_REFUSED`` reason 7 (interface datasheet, section 3.3). The top
-handed off is the ECO 2 level of layout T23, with 13 spare cells of the
-south band wired in on Metal1 to Metal3 (record "ECO 2 on the release
-2.0 top"). The masks that change against release 2.0 are Metal1, Via1,
-Metal2, Via2 and Metal3; the base layers and every layer from Via3 up
-are release 2.0's, fill included, and the hand-off lists them in
-``pielinen_sre_masks.txt``. The partition is release 2.0's run 14: its
-GDS and views are those of release 2.0, as their checksums show
-(``runs/release_2_0.sha256``). The outline, pins, clock tree, placement
-and port budgets of the top are T23's. Figures of T23 stand for
-release 2.1 where the ECO does not change them; the section on timing
-gives the ECO level's own.
+Release 2.1 (commit ``a23c067``) handed off the ECO 2 level of layout
+T23 with partition run 14 of release 2.0. The ECO refuses an ``ABORT``
+decoded in the abort state with ``CMD_REFUSED`` reason 7 (interface
+datasheet, section 3.3). It wired 13 spare cells of the south band in on
+Metal1 to Metal3 and changed no base layer and no layer from Via3 up
+(record "ECO 2 on the release 2.0 top"). The ECO level is no longer
+built from this tree, so release 2.1's views are rebuilt from that
+commit. The refusal is now base function of the RTL, which has not yet
+been laid out with it, so every figure below is that of the release
+that it names.
 
 Every figure below names the run that produced it. Figures that name
 layout T23 or partition run 14 are release 2.0's, taken by the whole
@@ -79,22 +75,19 @@ is ``pielinen_sre`` or ``replay_engine``, CORNER one of
 ==============================  ======================================  ============================================
 File                            Contents                                Source
 ==============================  ======================================  ============================================
-``LEVEL.gds``                   layout with its fill, the top with its  ``build/eco2/6_fill.gds`` (top, release
-                                partitions and banks merged             2.1), ``build/replay_engine/6_fill.gds``
-``LEVEL.lef``                   abstract LEF                            ``build/eco2/views``,
+``LEVEL.gds``                   layout with its fill, the top with its  ``build/LEVEL/6_fill.gds``
+                                partitions and banks merged
+``LEVEL.lef``                   abstract LEF                            ``build/pielinen_sre/views``,
                                                                         ``build/replay_engine/abstract``
 ``LEVEL_CORNER.lib``            timing view of one corner               as the LEF
-``LEVEL.v``                     final netlist                           ``build/signoff/RUN/layout/final.v``
-``LEVEL_CORNER.spef``           parasitics of one corner                ``build/signoff/RUN/parasitics``, RUN
-                                                                        ``pielinen_sre_eco2`` or ``replay_engine``
+``LEVEL.v``                     final netlist                           ``build/signoff/LEVEL/layout/final.v``
+``LEVEL_CORNER.spef``           parasitics of one corner                ``build/signoff/LEVEL/parasitics``
 ``pielinen_sre_MODE.sdc``       constraints of func, shift, capture     ``constraints/pielinen_sre_MODE.sdc``,
                                                                         values written out
 ``replay_engine_MODE.sdc``      constraints of func and shift           ``constraints/replay_engine_MODE.sdc``,
                                                                         values written out
-``lane_skew_slow.rpt``,         lane capture window, pin by pin, at     ``build/checks/eco2/pielinen_sre/flat``
+``lane_skew_slow.rpt``,         lane capture window, pin by pin, at     ``build/checks/pielinen_sre/flat``
 ``lane_skew_fast.rpt``          the slow and the fast corner
-``pielinen_sre_masks.txt``      the masks that release 2.1 changes,     ``build/eco2/reports/eco2_masks.txt``
-                                layer by layer against release 2.0
 ``sources.tsv``                 source of every file above
 ``SHA256SUMS``                  checksum of every file above
 ==============================  ======================================  ============================================

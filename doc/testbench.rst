@@ -307,13 +307,12 @@ memories. In ``make bench`` on the RTL of commit ``6a4110a`` it took
 
 Release 2.1 refuses an ``ABORT`` decoded in the abort state with a
 ``CMD_REFUSED`` word, opcode 0x5 and reason 7 (interface datasheet,
-section 3.3). These checks are made in the ``abort`` run of the patched
-sources, so the bench keeps twelve runs. The patched model gives the
-refusal, and the existing ``ABORT`` sent while ``ABORT_DONE`` waits at
-the result link now expects it. ``make eco2-src`` writes the cases of
-``abort`` alone, because the patched model gives the same cases as
-before for the other eleven runs. The patched testbench reads every run
-from ``build/eco2/src/tests/cases``.
+section 3.3). These checks are made in the ``abort`` run, so the bench
+keeps twelve runs. The model gives the refusal, and the existing
+``ABORT`` sent while ``ABORT_DONE`` waits at the result link now expects
+it. The refusal changes the cases of ``abort`` alone. The testbench and
+the cases of ``abort`` are those with which release 2.1 checked its ECO,
+apart from the folder that the cases are read from.
 
 The parts added at the end of the run are listed below, in run order.
 Each part expects the status words in the order given.
@@ -370,9 +369,9 @@ release        holds the ``PASS_DONE`` or ``ABORT_DONE`` presented at the result
                unless such a word is presented then.
 =============  ====================================================================
 
-The run has 341 status words and 19 passes. In ``signoff run
-signoff/pielinen_sre_eco2.toml --only bench,coverage`` on commit
-``041cf78`` every run passed on the patched design. Coverage reached
+The run has 341 status words and 19 passes. In the bench and coverage
+groups of release 2.1's sign-off configuration of the ECO level, on
+commit ``041cf78``, every run passed on the patched design. Coverage reached
 1,237 of 1,237 lines and 491 of 494 branches. The branch of an
 ``ABORT`` decoded while ``CAPTURE_END`` waits (section 6.2) is reached
 by the completed capture's part. The branches not reached are the
@@ -380,7 +379,7 @@ by the completed capture's part. The branches not reached are the
 ``engine_track_control.sv`` line 199 and ``timing_front_end.sv`` line
 70.
 
-On the release 2.0 RTL with the patched testbench, the run fails at the
+On the release 2.0 RTL with this testbench, the run fails at the
 existing ``ABORT`` while ``ABORT_DONE`` waits (status word 9 expected
 ``0xC1570000``, got ``0xC5000400``). Each of the eleven parts was also
 run alone on that RTL, with the earlier parts' expectations of the base
