@@ -70,7 +70,7 @@ module replay_scheduler (
   } state_t;
 
   localparam logic [23:0] SEED_RESET     = 24'h000048;
-  localparam logic [13:0] WINDOW_TIMEOUT = 14'd8192;
+  localparam logic [13:0] WINDOW_TIMEOUT = 14'd10240;
 
   state_t      state;
   logic        frame_timeout;
