@@ -43,7 +43,11 @@ module engine_word_reader (
   logic       pop;
   logic       arrive;
 
-  assign issue  = requesting && (reserved < 3'(DEPTH)) && !abort;
+  // A bank takes at most one read every second cycle, so no request is
+  // issued in the cycle after a request. Word 0 is requested in the start
+  // cycle, so the first two words still arrive by the cycle they did with
+  // back-to-back requests and the track starts on time.
+  assign issue  = (requesting || request_start) && (reserved < 3'(DEPTH)) && !rd_req && !abort;
   assign arrive = rd_valid;
   assign idle   = !requesting && !flushing;
 
@@ -60,8 +64,9 @@ module engine_word_reader (
         requesting <= 1'b0;
       end else if (request_start) begin
         requesting    <= 1'b1;
-        request_count <= 10'd0;
+        request_count <= issue ? 10'd1 : 10'd0;
         rd_bank       <= request_track;
+        rd_addr       <= 9'd0;
       end else if (issue) begin
         rd_addr       <= request_count[8:0];
         request_count <= request_count + 10'd1;
@@ -71,6 +76,9 @@ module engine_word_reader (
       end
     end
   end
+
+  request_spacing: assert property (@(posedge clk) disable iff (reset)
+    rd_req |=> !rd_req);
 
   // Words still in flight after an abort are dropped as they arrive.
   always_ff @(posedge clk) begin

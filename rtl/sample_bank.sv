@@ -18,22 +18,24 @@ module sample_bank (
   logic        write_q;
   logic        read_q;
   logic [8:0]  address_q;
-  logic        read_pending;
+  logic        read_access;
+  logic        dout_load;
   logic        dout_clk;
   logic [63:0] macro_dout;
 
+  // ====================================================================
   // Macro input registers
+  // ====================================================================
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable_q <= 1'b0;
       write_q         <= 1'b0;
       read_q          <= 1'b0;
-      read_pending    <= 1'b0;
     end else begin
       memory_enable_q <= write_enable || read_enable;
       write_q         <= write_enable;
       read_q          <= read_enable && !write_enable;
-      read_pending    <= read_q;
     end
   end
 
@@ -61,12 +63,28 @@ module sample_bank (
     .A_BIST_BM   (64'd0)
   );
 
-  // The read access takes most of the period, so DOUT is registered at
-  // the macro pins with no logic in front. Its clock runs only in the
-  // cycle that follows a read.
+  // ====================================================================
+  // Two-cycle read
+  // ====================================================================
+
+  // The read access is longer than the period, so a read takes two
+  // cycles: the macro is clocked at the start of the access cycle, left
+  // idle in the next one so that DOUT holds, and DOUT is registered at
+  // the end of that second cycle. The SDC carries the matching
+  // multicycle path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_access <= 1'b0;
+      dout_load   <= 1'b0;
+    end else begin
+      read_access <= read_q;
+      dout_load   <= read_access;
+    end
+  end
+
   clock_gate u_dout_gate (
     .clk         (clk),
-    .enable      (read_pending),
+    .enable      (dout_load),
     .test_enable (scan_en),
     .gated_clk   (dout_clk)
   );
@@ -74,5 +92,18 @@ module sample_bank (
   always_ff @(posedge dout_clk) begin
     read_data <= macro_dout;
   end
+
+  // ====================================================================
+  // Read timing assertions
+  // ====================================================================
+
+  no_access_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    read_q |=> !memory_enable_q);
+
+  dout_load_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    dout_load == $past(read_q, 2));
+
+  no_write_during_read: assert property (@(posedge clk) disable iff (!rst_n)
+    write_enable |-> !(read_enable || read_q || read_access));
 
 endmodule
