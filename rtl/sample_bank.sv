@@ -27,6 +27,10 @@ module sample_bank (
   // Macro input registers
   // ====================================================================
 
+  // The address is selected by the read enable, a register beside the
+  // bank, rather than by the write enable, which the packer decodes from
+  // its state about a millimetre away. Capture and replay never overlap,
+  // so the two enables never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable_q <= 1'b0;
@@ -34,13 +38,13 @@ module sample_bank (
       read_q          <= 1'b0;
     end else begin
       memory_enable_q <= write_enable || read_enable;
-      write_q         <= write_enable;
-      read_q          <= read_enable && !write_enable;
+      write_q         <= write_enable && !read_enable;
+      read_q          <= read_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    address_q <= write_enable ? write_address : read_address;
+    address_q <= read_enable ? read_address : write_address;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
