@@ -87,6 +87,24 @@ set_output_delay -clock core_clk 0.0 $scan_outputs
 set_false_path -from [get_clocks rx_clk*] -to [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------
+# Sample bank reads
+# ----------------------------------------------------------------------
+# A bank read is given two cycles, because the macro's read access is
+# longer than the period. The macro is not accessed in the cycle after a
+# read, so DOUT holds until its register loads at the end of that cycle.
+# The assertions in sample_bank (no_access_after_read,
+# dout_load_after_read) and bank_crossbar (no_back_to_back_read) make
+# this true in every bench run. Each macro's DOUT registers are found
+# from its DOUT pins.
+foreach macro [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] {
+  set macro_clock    [get_pins -of_objects $macro -filter "name == A_CLK"]
+  set dout_registers [get_fanout -from [get_pins -of_objects $macro -filter "name =~ A_DOUT*"] \
+                        -endpoints_only -flat]
+  set_multicycle_path 2 -setup -from $macro_clock -to $dout_registers
+  set_multicycle_path 1 -hold  -from $macro_clock -to $dout_registers
+}
+
+# ----------------------------------------------------------------------
 # Lane crossings
 # ----------------------------------------------------------------------
 # Gray pointers, the lane reset request and its status cross through
