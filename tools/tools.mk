@@ -57,6 +57,10 @@ endef
 # $(call sim_command,FILE_LIST,TOP,SEED) gives the command alone
 sim_command = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call sim_activity_command,FILE_LIST,TOP,SEED,SAIF,SCOPE) gives the
+# command alone, which writes the toggle counts below SCOPE as SAIF
+sim_activity_command = $(SIM) sim -f $(1) --top $(2) --seed $(3) --activity $(4) --activity-scope $(5)
+
 # $(call sim_step,FILE_LIST,TOP,SEED)
 define sim_step
 	$(SIM) sim -f $(1) --top $(2) --seed $(3)
