@@ -22,10 +22,13 @@ set utilization  0.58
 set growth       0.03
 set core_margin  {3.78 3.78 4.80 4.80}
 
-# The outline was fixed at RTL freeze (966.24 x 718.20 um), so the core
-# keeps these rows and sites whatever the netlist's area.
+# The outline is fixed at the 150 MHz grade's RTL freeze: its first
+# synthesis gave 374,403 um2 of cells with scan twins, which wants a
+# core of 664,889 um2 at 58% with the growth above. The width of 1993
+# sites is kept, so that the die and its pins keep their width, and the
+# height is 184 rows (966.24 x 703.08 um).
 set core_sites   1993
-set core_rows    188
+set core_rows    184
 
 set south_pins   {job_* out_* core_clk rst_n scan_*}
 set north_pins   {rd_*}
