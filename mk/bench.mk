@@ -6,7 +6,7 @@ PYTHON       ?= python3
 VERILATOR    ?= verilator
 BENCH_JOBS   ?= 4
 BENCH_SEED   ?= 1
-BENCH_PERIOD ?= 8.333
+BENCH_PERIOD ?= 6.667
 
 BENCH_DIR    := build/bench
 BENCH_TOP    := pielinen_sre_tb

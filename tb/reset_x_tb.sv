@@ -6,7 +6,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD  = 8.333;
+  localparam real CORE_PERIOD  = 6.667;
   localparam real LANE_PERIOD  = 12.5;
   localparam int  RESET_CYCLES = 16;
   localparam int  IDLE_CYCLES  = 300;
