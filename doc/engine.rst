@@ -112,11 +112,16 @@ once in five steps.
 
 The reader requests words only while the FIFO has room for every word
 requested and not yet popped, so it runs up to four words ahead. It
-issues at most one request every second cycle and never one in the
-cycle after a request, because a bank read occupies its bank for two
-cycles (interface datasheet, section 8.4). The reader counts these
-reservations, not cycles, so its function does not depend on the read
-latency. After step 5,119 it pops the words that the phase did not
+never issues a request in the cycle after a request, because a bank
+read occupies its bank for two cycles (interface datasheet, section
+8.4), and the assertion ``request_spacing`` checks this in every
+simulation. Word 0 is requested in the track start cycle itself, one
+cycle earlier than the other requests could follow, and the reader then
+keeps one request every second cycle. The first two words therefore
+arrive in the same cycles as with the back-to-back requests of release
+2.1, and the track's init cycle does not move (section 11). The reader
+counts reservations, not cycles, so its function does not depend on the
+read latency. After step 5,119 it pops the words that the phase did not
 reach, one a cycle, so that every word of the track is popped.
 
 4. Interpolator
@@ -321,8 +326,8 @@ reason, and the model follows it.
 11. Cycle budget
 ================
 
-The cycles of a track, measured in the unit testbench with no result
-back-pressure, are listed below.
+The cycles of a track in the unit testbench, on its 5-cycle read link
+with no result back-pressure, are listed below.
 
 ==============================================  =======
 Interval                                        Cycles
@@ -337,17 +342,28 @@ The 20 cycles between tracks are 13 for the detector flush, 5 for the
 metric and trailer words and 2 to start the next track. Four tracks
 take 25 + 4 x 5,120 + 3 x 20 + 21 = 20,586 cycles from the first job
 word to the last trailer, 414 cycles inside the 21,000 of the interface
-datasheet (section 6.1). These figures were measured before the 150 MHz
-grade, with a reader that could request in consecutive cycles.
+datasheet (section 6.1). The table was measured with release 2.1's
+reader.
 
-In the block the read latency at the partition pins is 8 cycles. While
-a track runs the engine takes one word every 10 cycles, and the
-four-word prefetch covers a round trip of about 25 cycles, so the
-longer link and the request every second cycle leave the sample rate
-unchanged. A track start waits for its first two words, which costs
-about 3 cycles more than with the 5-cycle link. Counted as if none of
-the 16 starts of a pass overlapped, a pass grows by about 50 cycles and
-stays within 21,000.
+The first row is a fixed budget, because the unit testbench places the
+abort of every abort case by it (section 13). With a track start in
+cycle s, the reader requests word 0 in cycle s+1 and word 1 in cycle
+s+3 at the pins, and word 1 returns in s+8 as in release 2.1. A reader
+that waited until the cycle after the start for its first request would
+return word 1 in s+9 and move the init cycle to 26, and 10 of the 18
+unit cases then failed. With the early first request all 18 pass at
+6.667 ns. The other rows were not measured again for the grade.
+
+In the block the read latency at the partition pins is 8 cycles, so a
+track start waits 3 cycles more for its first two words (init 28 cycles
+after the first job word). While a track runs the engine takes one word
+every 10 cycles, and the four-word prefetch covers a round trip of
+about 25 cycles, so the longer link and the request every second cycle
+leave the sample rate unchanged. The next track's words are fetched
+while the running track finishes, so in a pass only the first track of
+each engine waits longer. The top testbench's ``workload`` run measured
+a 16-track pass of 20,627 cycles at 6.667 ns (``bench_pass_cycles``),
+against 20,624 in release 2.1.
 
 12. Size
 ========
@@ -366,12 +382,13 @@ each tap, most of them in the FIR and LMS multipliers.
 ``tests/cases/engine/``, and ``make test-engine`` runs them in
 ``tb/replay_engine_tb.sv``. The testbench models the bank read link with
 a fixed latency of 5 cycles, which stands in for the block's 8 cycles
-because the reader counts reservations, not cycles, the job credits and the result credits
-with random back-pressure, and compares every result word. It drives
-the engine through its ports alone and places the abort of an abort
-case by the cycle budget of section 11, counted from the first job
-word. The cases up to ``c09`` are listed below, and the testbench
-datasheet lists all of them.
+because the reader counts reservations, not cycles. It models the job
+credits and the result credits with random back-pressure, and compares
+every result word. It drives the engine through its ports alone and
+places the abort of an abort case by the 25-cycle budget of section 11,
+counted from the first job word, so a change of that budget moves every
+abort by the same number of steps. The cases up to ``c09`` are listed
+below, and the testbench datasheet lists all of them.
 
 ========================  ===============================================================
 Case                      Content

@@ -382,11 +382,11 @@ Where a ``READ`` meets another request on one resource:
 - Core reset. ``cmd_ready`` is low until the links leave reset (section
   7.1), so the first ``READ`` that can be accepted comes after that; it
   returns the reset value of a live register and the kept value of a pass
-  copy. A ``READ`` accepted in the cycle in which ``rst_n`` is first
-  sampled low is discarded with no answer, as every command then, and
-  answers still in the queue when the reset reaches the links are
-  cleared with it. A ``READ`` accepted in the cycle before that can
-  therefore lose its answer.
+  copy. With cycle F as defined in section 7.1, a ``READ`` accepted in
+  cycle F is discarded with no answer, as every command then. The
+  answer of a ``READ`` accepted in cycle F-2 or F-1 enters the queue
+  and is cleared by the reset, and an earlier answer is cleared too if
+  it has not been accepted at the result port by cycle F+1.
 
 5. Capture
 ==========
@@ -565,10 +565,37 @@ domain, clears the valid-capture flag and requests a reset of every lane.
 The block stretches each reset to at least 16 cycles. The engines leave
 reset first, and the links of the top leave it 4 cycles after them, so no
 word in flight between an engine and the top survives the reset.
-``cmd_ready`` stays low until the links have left reset. A command
-accepted in the cycle in which ``rst_n`` is first sampled low is
-discarded. The bank contents are kept, but cannot be replayed until a
-new capture completes.
+``cmd_ready`` stays low until the links have left reset. The bank
+contents are kept, but cannot be replayed until a new capture
+completes.
+
+Let F be the cycle that begins with the first rising edge of
+``core_clk`` at which ``rst_n`` is sampled low. ``cmd_ready`` can
+still be high in cycle F and is low from cycle F+1. The reset reaches the links
+at the end of cycle F+1: the status queue and the result port are
+cleared, and ``res_valid`` is low from cycle F+2. A word accepted at the
+result port in cycle F+1 or earlier is delivered.
+
+A command accepted in cycle a is decoded in cycle a+1, and with
+``res_ready`` high and no word ahead of it, the answer of a ``READ`` or
+``STATUS`` accepted in cycle a is accepted at the result port in cycle
+a+4 at the earliest. The outcome for a command that expects an answer
+(``READ``, ``STATUS`` or a refused command) is listed below by the
+cycle in which it was accepted.
+
+================  ==============================================================
+Accepted in       Answer
+================  ==============================================================
+F-3 or earlier    delivered if it is accepted at the result port by cycle F+1,
+                  otherwise cleared in the queue or the result port
+F-2 or F-1        enters the status queue and is cleared, never delivered
+F                 none, the command is discarded
+================  ==============================================================
+
+Event words (``CAPTURE_END``, ``PASS_DONE``, ``ABORT_DONE``) that have
+not been accepted at the result port by cycle F+1 are cleared in the
+same way. The window is the same as in release 2.1, because the port
+cycles of the links are unchanged.
 
 7.2 Lane reset
 --------------

@@ -66,7 +66,8 @@ The engines thus stay in reset for at least 17 cycles for any low pulse
 of ``rst_n``. The top reset starts every lane reset handshake, so all
 lanes are in reset after a core reset and come out by themselves. A word
 accepted on the command link in the cycle in which ``rst_n`` is first
-sampled low is lost with the rest of the core state.
+sampled low is lost with the rest of the core state. The interface
+datasheet, section 7.1, gives the answers that a core reset can lose.
 
 3. Lane capture
 ===============
@@ -255,9 +256,16 @@ fill the lane's banks.
 Each ``sample_bank`` wraps one RM_IHPSG13_1P_512x64_c2_bm_bist. The
 macro inputs come straight from four registers (memory enable, write
 enable, read enable and the 9-bit address). The write data comes
-straight from the pair bus register in the packer. A write wins over a
-read in the same cycle. The scheduler never lets the two meet, because
-engines read only during a pass.
+straight from the pair bus register in the packer.
+
+The address register takes the read address while the bank's read
+enable is high and the write address otherwise. The read enable is a
+register of the crossbar's bank select stage, placed beside the bank.
+The packer's write enable is decoded from the packer state about 1 mm
+away, so it only loads the memory enable and write enable registers
+and never reaches the 9-bit address select. A read wins over a write
+in the same cycle. The two never meet, because engines read only during
+a pass and capture and replay never overlap.
 
 The tied macro pins are listed below.
 
@@ -285,25 +293,27 @@ k+1      not accessed, DOUT holds             loads at the edge that ends the cy
 k+2      free for the next access             holds the word read
 =======  ===================================  =====================================
 
-The DOUT register's clock gate is enabled for the edge that ends cycle
-k+1 alone, from the read delayed by two registers. The path from the
-macro's clock pin to the DOUT register is a multicycle path of setup 2
-and hold 1. It holds only while no access reaches the macro in cycle
-k+1, and static timing cannot check that, so the unit carries the
-assertions below. They are active in every simulation.
+The read input register is delayed by two flops (``read_access`` in
+cycle k, ``dout_load`` in cycle k+1), and ``dout_load`` enables the DOUT
+register's clock gate for the edge that ends cycle k+1 alone. The path
+from the macro's clock pin to the DOUT register is a multicycle path of
+setup 2 and hold 1. It holds only while the macro is not accessed in
+cycle k+1, and static timing cannot check that, so the unit carries the
+assertions below. They are active in every simulation and disabled
+while the core domain is in reset.
 
-===========================  =============================================================
-Assertion                    Rule
-===========================  =============================================================
-``bank_idle_after_read``     when the input registers hold a read in one cycle, they hold
-                             no access, read or write, in the next
-``dout_load_after_read``     the DOUT gate's enable is high exactly in the second cycle
-                             after the input registers held a read, and in no other cycle;
-                             off while the core domain is in reset
-===========================  =============================================================
-
-Capture and replay never overlap, so no write meets a read's idle
-cycle. The first assertion checks this as well.
+============================  =============================================================
+Assertion                     Rule
+============================  =============================================================
+``no_access_after_read``      when the read input register is set in one cycle, the memory
+                              enable register is clear in the next
+``dout_load_after_read``      ``dout_load`` equals the read input register of two cycles
+                              before, so the DOUT register loads after every read and at
+                              no other edge
+``no_write_during_read``      the packer's write enable is low in every cycle in which the
+                              read enable, the read input register or ``read_access`` is
+                              high
+============================  =============================================================
 
 8. Bank crossbar
 ================
@@ -312,38 +322,39 @@ An engine request at the engine pins in cycle n returns its word at the
 engine pins in cycle n+8. The pipeline that gives this latency is listed
 below.
 
-=====  ================================================================
+=====  ======================================================================
 Cycle  Action
-=====  ================================================================
+=====  ======================================================================
 n      ``rd_req``, ``rd_bank`` and ``rd_addr`` leave the engine flops
-n+1    link end flops hold the request, bank select and address mux
-n+2    request stage holds each bank's read enable and address
+n+1    link end flops hold the request, per-bank select of the address
+n+2    registered bank select (``bank_read_enable``, ``bank_read_address``)
+       beside each bank
 n+3    bank input registers hold the read
 n+4    macro reads (cycle k of section 7)
 n+5    macro not accessed, DOUT register loads at the end of the cycle
-n+6    DOUT register holds the word, 16-to-1 return multiplexer
-n+7    return stage holds each engine's word
-n+8    engine-side flops drive ``rd_valid`` and ``rd_word``
-=====  ================================================================
+n+6    DOUT register holds the word, AND-OR select by the one-hot source
+n+7    return stage ``stage_q`` holds each engine's word
+n+8    ``word_q`` and the valid flop drive ``rd_word`` and ``rd_valid``
+=====  ======================================================================
 
-The request stage and the return stage cut the two paths that cross
-the die between an engine and its banks, from the link end flops to the
-bank input registers and from the DOUT registers to the engine-side
-flops. The request stage is a set of 16 bank entries (read enable and
-9-bit address), the return stage one 64-bit word for each engine,
-clocked like the engine-side word only when a word is due.
+The registered bank select and the return stage cut the two paths that
+cross the die between an engine and its banks, from the link end flops
+to the bank input registers and from the DOUT registers to the engine's
+word register. For each bank the lowest engine that names it in cycle
+n+1 sets the address, and every engine that named it receives the word.
 
-The request flag and bank number travel beside the access in flops of
-their own and select the returned word in cycle n+6. For each bank the
-lowest engine that names it in cycle n+1 sets the address, and every
-engine that named it receives the word. The word registers of each
-engine are clocked only when a word is due.
+Each engine's request flag and bank number travel beside the access in
+flops of their own. The bank number is decoded into a one-hot source
+select one cycle before it is used (``source_s6``, loaded at the end of
+cycle n+5), so the 64-bit 16-to-1 select in cycle n+6 is an AND-OR tree
+with one select flop per bank. ``stage_q`` and ``word_q`` are clocked
+only when a word is due, by the request flags of cycles n+6 and n+7.
 
 Each engine requests at most once every second cycle, and the scheduler
 never assigns one bank to two engines, so no bank is read in two
-consecutive cycles. The assertion ``bank_read_spacing`` checks this at
-the request stage for each bank. Only two engines that name one bank
-through a fault can break it.
+consecutive cycles. The assertion ``no_back_to_back_read`` checks this
+on the registered bank select of each bank. Only two engines that name
+one bank through a fault can break it.
 
 9. Scheduler
 ============
@@ -371,15 +382,19 @@ register.
 
 ``cmd_valid`` and ``cmd_data`` are sampled into port flops in every
 cycle. A sampled word is taken as accepted when ``cmd_ready`` was high
-in the same cycle, and it is decoded in the next one. Refusal and
-``STATUS`` answers enter the 4-word status queue at once, and so do the
-event words ``CAPTURE_END``, ``PASS_DONE`` and ``ABORT_DONE``.
+in the same cycle, and it is decoded in the next one. ``cmd_ready`` is
+a port flop that drives the pin alone. A copy loaded in the same way
+(``ready_copy``) serves the decoder's own logic, and a third flop holds
+the ready of the cycle before, which qualifies the sampled word.
 
-``cmd_ready`` is registered and equals "at least 2 free entries" for the
-current cycle. An answer always has a free entry. An event word enters
-only when no answer enters in the same cycle and one entry stays free
-for a command that may be accepted in that cycle. Events are taken in
-the order ``CAPTURE_END``, ``PASS_DONE``, ``ABORT_DONE``.
+Refusal, ``STATUS`` and ``READ`` answers take an entry of the 4-word
+status queue in their decode cycle, and so do the event words
+``CAPTURE_END``, ``PASS_DONE`` and ``ABORT_DONE``. ``cmd_ready`` is
+registered and is high while at least 2 entries are free after the
+push and pop of the cycle. An answer always has a free entry. An event
+word enters only when no answer enters in the same cycle and one entry
+stays free for a command that may be accepted in that cycle. Events
+are taken in the order ``CAPTURE_END``, ``PASS_DONE``, ``ABORT_DONE``.
 
 An ``ABORT`` decoded in the abort state is refused with reason 7. Its
 answer takes the event slot in its decode cycle, ahead of every event,
@@ -389,39 +404,62 @@ was high.
 
 The configuration registers keep only the bits that the datasheet gives
 a function. Each register has its own clock gate, which also opens in
-reset to load the reset value.
+reset to load the reset value. A register loads only at the end of the
+decode cycle of a ``CFG_WRITE`` to its address.
 
-At 6.667 ns the paths from the command port flops into the queue word,
-the queue count and ``cmd_ready`` do not fit one cycle, and none of them
-may take a stage that moves an event at the ports. The queue therefore
-keeps its cycles at the ports by the means below.
+10.1 Status queue
+-----------------
 
-- Entry in the decode cycle. The push, the write pointer, the count,
-  ``cmd_ready`` and its copy change at the end of the decode cycle, as
-  in release 2.1. The push is computed from flags that are decoded from
-  ``cmd_data`` and load beside the command port flops (answered
-  opcode, ``ARM``, ``START``, ``ABORT``, empty track mask), so the
-  decode cycle holds only the state terms, the push and the count.
-- Word one cycle later. Every word is written into its entry in the
-  cycle after its push, from a holding register loaded at the push.
-  For a ``READ`` the holding register takes the address, and the value
-  is selected from the registers in that next cycle. Only the ``READ``
-  is decoded in its decode cycle, so no configuration register, seed
-  entry or pass copy changes at the end of it, and the value is the one
-  that the interface datasheet specifies.
-- Entry offered late. The queue offers an entry to the result link from
-  the second cycle after its push, from a copy of the count that trails
-  by one cycle, so the result link never takes an entry before its
-  word is written. ``cmd_ready`` still follows the queue's own count.
-- Placement. The queue entries and the holding register stand by the
-  configuration registers, seed entries and pass copies that a ``READ``
-  selects from.
-- Gate enables. An entry's clock gate is enabled by the registered push
-  and its pointer, so the enable leaves a flop.
+At 6.667 ns the paths from the command port flops through the register
+read-back into the queue word, and through the push into the fill and
+``cmd_ready``, do not fit one cycle. None of them may take a stage that
+moves a word at the ports, so the queue keeps release 2.1's cycles at
+its ports by the means below.
 
-A status word thus reaches the result link one cycle later than in
-release 2.1. The interface datasheet fixes no latency from a command to
-its answer at the result port, and the order of the words is kept.
+- Entry reserved in the decode cycle. The push moves the write pointer,
+  the fill, ``cmd_ready`` and its copy at the end of the decode cycle,
+  as in release 2.1. The same edge loads ``pending``, the slot in
+  ``pending_slot`` and the word in ``pending_word``.
+- Word written one cycle later. In the next cycle (the write cycle) the
+  entry named by ``pending_slot`` is written from ``pending_word``.
+  Each entry's clock gate is enabled by ``pending`` and
+  ``pending_slot``, so the enable comes from registers alone.
+- Read-back in the write cycle. In the decode cycle of a ``READ`` its
+  address is decoded into a registered one-hot group (live taps, live
+  registers, seed entries, pass taps, pass registers, pass seed) and a
+  registered one-hot line (address bits [3:0]). A ``READ_DATA`` word
+  waits in ``pending_word`` with a zero value, and in the write cycle
+  the selected register is OR-ed into it. The group register is clear
+  for every other word and for a ``READ`` that is refused.
+- Word passed on while pending. When the result link reads the slot
+  that is still waiting to be written, it is given the pending word
+  (with the read value merged) instead of the entry. A status word can
+  therefore leave the queue in the cycle after its push, and every
+  status word reaches the result port in the same cycle as in release
+  2.1.
+- Fill as a thermometer code. Bit i of the fill is set while more than
+  i entries are taken, so a push shifts a one in and a pop shifts one
+  out. ``cmd_ready`` is then bit 2 of a three-way select of the fill
+  and needs no adder behind the late push and pop.
+
+The registers are read one cycle after the ``READ`` is decoded, which
+gives the value of the decode cycle only while no readable register is
+loaded at the end of that cycle. That holds because one command is
+decoded in a cycle: the configuration registers and seed entries load
+only at the end of a ``CFG_WRITE`` or ``SEED_WRITE`` decode cycle, and
+the pass copies at the end of a ``START`` decode cycle. The assertions
+below check it in every simulation. They are disabled while the core
+domain is in reset.
+
+======================  ================================================================
+Assertion               Rule
+======================  ================================================================
+``tap_held``            while a read group is selected, every live tap and pass tap
+                        equals its value of the cycle before
+``seed_held``           the same for every seed table entry
+``registers_held``      the same for ``LMS_STEP``, ``ERR_LIMIT``, ``FRAME_WAIT`` and
+                        the pass copies of ``LMS_STEP``, ``ERR_LIMIT`` and the seed
+======================  ================================================================
 
 11. Result link
 ===============
@@ -432,29 +470,38 @@ flops and written into a 4-word buffer. A trailer with flag bits 16 and
 consumed word, returns one ``out_credit`` pulse, and pulses that fall in
 one cycle are issued in successive cycles.
 
-A round-robin arbiter over the four buffers and the status queue moves
-one word per cycle into a 2-word stage in front of the port register.
-Only the port register and the stage read pointer follow ``res_ready``
-in the same cycle. This is needed to keep the valid/ready rule with a
-port register, since a word must leave the port register in the cycle
-after it is accepted. ``res_ready`` is also sampled into a port flop,
-and all other bookkeeping uses that copy one cycle later.
+A round-robin arbiter over the four buffers (sources 0 to 3) and the
+status queue (source 4) moves one word per cycle into a 2-word stage in
+front of the port register, while the stage has room. The round robin
+is kept as a mask of the sources after the last grant. The grant is the
+lowest ready source within the mask, or the lowest ready source of all
+when none within it is ready. It is a fixed lowest-ready pick on
+registered state (buffer counts, queue fill, mask, stage count) with no
+rotation, and the status queue's pop is its bit 4.
 
-At 6.667 ns ``res_ready`` arrives 3.0 ns after the clock pin edge, at
-port flops clocked early in the tree. The stage's head is therefore
-kept in a registered next word, and the port register loads from it.
-``res_ready`` only selects, in the port register, in ``res_valid`` and
-in the next word, between two registered words: the word held and the
-word that follows it.
+The port register and ``res_valid`` are loaded in every cycle, and
+``res_ready`` only chooses between two words prepared from registers:
+the word to load if the port word is taken (the stage head, or the
+port word when the stage is empty) and the word to load if it is held
+(the stage head when the port holds no valid word, else the port word).
+The stage's read pointer and count follow ``res_ready`` in the same
+cycle as well. This is needed to keep the valid/ready rule with a port
+register, since a word must leave the port register in the cycle after
+it is accepted. ``res_ready`` arrives 3.0 ns after the clock pin edge at
+port flops clocked early in the tree, so it is kept to this last
+select. A registered next word was also tried for this path and gave a
+lower slack (+0.74 ns), because the next word's own update depends on
+``res_ready`` as well. ``res_ready`` is also sampled into a port flop,
+and all other bookkeeping uses that copy one cycle later.
 
 Trailers accepted at the port are counted during a pass. When the count
 reaches the track count of the pass, ``PASS_DONE`` is queued. The pass
 and abort states end from the sampled handshake, one cycle after the
 port accepts ``PASS_DONE`` or ``ABORT_DONE``, as the interface datasheet
-specifies. After an abort the unit waits for a
-flag-16 trailer from every engine, for the buffers, link flops and
-output stages to hold no engine word, and for the ``CAPTURE_END`` of an
-aborted capture to be queued. It then queues ``ABORT_DONE``.
+specifies. After an abort the unit waits for a flag-16 trailer from
+every engine, for the buffers, link flops and output stages to hold no
+engine word, and for the ``CAPTURE_END`` of an aborted capture to be
+queued. It then queues ``ABORT_DONE``.
 
 12. Clock gates
 ===============
@@ -468,6 +515,7 @@ Registers                          Gates  Enable                          Reason
 Configuration registers            17     write of that register, reset   change only on writes
 Seed table entries                 8      write of that entry, reset      change only on writes
 Pass shadow copy                   1      accepted ``START``              loaded once per pass
+Status queue entries               4      pending word for that entry     one write per status word
 Packer accumulators                4      sample taken                    idle outside capture
 Packer pair buses and odd words    4      bank write cycle                busy 2 cycles in 10
 Bank DOUT registers                16     second cycle after a read       idle outside a pass
@@ -484,6 +532,10 @@ stage, the return stage and the two-cycle read of the 150 MHz grade.
 The top was synthesized at the slow corner (1.08 V, 125 C) with the
 engines as black boxes. Cell counts are synthesis estimates, before scan,
 clock tree and layout buffers.
+
+The grade's first synthesis, with the units as sections 7, 8, 10 and 11
+describe them, gave 23,420 cells, 7,848 of them registers
+(``runs/trial_150mhz.rst``, step C).
 
 The cell counts are listed below, from a run that keeps the unit
 boundaries. The wrapper cells are the synchronizers, clock gates and
