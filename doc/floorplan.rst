@@ -27,19 +27,23 @@ the LEF views of the bank and the partition and from the settings in
 ========
 
 The die is built in four bands from the south edge to the north edge.
-They are listed below with the heights of the current layout.
+They are listed below with the heights of release 3.0, whose outlines
+were fixed at its RTL freeze.
 
 ================  ==========  ================================================================================
 Band              Height      Contents
 ================  ==========  ================================================================================
 south band        181.44 um   pins, port flops, lane capture and FIFOs (west), command and result links (east)
-partition row     718.20 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
+partition row     703.08 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
 crossbar band     170.10 um   packers, bank write control, crossbar and its pipeline registers
 bank row          784.48 um   16 banks turned by 90 degrees, in 8 facing pairs
 north margin      28.22 um    placement blockage
 ================  ==========  ================================================================================
 
-The die is 4014.24 x 1882.44 um for a partition of 966.24 x 718.20 um.
+The die is 4014.24 x 1867.32 um (7,495,871 um2, about 2.15:1) for a
+partition of 966.24 x 703.08 um. Up to release 2.1 the partition was
+966.24 x 718.20 um and the die 4014.24 x 1882.44 um.
+
 The bands are stacked from their settings (180 um, the partition's
 height, 170 um, the bank's length and 25 um) and each edge is rounded up
 to whole rows of 3.78 um. The die is as wide as the wider of the bank row

@@ -35,9 +35,8 @@ top          ``pielinen_sre``    1                                15,000       2
 partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each  23,831 each   966.24 x 718.20 um       none
 ===========  ==================  ===============================  ===========  ============  =======================  ==========================================
 
-The table gives the levels up to release 2.1. Release 3.0 fixes its
-planned sizes and the partition's height at its RTL freeze (section
-12.6).
+The table gives the levels up to release 2.1. Release 3.0's planned
+sizes and outlines, fixed at its RTL freeze, are given in section 12.6.
 
 The planned sizes are the own cells of each level in the synthesized
 netlist that sign-off read at RTL freeze (commit ``3791d70``), scan
@@ -56,8 +55,9 @@ packers (5,071 cells), the crossbar (4,687) and the lane capture units
 
 The specification's cell limits of 34,000 for the partition and 30,000
 for the top are ceilings at twice the estimates, and both levels lie
-well inside them. Its outline limits are the die areas above (693,954
-and 7,556,566 um2), and every later layout must stay inside them.
+well inside them. Its outline limits up to release 2.1 are the die areas above (693,954
+and 7,556,566 um2), and release 3.0's are those of section 12.6. Every
+later layout of a release must stay inside its limits.
 
 3. Clocks, modes and resets
 ===========================
@@ -400,7 +400,8 @@ the crossbar band and the bank row. The derivation of every band, channel
 and margin is given in the floorplan datasheet. The partition outline
 follows from its cell area at 58% utilization, as the flow datasheet
 derives. Both outlines are fixed at RTL freeze (section 2). Release 3.0
-keeps the partition's width and grows its height (section 12.6).
+keeps the partition's width and derives its height again (section
+12.6).
 
 11. Sign-off
 ============
@@ -506,23 +507,34 @@ the load. A bank therefore takes at most one read every second cycle,
 and the source enforces it: the engine's word reader issues no request
 in the cycle after a request (it issued up to four in a row at a track
 start in release 2.1). The RTL holds the rest with assertions, which
-are active in every simulation:
+are active in every simulation and off while the core domain is in
+reset. They are listed below.
 
-- In ``bank_crossbar``, no bank is read in two consecutive cycles.
-- In ``sample_bank``, the macro is not accessed in the cycle after a
-  read, neither by a read nor by a write.
-- In ``sample_bank``, the DOUT register loads exactly two cycles after
-  each read and at no other edge. This check is off while the core
-  domain is in reset.
+==========================  =================  ====================================================
+Assertion                   Module             Rule
+==========================  =================  ====================================================
+``request_spacing``         word reader        no request in the cycle after a request
+``no_back_to_back_read``    ``bank_crossbar``  no bank is selected for a read in two consecutive
+                                               cycles
+``no_access_after_read``    ``sample_bank``    the macro is not accessed in the cycle after a read
+``dout_load_after_read``    ``sample_bank``    the DOUT register loads exactly two cycles after
+                                               each read and at no other edge
+``no_write_during_read``    ``sample_bank``    no write is requested from a read's request at the
+                                               bank to its access cycle
+==========================  =================  ====================================================
 
 Capture and replay never overlap, so no write meets a read's idle
-cycle, and the second check states it.
+cycle. The bank's address register is selected by its registered read
+enable, not by the packer's write enable, so the packer's state does not
+reach the 16 address selects across the die.
 
 12.3 Crossbar stages and read latency
 -------------------------------------
 
 Engine e reads banks e, e+4, e+8 and e+12 in a full pass, across the
-die. At 6.667 ns the single-cycle paths on both sides of the banks
+die. That holds only for a full mask, because the scheduler gives the
+k-th selected track to engine k mod 4, so with other masks any engine
+can read any bank and the return select stays 16-to-1. At 6.667 ns the single-cycle paths on both sides of the banks
 therefore miss by about 1.2 to 1.5 ns, scaled from release 2.1's
 layouts: the request side from the link end flops through the 16-way
 bank select into the bank's input registers (+0.423 ns at 8.333 ns,
@@ -537,9 +549,13 @@ The word reader counts reservations, not cycles, so it works with any
 fixed latency. The engine takes one word every 10 cycles while it runs,
 and its four-word prefetch covers a round trip of about 25 cycles, so
 the 8-cycle link and the request every second cycle keep the engine's
-rate. Each track start waits about 3 cycles more for its first words.
-A 16-track pass grows by about 50 cycles (16 starts, counted as if none
-overlapped) and stays within 21,000 cycles. The engine unit testbench
+rate. The reader requests word 0 in the track start cycle and then one
+word every second cycle, so on the 5-cycle link its first two words
+arrive as they did in release 2.1. The 8-cycle link makes each track
+start wait 3 cycles more, but only the first track of each engine waits,
+since later tracks' words are fetched while a track runs. The top
+testbench's ``workload`` run measured a 16-track pass of 20,627 cycles
+at 6.667 ns, against 20,624 in release 2.1. The engine unit testbench
 keeps its 5-cycle link, which stands in for the block's, and the top's
 testbench runs the real link.
 
@@ -556,49 +572,76 @@ cycles is stated in the engine datasheet with its reason.
 
 Some top paths carry behaviour that the interface datasheet fixes cycle
 by cycle and the testbench checks, so none of them may take a stage that
-moves an event at the ports. They are listed below with their slack on
-release 2.0's top (layout T23) at 8.333 ns, which loses 1.667 ns at the
-grade, and the means that keeps each within its budget. Budgets count
-from the launching clock pin to the capturing one and include the setup
-uncertainty, the flop setup and the clock offsets of section 12.5. The
-top units datasheet specifies each means.
+moves an event at the ports. Their budgets depend on where each end sits
+in the clock tree of section 12.5: the port flops are clocked at about
+2.21 ns and the core registers at about 2.7 ns on average, 0.49 ns
+later. With the setup uncertainty of 0.25 ns and the 0.30 ns setup of a
+scan flop, the budgets by launch and capture are listed below.
 
-=================================  ==========  ==================  ================================================
-Path                               T23 slack   Budget              Means
-=================================  ==========  ==================  ================================================
-``READ`` answer into queue word    +0.656 ns   6.60 ns             queue placed by the configuration registers
-                                                                   that it reads, value written one cycle after
-                                                                   its entry
-push into count and ``cmd_ready``  +1.111 ns   6.60 ns (count),    entry, count and ``cmd_ready`` reserved in the
-                                               6.12 ns             decode cycle as in release 2.1, from flags
-                                               (``cmd_ready``)     decoded beside the command port flops
-``res_ready`` into ``res_data``    +0.675 ns   5.44 ns             port flops loaded from a registered next word,
-                                                                   so ``res_ready`` only selects between two
-                                                                   registered words
-status queue gate enables          +1.915 ns   5.82 ns less the    enable from a registered write flag, once the
-                                               gate's setup        value is written a cycle later
-=================================  ==========  ==================  ================================================
+==============================  ========================================  ==========
+Launch to capture               Derivation                                Budget
+==============================  ========================================  ==========
+port flop to core register      6.667 + 0.49 - 0.25 - 0.30                6.61 ns
+core register to core register  6.667 - 0.25 - 0.30                       6.12 ns
+port flop to port flop          6.667 - 0.25 - 0.30                       6.12 ns
+core register to port flop      6.667 - 0.49 - 0.25 - 0.30                5.63 ns
+``res_ready`` pin to port flop  6.667 + 2.21 - 3.0 - 0.25 - 0.30          5.33 ns
+core register to clock gate     6.667 - 0.25 - 0.6 (32 flops)             5.82 ns
+==============================  ========================================  ==========
 
-The budgets follow from the clock plan of section 12.5. A path from the
-command port flops (clocked at about 2.32 ns) into a core register
-(about 2.8 ns) has 6.667 - 0.25 - 0.30 + 0.48 = 6.60 ns, and one into
-another port flop such as ``cmd_ready`` has 6.12 ns. ``res_ready``
-arrives 3.0 ns after the clock pin edge and is captured by port flops
-clocked at 2.32 ns, which leaves 6.667 + 2.32 - 3.0 - 0.25 - 0.30 =
-5.44 ns. The gate enables' budget is derived in section 12.5. The
-abort state still ends one cycle after the ``ABORT_DONE`` handshake,
-from the registered copy of the handshake.
+The paths are listed below with their slack on release 2.0's top
+(layout T23) at 8.333 ns, which loses 1.667 ns at the grade, and the
+means that keeps each one's cycles at the ports. The status word's
+path into the result stage has no T23 figure here, and at the grade it
+gains the pass-through of the pending word. The top units
+datasheet, sections 10 and 11, describes each means.
+
+=================================  ==========  ============================  ================================================
+Path                               T23 slack   Launch to capture             Means
+=================================  ==========  ============================  ================================================
+``READ`` answer into queue word    +0.656 ns   core to core (6.12 ns)        address decoded in the decode cycle into
+                                                                             registered group and line selects, registers
+                                                                             read in the write cycle, one cycle after the
+                                                                             entry is reserved
+push into fill and pointers        +1.111 ns   port flop to core (6.61 ns),  entry, write pointer and fill reserved in the
+                                               core to core (6.12 ns)        decode cycle as in release 2.1
+push into ``cmd_ready``            +1.111 ns   port flop to port flop        fill kept as a thermometer code, so
+                                               (6.12 ns), core to port       ``cmd_ready`` is a three-way select with no
+                                               flop (5.63 ns)                adder; the queue pop comes from a fixed
+                                                                             lowest-ready pick on registers, with the round
+                                                                             robin kept as a mask of the sources after the
+                                                                             last grant
+status word into result stage      --          core to core (6.12 ns)        the pending word is passed on when the result
+                                                                             link reads the slot still to be written
+``res_ready`` into ``res_data``    +0.675 ns   pin to port flop (5.33 ns)    ``res_ready`` chooses between two words
+                                                                             prepared from registers
+status queue gate enables          +1.915 ns   core to gate (5.82 ns less    enabled from ``pending`` and ``pending_slot``
+                                               the gate's setup)
+=================================  ==========  ============================  ================================================
+
+The abort state still ends one cycle after the ``ABORT_DONE`` handshake,
+from the registered copy of the handshake. The trial placement at
+6.667 ns (``runs/trial_150mhz.rst``) placed both levels on the release
+2.x floorplans with positive slack after these changes, with ideal
+clocks. The clock offsets that the budgets count are first seen on the
+grade's clock tree.
 
 12.5 Clock tree and ports
 -------------------------
 
-The result link leaves 6.667 - 3.36 - 0.25 = 3.06 ns from the
+The result link leaves 6.667 - 3.36 - 0.25 = 3.057 ns from the
 ``core_clk`` pin edge to the ``res_data`` pins. The port flop's clock to
 output and its output buffer took 0.733 ns for ``res_data[28]`` in
-release 2.0, so the port flops must be clocked by about 2.32 ns at the
-slow corner. Sign-off holds registers on port paths within 0.5 ns of the
-mean clock arrival of the top's registers, so that mean must come down
-from 3.125 ns (release 2.0) to about 2.8 ns or less, with the port
+release 2.0, and the clock path to the port flop is derated late by 5%
+with no common path to credit, because the output delay is counted at
+the pin. The port flops must therefore be clocked by about 2.21 ns at
+the slow corner before derate, which gives
+
+    2.21 x 1.05 + 0.733 = 3.05 ns
+
+within 3.057 ns. Sign-off holds registers on port paths within 0.5 ns
+of the mean clock arrival of the top's registers, so that mean must
+come down from 3.125 ns (release 2.0) to about 2.7 ns, with the port
 branch tapped early in the tree. The earlier port branch costs the
 paths from core registers into the port flops, which section 12.4
 budgets.
@@ -624,26 +667,41 @@ from the margin of section 12.7.
 
 The partition row sets the die width: 4 x 966.24 + 3 x 29.76 =
 3,954.24 um, against 3,931.44 um for the bank row. The partition's
-outline is derived again from the grade's synthesized cell area at 58%
-utilization. Its width stays 966.24 um, so the partition row stays
-3,954.24 um, the die stays 4,014.24 um wide with its side margins, and
-every pin keeps its position. The height grows to
+width of 1993 sites (956.64 um of core, 966.24 um with its margins) is
+therefore kept, so the die stays 4,014.24 um wide and every pin keeps
+its position. The height is derived again from the grade's synthesized
+cell area at 58% utilization, rounded up to whole rows of 3.78 um.
 
-    height = cell area / (0.58 x 966.24 um), rounded up to whole rows
+The outline was fixed at RTL freeze (commit ``c686fab``). The grade's
+first synthesis of the partition gave 22,791 cells with 374,403 um2 of
+cell area, scan twins included. With 3% growth this wants a core of
 
-and the top's height follows from the four bands of section 10, with the
-long edge south at about 2:1. The outline figures are listed below. They
-are fixed at the grade's RTL freeze, with the planned sizes of section 2.
+    374,403 x 1.03 / 0.58 = 664,889 um2
+    664,889 / 956.64 = 695.02 um, so 184 rows (695.52 um)
 
-=======================  ============================
-Figure                   Release 3.0
-=======================  ============================
-partition width          966.24 um
-partition height         fixed at RTL freeze
-die width                4,014.24 um
-die height               fixed at RTL freeze
-planned cells, each      fixed at RTL freeze
-=======================  ============================
+and the partition is 966.24 x 703.08 um (679,344 um2). Its height fell
+from 718.20 um, because the grade's synthesis gave slightly less area
+than the release 2.x outline had allowed. The top's four bands of
+section 10 then give 181.44 + 703.08 + 170.10 + 784.48 + 28.22 =
+1,867.32 um. The figures are listed below.
+
+=======================  ============================  ============================
+Figure                   Release 2.1                   Release 3.0
+=======================  ============================  ============================
+partition outline        966.24 x 718.20 um            966.24 x 703.08 um
+partition area           693,954 um2                   679,344 um2
+partition core rows      188                           184
+die outline              4014.24 x 1882.44 um          4014.24 x 1867.32 um
+die area                 7,556,566 um2                 7,495,871 um2
+aspect ratio             about 2.13:1                  about 2.15:1
+channels                 29.76 um                      29.76 um
+partition cells          23,831                        22,791 (ceiling 34,000)
+top cells                23,119                        23,420 to 23,638 (ceiling 30,000)
+=======================  ============================  ============================
+
+The top's count moves by about 200 cells with the partition timing
+views that it is synthesized against. Both outlines are the grade's
+outline limits in sign-off.
 
 12.7 Power
 ----------
