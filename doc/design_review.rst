@@ -612,3 +612,183 @@ level's make targets named below are those of release 2.1's commit
      - sign-off's ``equiv`` and ``rtl`` on the ECO level; ECO testbench
        case with the second ``ABORT`` in the cycle in which the abort
        done request rises
+
+7. Release 3.0 review
+=====================
+
+The release 3.0 plan (the 150 MHz grade, implementation plan section 12)
+was reviewed twice. The findings R30-1 to R30-7 came from the review of
+the plan, in which one fresh reviewer read the requirements, the whole
+plan and the design as released in 2.1 and worked cases through the
+grade's section. L1 came from a trial of the locked testbench on the
+merged sources at the grade's period. After the RTL changes, one fresh
+reviewer read the requirements, the grade's plan and the updated
+interface, top units and engine datasheets, worked concrete cases
+through them, and reported the five findings G1 to G5. Each is listed
+below with the fix as built and the test or run that covers it. The
+locked top testbench runs its 12 runs with ``+period_ns=6.667``. The
+assertions named below are active in every run of both testbenches, and
+each was seen to fail on a deliberately broken copy of the RTL.
+
+.. list-table:: Findings of the release 3.0 reviews
+   :header-rows: 1
+   :widths: 6 34 8 29 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R30-1
+     - At a track start the word reader has no reservations, so it
+       requests four words of one bank in consecutive cycles. The macro
+       is then accessed in cycles k and k+1, DOUT changes inside the
+       first read's second cycle, and the words arrive as 1, 2, 3, 3.
+       Static timing cannot see it, because the multicycle path covers
+       every launch.
+     - serious
+     - A bank takes at most one read every second cycle, enforced at
+       the word reader (no request in the cycle after a request) and
+       stated in the engine read link (interface datasheet, section
+       8.4). Assertions ``request_spacing``, ``no_back_to_back_read``,
+       ``no_access_after_read``, ``dout_load_after_read`` and
+       ``no_write_during_read``.
+     - the assertions in every bench run; the multicycle path's reason
+       in the functional SDC
+   * - R30-2
+     - A 5,120-sample window at 80 MS/s takes 9,600 cycles at
+       6.667 ns, past the window timeout of 8,192 cycles, so every lane
+       faults with reason 2. In the trial of the locked testbench 11 of the
+       12 runs failed at their first ``CAPTURE_END`` (c200aa00 for
+       c2000000).
+     - serious
+     - The timeout is 10,240 cycles (68.3 us). The other cycle limits
+       keep their counts and are stated in time at 150 MHz (interface
+       datasheet, section 2.2).
+     - the locked top bench at 6.667 ns, 12 runs
+   * - R30-3
+     - The crossbar paths beside the two-cycle read miss at 6.667 ns:
+       the request side (+0.423 ns at 8.333 ns in T20) by about
+       1.24 ns and the return side (+0.142 ns in T19) by about 1.52 ns,
+       both across the die.
+     - serious
+     - A registered bank select beside each bank and a return stage
+       behind a one-hot source select; the read latency at the
+       partition pins is 8 cycles (top units datasheet, section 8).
+     - the trial placement at 6.667 ns (``runs/trial_150mhz.rst``,
+       step B); ``bench_pass_cycles`` of 20,627 against 21,000
+   * - R30-4
+     - The top's single-cycle link paths miss at 6.667 ns: the
+       ``READ`` answer into the queue word (+0.656 ns at 8.333 ns) by
+       about 0.8 ns, the push into ``cmd_ready`` (+1.111 ns) by about
+       0.75 ns, ``res_ready`` into ``res_data`` (+0.55 ns) by 0.37 to
+       0.69 ns. None can take a stage without moving a word at the
+       ports.
+     - serious
+     - Each path has a budget and a means that keeps its port cycles
+       (implementation plan, section 12.4): entry reserved in the
+       decode cycle and written a cycle later, ``READ`` selects
+       registered, pending word passed on, thermometer fill, masked
+       round robin, ``res_ready`` choosing between two prepared words.
+       Assertions ``tap_held``, ``seed_held`` and ``registers_held``.
+     - the trial placement at 6.667 ns, step C (ideal clocks); the
+       locked top bench at 6.667 ns, 12 runs; the assertions in every
+       bench run
+   * - R30-5
+     - The one-cycle read estimate left out the bank clock's lead of
+       1.0 ns. With it the one-cycle read misses by about 0.2 ns, not
+       1 ns.
+     - minor
+     - Stated in the implementation plan, section 12.2. The two-cycle
+       read stays, because 0.2 ns before the clock derates leaves no
+       margin.
+     - the multicycle path's reason in the functional SDC
+   * - R30-6
+     - The port flop clock was derived from the ``cmd_ready`` path.
+       ``res_data[28]`` took 0.733 ns from clock to pin, so the port
+       flops needed about 2.32 ns, not 2.35 ns.
+     - minor
+     - Derived from ``res_data[28]`` (implementation plan, section
+       12.5), and lowered again by G5.
+     - sign-off's port budget check, to be run on the grade's layout
+   * - R30-7
+     - The bank row does not set the die width: the partition row is
+       4 x 966.24 + 3 x 29.76 = 3,954.24 um against 3,931.44 um.
+     - minor
+     - The partition's width is kept, so the die width and the pin
+       positions stay (implementation plan, section 12.6).
+     - the outline fixed at RTL freeze (commit ``c686fab``), die
+       4014.24 x 1867.32 um
+   * - L1
+     - With the timeout raised, the ``abort`` run at 6.667 ns received
+       ``CMD_REFUSED`` reason 7 where its case expected the aborted
+       capture's ``CAPTURE_END`` first (status word 288: expected
+       c2010000, got c1570000). The case that puts the two into one
+       cycle was timed for release 2.1's clock ratio.
+     - minor
+     - The case generator computes that case for the grade's ratio and
+       the case was written again. The model and the cases are not
+       locked.
+     - the locked top bench's ``abort`` run at 6.667 ns
+   * - G1
+     - With no request in the cycle after a request, a track start in
+       cycle s gets word 1 back in s+9 on the unit bench's 5-cycle
+       link, one cycle late. The first init moves from 25 to 26 cycles
+       after the first job word, and every abort case of the unit bench
+       lands one step early (``c08`` gets A = 2,199 and loses the word
+       that completes in its abort cycle).
+     - serious
+     - The word reader requests word 0 in the track start cycle and
+       then one word every second cycle, so word 1 returns in s+8 and
+       the first init stays at 25 (engine datasheet, sections 3 and
+       11). Without the early request 10 of the 18 unit cases failed.
+     - the locked engine unit bench, 18 of 18 cases at 6.667 ns
+   * - G2
+     - The top units datasheet offered each status queue entry from a
+       copy of the count that trails by one cycle. With ``STATUS``
+       decoded in d and popped at the end of d+2, the copy still shows
+       one entry in d+3, so the stale entry is offered again and a
+       second word reaches ``res_data``.
+     - serious
+     - No trailing count is built. The entry is written a cycle after
+       its push from a pending word, and the result link gets the
+       pending word when it reads the slot still to be written, so
+       every status word leaves in the same cycle as in release 2.1
+       (top units datasheet, section 10.1).
+     - the locked top bench at 6.667 ns, 12 runs, every status word
+       compared
+   * - G3
+     - With F the cycle of the first low sample of ``rst_n``, the
+       answer of a ``READ`` accepted in F-2 was already lost in
+       release 2.1, while the interface datasheet named only the cycle
+       before F.
+     - minor
+     - The interface datasheet, sections 4.3 and 7.1, states the window
+       in cycles: answers of commands accepted in F-2 and F-1 are
+       cleared, a command accepted in F is discarded. The port cycles
+       are release 2.1's, so the window is too.
+     - the ``core_reset`` run of the locked top bench at 6.667 ns
+       (``STATUS`` held across a one-cycle pulse); no case places a
+       ``READ`` in each cycle of the window
+   * - G4
+     - After the means, the ``cmd_ready`` cone is launched from core
+       registers at about 2.8 ns and captured by a port flop at about
+       2.32 ns (5.64 ns, not 6.12 ns), and the ``READ`` answer starts at
+       a core register (6.12 ns, not 6.60 ns).
+     - minor
+     - Budgets by launch and capture pair (implementation plan,
+       section 12.4). The queue pop comes from a fixed lowest-ready
+       pick over a mask of the sources after the last grant, and the
+       fill is a thermometer code, so ``cmd_ready`` needs no adder.
+     - the trial placement at 6.667 ns, step C (ideal clocks);
+       sign-off's port budget check, to be run on the grade's layout
+   * - G5
+     - The 2.32 ns port flop clock leaves no room for the 5% late
+       derate: 2.32 x 1.05 + 0.733 = 3.169 ns against 6.667 - 3.36 -
+       0.25 = 3.057 ns at the outputs.
+     - minor
+     - The port branch is clocked at about 2.21 ns before derate
+       (2.21 x 1.05 + 0.733 = 3.05 ns) and the core registers' mean at
+       about 2.7 ns (implementation plan, section 12.5).
+     - sign-off's port budget and clock checks, to be run on the
+       grade's layout
