@@ -153,8 +153,9 @@ A 16-track pass gives each engine four tracks of 5,120 samples, which is
 accepted ``START`` to the acceptance of ``PASS_DONE``, so the engine's
 overhead for each track, the job dispatch and the result drain together
 must stay under 520 cycles. The testbench prints the figure as
-``FIGURE pass_cycles N``. The 8-cycle read link of release 3.0 adds
-about 50 cycles to a pass (section 12.3).
+``FIGURE pass_cycles N``. With the 8-cycle read link of release 3.0
+the ``workload`` run measured 20,627 cycles at 6.667 ns, 3 more than
+release 2.1 (section 12.3).
 
 A capture window of 5,120 samples takes 5,120 lane cycles at 80 MS/s,
 which is 9,600 core cycles at 150 MHz. The window timeout of 10,240
@@ -211,10 +212,10 @@ reaches 1.4 ns at the slow corner.
 ---------
 
 Every port budget is measured against the clock pin. ``res_data`` must
-reach its pin 6.667 - 3.36 - 0.25 = 3.06 ns after the ``core_clk`` pin
+reach its pin 6.667 - 3.36 - 0.25 = 3.057 ns after the ``core_clk`` pin
 edge. The flops of the command link, the result link and ``rst_n``
 therefore stand by the south pins on an early branch of the tree, at
-about 2.32 ns or less at the slow corner (section 12.5), and their inputs
+about 2.21 ns or less at the slow corner before derate (section 12.5), and their inputs
 get hold delay for the rest of the insertion.
 
 Lane inputs arrive 2.0 to 6.5 ns after their lane clock pin. The lane
