@@ -489,9 +489,8 @@ cycle as well. This is needed to keep the valid/ready rule with a port
 register, since a word must leave the port register in the cycle after
 it is accepted. ``res_ready`` arrives 3.0 ns after the clock pin edge at
 port flops clocked early in the tree, so it is kept to this last
-select. A registered next word was also tried for this path and gave a
-lower slack (+0.74 ns), because the next word's own update depends on
-``res_ready`` as well. ``res_ready`` is also sampled into a port flop,
+select. A registered next word would not shorten this path, because
+the next word's own update depends on ``res_ready`` as well. ``res_ready`` is also sampled into a port flop,
 and all other bookkeeping uses that copy one cycle later.
 
 Trailers accepted at the port are counted during a pass. When the count
