@@ -28,12 +28,13 @@ sdc = ["constraints/replay_engine_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 # Every input lands on a flop by its pin and every output leaves one,
-# so the engine keeps a short window at each port and the top the rest.
+# so the engine keeps a short window at each port and the top the rest:
+# 2.33 ns at an input and 2.83 ns at an output of the 6.667 ns period.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 5.5]
+input_ns = [0.0, 4.333]
+output_ns = [0.0, 3.833]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
