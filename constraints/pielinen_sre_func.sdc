@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------
-create_clock -name core_clk -period 6.667 [get_ports core_clk]
+set core_period 6.667
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
@@ -66,9 +67,11 @@ foreach lane {0 1 2 3} {
 # ----------------------------------------------------------------------
 set core_inputs  [get_ports {rst_n cmd_valid cmd_data[*] res_ready}]
 set core_outputs [get_ports {cmd_ready res_valid res_data[*]}]
-set_input_delay  -clock core_clk -max 3.0  $core_inputs
+# The format controller runs on core_clk, so its budgets are shares of
+# the period: 45.0% at the inputs and 50.4% at the outputs.
+set_input_delay  -clock core_clk -max [expr {0.450 * $core_period}] $core_inputs
 set_input_delay  -clock core_clk -min 0.0  $core_inputs
-set_output_delay -clock core_clk -max 3.36 $core_outputs
+set_output_delay -clock core_clk -max [expr {0.504 * $core_period}] $core_outputs
 set_output_delay -clock core_clk -min 0.0  $core_outputs
 
 # ----------------------------------------------------------------------

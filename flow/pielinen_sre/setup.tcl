@@ -84,7 +84,7 @@ set place_density    0.55
 # Clock trees and repair
 # ----------------------------------------------------------------------
 set cts_root_buffer      sg13g2_buf_16
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_diameter 60
 set cts_max_skew         0.3
 set bank_clock_lead      1.0
@@ -92,8 +92,8 @@ set port_clock_buffer    sg13g2_buf_8
 # The result link leaves 3.06 ns from the pin's clock edge to res_data,
 # and the port flop's clock-to-output with its buffer takes 0.73 ns, so
 # the port flops are clocked by 2.21 ns before the 5% late derate.
-set port_clock_lead      0.4
-set link_output_buffer   sg13g2_buf_8
+set port_clock_lead      0.35
+set link_output_buffer   sg13g2_buf_16
 set clock_fanout         8
 set engine_clock_target  1.0
 set bank_clock_buffer    sg13g2_buf_8
