@@ -19,16 +19,19 @@ set_thread_count 4
 # Floorplan
 # ----------------------------------------------------------------------
 set utilization  0.58
-set growth       0.03
+
+# The partition's first layout at the grade (run 15, on 184 rows) grew
+# 10.6% from the synthesized cells with scan twins to the final layout
+# (tree, repair, spares and diodes), and its utilization check read
+# 62.2% against 58 +- 3. The outline therefore takes that growth: the
+# grade's 374,403 um2 want a core of 714,041 um2 at 58%. The width of
+# 1993 sites is kept, so the die keeps its width and its pins, and the
+# height is 198 rows (966.24 x 756.00 um).
+set growth       0.106
 set core_margin  {3.78 3.78 4.80 4.80}
 
-# The outline is fixed at the 150 MHz grade's RTL freeze: its first
-# synthesis gave 374,403 um2 of cells with scan twins, which wants a
-# core of 664,889 um2 at 58% with the growth above. The width of 1993
-# sites is kept, so that the die and its pins keep their width, and the
-# height is 184 rows (966.24 x 703.08 um).
 set core_sites   1993
-set core_rows    184
+set core_rows    198
 
 set south_pins   {job_* out_* core_clk rst_n scan_*}
 set north_pins   {rd_*}
