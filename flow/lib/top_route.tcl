@@ -106,3 +106,38 @@ proc set_routing_adjustments {} {
       -layer $layer -adjustment $adjustment
   }
 }
+
+# The banks' address pins carry 8 to 14 um2 of Metal2 inside the macro
+# for one gate, so the pin alone stands at a ratio of about 130 against
+# the limit of 200, and a short wire on Metal4 breaks the rule (layout
+# T25: 264.9 at bank 8). Each address pin gets a diode just outside the
+# pin edge of its bank.
+proc protect_macro_pins {macro_cell pin_pattern diode_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match $pin_pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - 4000}]
+      } else {
+        set x [expr {[$box xMax] + 500}]
+      }
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] bank_antenna_[incr count]]
+      [$diode findITerm A] connect [$iterm getNet]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      set_dont_touch [get_cells [$diode getName]]
+    }
+  }
+  return $count
+}

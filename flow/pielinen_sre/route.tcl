@@ -16,6 +16,7 @@ if {$step eq "global"} {
 
   # Partition pins
   puts "antenna: [protect_block_pins $engine_cell $antenna_cell] diodes at the partition pins"
+  puts "antenna: [protect_macro_pins $bank_cell A_ADDR* $antenna_cell] diodes at the bank address pins"
   detailed_placement
   global_connect
   keep_off_partitions
