@@ -76,16 +76,42 @@ foreach bank $banks {
 # ----------------------------------------------------------------------
 # Early port branch
 # ----------------------------------------------------------------------
-# The branch is hung a little ahead of the mean arrival of the core
-# registers, because sign-off holds every port register within 0.5 ns
-# of that mean. A tap lands up to one tree level ahead of its target.
+# The branch is hung ahead of the mean arrival of the core registers by
+# port_clock_lead. Sign-off holds every port register within 0.5 ns of
+# that mean, and res_data must leave the port flops by about 2.32 ns, so
+# the window is narrow. A tap lands up to one tree level (up to 0.4 ns
+# on the trunk) ahead of its target, so the branch is hung a level early
+# and brought to the target by pad buffers in front of its root.
 set core_mean [mean_arrival [core_register_pins] slow]
 set port_pins [lmap flop $port_registers {get_pins [$flop getName]/CLK}]
+set port_target [expr {$core_mean - $port_clock_lead}]
 set branch [expr {[mean_arrival $port_pins slow] - [clock_arrival [get_pins port_clock_root/A] slow]}]
-set tap [clock_tap [[$port_root findITerm A] getNet] [expr {$core_mean - $port_clock_lead - $branch}] slow]
+set tap [clock_tap [[$port_root findITerm A] getNet] [expr {$port_target - $branch - $port_clock_early}] slow]
 [$port_root findITerm A] disconnect
 [$port_root findITerm A] connect $tap
 puts [format "clock: port branch %.3f ns below its root, hung on %s" $branch [$tap getName]]
+
+estimate_parasitics -placement
+set port_mean [mean_arrival $port_pins slow]
+set pads 0
+while {$port_mean < $port_target - $port_clock_tolerance && $pads < 12} {
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $port_pad_buffer] port_clock_pad_$pads]
+  set pad_net [odb::dbNet_create $block port_clock_pad_net_$pads]
+  $pad_net setSigType CLOCK
+  set feed [[$port_root findITerm A] getNet]
+  [$port_root findITerm A] disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm X] connect $pad_net
+  [$port_root findITerm A] connect $pad_net
+  lassign [$port_root getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  incr pads
+  estimate_parasitics -placement
+  set port_mean [mean_arrival $port_pins slow]
+}
+puts [format "clock: port flops at %.3f ns with %d pad buffers, target %.3f ns, core mean %.3f ns" \
+  $port_mean $pads $port_target $core_mean]
 
 # ----------------------------------------------------------------------
 # Lane test clock taps

@@ -90,9 +90,13 @@ set cts_max_skew         0.3
 set bank_clock_lead      1.0
 set port_clock_buffer    sg13g2_buf_8
 # The result link leaves 3.06 ns from the pin's clock edge to res_data,
-# and the port flop's clock-to-output with its buffer takes 0.73 ns, so
-# the port flops are clocked by 2.21 ns before the 5% late derate.
-set port_clock_lead      0.35
+# and the port flop's clock-to-output with its buffer takes about
+# 0.6 ns, so the port flops must be clocked by about 2.32 ns with the 5%
+# late derate, and within 0.5 ns of the core registers' mean.
+set port_clock_lead      0.45
+set port_clock_early     0.35
+set port_clock_tolerance 0.02
+set port_pad_buffer      sg13g2_buf_2
 set link_output_buffer   sg13g2_buf_16
 set clock_fanout         8
 set engine_clock_target  1.0
