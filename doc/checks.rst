@@ -288,18 +288,52 @@ marker fails the check, as does a deck that stops or writes no report.
 -----------------
 
 Release 2.0 puts register groups that hold their value behind clock
-gates (implementation plan, section 8.4). The gates stand in the RTL,
-so sign-off's equivalence compares each enable with itself.
+gates (implementation plan, section 8.4), and the 150 MHz grade adds
+gates on its bank read path and its status queue. The gates stand in
+the RTL, so sign-off's equivalence compares each enable with itself.
 ``make checks-gating-replay_engine`` and ``checks-gating-pielinen_sre``
 prove each level's placed netlist (``3_2_place.v``, scan enable held at
-0, from reset) equal to the RTL of commit ``6a4110a``, in which every
-group loads through its own condition on the free clock. The function
-merged into the base after that commit is applied to the top's
-reference as the RTL change of its own commit (``GATING_MERGES``).
-The ABORT refusal (commit ``f2d6b4b``) is the only one, and it touches
-the command decoder alone. The partition and the banks are black boxes
-at the top, and with several clocks glitches and crossings are left to
-sign-off. Only a proof passes.
+0, from reset) equal to an ungated reference, in which every such group
+loads through its own condition on the free clock.
+
+The reference is built under ``build/checks/gating/reference/`` from the
+RTL of commit ``6a4110a``, which predates the release 2.0 gates. Each
+later change of the function is applied to it in one of two forms. A
+change that leaves gated code alone is applied as the diff of its own
+commit (``GATING_MERGES``). A change that touches gated code is applied
+as a patch per module under ``tests/cases/gating/`` (``GATING_PATCHES``),
+which carries the same function with each gate replaced by the load
+condition of the registers behind it. The patches must apply without
+fuzz. The reference then differs from the current RTL only in how the
+gated groups are clocked. Its sources are listed below.
+
+======================  ==========================  ==========================================
+Module                  Applied to ``6a4110a``      Groups loaded on the free clock
+======================  ==========================  ==========================================
+``cmd_decoder``         ``f2d6b4b``,                status queue entries, loaded from
+                        ``cmd_decoder.patch``       ``pending_word`` while ``pending`` is set
+``replay_scheduler``    ``a27baf8``                 job words
+``bank_crossbar``       ``6fc4512``,                return stage and returned word, on
+                        ``bank_crossbar.patch``     ``request_s6`` and ``request_s7``
+``sample_bank``         ``6fc4512``, ``e64e55f``,   DOUT register, on ``dout_load``
+                        ``sample_bank.patch``
+``engine_word_reader``  ``6fc4512``                 word FIFO
+``result_mux``          ``785a8ab``                 none (its buffer gates are in ``6a4110a``)
+======================  ==========================  ==========================================
+
+The partition's other gated groups (job buffer and fields, active job
+fields, result FIFO and front-end word pair) are loaded on the free
+clock as in ``6a4110a`` itself. The gates that ``6a4110a`` already has
+(configuration registers, seed table and shadow copies, lane packer,
+result buffers and the partition's datapath gate) stay in the
+reference, so their enables are compared with themselves, as in
+sign-off. The cmd_decoder patch carries the change of commit
+``0229772``, whose diff does not apply to the ungated queue.
+
+The same reference serves both levels. The partition and the banks are
+black boxes at the top, and with several clocks glitches and crossings
+are left to sign-off. Only a proof passes. An undecided proof or a
+patch that does not apply is a failure.
 
 4. Bad inputs
 =============

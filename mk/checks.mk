@@ -229,56 +229,55 @@ endef
 # ----------------------------------------------------------------------
 # The RTL carries each clock gate, so equivalence of a netlist against
 # it cannot see a wrong enable. The placed netlist of each level is
-# therefore also proved against the RTL from before the release 2.0
-# gates (GATING_BASE), in which each group loads through its own
-# condition on the free clock.
+# therefore also proved against an ungated reference, in which each
+# gated group loads through its own condition on the free clock. It is
+# the RTL from before the release 2.0 gates (GATING_BASE) with the later
+# RTL changes applied as the diffs of their commits (GATING_MERGES).
+# Changes that touch gated code are applied in their ungated form, one
+# patch per module (GATING_PATCHES), in place of their commits.
 GATING_BASE       ?= 6a4110a
+GATING_MERGES     ?= f2d6b4b a27baf8 6fc4512 e64e55f 785a8ab
+GATING_PATCHES    ?= tests/cases/gating/cmd_decoder.patch tests/cases/gating/bank_crossbar.patch \
+                     tests/cases/gating/sample_bank.patch
 GATING_DIR        := $(CHECK_OUT)/gating
-GATING_REFERENCE  := $(GATING_DIR)/reference
+GATING_RTL        := $(GATING_DIR)/reference
 GATING_RE_NETLIST ?= $(CHECK_RE_DIR)/3_2_place.v
 GATING_RE_STAGES  ?= $(CHECK_RE_DIR)/stages
+GATING_TOP_NETLIST ?= $(CHECK_TOP_DIR)/3_2_place.v
+GATING_TOP_STAGES  ?= $(CHECK_TOP_DIR)/stages
 GATING_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 GATING_TOP_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                        designs/pielinen_sre.json 2>/dev/null)
+GATING_WITH       := the ungated RTL ($(GATING_BASE) with $(GATING_MERGES) and $(notdir $(GATING_PATCHES)))
 
-# Function merged into the base after GATING_BASE is applied to the
-# top's reference as the RTL change of its commit (GATING_MERGES). The
-# ABORT refusal of f2d6b4b changes the command decoder alone, so the
-# partition's reference needs none.
-GATING_MERGES     ?= f2d6b4b
-GATING_TOP_NETLIST ?= $(CHECK_TOP_DIR)/3_2_place.v
-GATING_TOP_STAGES  ?= $(CHECK_TOP_DIR)/stages
-GATING_RTL        := $(GATING_REFERENCE)/$(GATING_BASE)$(addprefix +,$(GATING_MERGES))
-GATING_WITH       := $(if $(GATING_MERGES), with the RTL changes of $(GATING_MERGES))
-
-$(GATING_REFERENCE)/$(GATING_BASE):
-	@rm -rf $@ && mkdir -p $@
-	git archive $(GATING_BASE) rtl | tar -x -C $@
-
-ifneq ($(strip $(GATING_MERGES)),)
-$(GATING_RTL):
+# The project's patches apply without fuzz. The diff of f2d6b4b needs a
+# fuzz of one line, because its context ends at the gated status queue.
+$(GATING_RTL): $(GATING_PATCHES) mk/checks.mk
 	@rm -rf $@ && mkdir -p $@
 	git archive $(GATING_BASE) rtl | tar -x -C $@
 	@for commit in $(GATING_MERGES); do \
 	  git diff $$commit~1 $$commit -- rtl | patch -d $@ -p1 -s --no-backup-if-mismatch \
-	    || { echo "FAIL  gating: the RTL change of $$commit does not apply"; exit 1; }; \
+	    || { echo "FAIL  gating: the RTL change of $$commit does not apply"; rm -rf $@; exit 1; }; \
 	done
-endif
+	@for file in $(GATING_PATCHES); do \
+	  patch -d $@ -p1 -s -F0 --no-backup-if-mismatch < $$file \
+	    || { echo "FAIL  gating: $$file does not apply"; rm -rf $@; exit 1; }; \
+	done
 
-checks-gating-replay_engine: $(GATING_REFERENCE)/$(GATING_BASE)
+checks-gating-replay_engine: $(GATING_RTL)
 	$(call check_inputs,$(GATING_RE_NETLIST))
 	$(call equiv_step,replay_engine,$(addprefix $</,$(RE_RTL)),$(GATING_RE_NETLIST),$(GATING_RE_STAGES),\
 	  $(GATING_DIR)/replay_engine,core_clk,scan_out) \
-	  || { echo "FAIL  gating/replay_engine: $(GATING_RE_NETLIST) not proved equal to the RTL of $(GATING_BASE)"; exit 1; }
-	@echo "PASS  gating/replay_engine: $(GATING_RE_NETLIST) equal to the RTL of $(GATING_BASE)"
+	  || { echo "FAIL  gating/replay_engine: $(GATING_RE_NETLIST) not proved equal to $(GATING_WITH)"; exit 1; }
+	@echo "PASS  gating/replay_engine: $(GATING_RE_NETLIST) equal to $(GATING_WITH)"
 
 checks-gating-pielinen_sre: $(GATING_RTL)
 	$(call check_inputs,$(GATING_TOP_NETLIST))
 	$(call equiv_step,pielinen_sre,$(addprefix $</,$(GATING_TOP_RTL)) $(GATING_SRAM_MODEL),$(GATING_TOP_NETLIST),\
 	  $(GATING_TOP_STAGES),$(GATING_DIR)/pielinen_sre,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3,scan_out,\
 	  replay_engine RM_IHPSG13_1P_512x64_c2_bm_bist) \
-	  || { echo "FAIL  gating/pielinen_sre: $(GATING_TOP_NETLIST) not proved equal to the RTL of $(GATING_BASE)$(GATING_WITH)"; exit 1; }
-	@echo "PASS  gating/pielinen_sre: $(GATING_TOP_NETLIST) equal to the RTL of $(GATING_BASE)$(GATING_WITH)"
+	  || { echo "FAIL  gating/pielinen_sre: $(GATING_TOP_NETLIST) not proved equal to $(GATING_WITH)"; exit 1; }
+	@echo "PASS  gating/pielinen_sre: $(GATING_TOP_NETLIST) equal to $(GATING_WITH)"
 
 checks-utilization-replay_engine:
 	$(call layout_check,replay_engine,$(CHECK_RE_DB),$(CHECK_RE_SDC),utilization,\
