@@ -333,7 +333,9 @@ sign-off. The cmd_decoder patch carries the change of commit
 The same reference serves both levels. The partition and the banks are
 black boxes at the top, and with several clocks glitches and crossings
 are left to sign-off. Only a proof passes. An undecided proof or a
-patch that does not apply is a failure.
+patch that does not apply is a failure. The bad cases of the two levels
+run alone with ``make checks-bad-gate_enable`` and
+``checks-bad-dout_gate``.
 
 4. Bad inputs
 =============
@@ -383,6 +385,8 @@ Case                        Generator                          Fault and failing
 ``gate_enable``             ``gate_enable.patch``              the word pair gate misses the shifts after the
                                                                last word, partition synthesized again,
                                                                ``gating/replay_engine``
+``dout_gate``               ``gating/dout_gate.patch``         a bank's DOUT gate opens in the access cycle,
+                                                               top synthesized again, ``gating/pielinen_sre``
 ``fill_margin_unmatched``   ``fill_margin/`` (written by       a sign-off endpoint missing from the fill table,
                             hand)                              ``fast/hold/matched``
 ==========================  =================================  ===================================================

@@ -47,12 +47,15 @@ endef
         checks-reset-pielinen_sre checks-flat-pielinen_sre checks-clocks-pielinen_sre checks-scanports-pielinen_sre \
         checks-utilization-replay_engine checks-channels-pielinen_sre checks-ir-pielinen_sre \
         checks-em-replay_engine checks-em-pielinen_sre checks-fillrules-pielinen_sre checks-bad-cases \
-        checks-gating-replay_engine checks-gating-pielinen_sre
+        checks-gating-replay_engine checks-gating-pielinen_sre checks-bad-gate_enable \
+        checks-bad-dout_gate
 
 ## checks-replay_engine      partition checks beside sign-off (CHECK_STAGE=latest for a layout in progress)
 ## checks-pielinen_sre       top checks beside sign-off, flat timing and clock trees included
 ## checks-fillrules-pielinen_sre  the kit's fill rules on the top's filled GDS
 ## checks-bad-cases          every check on its bad inputs, each of which must fail
+## checks-bad-gate_enable    the partition's gate enable proof on its bad case alone
+## checks-bad-dout_gate      the top's gate enable proof on its bad case alone
 
 RE_CHECKS  := checks-scan-replay_engine checks-utilization-replay_engine checks-em-replay_engine \
               checks-gating-replay_engine
@@ -383,8 +386,7 @@ endef
 
 CASE_MAKE = $(MAKE) --no-print-directory
 
-checks-bad-cases: $(CHECK_CELLS)
-	@mkdir -p $(CASE_DIR)
+checks-bad-gate_enable:
 	@rm -rf $(CASE_DIR)/gate_enable && mkdir -p $(CASE_DIR)/gate_enable/src
 	@cp -r rtl $(CASE_DIR)/gate_enable/src/
 	@patch -d $(CASE_DIR)/gate_enable/src -p1 -s < tests/cases/gate_enable.patch
@@ -392,6 +394,21 @@ checks-bad-cases: $(CHECK_CELLS)
 	$(call expect_fail,gate_enable,$(CASE_MAKE) checks-gating-replay_engine \
 	  GATING_RE_NETLIST=$(CASE_DIR)/gate_enable/synth/1_synth.v GATING_RE_STAGES=$(CASE_DIR)/gate_enable/synth/stages \
 	  CHECK_OUT=$(CASE_DIR)/gate_enable,gating/replay_engine)
+
+# The top is synthesized with the partition as a black box, as in the flow.
+checks-bad-dout_gate: private export SYNTH_MACRO_LIBS = $(TOP_SRAM_LIB) $(abspath $(word 2,$(ENGINE_FILES)))
+checks-bad-dout_gate: private export SYNTH_BLACKBOXES := replay_engine
+checks-bad-dout_gate:
+	@rm -rf $(CASE_DIR)/dout_gate && mkdir -p $(CASE_DIR)/dout_gate/src
+	@cp -r rtl $(CASE_DIR)/dout_gate/src/
+	@patch -d $(CASE_DIR)/dout_gate/src -p1 -s < tests/cases/gating/dout_gate.patch
+	$(call synth_step,pielinen_sre,$(CASE_DIR)/dout_gate/synth,$(TOP_SDC),$(addprefix $(CASE_DIR)/dout_gate/src/,$(TOP_RTL)))
+	$(call expect_fail,dout_gate,$(CASE_MAKE) checks-gating-pielinen_sre \
+	  GATING_TOP_NETLIST=$(CASE_DIR)/dout_gate/synth/1_synth.v GATING_TOP_STAGES=$(CASE_DIR)/dout_gate/synth/stages \
+	  CHECK_OUT=$(CASE_DIR)/dout_gate,gating/pielinen_sre)
+
+checks-bad-cases: $(CHECK_CELLS) checks-bad-gate_enable checks-bad-dout_gate
+	@mkdir -p $(CASE_DIR)
 	@$(CHECK_PYTHON) tests/cases/scan_faults.py broken --netlist $(CHECK_RE_NETLIST) \
 	  --out $(CASE_DIR)/scan_broken/replay_engine.v
 	$(call expect_fail,scan_broken,$(CASE_MAKE) checks-scan-replay_engine \
