@@ -260,3 +260,47 @@ E2b   six routing passes  +0.276    +0.095    0        0        787,736       fr
 ====  ==================  ========  ========  =======  =======  ============  ==================================
 
 The runs are described in the record "ECO 2 on the release 2.0 top".
+
+5. Release 3.0 runs
+===================
+
+The layouts of the 150 MHz grade are listed below, on the frozen RTL
+(commit ``c686fab``). Slacks are the flow's, at 6.667 ns, as in the
+tables above. The top's area is its own cells (the die less the banks
+and the four partitions), and its overflow is the number of global
+route cells over capacity at ``5_1_grt``. Power is sign-off's at the
+workload, for the top with four times its partition's figure. Runs 15
+and 16 differ in the partition's outline (184 and 198 rows), T24 to
+T27 in the top's clock tree and antenna diodes. The runs are described
+in the record "Release 3.0 layouts".
+
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+Run   Change              Stage        WNS (ns)  TNS       Hold      Overflow  DRC    Area (um^2)   Power (mW)
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+15    184 rows            3_2_place    -0.138    -2.345    +0.087    --        --     395,341
+15    184 rows            4_cts        +0.144    0.000     +0.061    --        --     413,955
+15    184 rows            6_final      +0.265    0.000     +0.077    0         0      414,150       26.04
+16    198 rows            3_2_place    +0.111    0.000     +0.087    --        --     392,716
+16    198 rows            4_cts        +0.184    0.000     +0.061    --        --     411,571
+16    198 rows            6_final      +0.268    0.000     +0.071    0         0      414,297
+T24   port lead 0.4       4_cts        +0.168    0.000     +0.080    --        --     --
+T24   port lead 0.4       5_1_grt      +0.073    0.000     +0.080    --        --     --
+T24   port lead 0.4       5_2_route    -0.049    -0.205    --        --        --     --
+T24   port lead 0.4       6_final      +0.176    0.000     +0.121    --        0      --
+T25   buf_8/16 tree       3_2_place    +0.407    0.000     -0.298    --        --     718,758
+T25   buf_8/16 tree       4_cts        +0.041    0.000     +0.080    --        --     797,105
+T25   buf_8/16 tree       5_1_grt      -0.034    -0.556    +0.080    2         --     823,566
+T25   buf_8/16 tree       5_2_route    -0.454    -12.531   +0.049    --        0      823,566
+T25   buf_8/16 tree       6_final      +0.198    0.000     +0.104    --        0      866,869       148.89
+T26   198-row outline     6_final      +0.096    0.000     +0.110    --        0      --
+T27   port pads, diodes   3_2_place    -0.377    -0.377    -0.291    --        --     719,962
+T27   port pads, diodes   4_cts        +0.151    0.000     +0.078    --        --     799,409
+T27   port pads, diodes   5_1_grt      +0.107    0.000     +0.080    7         --     820,467
+T27   port pads, diodes   5_2_route    -0.084    -0.084    +0.039    --        0      820,467
+T27   port pads, diodes   6_final      +0.203    0.000     +0.118    --        0      867,847
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+
+T24 and T26 were followed by further runs in the same build folder, so
+only the figures noted from their logs are given. The top's hold up to
+``5_1_grt`` is the functional mode's. The DRC column is the router's
+count after detailed routing.
