@@ -36,7 +36,7 @@ partition    ``replay_engine``   ``u_engine0`` to ``u_engine3``   17,000 each  2
 ===========  ==================  ===============================  ===========  ============  =======================  ==========================================
 
 The table gives the levels up to release 2.1. Release 3.0's planned
-sizes and outlines, fixed at its RTL freeze, are given in section 12.6.
+sizes and outlines are given in section 12.6.
 
 The planned sizes are the own cells of each level in the synthesized
 netlist that sign-off read at RTL freeze (commit ``3791d70``), scan
@@ -395,14 +395,14 @@ are stitched after placement.
 10. Floorplan
 =============
 
-The die is a rectangle of about 2.15 to 1 with its long edge south, built
+The die is a rectangle of about 2.1 to 1 with its long edge south, built
 in four bands: the south band with every signal pin, the partition row,
 the crossbar band and the bank row. The derivation of every band, channel
 and margin is given in the floorplan datasheet. The partition outline
 follows from its cell area at 58% utilization, as the flow datasheet
-derives. Both outlines are fixed at RTL freeze (section 2). Release 3.0
-keeps the partition's width and derives its height again (section
-12.6).
+derives. Up to release 2.1 both outlines were fixed at RTL freeze
+(section 2). Release 3.0 keeps the partition's width and derived its
+height again after its first layout (section 12.6).
 
 11. Sign-off
 ============
@@ -651,6 +651,18 @@ The top's ``core_clk`` tree is therefore designed for insertion as well
 as skew: its trunk from the south pin, its buffer sizes and its tap
 points. The bank clocks stay on an earlier tap than their registers.
 
+The tree is built of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone.
+Dropping ``sg13g2_buf_4`` lowers the mean insertion of the core
+registers. A tap lands up to one tree level (up to 0.4 ns on the trunk)
+ahead of its target, which put the port flops either too early for the
+0.5 ns bound (layout T24) or too late for ``res_data`` (layout T26).
+The port branch is therefore hung one level early and brought to the
+core registers' mean less 0.45 ns, within 0.02 ns, by ``sg13g2_buf_2``
+pad buffers in front of its root. The link output buffers are
+``sg13g2_buf_16``, which brings the flop's clock to pin down to about
+0.59 ns, so the port flops may be clocked by about 2.32 ns. Layout T27
+clocked them at 2.323 ns against a core mean of 2.758 ns at the tree.
+
 A clock gate's enable is captured at the gate's clock pin, which leads
 the gated flops by the gate and its own subtree (about 0.6 ns for 32
 flops, 1.1 ns for 120). Its budget at 6.667 ns is
@@ -670,31 +682,37 @@ The partition row sets the die width: 4 x 966.24 + 3 x 29.76 =
 3,954.24 um, against 3,931.44 um for the bank row. The partition's
 width of 1993 sites (956.64 um of core, 966.24 um with its margins) is
 therefore kept, so the die stays 4,014.24 um wide and every pin keeps
-its position. The height is derived again from the grade's synthesized
-cell area at 58% utilization, rounded up to whole rows of 3.78 um.
+its position. The height is derived from the partition's cell area at
+the final layout at 58% utilization, rounded up to whole rows of
+3.78 um.
 
-The outline was fixed at RTL freeze (commit ``c686fab``). The grade's
-first synthesis of the partition gave 22,791 cells with 374,403 um2 of
-cell area, scan twins included. With 3% growth this wants a core of
+The grade's first synthesis of the partition gave 22,791 cells with
+374,403 um2 of cell area, scan twins included. The outline fixed at RTL
+freeze (commit ``c686fab``) grew that area by 3% and took 184 rows
+(966.24 x 703.08 um). The 3% covers placement alone, and the first
+layout on that outline (partition run 15) grew 10.6% to the final
+layout with its clock tree, repairs, spare cells and antenna diodes. It
+read 62.2% in the utilization check, against 58 +- 3%, so the outline
+was derived again after RTL freeze with the measured growth (commit
+``7b697a1``). Run 15 ended with 414,144 um2 of cells, which want a core
+of
 
-    374,403 x 1.03 / 0.58 = 664,889 um2
-    664,889 / 956.64 = 695.02 um, so 184 rows (695.52 um)
+    414,144 / 0.58 = 714,041 um2
+    714,041 / 956.64 = 746.41 um, so 198 rows (748.44 um)
 
-and the partition is 966.24 x 703.08 um (679,344 um2). Its height fell
-from 718.20 um, because the grade's synthesis gave slightly less area
-than the release 2.x outline had allowed. The top's four bands of
-section 10 then give 181.44 + 703.08 + 170.10 + 784.48 + 28.22 =
-1,867.32 um. The figures are listed below.
+and the partition is 966.24 x 756.00 um (730,477 um2). The top's four
+bands of section 10 then give 181.44 + 756.00 + 170.10 + 784.48 +
+28.22 = 1,920.24 um. The figures are listed below.
 
 =======================  ============================  ============================
 Figure                   Release 2.1                   Release 3.0
 =======================  ============================  ============================
-partition outline        966.24 x 718.20 um            966.24 x 703.08 um
-partition area           693,954 um2                   679,344 um2
-partition core rows      188                           184
-die outline              4014.24 x 1882.44 um          4014.24 x 1867.32 um
-die area                 7,556,566 um2                 7,495,871 um2
-aspect ratio             about 2.13:1                  about 2.15:1
+partition outline        966.24 x 718.20 um            966.24 x 756.00 um
+partition area           693,954 um2                   730,477 um2
+partition core rows      188                           198
+die outline              4014.24 x 1882.44 um          4014.24 x 1920.24 um
+die area                 7,556,566 um2                 7,708,304 um2
+aspect ratio             about 2.13:1                  about 2.09:1
 channels                 29.76 um                      29.76 um
 partition cells          23,831                        22,791 (ceiling 34,000)
 top cells                23,119                        23,420 to 23,638 (ceiling 30,000)
@@ -702,7 +720,10 @@ top cells                23,119                        23,420 to 23,638 (ceiling
 
 The top's count moves by about 200 cells with the partition timing
 views that it is synthesized against. Both outlines are the grade's
-outline limits in sign-off.
+outline limits in sign-off (730,478 and 7,708,305 um2). Partition run 16
+on the new outline placed at +0.111 ns and read 57.9% at the final
+layout (414,297 um2 of cells). Its sign-off passed in 27 checks, with
+26.27 mW at the workload, +0.322 ns of setup and +0.088 ns of hold.
 
 12.7 Power
 ----------
