@@ -27,31 +27,34 @@ so the outline follows the RTL when its cell count changes.
 2.1 Core area
 -------------
 
-The outline was fixed at RTL freeze at the size derived below, and the
-floorplan keeps its 188 rows of 1993 sites whatever the netlist's area.
-It prints the core that the netlist at hand would give beside it. The
-core was sized from the area that the cells will have once placed.
-Synthesis maps plain flops, and every flop is swapped for its scan twin
-before the outline is derived, so the netlist area already holds the
-scan cost (14.5 um^2 a flop, from 49.0 to 63.5 um^2). Placement then adds port buffers,
-fanout trees for the constant and scan enable nets and timing repair.
-These came to 3.3% of the cell area on the first placements, so the
-area is grown by 3% before it is divided by the planned utilization.
+The floorplan keeps a fixed outline of 198 rows of 1993 sites whatever
+the netlist's area, and prints beside it the core that the netlist at
+hand would give. The core is sized from the area that the cells will
+have in the final layout. Synthesis maps plain flops, and every flop is
+swapped for its scan twin before the outline is derived, so the netlist
+area already holds the scan cost (14.5 um^2 a flop, from 49.0 to
+63.5 um^2). The layout then adds port buffers, fanout trees for the
+constant and scan enable nets, the clock tree, setup and hold repair,
+spare cells and antenna diodes. These came to 10.6% of the synthesized
+area in the first layout of release 3.0 (partition run 15), so the area
+is grown by 10.6% before it is divided by the planned utilization. Up to
+release 2.1 the growth was 3%, which covers placement alone.
 
-The derivation is listed below with the figures of the netlist at RTL
-freeze (``EQ_TAPS`` = 8).
+The width of 1993 sites was derived at release 1.0 from the planned
+aspect ratio of 670 / 900 and is kept, so the die and its pins keep
+their width. The height of release 3.0 is derived below from the
+grade's first synthesis and its first layout.
 
-=============================  ===========================  ==============
+=============================  ===========================  ========================
 Quantity                       Rule                         Value
-=============================  ===========================  ==============
-netlist area with scan twins   sum of the cells' LEF areas  383,475 um^2
-placement growth               3%                           11,504 um^2
+=============================  ===========================  ========================
+netlist area with scan twins   sum of the cells' LEF areas  374,403 um^2
+growth to the final layout     10.6%, partition run 15      39,741 um^2
 utilization                    58%
-core area                      (area x 1.03) / 0.58         681,000 um^2
-aspect ratio (height / width)  670 / 900                    0.744
-core width                     sqrt(area / 0.744)           1993 sites
-core height                    area / width                 188 rows
-=============================  ===========================  ==============
+core area                      final cell area / 0.58       714,041 um^2
+core width                     kept from release 1.0        1993 sites (956.64 um)
+core height                    area / width, rounded up     198 rows (748.44 um)
+=============================  ===========================  ========================
 
 The width is rounded to whole sites of 0.48 um and the height to whole
 rows of 3.78 um. The core is surrounded by one row (3.78 um) at the
@@ -62,20 +65,26 @@ its corner lies at the origin.
 2.2 Resulting outline
 ---------------------
 
-The fixed outline is listed below.
+The fixed outline of release 3.0 is listed below.
 
 ==============  ======================  ======================
 Item            Width                   Height
 ==============  ======================  ======================
-core            956.64 um (1993 sites)  710.64 um (188 rows)
-die             966.24 um               718.20 um
+core            956.64 um (1993 sites)  748.44 um (198 rows)
+die             966.24 um               756.00 um
 ==============  ======================  ======================
 
+Up to release 2.1 the core had 188 rows (710.64 um) and the die was
+718.20 um tall. The outline fixed at release 3.0's RTL freeze had
+184 rows (703.08 um) and was replaced after its first layout read 62.2%
+in the utilization check. Partition run 16 on the outline above read
+57.9% at the final layout.
+
 The plan assumed 17,000 cells and a partition of 900 x 670 um. The
-engine synthesizes to about 23,900 cells at ``EQ_TAPS`` = 8, so the
-partition is about 7% wider and taller than planned at the same
-utilization and aspect ratio. The placed utilization is held to 58%
-within 2 points by the floorplan check (section 7).
+engine synthesizes to 22,791 cells at ``EQ_TAPS`` = 8 in release 3.0,
+so the partition is 7% wider and 13% taller than planned. The placed
+utilization is held to 58% within 2 points by the floorplan check
+(section 7).
 
 3. Pins
 =======
@@ -175,22 +184,24 @@ partition's registers (the sign-off helper ``at_mean_arrival``), so they
 stay the same before and after the clock tree is built, and the top
 allows for the partition's insertion delay when it balances its tree.
 
-The functional budgets are listed below for a period of 8.333 ns and a
+The functional budgets are listed below for a period of 6.667 ns and a
 setup uncertainty of 0.25 ns.
 
 =============================  ==========  ==========  ===================================
 Ports                          Max delay   Min delay   Time left inside the partition
 =============================  ==========  ==========  ===================================
-every input but ``core_clk``   6.00 ns     0.00 ns     2.08 ns to the pin flop's setup
-every output                   5.50 ns     0.00 ns     2.58 ns from the flop's clock pin
+every input but ``core_clk``   4.333 ns    0.00 ns     2.08 ns to the pin flop's setup
+every output                   3.833 ns    0.00 ns     2.58 ns from the flop's clock pin
 =============================  ==========  ==========  ===================================
 
-At the first routed layout, an input took 0.11 ns through its port
-buffer and 0.33 ns of setup at its scan flop, and an output took 0.62 ns
-from the clock pin of its flop and 0.32 ns through its buffer, so either
-window holds its path with over 1 ns to spare. The top then has 6.0 ns
-from its launching flop to an engine input and 5.5 ns from an engine
-output to its capturing flop, enough to cross the die with repeaters. The
+The windows inside the partition are those of release 2.1, whose
+budgets were 6.0 and 5.5 ns at 8.333 ns, so the grade's shorter period
+is taken by the top alone. At the first routed layout, an input took
+0.11 ns through its port buffer and 0.33 ns of setup at its scan flop,
+and an output took 0.62 ns from the clock pin of its flop and 0.32 ns
+through its buffer, so either window holds its path with over 1 ns to
+spare. The top then has 4.333 ns from its launching flop to an engine
+input and 3.833 ns from an engine output to its capturing flop. The
 minimum delays of 0.0 ns leave hold at the ports to the top.
 
 In scan shift (40 ns) every port has 10 ns in and out, as at the top.
@@ -235,25 +246,28 @@ builds the buffer tree of ``scan_en``. Clock gates are instances of
 6.1 Scan outputs at the top
 ---------------------------
 
-At the top, every port is held to an output delay of 4.2 ns in the
-functional mode, and that includes the top's ``scan_out[7:0]``, which
-come straight from the engines' scan outputs. The partition's share of
-that path is derived below for the slow corner.
+The top's ``scan_out[7:0]`` come straight from the engines' scan
+outputs. In the functional mode they carry no transfer and have an
+output delay of 0.0 ns, and shift times them at 40 ns. The partition's
+share of the functional path is derived below for the slow corner at
+6.667 ns, with the top's insertion and wire of earlier releases.
 
 ==========================================  ==========
 Quantity                                    Value
 ==========================================  ==========
-period                                      8.333 ns
-top output delay                            4.20 ns
+period                                      6.667 ns
+top output delay                            0.00 ns
 setup uncertainty                           0.25 ns
-top clock pin to the top's port             3.88 ns
+top clock pin to the top's port             6.42 ns
 top insertion delay to ``core_clk``         1.45 ns
 top wire and buffer to the port             0.30 ns
-partition ``core_clk`` to ``scan_out``      2.13 ns
+partition ``core_clk`` to ``scan_out``      4.67 ns
 ==========================================  ==========
 
-The partition must therefore stay under 2.1 ns, and aims at 1.9 ns to
-leave the top a margin for its own estimates. For that the chain's last
+Before the top had one set of functional constraints, every top
+output, ``scan_out`` included, was held to 4.2 ns at 8.333 ns, which
+left the partition 2.13 ns. The partition keeps the aim of 1.9 ns set
+then. For that the chain's last
 flop and its buffer are moved beside the ``scan_out`` pin together with
 the functional port flops (section 8.1). The arcs of the timing views
 for a clock slew of 0.1 ns and a load of 20 fF are listed below.
