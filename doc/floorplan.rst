@@ -27,22 +27,25 @@ the LEF views of the bank and the partition and from the settings in
 ========
 
 The die is built in four bands from the south edge to the north edge.
-They are listed below with the heights of release 3.0, whose outlines
-were fixed at its RTL freeze.
+They are listed below with the heights of release 3.0.
 
 ================  ==========  ================================================================================
 Band              Height      Contents
 ================  ==========  ================================================================================
 south band        181.44 um   pins, port flops, lane capture and FIFOs (west), command and result links (east)
-partition row     703.08 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
+partition row     756.00 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
 crossbar band     170.10 um   packers, bank write control, crossbar and its pipeline registers
 bank row          784.48 um   16 banks turned by 90 degrees, in 8 facing pairs
 north margin      28.22 um    placement blockage
 ================  ==========  ================================================================================
 
-The die is 4014.24 x 1867.32 um (7,495,871 um2, about 2.15:1) for a
-partition of 966.24 x 703.08 um. Up to release 2.1 the partition was
-966.24 x 718.20 um and the die 4014.24 x 1882.44 um.
+The die is 4014.24 x 1920.24 um (7,708,304 um2, about 2.09:1) for a
+partition of 966.24 x 756.00 um. The outline fixed at release 3.0's RTL
+freeze, with a partition of 966.24 x 703.08 um and a die 1867.32 um
+tall, was derived again after the first partition layout on it read
+62.2% in the utilization check (implementation plan, section 12.6). Up
+to release 2.1 the partition was 966.24 x 718.20 um and the die
+4014.24 x 1882.44 um.
 
 The bands are stacked from their settings (180 um, the partition's
 height, 170 um, the bank's length and 25 um) and each edge is rounded up
@@ -184,7 +187,7 @@ The clocks are listed below with the insertion targets of the tree.
 ============  ==========  ===================  ======================================
 Clock         Period      Insertion            Skew
 ============  ==========  ===================  ======================================
-core_clk      8.333 ns    5.1 ns at most       0.8 ns at most across the four engines
+core_clk      6.667 ns    5.1 ns at most       0.8 ns at most across the four engines
 rx_clk0..3    12.5 ns     2.7 ns at most       0.5 ns at most
 ============  ==========  ===================  ======================================
 
@@ -196,27 +199,35 @@ their strip over the lane's pins, on a short lane tree.
 ----------------
 
 Port budgets are measured against the clock pin, so the tree's insertion
-counts against the outputs. The budgets are listed below at the slow
-corner.
+counts against the outputs. The link budgets are shares of the period,
+computed in the SDC: 45.0% at the inputs and 50.4% at the outputs, which
+were 3.75 and 4.2 ns at 8.333 ns. The budgets are listed below at the
+slow corner and 6.667 ns.
 
 =====================  ========  ==========================================================
 Ports                  Budget    Consequence
 =====================  ========  ==========================================================
-``res_*``, cmd_ready   4.2 ns    data at the pin by 8.333 - 4.2 - 0.25 = 3.88 ns
-``cmd_*``, res_ready,  3.75 ns   input captured one period after the pin edge, plus insertion
+``res_*``, cmd_ready   3.360 ns  data at the pin by 6.667 - 3.36 - 0.25 = 3.057 ns
+``cmd_*``, res_ready,  3.000 ns  input captured one period after the pin edge, plus insertion
 rst_n
 lanes                  6.5/2.0   setup 12.5 - 6.5 - 0.4 = 5.6 ns plus insertion
 =====================  ========  ==========================================================
 
-The output port flops stand on an early branch of the ``core_clk`` tree
-with 3.0 ns of insertion or less. Each output buffer of the result link
-is moved beside its flop after the tree and set to ``sg13g2_buf_8``,
-so the size-1 scan flop drives a few micrometres of wire and the buffer
-drives the long wire to the pin. Timing repair may size it down again:
-layout T20 kept 15 of the 34 at ``sg13g2_buf_8`` and 19 at
-``sg13g2_buf_4``. In layout T20 the flop's
+The link and reset port flops stand on an early branch of the
+``core_clk`` tree, clocked 0.45 ns ahead of the core registers' mean
+(section 10.1). Each output buffer of the result link is moved beside
+its flop after the tree and set to ``sg13g2_buf_16``, so the size-1 scan
+flop drives a few micrometres of wire and the buffer drives the long
+wire to the pin. The flop's clock to pin then takes about 0.59 ns, and
+the port flops must be clocked by about 2.32 ns for ``res_data`` to
+leave in time (implementation plan, section 12.5).
+
+Up to release 2.1 the output buffers were set to ``sg13g2_buf_8``, and
+timing repair could size them down again. Layout T20 kept 15 of the 34
+at ``sg13g2_buf_8`` and 19 at ``sg13g2_buf_4``, its flop's
 clock-to-output was 0.396 ns and the buffer's 0.233 ns at sign-off, and
-the outputs kept +0.526 ns.
+the outputs kept +0.526 ns at 8.333 ns.
+
 The input port flops on the same branch gain the insertion on setup and
 lose it on hold, so their inputs receive hold delay. A lane input
 arrives 2.0 ns after its clock at the earliest, and the lane tree of
@@ -225,24 +236,28 @@ up to 2.7 ns needs about 0.8 ns of hold delay on each lane input.
 7.3 Bank read margin
 --------------------
 
-The read access of a bank is 6.42 to 6.73 ns at the slow corner. With the
-5% derate and the setup uncertainty, 8.333 - 0.25 - 1.05 x 6.73 = 1.02 ns
-remain, and the setup time of a scan flop (about 0.3 ns) leaves 0.7 ns.
-The DOUT register therefore stands at the pin with no logic in between,
-and the bank clock pins are fed from an earlier tap of the tree than
-their registers. The early tap also helps hold into the bank inputs,
-whose hold requirement reaches 1.4 ns at the slow corner.
+The read access of a bank is 6.42 to 6.73 ns at the slow corner. Up to
+release 2.1 one cycle of 8.333 ns left 8.333 - 0.25 - 1.05 x 6.73 =
+1.02 ns with the 5% derate and the setup uncertainty, and the setup time
+of a scan flop (about 0.3 ns) left 0.7 ns. At 6.667 ns one cycle fails,
+so the read takes two cycles. The functional SDC holds a multicycle path
+of setup 2 and hold 1 from each bank macro's clock pin to its DOUT
+registers (implementation plan, section 12.2). The DOUT register still
+stands at the pin with no logic in between, and the bank clock pins are
+fed from an earlier tap of the tree than their registers. The early tap
+also helps hold into the bank inputs, whose hold requirement reaches
+1.4 ns at the slow corner.
 
 7.4 Crossings
 -------------
 
-Every lane crossing is bounded by 8.0 ns from the source flop to the
+Every lane crossing is bounded by 6.5 ns from the source flop to the
 first synchronizer stage or to the reading flop, without clock latency,
 and has no hold check in the functional mode. In scan capture all five
 domains run on ``core_clk`` and the crossings are ordinary paths. A FIFO
 word flop on a short lane tree (about 2.5 ns) can then reach a core flop
 clocked up to 5 ns later, so hold is repaired in that mode too. The hold
-delay added there is well within the 8.0 ns bound of the functional
+delay added there is well within the 6.5 ns bound of the functional
 mode.
 
 8. Power
@@ -309,9 +324,9 @@ bank clock pins        off the tree while it is built, then hung through a buffe
 lane mux test inputs   off the tree while it is built, then hung on the tap where
                        the lane registers in scan modes land at the mean arrival of
                        the core registers
-link and reset flops   one branch behind a buffer of their own, which is moved to a
-                       tap 0.2 ns ahead of the core registers' mean arrival once the
-                       tree stands
+link and reset flops   one branch behind a buffer of their own, hung once the tree
+                       stands one level ahead of the core registers' mean less
+                       0.45 ns, then brought to that target by pad buffers
 partition clock pins   on the tree, balanced by the builder against the insertion
                        of the partition's view
 =====================  ==============================================================
@@ -323,6 +338,19 @@ Clock gates are not copied by the builder, so the port branch keeps one
 root. A tap is a net of the tree whose driver's clock edge arrives in
 time and which has room for one more load under the fanout limit of 8.
 
+The ``core_clk`` tree has a ``sg13g2_buf_16`` root and is built of
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone. Leaving out
+``sg13g2_buf_4`` lowers the mean insertion of the core registers, and
+with it the clock of the port flops. A tap lands up to one tree level
+(up to 0.4 ns on the trunk) ahead of its target, so a port branch hung
+on the nearest tap came out either 0.545 ns ahead of the mean (layout
+T24), past the 0.5 ns bound, or too late for ``res_data`` (layout T26,
+2.416 ns against a mean of 2.757 ns). The branch is therefore hung one
+level early, and ``sg13g2_buf_2`` pad buffers are then put in front of
+its root, one at a time, until its flops reach the target within
+0.02 ns. Layout T27 clocked the port flops at 2.323 ns against a core
+mean of 2.758 ns at the tree.
+
 10.2 Targets
 ------------
 
@@ -332,7 +360,7 @@ The targets at the slow corner are listed below.
 Group                          Insertion                    Spread
 =============================  ===========================  ================================
 partition flops (pin + view)   5.1 ns at most               0.8 ns at most over the four
-link and reset flops           within 0.5 ns of core mean
+link and reset flops           core mean less 0.45 ns       within 0.5 ns of the core mean
 bank clock pins                about 1.0 ns before DOUT
 rx_clk0 to rx_clk3 registers   2.7 ns at most               0.5 ns at most
 lane capture window            data minus clock             0.6 ns at most in each lane
@@ -345,7 +373,7 @@ Setup and hold are repaired in the func, shift and capture modes
 together, at the slow and fast corners. In capture the lane registers
 run from ``core_clk`` through the mux, so the lane crossings are timed as
 plain paths and get hold delay there. That delay stays far inside the
-8.0 ns bound of the functional mode. The hold margin is 0.08 ns, since
+6.5 ns bound of the functional mode. The hold margin is 0.08 ns, since
 hold into the banks needed a margin of about 0.1 ns on this kit.
 
 In shift the lane inputs are held at 0 by the shift procedure and set
@@ -410,6 +438,14 @@ partition edge can break the antenna rule while the checker passes. An
 ``sg13g2_antennanp`` is therefore placed beside each partition input pin
 and beside each gate that a partition output drives, before global
 routing.
+
+The bank's LEF gives each address pin 7.8 to 13.9 um2 of Metal2 inside
+the macro for a gate of 0.2 um2, so the pin alone stands at a ratio of
+about 130 against the limit of 200, and a short Metal4 wire breaks the
+rule (264.9 at bank 8 in layout T25). The router's own check does not
+see it. An ``sg13g2_antennanp`` is therefore placed just outside the pin
+edge of its bank beside every bank address pin before global routing,
+144 in all.
 
 The global router keeps no reserve on Metal2 to Metal5 over most of the
 die, because the bank pin channels and the crossbar band need every
