@@ -39,15 +39,25 @@ datasheet, section 3.3). It wired 13 spare cells of the south band in on
 Metal1 to Metal3 and changed no base layer and no layer from Via3 up
 (record "ECO 2 on the release 2.0 top"). The ECO level is no longer
 built from this tree, so release 2.1's views are rebuilt from that
-commit. The refusal is now base function of the RTL, which has not yet
-been laid out with it, so every figure below is that of the release
-that it names.
+commit. The refusal is base function of the RTL from release 3.0 on.
+
+Release 3.0 is the 150 MHz grade of the block: ``core_clk`` runs at
+6.667 ns and the link budgets keep their shares of the period
+(section 7.1). The outlines were derived again after the grade's first
+partition layout (section 3.1). The engine's bank read link has a
+latency of 8 cycles at the partition pins, and the workload's pass
+takes 20,627 cycles at 6.667 ns. Partition run 16 passed its whole
+sign-off (SIGNOFF PASS in 27 checks). The top's final layout of the
+grade has not yet been signed off, so the block's figures of release
+3.0 come from layouts T25 and T27, which the text names.
 
 Every figure below names the run that produced it. Figures that name
-layout T23 or partition run 14 are release 2.0's, taken by the whole
-sign-off of each level and by the project's own checks after it. The
-few figures that were not taken again on the new layouts name the
-earlier run that they come from, and the text says so.
+partition runs 15 and 16 or layouts T24 to T27 are release 3.0's.
+Figures that name layout T23 or partition run 14 are release 2.0's,
+taken by the whole sign-off of each level and by the project's own
+checks after it, at 8.333 ns. The few figures that were not taken again
+on the new layouts name the earlier run that they come from, and the
+text says so.
 
 Release 1.2 (commit ``a978ba3``) handed off layout E1f, which added
 ``READ`` to layout T20 of release 1.1 by a functional ECO, with
@@ -176,16 +186,23 @@ calls the helper.
 3.1 Outline
 -----------
 
-The outlines were fixed at RTL freeze, and every layout since keeps
-them, layout T23 and partition run 14 included (sign-off's die
-figures). They are listed below.
+The outlines of release 3.0 are listed below. They were derived again
+after the grade's first partition layout (implementation plan, section
+12.6), and they are the outline limits in sign-off. Partition run 16
+and layouts T26 and T27 are built on them.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
 =================  ===================  ==================  ============  ==============================
-``pielinen_sre``   4014.24 x 1882.44    7,556,566           R0            south edge, Metal2
-``replay_engine``  966.24 x 718.20      693,954             R0            south and north edges, Metal4
+``pielinen_sre``   4014.24 x 1920.24    7,708,304           R0            south edge, Metal2
+``replay_engine``  966.24 x 756.00      730,477             R0            south and north edges, Metal4
 =================  ===================  ==================  ============  ==============================
+
+Up to release 2.1 the outlines were fixed at RTL freeze, and every
+layout kept them, layout T23 and partition run 14 included:
+4014.24 x 1882.44 um (7,556,566 um2) for the block and 966.24 x
+718.20 um (693,954 um2) for the partition. The partition's width and
+pins and the block's width and pins are the same in both releases.
 
 The block is placed in R0 with its pin edge toward the pad ring, since
 its lane order follows the ring only in that orientation. The
@@ -326,6 +343,20 @@ Level                Power         Current per rail   Run                       
 The block meets the goal of 121.5 mW in the top's sign-off. Release 1.2
 took 135.05 mW (layout E1f) and 26.11 mW in each partition (run 10).
 
+Release 3.0's goals at the workload are 166.4 mW for the block and
+30.7 mW for each partition (implementation plan, section 12.7). Its
+figures are listed below. The block's figure is that of layout T25 with
+partition run 15, the top's own 44.73 mW with four times 26.04 mW,
+because the top's final layout of the grade has not yet been signed
+off.
+
+===================  ============  =================  ================================  ==========
+Level                Power         Current per rail   Run                               Goal
+===================  ============  =================  ================================  ==========
+``pielinen_sre``     148.89 mW     124.1 mA           layout T25 on partition run 15    166.4 mW
+``replay_engine``    26.27 mW      21.9 mA            partition run 16                  30.7 mW
+===================  ============  =================  ================================  ==========
+
 Sign-off's macro share of the top (89.95 mW) holds the four partitions
 and the banks together. They are given apart below with the top's own
 cells (layout T23, partition run 14). The banks are the power of the 16
@@ -412,12 +443,13 @@ The clocks are listed below. The lane clocks are asynchronous to
 ==========================  ===============  ======================================================
 Clock                       Period           Use
 ==========================  ===============  ======================================================
-``core_clk``                8.333 ns         every domain but the lane write sides, 120 MHz
+``core_clk``                6.667 ns         every domain but the lane write sides, 150 MHz
 ``core_clk`` in test        40 ns            shift and capture, every domain
 ``rx_clk0`` to ``rx_clk3``  12.5 ns          lane capture and FIFO write side, 80 MHz, any phase
 ==========================  ===============  ======================================================
 
-A lane clock may stop. The lane is then held in reset and named in the
+Up to release 2.1 ``core_clk`` ran at 8.333 ns (120 MHz). A lane clock
+may stop. The lane is then held in reset and named in the
 ``STATUS`` word (interface datasheet, section 7.2). In the scan modes
 every lane domain is clocked from ``core_clk`` through its clock mux.
 
@@ -441,8 +473,11 @@ Clock           Slow       Typical     Fast       Run          Release 1.2
 
 The port flops of the links are clocked ahead of the mean, by 0.395 ns
 at most at the slow corner in layout T23 (sign-off's ``port_skew``,
-limit 0.5 ns). The lane capture flops stay within 0.052 ns of their
-lane clock's mean.
+limit 0.5 ns). In release 3.0 the port branch is brought to the core
+registers' mean less 0.45 ns, and layout T27 clocked its flops at
+2.323 ns against a core mean of 2.758 ns at the tree (the flow's
+figures at the slow corner). The lane capture flops stay within
+0.052 ns of their lane clock's mean.
 
 Inside the partitions ``core_clk`` reaches the flops 1.514 ns after the
 partition's clock pin at the slow corner on average, with a skew of
@@ -550,9 +585,9 @@ Uncertainty is 0.25 ns for setup and 0.05 ns for hold on ``core_clk``,
 Mode     Ports                                         Clock         Input min/max   Output min/max
 =======  ============================================  ============  ==============  ==============
 func     ``laneN_data``, ``laneN_frame``               ``rx_clkN``   2.0 / 6.5 ns
-func     ``rst_n``, ``cmd_valid``, ``cmd_data``,       ``core_clk``  0 / 3.75 ns
+func     ``rst_n``, ``cmd_valid``, ``cmd_data``,       ``core_clk``  0 / 3.000 ns
          ``res_ready``
-func     ``cmd_ready``, ``res_valid``, ``res_data``    ``core_clk``                  0 / 4.2 ns
+func     ``cmd_ready``, ``res_valid``, ``res_data``    ``core_clk``                  0 / 3.360 ns
 func     ``scan_en``, ``scan_in``, ``scan_out``        ``core_clk``  0 / 0 ns        0 / 0 ns
 shift    every input but the clocks, ``scan_mode``,    ``core_clk``  0 / 10 ns
          ``scan_en`` and the lanes
@@ -564,6 +599,11 @@ capture  other inputs but the clocks, ``scan_mode``    ``core_clk``  0 / 10 ns
 capture  every output                                  ``core_clk``                  8 / 10 ns
 =======  ============================================  ============  ==============  ==============
 
+The link budgets are computed in the SDC as 45.0% and 50.4% of the
+period (3.00015 and 3.36017 ns at 6.667 ns). Up to release 2.1 they
+were 3.75 and 4.2 ns at 8.333 ns. Every lane crossing is bounded by
+6.5 ns without clock latency.
+
 In func ``scan_mode`` and ``scan_en`` are held at 0, in the layout flow
 as in sign-off, and the scan ports carry no transfer, so they have no
 budget beyond the clock edge. Only the shift mode budgets them. In
@@ -574,12 +614,12 @@ capture edge, because the lane capture flops then run on the core tree
 and hold delay for a hold of 0 ns would break their functional setup.
 
 The partition's own budgets, counted from its mean clock arrival, are
-listed below.
+listed below. Up to release 2.1 they were 6.0 and 5.5 ns in func.
 
 =======  ==============  ==============
 Mode     Input min/max   Output min/max
 =======  ==============  ==============
-func     0 / 6.0 ns      0 / 5.5 ns
+func     0 / 4.333 ns    0 / 3.833 ns
 shift    0 / 10 ns       0 / 10 ns
 =======  ==============  ==============
 
@@ -597,7 +637,12 @@ top, shift            +16.878 ns  +0.348 / +0.196 / +0.095 ns  layout T23
 top, capture          +16.878 ns  +0.348 / +0.196 / +0.095 ns  layout T23
 partition, func       +0.204 ns   +0.311 / +0.167 / +0.076 ns  partition run 14
 partition, shift      +28.582 ns  +0.311 / +0.167 / +0.076 ns  partition run 14
+partition, func       +0.322 ns   +0.316 / +0.177 / +0.088 ns  partition run 16
+partition, shift      +28.440 ns  +0.316 / +0.177 / +0.088 ns  partition run 16
 ====================  ==========  ===========================  ==========================
+
+Partition run 16 is timed at 6.667 ns (release 3.0), the other rows at
+8.333 ns (release 2.0).
 
 On T23 the top's worst setup in func is the output ``res_data[28]``,
 +0.276 ns. The worst register path is the ``READ`` answer from
