@@ -22,16 +22,37 @@ signoff_level() {
   tail -n 1 build/signoff-$level.log | grep -q '^SIGNOFF PASS'
 }
 
-# Partition first, since the top reads its views and its report
+# Partition first, since the top reads its views. Its sign-off and
+# checks run beside the top's layout, and the kit's fill rules beside
+# the top's sign-off, which reads the partition's report.
 run "partition layout"     make --no-print-directory gds-replay_engine fill-replay_engine abstract-replay_engine
-run "partition sign-off"   signoff_level replay_engine
-run "partition checks"     make --no-print-directory checks-replay_engine
+
+partition_checks() {
+  local status=0
+  signoff_level replay_engine || status=$((status | 1))
+  make --no-print-directory checks-replay_engine || status=$((status | 2))
+  return $status
+}
+partition_checks > build/signoff-steps-partition.log 2>&1 &
+partition_job=$!
 
 run "top layout"           make --no-print-directory pielinen_sre
-run "top fill rules"       make --no-print-directory checks-fillrules-pielinen_sre
-run "top sign-off"         signoff_level pielinen_sre
-run "top checks"           make --no-print-directory checks-pielinen_sre
 
+wait $partition_job
+partition_status=$?
+cat build/signoff-steps-partition.log
+[ $((partition_status & 1)) -ne 0 ] && failed+=("partition sign-off")
+[ $((partition_status & 2)) -ne 0 ] && failed+=("partition checks")
+
+make --no-print-directory checks-fillrules-pielinen_sre > build/signoff-steps-fillrules.log 2>&1 &
+fillrules_job=$!
+
+run "top sign-off"         signoff_level pielinen_sre
+
+wait $fillrules_job || failed+=("top fill rules")
+cat build/signoff-steps-fillrules.log
+
+run "top checks"           make --no-print-directory checks-pielinen_sre
 run "hand-off views"       make --no-print-directory handoff
 
 if [ ${#failed[@]} -gt 0 ]; then
