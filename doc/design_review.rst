@@ -792,3 +792,17 @@ each was seen to fail on a deliberately broken copy of the RTL.
        about 2.7 ns (implementation plan, section 12.5).
      - sign-off's port budget and clock checks, to be run on the
        grade's layout
+   * - G6
+     - Found by reading the RTL, not by the reviewer and not simulated:
+       a ``START`` accepted in the cycle F in which ``rst_n`` is first
+       sampled low is decoded in F+1, while the top is in reset, and the
+       scheduler's pass copy gate (enabled by ``start_command``) is not
+       held off by the reset, so the pass copies may load that
+       discarded command's values, which a ``READ`` after the reset
+       would show.
+     - minor
+     - None in this release: the RTL is frozen and the behaviour is
+       release 2.1's. The interface datasheet's statement that such a
+       command is discarded is open for the pass copies.
+     - not covered; a ``core_reset`` case with a ``START`` in F and a
+       ``READ`` of address 0x40 after the reset would show it
