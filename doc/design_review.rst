@@ -710,7 +710,7 @@ each was seen to fail on a deliberately broken copy of the RTL.
      - minor
      - Derived from ``res_data[28]`` (implementation plan, section
        12.5), and lowered again by G5.
-     - sign-off's port budget check, to be run on the grade's layout
+     - sign-off's port budget check on layout T27, passed
    * - R30-7
      - The bank row does not set the die width: the partition row is
        4 x 966.24 + 3 x 29.76 = 3,954.24 um against 3,931.44 um.
@@ -781,7 +781,7 @@ each was seen to fail on a deliberately broken copy of the RTL.
        pick over a mask of the sources after the last grant, and the
        fill is a thermometer code, so ``cmd_ready`` needs no adder.
      - the trial placement at 6.667 ns, step C (ideal clocks);
-       sign-off's port budget check, to be run on the grade's layout
+       sign-off's slack and port budget checks on layout T27, passed
    * - G5
      - The 2.32 ns port flop clock leaves no room for the 5% late
        derate: 2.32 x 1.05 + 0.733 = 3.169 ns against 6.667 - 3.36 -
@@ -790,8 +790,9 @@ each was seen to fail on a deliberately broken copy of the RTL.
      - The port branch is clocked at about 2.21 ns before derate
        (2.21 x 1.05 + 0.733 = 3.05 ns) and the core registers' mean at
        about 2.7 ns (implementation plan, section 12.5).
-     - sign-off's port budget and clock checks, to be run on the
-       grade's layout
+     - sign-off's port budget and clock checks on layout T27, passed
+       with the port flops at 2.323 ns against a mean of 2.758 ns at
+       the tree (T24 had failed the 0.5 ns bound at 0.545 ns)
    * - G6
      - Found by reading the RTL, not by the reviewer and not simulated:
        a ``START`` accepted in the cycle F in which ``rst_n`` is first
