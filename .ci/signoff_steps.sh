@@ -14,10 +14,12 @@ run() {
   "$@" || failed+=("$name")
 }
 
-# The verdict is the last line of a sign-off run.
+# The verdict is the last line of a sign-off run. SIGNOFF_RECORD=1
+# writes the run's figures to runs/signoff.csv in place of comparing
+# them, after a change that moves them.
 signoff_level() {
   local level=$1
-  signoff run signoff/$level.toml -j 8 > build/signoff-$level.log 2>&1
+  signoff run signoff/$level.toml -j 8 ${SIGNOFF_RECORD:+--record} > build/signoff-$level.log 2>&1
   tail -n 40 build/signoff-$level.log
   tail -n 1 build/signoff-$level.log | grep -q '^SIGNOFF PASS'
 }

@@ -27,20 +27,6 @@ pielinen_sre_eco1,setup_slack_ns,0.341995
 pielinen_sre_eco1,synth_cells,23318
 pielinen_sre_eco1,timed_endpoints,48550
 pielinen_sre_eco1,wire_length_um,5.07881e+06
-pielinen_sre_eco2,bench_pass_cycles,20624
-pielinen_sre_eco2,cell_area_um2,787736
-pielinen_sre_eco2,core_area_um2,7.55657e+06
-pielinen_sre_eco2,die_area_um2,7.55657e+06
-pielinen_sre_eco2,excepted_endpoints,292
-pielinen_sre_eco2,exceptions,15
-pielinen_sre_eco2,hold_slack_ns,0.094548
-pielinen_sre_eco2,max_delays_ns,8
-pielinen_sre_eco2,period_ns,8.333
-pielinen_sre_eco2,power_mw,118.985
-pielinen_sre_eco2,setup_slack_ns,0.276015
-pielinen_sre_eco2,synth_cells,22694
-pielinen_sre_eco2,timed_endpoints,48508
-pielinen_sre_eco2,wire_length_um,5.08471e+06
 replay_engine,bench_pass_cycles,20624
 replay_engine,cell_area_um2,411466
 replay_engine,core_area_um2,679827

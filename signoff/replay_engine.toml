@@ -94,7 +94,6 @@ sources.VDD = [
   ["Metal5",   25.2, 636.93], ["Metal5",  226.8, 636.93], ["Metal5",  428.4, 636.93], ["Metal5",  630.0, 636.93], ["Metal5",  831.6, 636.93],
   ["Metal5",   25.2, 674.73], ["Metal5",  226.8, 674.73], ["Metal5",  428.4, 674.73], ["Metal5",  630.0, 674.73], ["Metal5",  831.6, 674.73],
   ["Metal5",   25.2, 712.53], ["Metal5",  226.8, 712.53], ["Metal5",  428.4, 712.53], ["Metal5",  630.0, 712.53], ["Metal5",  831.6, 712.53],
-  ["Metal5",   25.2, 750.33], ["Metal5",  226.8, 750.33], ["Metal5",  428.4, 750.33], ["Metal5",  630.0, 750.33], ["Metal5",  831.6, 750.33],
 ]
 sources.VSS = [
   ["Metal5",   25.2,  13.23], ["Metal5",  226.8,  13.23], ["Metal5",  428.4,  13.23], ["Metal5",  630.0,  13.23], ["Metal5",  831.6,  13.23],
@@ -116,7 +115,6 @@ sources.VSS = [
   ["Metal5",   25.2, 618.03], ["Metal5",  226.8, 618.03], ["Metal5",  428.4, 618.03], ["Metal5",  630.0, 618.03], ["Metal5",  831.6, 618.03],
   ["Metal5",   25.2, 655.83], ["Metal5",  226.8, 655.83], ["Metal5",  428.4, 655.83], ["Metal5",  630.0, 655.83], ["Metal5",  831.6, 655.83],
   ["Metal5",   25.2, 693.63], ["Metal5",  226.8, 693.63], ["Metal5",  428.4, 693.63], ["Metal5",  630.0, 693.63], ["Metal5",  831.6, 693.63],
-  ["Metal5",   25.2, 731.43], ["Metal5",  226.8, 731.43], ["Metal5",  428.4, 731.43], ["Metal5",  630.0, 731.43], ["Metal5",  831.6, 731.43],
 ]
 
 # ----------------------------------------------------------------------
@@ -159,9 +157,9 @@ reason = "6-bit samples through the cubic weights give at most 160 in magnitude 
 figure = "power_mw"
 max = 30.7
 
-# Outline of the 150 MHz grade: 966.24 x 756.00 um, the grade's first
-# synthesis at 58% utilization of the final layout with the width kept
-# (implementation plan, section 12.6).
+# Outline of the 150 MHz grade: 966.24 x 729.54 um, the grade's first
+# synthesis at 58% utilization with the width kept (implementation
+# plan, section 12.6).
 [[goal]]
 figure = "die_area_um2"
-max = 730478
+max = 704911

@@ -20,18 +20,19 @@ set_thread_count 4
 # ----------------------------------------------------------------------
 set utilization  0.58
 
-# The partition's first layout at the grade (run 15, on 184 rows) grew
-# 10.6% from the synthesized cells with scan twins to the final layout
-# (tree, repair, spares and diodes), and its utilization check read
-# 62.2% against 58 +- 3. The outline therefore takes that growth: the
-# grade's 374,403 um2 want a core of 714,041 um2 at 58%. The width of
-# 1993 sites is kept, so the die keeps its width and its pins, and the
-# height is 198 rows (966.24 x 756.00 um).
-set growth       0.106
+# The project checks the partition's utilization twice: at placement
+# (58 +- 2 points) and on the final layout (58 +- 3). The grade's
+# 374,403 um2 of synthesized cells with scan twins grew 5% to the
+# placed design and 10.6% to the final one (runs 15 and 16), so the
+# core is sized for 6.9% between them: 690,063 um2 at 58%. On 184
+# rows the final layout read 62.2% and on 198 rows the placed design
+# 54.8%. The width of 1993 sites is kept, so the die keeps its width and
+# its pins, and the height is 191 rows (966.24 x 729.54 um).
+set growth       0.069
 set core_margin  {3.78 3.78 4.80 4.80}
 
 set core_sites   1993
-set core_rows    198
+set core_rows    191
 
 set south_pins   {job_* out_* core_clk rst_n scan_*}
 set north_pins   {rd_*}
