@@ -718,7 +718,8 @@ each was seen to fail on a deliberately broken copy of the RTL.
      - The partition's width is kept, so the die width and the pin
        positions stay (implementation plan, section 12.6).
      - the grade's outline, derived again after the first partition
-       layout (commit ``7b697a1``), die 4014.24 x 1920.24 um
+       layouts (commits ``7b697a1`` and ``6872cd3``), die 4014.24 x
+       1893.78 um
    * - L1
      - With the timeout raised, the ``abort`` run at 6.667 ns received
        ``CMD_REFUSED`` reason 7 where its case expected the aborted
@@ -787,9 +788,12 @@ each was seen to fail on a deliberately broken copy of the RTL.
        derate: 2.32 x 1.05 + 0.733 = 3.169 ns against 6.667 - 3.36 -
        0.25 = 3.057 ns at the outputs.
      - minor
-     - The port branch is clocked at about 2.21 ns before derate
-       (2.21 x 1.05 + 0.733 = 3.05 ns) and the core registers' mean at
-       about 2.7 ns (implementation plan, section 12.5).
+     - The link output buffers are ``sg13g2_buf_16``, which bring the
+       flop's clock to pin down to about 0.59 ns. The port branch is
+       hung one level early and brought to the core registers' mean
+       less 0.45 ns, so the port flops are clocked at about 2.32 ns
+       (2.323 x 1.05 + 0.59 = 3.03 ns) against a mean of about 2.76 ns
+       (implementation plan, section 12.5).
      - sign-off's port budget and clock checks on layout T27, passed
        with the port flops at 2.323 ns against a mean of 2.758 ns at
        the tree (T24 had failed the 0.5 ns bound at 0.545 ns)

@@ -27,33 +27,36 @@ so the outline follows the RTL when its cell count changes.
 2.1 Core area
 -------------
 
-The floorplan keeps a fixed outline of 198 rows of 1993 sites whatever
+The floorplan keeps a fixed outline of 191 rows of 1993 sites whatever
 the netlist's area, and prints beside it the core that the netlist at
 hand would give. The core is sized from the area that the cells will
-have in the final layout. Synthesis maps plain flops, and every flop is
-swapped for its scan twin before the outline is derived, so the netlist
-area already holds the scan cost (14.5 um^2 a flop, from 49.0 to
-63.5 um^2). The layout then adds port buffers, fanout trees for the
+have once placed and in the final layout. Synthesis maps plain flops,
+and every flop is swapped for its scan twin before the outline is
+derived, so the netlist area already holds the scan cost (14.5 um^2 a
+flop, from 49.0 to 63.5 um^2). The layout then adds port buffers, fanout trees for the
 constant and scan enable nets, the clock tree, setup and hold repair,
-spare cells and antenna diodes. These came to 10.6% of the synthesized
-area in the first layout of release 3.0 (partition run 15), so the area
-is grown by 10.6% before it is divided by the planned utilization. Up to
-release 2.1 the growth was 3%, which covers placement alone.
+spare cells and antenna diodes. In the first layouts of release 3.0
+(partition runs 15 and 16) the synthesized area grew 5% to the placed
+design and 10.6% to the final layout. The placed design is checked at
+58 +- 2 points and the final layout at 58 +- 3 points, so the area is
+grown by 6.9%, between the two, before it is divided by the planned
+utilization. Up to release 2.1 the growth was 3%, which covers
+placement alone.
 
 The width of 1993 sites was derived at release 1.0 from the planned
 aspect ratio of 670 / 900 and is kept, so the die and its pins keep
 their width. The height of release 3.0 is derived below from the
-grade's first synthesis and its first layout.
+grade's first synthesis and its first two layouts.
 
 =============================  ===========================  ========================
 Quantity                       Rule                         Value
 =============================  ===========================  ========================
 netlist area with scan twins   sum of the cells' LEF areas  374,403 um^2
-growth to the final layout     10.6%, partition run 15      39,741 um^2
+growth                         6.9%, runs 15 and 16         25,834 um^2
 utilization                    58%
-core area                      final cell area / 0.58       714,041 um^2
+core area                      grown cell area / 0.58       690,063 um^2
 core width                     kept from release 1.0        1993 sites (956.64 um)
-core height                    area / width, rounded up     198 rows (748.44 um)
+core height                    area / width, rounded up     191 rows (721.98 um)
 =============================  ===========================  ========================
 
 The width is rounded to whole sites of 0.48 um and the height to whole
@@ -70,15 +73,17 @@ The fixed outline of release 3.0 is listed below.
 ==============  ======================  ======================
 Item            Width                   Height
 ==============  ======================  ======================
-core            956.64 um (1993 sites)  748.44 um (198 rows)
-die             966.24 um               756.00 um
+core            956.64 um (1993 sites)  721.98 um (191 rows)
+die             966.24 um               729.54 um
 ==============  ======================  ======================
 
 Up to release 2.1 the core had 188 rows (710.64 um) and the die was
 718.20 um tall. The outline fixed at release 3.0's RTL freeze had
-184 rows (703.08 um) and was replaced after its first layout read 62.2%
-in the utilization check. Partition run 16 on the outline above read
-57.9% at the final layout.
+184 rows (695.52 um) and was replaced after its first layout read 62.2%
+in the utilization check. The next outline, 198 rows (748.44 um) sized
+for the final layout alone, read 54.8% when placed and failed the
+floorplan check. Partition run 17 on the outline above read 56.6% when
+placed and 59.55% at the final layout.
 
 The plan assumed 17,000 cells and a partition of 900 x 670 um. The
 engine synthesizes to 22,791 cells at ``EQ_TAPS`` = 8 in release 3.0,
@@ -425,23 +430,23 @@ antenna violations that remain with metal jumpers.
 Fill uses ``sg13g2_fill_1`` to ``_8`` alone. Decap cells are not used,
 because they break rule M1.b of the kit's deck. The database and DEF are
 written before extraction, which drops the router's patches. The
-routing figures of the current layout are listed below.
+routing figures of partition run 17 are listed below.
 
 ==========================  ===========
 Figure                      Value
 ==========================  ===========
-wire length                 981 mm
-vias                        179,698
+wire length                 975 mm
+vias                        177,101
 router violations           0
 antenna violations          0
 antenna diodes              1
-antenna jumpers             9
-cell utilization            60.7%
+antenna jumpers             6
+cell utilization            59.6%
 ==========================  ===========
 
 An ECO round on the routed database (``flow/replay_engine/eco.tcl``)
 repairs timing on extracted wires, reroutes the touched nets and fills
-again. The current layout meets timing without it, so stage 6 reads
+again. Run 17 meets timing without it, so stage 6 reads
 ``5_route`` (``RE_ROUTED``).
 
 10. GDS

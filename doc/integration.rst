@@ -43,16 +43,17 @@ commit. The refusal is base function of the RTL from release 3.0 on.
 
 Release 3.0 is the 150 MHz grade of the block: ``core_clk`` runs at
 6.667 ns and the link budgets keep their shares of the period
-(section 7.1). The outlines were derived again after the grade's first
-partition layout (section 3.1). The engine's bank read link has a
+(section 7.1). The outlines were derived again twice after RTL freeze,
+from the grade's first partition layouts (section 3.1). The engine's bank read link has a
 latency of 8 cycles at the partition pins, and the workload's pass
 takes 20,627 cycles at 6.667 ns. Partition run 16 passed its whole
-sign-off (SIGNOFF PASS in 27 checks). The top's final layout of the
-grade has not yet been signed off, so the block's figures of release
-3.0 come from layouts T25 and T27, which the text names.
+sign-off (SIGNOFF PASS in 27 checks) on the previous outline of 198
+rows. The layouts on the current outline are signed off by the release
+run, so the block's figures of release 3.0 come from layouts T25 and
+T27 and partition runs 15 to 17, which the text names.
 
 Every figure below names the run that produced it. Figures that name
-partition runs 15 and 16 or layouts T24 to T27 are release 3.0's.
+partition runs 15 to 17 or layouts T24 to T27 are release 3.0's.
 Figures that name layout T23 or partition run 14 are release 2.0's,
 taken by the whole sign-off of each level and by the project's own
 checks after it, at 8.333 ns. The few figures that were not taken again
@@ -187,22 +188,25 @@ calls the helper.
 -----------
 
 The outlines of release 3.0 are listed below. They were derived again
-after the grade's first partition layout (implementation plan, section
-12.6), and they are the outline limits in sign-off. Partition run 16
-and layouts T26 and T27 are built on them.
+after the grade's first two partition layouts (implementation plan,
+section 12.6), and they are the outline limits in sign-off. Partition
+run 17 is built on them.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
 =================  ===================  ==================  ============  ==============================
-``pielinen_sre``   4014.24 x 1920.24    7,708,304           R0            south edge, Metal2
-``replay_engine``  966.24 x 756.00      730,477             R0            south and north edges, Metal4
+``pielinen_sre``   4014.24 x 1893.78    7,602,087           R0            south edge, Metal2
+``replay_engine``  966.24 x 729.54      704,911             R0            south and north edges, Metal4
 =================  ===================  ==================  ============  ==============================
 
 Up to release 2.1 the outlines were fixed at RTL freeze, and every
 layout kept them, layout T23 and partition run 14 included:
 4014.24 x 1882.44 um (7,556,566 um2) for the block and 966.24 x
-718.20 um (693,954 um2) for the partition. The partition's width and
-pins and the block's width and pins are the same in both releases.
+718.20 um (693,954 um2) for the partition. Partition run 16 and layouts
+T26 and T27 were built on the previous outlines of release 3.0,
+4014.24 x 1920.24 um for the block and 966.24 x 756.00 um for the
+partition. The partition's width and pins and the block's width and
+pins are the same in every outline.
 
 The block is placed in R0 with its pin edge toward the pad ring, since
 its lane order follows the ring only in that orientation. The
@@ -318,6 +322,10 @@ Level               Net    Layer      Width    Pitch     Centres
 ``replay_engine``   VDD    Metal5     2.0 um   37.8 um   y = 32.13 to 712.53 um, 19 straps
 ``replay_engine``   VSS    Metal5     2.0 um   37.8 um   y = 13.23 to 693.63 um, 19 straps
 ==================  =====  =========  =======  ========  ==================================
+
+On the 191-row outline of release 3.0 the partition's supply sources
+in the sign-off configuration end at the same heights, y = 712.53 um
+(VDD) and 693.63 um (VSS).
 
 The TopMetal2 straps run east to west and the TopMetal1 straps north to
 south. The top reaches the partition's Metal5 straps from its TopMetal1

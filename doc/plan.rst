@@ -215,8 +215,8 @@ Every port budget is measured against the clock pin. ``res_data`` must
 reach its pin 6.667 - 3.36 - 0.25 = 3.057 ns after the ``core_clk`` pin
 edge. The flops of the command link, the result link and ``rst_n``
 therefore stand by the south pins on an early branch of the tree, at
-about 2.21 ns or less at the slow corner before derate (section 12.5), and their inputs
-get hold delay for the rest of the insertion.
+about 2.32 ns or less at the slow corner before derate (section 12.5),
+and their inputs get hold delay for the rest of the insertion.
 
 Lane inputs arrive 2.0 to 6.5 ns after their lane clock pin. The lane
 capture flops stand by their pins on a short lane tree. Within a lane
@@ -575,18 +575,18 @@ Some top paths carry behaviour that the interface datasheet fixes cycle
 by cycle and the testbench checks, so none of them may take a stage that
 moves an event at the ports. Their budgets depend on where each end sits
 in the clock tree of section 12.5: the port flops are clocked at about
-2.21 ns and the core registers at about 2.7 ns on average, 0.49 ns
+2.32 ns and the core registers at about 2.76 ns on average, 0.45 ns
 later. With the setup uncertainty of 0.25 ns and the 0.30 ns setup of a
 scan flop, the budgets by launch and capture are listed below.
 
 ==============================  ========================================  ==========
 Launch to capture               Derivation                                Budget
 ==============================  ========================================  ==========
-port flop to core register      6.667 + 0.49 - 0.25 - 0.30                6.61 ns
+port flop to core register      6.667 + 0.45 - 0.25 - 0.30                6.57 ns
 core register to core register  6.667 - 0.25 - 0.30                       6.12 ns
 port flop to port flop          6.667 - 0.25 - 0.30                       6.12 ns
-core register to port flop      6.667 - 0.49 - 0.25 - 0.30                5.63 ns
-``res_ready`` pin to port flop  6.667 + 2.21 - 3.0 - 0.25 - 0.30          5.33 ns
+core register to port flop      6.667 - 0.45 - 0.25 - 0.30                5.67 ns
+``res_ready`` pin to port flop  6.667 + 2.32 - 3.0 - 0.25 - 0.30          5.44 ns
 core register to clock gate     6.667 - 0.25 - 0.6 (32 flops)             5.82 ns
 ==============================  ========================================  ==========
 
@@ -604,17 +604,17 @@ Path                               T23 slack   Launch to capture             Mea
                                                                              registered group and line selects, registers
                                                                              read in the write cycle, one cycle after the
                                                                              entry is reserved
-push into fill and pointers        +1.111 ns   port flop to core (6.61 ns),  entry, write pointer and fill reserved in the
+push into fill and pointers        +1.111 ns   port flop to core (6.57 ns),  entry, write pointer and fill reserved in the
                                                core to core (6.12 ns)        decode cycle as in release 2.1
 push into ``cmd_ready``            +1.111 ns   port flop to port flop        fill kept as a thermometer code, so
                                                (6.12 ns), core to port       ``cmd_ready`` is a three-way select with no
-                                               flop (5.63 ns)                adder; the queue pop comes from a fixed
+                                               flop (5.67 ns)                adder; the queue pop comes from a fixed
                                                                              lowest-ready pick on registers, with the round
                                                                              robin kept as a mask of the sources after the
                                                                              last grant
 status word into result stage      --          core to core (6.12 ns)        the pending word is passed on when the result
                                                                              link reads the slot still to be written
-``res_ready`` into ``res_data``    +0.675 ns   pin to port flop (5.33 ns)    ``res_ready`` chooses between two words
+``res_ready`` into ``res_data``    +0.675 ns   pin to port flop (5.44 ns)    ``res_ready`` chooses between two words
                                                                              prepared from registers
 status queue gate enables          +1.915 ns   core to gate (5.82 ns less    enabled from ``pending`` and ``pending_slot``
                                                the gate's setup)
@@ -682,9 +682,14 @@ The partition row sets the die width: 4 x 966.24 + 3 x 29.76 =
 3,954.24 um, against 3,931.44 um for the bank row. The partition's
 width of 1993 sites (956.64 um of core, 966.24 um with its margins) is
 therefore kept, so the die stays 4,014.24 um wide and every pin keeps
-its position. The height is derived from the partition's cell area at
-the final layout at 58% utilization, rounded up to whole rows of
-3.78 um.
+its position. The height is derived from the partition's synthesized
+cell area, grown to the placed and final layouts and taken at 58%
+utilization, and rounded up to whole rows of 3.78 um.
+
+The project checks the partition's utilization twice. The floorplan
+check of the placed design allows 58 +- 2 points, and the utilization
+check of the final layout allows 58 +- 3 points. Both must pass on the
+same outline.
 
 The grade's first synthesis of the partition gave 22,791 cells with
 374,403 um2 of cell area, scan twins included. The outline fixed at RTL
@@ -692,27 +697,38 @@ freeze (commit ``c686fab``) grew that area by 3% and took 184 rows
 (966.24 x 703.08 um). The 3% covers placement alone, and the first
 layout on that outline (partition run 15) grew 10.6% to the final
 layout with its clock tree, repairs, spare cells and antenna diodes. It
-read 62.2% in the utilization check, against 58 +- 3%, so the outline
-was derived again after RTL freeze with the measured growth (commit
-``7b697a1``). Run 15 ended with 414,144 um2 of cells, which want a core
-of
+read 62.2% in the utilization check, against 58 +- 3%.
 
-    414,144 / 0.58 = 714,041 um2
-    714,041 / 956.64 = 746.41 um, so 198 rows (748.44 um)
+The outline was then derived from the final cell area of run 15
+(414,144 um2) alone, which gave 198 rows and a partition of 966.24 x
+756.00 um (commit ``7b697a1``). Partition run 16 on that outline read
+57.9% at the final layout, but its placed design had grown only 5% and
+read 54.8%, so the floorplan check failed.
 
-and the partition is 966.24 x 756.00 um (730,477 um2). The top's four
-bands of section 10 then give 181.44 + 756.00 + 170.10 + 784.48 +
-28.22 = 1,920.24 um. The figures are listed below.
+The outline of the grade is therefore sized for a growth of 6.9%,
+between the 5% to the placed design and the 10.6% to the final layout
+(commit ``6872cd3``):
+
+    374,403 x 1.069 / 0.58 = 690,063 um2
+    690,063 / 956.64 = 721.34 um, so 191 rows (721.98 um)
+
+With the measured growths, the placed check holds the core to at most
+374,403 x 1.05 / 0.56 = 702,006 um2 (194 rows) and the final check to
+at least 374,403 x 1.106 / 0.61 = 678,836 um2 (188 rows), so 191 rows
+lie in the middle of that range. The partition is 966.24 x 729.54 um
+(704,911 um2). The top's four bands of section 10 then give 181.44 +
+729.54 + 170.10 + 784.48 + 28.22 = 1,893.78 um. The figures are listed
+below.
 
 =======================  ============================  ============================
 Figure                   Release 2.1                   Release 3.0
 =======================  ============================  ============================
-partition outline        966.24 x 718.20 um            966.24 x 756.00 um
-partition area           693,954 um2                   730,477 um2
-partition core rows      188                           198
-die outline              4014.24 x 1882.44 um          4014.24 x 1920.24 um
-die area                 7,556,566 um2                 7,708,304 um2
-aspect ratio             about 2.13:1                  about 2.09:1
+partition outline        966.24 x 718.20 um            966.24 x 729.54 um
+partition area           693,954 um2                   704,911 um2
+partition core rows      188                           191
+die outline              4014.24 x 1882.44 um          4014.24 x 1893.78 um
+die area                 7,556,566 um2                 7,602,087 um2
+aspect ratio             about 2.13:1                  about 2.12:1
 channels                 29.76 um                      29.76 um
 partition cells          23,831                        22,791 (ceiling 34,000)
 top cells                23,119                        23,420 to 23,638 (ceiling 30,000)
@@ -720,10 +736,15 @@ top cells                23,119                        23,420 to 23,638 (ceiling
 
 The top's count moves by about 200 cells with the partition timing
 views that it is synthesized against. Both outlines are the grade's
-outline limits in sign-off (730,478 and 7,708,305 um2). Partition run 16
-on the new outline placed at +0.111 ns and read 57.9% at the final
-layout (414,297 um2 of cells). Its sign-off passed in 27 checks, with
-26.27 mW at the workload, +0.322 ns of setup and +0.088 ns of hold.
+outline limits in sign-off (704,911 and 7,602,088 um2).
+
+Partition run 17 on the 191-row outline placed at +0.019 ns and read
+56.6% in the floorplan check. Its final layout read 59.55% in the
+utilization check (411,321 um2 in 26,441 cells), with +0.161 ns of
+setup and +0.059 ns of hold in the flow. Sign-off of the 191-row
+layouts is taken by the release run. Run 16's sign-off on 198 rows
+passed in 27 checks, with 26.27 mW at the workload, +0.322 ns of setup
+and +0.088 ns of hold.
 
 12.7 Power
 ----------

@@ -22,17 +22,38 @@ scan twins (374,403 um^2) to the final layout the partition grew 10.6%:
 the clock tree, hold and setup repair, spare cells and antenna diodes.
 The outline was therefore derived again with that growth, which gives
 198 rows, a partition of 966.24 x 756.00 um and a top of 4014.24 x
-1920.24 um. Run 16 on that outline reads 57.9% at the final layout.
+1920.24 um. Run 16 on that outline read 57.9% at the final layout, but
+the CI floorplan check of its placed design failed::
 
-============================  =============  =============
-Figure                        Run 15         Run 16
-============================  =============  =============
-rows (core height)            184 (695.52)   198 (748.44)
-placed WNS                    -0.138 ns      +0.111 ns
-final WNS / hold (flow)       +0.265 / +0.077  +0.268 / +0.071
-final cell area               414,150 um^2   414,297 um^2
-utilization, final            62.2%          57.9%
-============================  =============  =============
+    FAIL utilization 54.8% of a 956.6 x 748.4 um core, planned 58 +- 2 points
+
+The placed design had grown only 5% from the synthesized cells, while
+the outline had taken the whole 10.6% of the final layout. Because the
+project checks the utilization at placement (58 +- 2 points) and on the
+final layout (58 +- 3 points), the outline was derived a second time
+for a growth of 6.9%, between the two: 374,403 x 1.069 / 0.58 =
+690,063 um^2 of core, or 191 rows. The partition is 966.24 x 729.54 um
+and the top 4014.24 x 1893.78 um. Run 17 on that outline passed both
+checks::
+
+    PASS utilization      56.6% of a 956.6 x 722.0 um core, planned 58 +- 2 points
+
+and read 59.55% at the final layout (411,321 um^2 in 26,441 cells).
+The runs are compared below, with the flow's slacks at 6.667 ns.
+
+============================  ===============  ===============  ===============
+Figure                        Run 15           Run 16           Run 17
+============================  ===============  ===============  ===============
+rows (core height)            184 (695.52)     198 (748.44)     191 (721.98)
+placed WNS                    -0.138 ns        +0.111 ns        +0.019 ns
+utilization, placed           --               54.8% (fail)     56.6% (pass)
+final WNS / hold (flow)       +0.265 / +0.077  +0.268 / +0.071  +0.161 / +0.059
+final cell area               414,150 um^2     414,297 um^2     411,326 um^2
+utilization, final            62.2% (fail)     57.9% (pass)     59.55% (pass)
+============================  ===============  ===============  ===============
+
+No floorplan check figure is recorded for run 15. The
+sign-off of run 17's outline is taken by the release run.
 
 The same sign-off run of run 15 failed its port budgets: the
 configuration still held the release 2.1 windows (6.0 ns in, 5.5 ns

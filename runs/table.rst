@@ -270,7 +270,7 @@ tables above. The top's area is its own cells (the die less the banks
 and the four partitions), and its overflow is the number of global
 route cells over capacity at ``5_1_grt``. Power is sign-off's at the
 workload, for the top with four times its partition's figure. Runs 15
-and 16 differ in the partition's outline (184 and 198 rows), T24 to
+to 17 differ in the partition's outline (184, 198 and 191 rows), T24 to
 T27 in the top's clock tree and antenna diodes. The runs are described
 in the record "Release 3.0 layouts".
 
@@ -283,6 +283,8 @@ Run   Change              Stage        WNS (ns)  TNS       Hold      Overflow  D
 16    198 rows            3_2_place    +0.111    0.000     +0.087    --        --     392,716
 16    198 rows            4_cts        +0.184    0.000     +0.061    --        --     411,571
 16    198 rows            6_final      +0.268    0.000     +0.071    0         0      414,297
+17    191 rows            3_2_place    +0.019    0.000     +0.087    --        --     391,087
+17    191 rows            6_final      +0.161    0.000     +0.059    --        0      411,326
 T24   port lead 0.4       4_cts        +0.168    0.000     +0.080    --        --     --
 T24   port lead 0.4       5_1_grt      +0.073    0.000     +0.080    --        --     --
 T24   port lead 0.4       5_2_route    -0.049    -0.205    --        --        --     --

@@ -144,8 +144,10 @@ width of 1993 sites kept, that is 184 rows, a partition of 966.24 x
 703.08 um and a top of 4014.24 x 1867.32 um. Placed on that outline the
 partition read -0.138 ns, against +0.127 ns on 188 rows.
 
-The outline was later derived again. The first partition layout on 184
-rows (run 15) grew 10.6% from the synthesized cells to the final layout
-and read 62.2% in the utilization check, so the grade's outline takes
-198 rows, a partition of 966.24 x 756.00 um and a top of 4014.24 x
-1920.24 um, as the record "Release 3.0 layouts" describes.
+The outline was later derived again twice. The first partition layout
+on 184 rows (run 15) grew 10.6% from the synthesized cells to the final
+layout and read 62.2% in the utilization check. On 198 rows (run 16)
+the placed design read 54.8% and failed the floorplan check. The
+grade's outline therefore takes 191 rows, a partition of 966.24 x
+729.54 um and a top of 4014.24 x 1893.78 um, as the record "Release
+3.0 layouts" describes.
