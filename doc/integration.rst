@@ -46,11 +46,11 @@ Release 3.0 is the 150 MHz grade of the block: ``core_clk`` runs at
 (section 7.1). The outlines were derived again twice after RTL freeze,
 from the grade's first partition layouts (section 3.1). The engine's bank read link has a
 latency of 8 cycles at the partition pins, and the workload's pass
-takes 20,627 cycles at 6.667 ns. Partition run 16 passed its whole
-sign-off (SIGNOFF PASS in 27 checks) on the previous outline of 198
-rows. The layouts on the current outline are signed off by the release
-run, so the block's figures of release 3.0 come from layouts T25 and
-T27 and partition runs 15 to 17, which the text names.
+takes 20,627 cycles at 6.667 ns. The release run of commit
+``6872cd3`` rebuilt both levels on the current outline (partition run
+17's, layout T28) and gave SIGNOFF PASS at both, with every own check
+passing (record "Release run of Pielinen-SRE 3.0"). Figures that name
+an earlier layout of the grade say so.
 
 Every figure below names the run that produced it. Figures that name
 partition runs 15 to 17 or layouts T24 to T27 are release 3.0's.
@@ -353,16 +353,15 @@ took 135.05 mW (layout E1f) and 26.11 mW in each partition (run 10).
 
 Release 3.0's goals at the workload are 166.4 mW for the block and
 30.7 mW for each partition (implementation plan, section 12.7). Its
-figures are listed below. The block's figure is that of layout T25 with
-partition run 15, the top's own 44.73 mW with four times 26.04 mW,
-because the top's final layout of the grade has not yet been signed
-off.
+figures are listed below, from the release run's sign-off (layout T28
+with partition run 17): the top's own 44.56 mW with four times
+26.22 mW.
 
 ===================  ============  =================  ================================  ==========
 Level                Power         Current per rail   Run                               Goal
 ===================  ============  =================  ================================  ==========
-``pielinen_sre``     148.89 mW     124.1 mA           layout T25 on partition run 15    166.4 mW
-``replay_engine``    26.27 mW      21.9 mA            partition run 16                  30.7 mW
+``pielinen_sre``     149.43 mW     124.5 mA           layout T28 on partition run 17    166.4 mW
+``replay_engine``    26.22 mW      21.8 mA            partition run 17                  30.7 mW
 ===================  ============  =================  ================================  ==========
 
 Sign-off's macro share of the top (89.95 mW) holds the four partitions

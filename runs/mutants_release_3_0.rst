@@ -13,11 +13,11 @@ The mutant draws ran on the frozen RTL of the grade (commit ``c686fab``
 and later, whose RTL is the same) with the locked testbench at
 6.667 ns. The default draws come from the whole sign-off runs of the
 partition (run 16) and of the top (layout T25). The seeded draws of the
-top ran one at a time as ``signoff run signoff/pielinen_sre.toml
---only mutants --seed N -j 3`` (seed 2) or ``-j 2`` (seeds 3 and 4),
-each with an output folder of its own, and took 693 s, 1,109 s and
-887 s. The bars are 26 of 30 over all modules and 14 of 20 in control
-logic.
+levels ran one at a time for each level as ``signoff run
+signoff/LEVEL.toml --only mutants --seed N`` with two or three jobs,
+each with an output folder of its own, and took 650 s to 1,110 s a draw
+at the top and 210 s to 450 s at the partition. The bars are 26 of 30
+over all modules and 14 of 20 in control logic.
 
 The figures per draw are listed below against release 2.1's, as
 mutants caught over all modules and in control logic.
@@ -26,22 +26,37 @@ mutants caught over all modules and in control logic.
 Level      Draw      Release 2.1      Release 3.0      Verdict
 =========  ========  ===============  ===============  =======
 partition  default   27 / 19          27 / 19          pass
+partition  seed 2    30 / 20          30 / 20          pass
+partition  seed 3    28 / 20          28 / 19          pass
+partition  seed 4    30 / 19          30 / 19          pass
+partition  seed 5    26 / 19          26 / 19          pass
+partition  seed 6    29 / 18          29 / 18          pass
+partition  seed 7    28 / 20          29 / 19          pass
+partition  seed 8    28 / 19          28 / 19          pass
 top        default   27 / 19          27 / 19          pass
 top        seed 2    28 / 18          28 / 18          pass
 top        seed 3    27 / 19          25 / 19          fail
 top        seed 4    26 / 18          29 / 18          pass
+top        seed 5    29 / 19          29 / 18          pass
+top        seed 6    29 / 16          30 / 16          pass
+top        seed 7    28 / 18          28 / 19          pass
 =========  ========  ===============  ===============  =======
 
-Seeds 5 to 19 of the top and seeds 2 to 19 of the partition were not
-run for this release: the machine's cores went to the layouts and the
-release run. Their release 2.1 figures stand in the records "Mutant
-draws of the top on the 2.1 testbench" and "Partition mutant draws for
-release 2.1", and they are open for release 3.0.
+Seed 5 of the top counted 29 mutants over all modules. The draws after seed 7 of the top and
+seed 8 of the partition were not finished for this release: the
+machine's cores went to the layouts and the release run. Their release
+2.1 figures stand in the records "Mutant draws of the top on the 2.1
+testbench" and "Partition mutant draws for release 2.1", and they are
+open for release 3.0.
 
 2. Survivors in the grade's logic
 =================================
 
-Four survivors of these draws lie in the logic that the grade added.
+Four survivors of the top's draws lie in the logic that the grade
+added. The partition's seeds 3, 5, 7 and 8 each left one survivor in
+the word reader (its reset of ``rd_req``, the flush terms of the FIFO
+write and the drain, and the address update condition), none of them in
+the request spacing that the grade added.
 The testbench is locked for this release, so each is listed with the
 test that would catch it. The verdicts come from reading the RTL; none
 was simulated apart from the draw itself.

@@ -300,8 +300,16 @@ T27   port pads, diodes   4_cts        +0.151    0.000     +0.078    --        -
 T27   port pads, diodes   5_1_grt      +0.107    0.000     +0.080    7         --     820,467
 T27   port pads, diodes   5_2_route    -0.084    -0.084    +0.039    --        0      820,467
 T27   port pads, diodes   6_final      +0.203    0.000     +0.118    --        0      867,847
+T28   release run         3_2_place    +0.829    0.000     -0.291    --        --     720,849
+T28   release run         4_cts        +0.161    0.000     +0.078    --        --     796,789
+T28   release run         5_1_grt      +0.041    0.000     +0.080    0         --     812,667
+T28   release run         5_2_route    +0.092    0.000     +0.012    --        0      812,667
+T28   release run         6_final      +0.174    0.000     +0.110    --        0      854,756       149.43
 ====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
 
+T28 is the top of the release run on the 191-row partition (run 17's
+outline, rebuilt by the release run, 26.22 mW in its sign-off), with
+T27's settings; its global route left no report of congested cells.
 T24 and T26 were followed by further runs in the same build folder, so
 only the figures noted from their logs are given. The top's hold up to
 ``5_1_grt`` is the functional mode's. The DRC column is the router's
