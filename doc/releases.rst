@@ -16,6 +16,19 @@ levels get a new base layout, in which a bank read takes two cycles and
 the engine read link 8 cycles. The targets of the grade and their
 figures are given in the README.
 
+Release 3.0 is commit ``6872cd3``. ``make signoff`` on a fresh clone of
+that commit, with an empty home folder and an empty ``build/``, gave
+SIGNOFF PASS at the partition (28 checks) and at the top (30), and
+every own check passed (record "Release run of Pielinen-SRE 3.0"). The
+block takes 149.43 mW at the workload against the goal of 166.4 mW, and
+the partition 26.22 mW against 30.7 mW. The outline fixed at RTL
+freeze was derived again twice from the first partition layouts, to
+966.24 x 729.54 um for the partition and 4014.24 x 1893.78 um for the
+top (record "Release 3.0 layouts"). Continuous integration on commit
+``221d192``, whose flow and sources equal the release commit's, passed
+its 8 steps in 19 min 51 s, run at the lowest priority beside the
+release run.
+
 2. Release 2.1
 ==============
 
