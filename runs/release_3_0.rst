@@ -18,7 +18,11 @@ on that outline) from their RTL to filled GDS, signed off the
 partition whole beside the top's layout, ran the partition's own
 checks, ran the kit's fill rules on the top's filled GDS beside the
 top's whole sign-off, ran the top's own checks and wrote the release
-3.0 hand-off views. It started at 23:08 UTC and ended at END_TIME UTC.
+3.0 hand-off views. It started at 23:08 UTC and ended at 00:56 UTC (107 minutes) with::
+
+    signoff: every configuration gave SIGNOFF PASS and every own check passed
+
+The hand-off check passed 53 of 53 items.
 
 The run was made with ``SIGNOFF_RECORD=1``, so both sign-off runs wrote
 their figures to ``runs/signoff.csv`` in place of comparing them: the
