@@ -134,8 +134,10 @@ module cmd_decoder (
   end
 
   // A word sat in the port flops is accepted when ready was high in the
-  // cycle it was sampled.
-  assign accepted     = command_valid && ready_delayed;
+  // cycle it was sampled. A word sampled in the first cycle of a reset is
+  // decoded while the block is already in reset, so it is dropped there:
+  // decoded, it would load registers that the reset keeps.
+  assign accepted     = command_valid && ready_delayed && rst_n;
   assign opcode       = command_word[31:28];
   assign read_address = command_word[23:16];
 
