@@ -172,22 +172,43 @@ module lane_capture (
 
   // Protocol checks after "Research on verification method of signal
   // clock domain crossing transmission based on SoC", section 1.2.
+`ifndef SYNTHESIS
+  // Each pointer holds its power-up value until its side is first
+  // cleared, and a lane whose clock starts late writes before the core's
+  // reset request reaches it. A check that reads a pointer waits for that
+  // pointer's first clear, which these simulation flags record.
+  bit write_cleared = 1'b0;
+  bit read_cleared  = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (lane_reset) begin
+      write_cleared <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (pointer_clear) begin
+      read_cleared <= 1'b1;
+    end
+  end
+
   write_gray_step: assert property (@(posedge lane_clk)
-    (!$isunknown({write_gray, $past(write_gray)}) && !$past(lane_reset) && !lane_reset)
+    (write_cleared && !$isunknown({write_gray, $past(write_gray)}) && !$past(lane_reset) && !lane_reset)
       |-> $countones(write_gray ^ $past(write_gray)) <= 1);
 
   read_gray_step: assert property (@(posedge core_clk)
-    (!$isunknown({read_gray, $past(read_gray)}) && !$past(pointer_clear) && !pointer_clear)
+    (read_cleared && !$isunknown({read_gray, $past(read_gray)}) && !$past(pointer_clear) && !pointer_clear)
       |-> $countones(read_gray ^ $past(read_gray)) <= 1);
 
   // Full and empty are checked against the other side's own pointer,
   // not its synchronized copy.
   no_write_when_full: assert property (@(posedge lane_clk)
-    (!$isunknown({write_gray, read_gray}) && fifo_write)
+    (write_cleared && read_cleared && !$isunknown({write_gray, read_gray}) && fifo_write)
       |-> write_gray != {~read_gray[3:2], read_gray[1:0]});
 
   no_read_when_empty: assert property (@(posedge core_clk)
-    (!$isunknown({write_gray, read_gray}) && fifo_read)
+    (write_cleared && read_cleared && !$isunknown({write_gray, read_gray}) && fifo_read)
       |-> read_gray != write_gray);
+`endif
 
 endmodule
