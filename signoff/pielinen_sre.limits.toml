@@ -78,3 +78,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 21000
+
+# Outline fixed at the 150 MHz grade's RTL freeze: 4014.24 x 1867.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 7495871

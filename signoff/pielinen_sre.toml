@@ -153,9 +153,3 @@ reason = "6-bit samples through the cubic weights give at most 160 in magnitude 
 [[goal]]
 figure = "power_mw"
 max = 166.4
-
-# Outline of the 150 MHz grade: 4014.24 x 1893.78 um, the four bands
-# over the partition row of 729.54 um (floorplan datasheet, section 2).
-[[goal]]
-figure = "die_area_um2"
-max = 7602088

@@ -24,3 +24,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+# Outline fixed at the 150 MHz grade's RTL freeze: 966.24 x 703.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 679345

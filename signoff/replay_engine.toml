@@ -156,10 +156,3 @@ reason = "6-bit samples through the cubic weights give at most 160 in magnitude 
 [[goal]]
 figure = "power_mw"
 max = 30.7
-
-# Outline of the 150 MHz grade: 966.24 x 729.54 um, the grade's first
-# synthesis at 58% utilization with the width kept (implementation
-# plan, section 12.6).
-[[goal]]
-figure = "die_area_um2"
-max = 704911
