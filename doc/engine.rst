@@ -122,7 +122,12 @@ arrive in the same cycles as with the back-to-back requests of release
 2.1, and the track's init cycle does not move (section 11). The reader
 counts reservations, not cycles, so its function does not depend on the
 read latency. After step 5,119 it pops the words that the phase did not
-reach, one a cycle, so that every word of the track is popped.
+reach as they arrive, so that every word of the track is popped. These
+pops follow the read link, with a request every second cycle and at
+most 4 words in flight, which gives about 2.85 cycles a word on the
+block's 8-cycle link and 2 cycles a word on the 5-cycle link of the unit
+testbench. The loop output saturates, so the phase advances at least
+half a sample a step and at most 256 words of a track stay unreached.
 
 4. Interpolator
 ===============
@@ -279,6 +284,9 @@ TRAILER    slips of steps 0 to A-1
 =========  =====================================================
 
 A word completed in the abort cycle itself (A = 16w + 56) is not sent.
+An abort after step 5,119 and before the trailer sends the ``DATA``
+words formed so far (317 to 320), the metrics as they stand and the
+trailer with flag bit 16 and the slips of the whole track.
 The next track's init cycle clears the packer and the detector, and the
 result stage takes no data word in that cycle.
 
@@ -327,7 +335,8 @@ reason, and the model follows it.
 ================
 
 The cycles of a track in the unit testbench, on its 5-cycle read link
-with no result back-pressure, are listed below.
+with no result back-pressure and with the phase reaching the track's
+last word, are listed below.
 
 ==============================================  =======
 Interval                                        Cycles
@@ -361,7 +370,10 @@ every 10 cycles, and the four-word prefetch covers a round trip of
 about 25 cycles, so the longer link and the request every second cycle
 leave the sample rate unchanged. The next track's words are fetched
 while the running track finishes, so in a pass only the first track of
-each engine waits longer. The top testbench's ``workload`` run measured
+each engine waits longer for its first words. The end pops of section 3
+follow the read link, so a track whose phase lags takes longer on the
+8-cycle link than in the unit testbench, also after an engine's first
+track. The top testbench's ``workload`` run measured
 a 16-track pass of 20,627 cycles at 6.667 ns (``bench_pass_cycles``),
 against 20,624 in release 2.1.
 

@@ -89,20 +89,21 @@ window of 5,120 samples at 80 MS/s (64 us, 9,600 cycles) still fits with
 a margin of 640 cycles. Every other limit keeps its count, so it is 20%
 shorter in time than at 120 MHz.
 
-===========================================  ==================  ============  =========
-Limit                                        Cycles              At 150 MHz    Section
-===========================================  ==================  ============  =========
-frame wait unit (``FRAME_WAIT`` x 16)        16 per unit         106.7 ns      5.2
-frame wait at the reset value 0x0400         16,384              109.2 us      5.2
-frame wait at 0xFFFF                         1,048,560           6.99 ms       5.2
-strobe window around lane 0's strobe         4 before, 4 after   26.7 ns       5.1
-capture window timeout (lane fault 2)        10,240              68.3 us       5.2
-lane taken as stopped (``STATUS`` [7:4])     more than 64        426.7 ns      6.4
-lane reset status low before the request     4                   26.7 ns       7.2
-core reset stretch                           at least 16         106.7 ns      7.1
-links released after the engines             4                   26.7 ns       7.1
-16-track pass, ``START`` to ``PASS_DONE``    at most 21,000      140.0 us      6.1
-===========================================  ==================  ============  =========
+=================================================  ==================  ============  =========
+Limit                                              Cycles              At 150 MHz    Section
+=================================================  ==================  ============  =========
+frame wait unit (``FRAME_WAIT`` x 16)              16 per unit         106.7 ns      5.2
+frame wait at the reset value 0x0400               16,384              109.2 us      5.2
+frame wait at 0xFFFF                               1,048,560           6.99 ms       5.2
+strobe window around lane 0's strobe               4 before, 4 after   26.7 ns       5.1
+capture window timeout (lane fault 2)              10,240              68.3 us       5.2
+lane taken as stopped (``STATUS`` [7:4])           more than 64        426.7 ns      6.4
+lane reset status low before the request           4                   26.7 ns       7.2
+core reset stretch                                 at least 16         106.7 ns      7.1
+links released after the engines                   4                   26.7 ns       7.1
+16-track pass, every phase reaching its last word  at most 21,000      140.0 us      6.1
+16-track pass, any data and seed                   about 23,500        156.7 us      6.1
+=================================================  ==================  ============  =========
 
 3. Command link
 ===============
@@ -136,8 +137,10 @@ The block is in one of four states: idle, capture (from an accepted
 ``ARM`` until its ``CAPTURE_END`` word enters the status queue), pass (from an accepted ``START`` to
 the acceptance of its ``PASS_DONE`` or ``ABORT_DONE`` word at the result
 link) and abort (from an accepted ``ABORT`` to the acceptance of its
-``ABORT_DONE`` word). A command that is accepted but not carried out is
-answered by a ``CMD_REFUSED`` status word with a reason code.
+``ABORT_DONE`` word). An accepted ``ABORT`` ends the capture or pass
+state; the block is then in the abort state until its ``ABORT_DONE`` is
+accepted. A command that is accepted but not carried out is answered by
+a ``CMD_REFUSED`` status word with a reason code.
 
 The result link registers each handshake before the scheduler sees it,
 so the pass and abort states end one cycle after the handshake of their
@@ -376,8 +379,10 @@ Where a ``READ`` meets another request on one resource:
   follows it. Several ``READ`` commands in a row can hold an event back.
 - ``res_ready`` low. Under ``READ`` and ``STATUS`` commands the queue
   fills and ``cmd_ready`` falls; the commands accepted before it fell are
-  still answered, and no answer is lost or reordered. Once ``cmd_ready``
-  is low, a pending event may take the last free entry. Each answer holds the value read when its ``READ`` was
+  still answered, and no answer is lost or reordered. Beyond the queue,
+  the result link holds 3 words, the port register and a 2-word stage.
+  Once ``cmd_ready`` is low, a pending event may take the last free
+  entry. Each answer holds the value read when its ``READ`` was
   decoded, not when the word leaves the block.
 - Core reset. ``cmd_ready`` is low until the links leave reset (section
   7.1), so the first ``READ`` that can be accepted comes after that; it
@@ -451,8 +456,11 @@ gives ``NO_FRAME`` at once), no bank is written, ``CAPTURE_END`` reports
 
 Reason 3 is given to a lane that is reset while it waits for its strobe
 or takes samples. Such a lane still fills its window with dropout words
-once the capture starts. ``NO_FRAME`` and ``ABORTED`` keep the lane
-reasons recorded before them.
+once the capture starts. A ``LANE_RESET`` decoded after the lane's last
+sample has reached the core side may or may not record reason 3, and the
+lane's words are complete either way. A lane whose reset began before
+the ``ARM`` and is still in reset at lane 0's strobe gets reason 1.
+``NO_FRAME`` and ``ABORTED`` keep the lane reasons recorded before them.
 
 5.3 Abort during capture
 ------------------------
@@ -477,9 +485,13 @@ two engines never read one bank at the same time. Every track of the pass
 uses the same seed.
 
 A pass of all 16 tracks gives each engine four tracks of 5,120 samples.
-The pass takes at most 21,000 cycles (140.0 us) from the accepted
-``START`` to the acceptance of ``PASS_DONE``, with ``res_ready`` held
-high.
+With ``res_ready`` held high, the pass takes at most 21,000 cycles
+(140.0 us) from the accepted ``START`` to the acceptance of
+``PASS_DONE`` when the phase of every track reaches its last word. A
+track whose timing-loop phase lags leaves bank words unreached at step
+5,119, and its engine pops them at the rate of the read link (engine
+datasheet, section 3). The bound that holds for any data and seed is
+about 23,500 cycles (156.7 us).
 
 6.2 Result words
 ----------------
@@ -527,7 +539,9 @@ idle and their words have been accepted, the block sends ``ABORT_DONE``
 (also when ``ABORT`` arrives in idle or during a capture, because every
 engine acknowledges every abort),
 and only then accepts ``START`` or ``ARM`` again. The pass sends no
-``PASS_DONE``.
+``PASS_DONE``. An ``ABORT`` decoded before ``PASS_DONE`` has entered the
+queue ends the pass without ``PASS_DONE``, even when every trailer has
+been accepted.
 
 6.4 Status words
 ----------------
@@ -552,7 +566,10 @@ open), 4 (no valid capture), 5 (empty track mask), 7 (abort open) and 8
 The ``STATUS`` word holds [3:0] lanes in reset, [7:4] lanes whose reset
 handshake has waited for more than 64 cycles, 426.7 ns (their lane clock
 is taken as stopped), [8] capture open, [9] pass open, [10] abort open, [11]
-valid capture and [15:12] the next pass number.
+valid capture, [15:12] the next pass number and [23:16] zero. [3:0] shows
+a lane in reset from the cycle after its ``LANE_RESET`` is decoded until
+its handshake ends. Bits [8] to [10] show the states of section 3.2,
+so at most one of them is set.
 
 7. Resets
 =========
@@ -591,6 +608,9 @@ F-3 or earlier    delivered if it is accepted at the result port by cycle F+1,
 F-2 or F-1        enters the status queue and is cleared, never delivered
 F                 none, the command is discarded
 ================  ==============================================================
+
+A ``START`` accepted in F-2 or F-1 takes its pass copies, and the reset
+ends its pass.
 
 Event words (``CAPTURE_END``, ``PASS_DONE``, ``ABORT_DONE``) that have
 not been accepted at the result port by cycle F+1 are cleared in the

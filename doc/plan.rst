@@ -150,12 +150,18 @@ cycle. Both are held by assertions in the RTL.
 
 A 16-track pass gives each engine four tracks of 5,120 samples, which is
 20,480 cycles of sample flow. The goal is 21,000 cycles from the
-accepted ``START`` to the acceptance of ``PASS_DONE``, so the engine's
-overhead for each track, the job dispatch and the result drain together
-must stay under 520 cycles. The testbench prints the figure as
+accepted ``START`` to the acceptance of ``PASS_DONE`` when the phase of
+every track reaches its last word, so the engine's overhead for each
+track, the job dispatch and the result drain together must stay under
+520 cycles. The testbench prints the figure as
 ``FIGURE pass_cycles N``. With the 8-cycle read link of release 3.0
 the ``workload`` run measured 20,627 cycles at 6.667 ns, 3 more than
 release 2.1 (section 12.3).
+
+A track whose phase lags leaves up to 256 bank words unreached at step
+5,119, and the engine pops them at the read link's rate, about 2.85
+cycles a word on the 8-cycle link (engine datasheet, section 3). The
+bound for any data and seed is therefore about 23,500 cycles.
 
 A capture window of 5,120 samples takes 5,120 lane cycles at 80 MS/s,
 which is 9,600 core cycles at 150 MHz. The window timeout of 10,240
