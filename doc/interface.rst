@@ -596,9 +596,10 @@ result port in cycle F+1 or earlier is delivered.
 A command accepted in cycle a is decoded in cycle a+1, and with
 ``res_ready`` high and no word ahead of it, the answer of a ``READ`` or
 ``STATUS`` accepted in cycle a is accepted at the result port in cycle
-a+4 at the earliest. The outcome for a command that expects an answer
-(``READ``, ``STATUS`` or a refused command) is listed below by the
-cycle in which it was accepted.
+a+4 at the earliest. The outcome is listed below by the cycle in which
+the command was accepted, for a command that expects an answer
+(``READ``, ``STATUS`` or a refused command) and, in cycle F, for every
+command.
 
 ================  ==============================================================
 Accepted in       Answer
@@ -606,7 +607,9 @@ Accepted in       Answer
 F-3 or earlier    delivered if it is accepted at the result port by cycle F+1,
                   otherwise cleared in the queue or the result port
 F-2 or F-1        enters the status queue and is cleared, never delivered
-F                 none, the command is discarded
+F                 none. Every command is discarded and has no effect. It
+                  changes no register, and a ``START`` takes no pass copies
+                  (section 4.3).
 ================  ==============================================================
 
 A ``START`` accepted in F-2 or F-1 takes its pass copies, and the reset
