@@ -14,11 +14,16 @@ set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 # ----------------------------------------------------------------------
 # Scan controls
 # ----------------------------------------------------------------------
-# Capture: every lane clock mux passes core_clk and every scan flop takes
-# its functional input. The lane crossings are then paths of one clock
-# and keep no exception, so their setup and hold are checked in full.
+# Capture: every lane clock mux passes core_clk. The lane crossings are
+# then paths of one clock and keep no exception, so their setup and hold
+# are checked in full.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en is left free and timed as a tester input, because the tester
+# switches it between the last shift edge and the capture edge and back.
+# Its paths reach the scan enables of the flops, the test enables of the
+# clock gates and the partitions' scan_en pins. With scan_en free every
+# scan flop's functional and scan inputs are both timed here.
 
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
@@ -45,7 +50,7 @@ set_load 0.020 [all_outputs]
 # delay in capture.
 set tester_edge [at_mean_arrival core_clk]
 set lane_inputs [get_ports {lane*_data[*] lane*_frame}]
-set test_inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk* scan_mode scan_en lane*}]]
+set test_inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk* scan_mode lane*}]]
 set_input_delay  {*}$tester_edge -max 10.0 $test_inputs
 set_input_delay  {*}$tester_edge -min 0.0  $test_inputs
 set_output_delay {*}$tester_edge -max 10.0 [all_outputs]

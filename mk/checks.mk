@@ -12,6 +12,7 @@ CHECK_PYTHON   ?= python3
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_TOP_SDC  := constraints/pielinen_sre_func.sdc
 CHECK_SHIFT_SDC ?= constraints/pielinen_sre_shift.sdc
+CHECK_CAPTURE_SDC ?= constraints/pielinen_sre_capture.sdc
 CHECK_RE_SDC   := constraints/replay_engine_func.sdc
 
 CHECK_RE_STITCH_LOG  ?= $(CHECK_RE_DIR)/logs/3_1_global_place.log
@@ -45,7 +46,7 @@ endef
 
 .PHONY: checks-replay_engine checks-pielinen_sre checks-scan-replay_engine checks-scan-pielinen_sre \
         checks-reset-pielinen_sre checks-flat-pielinen_sre checks-clocks-pielinen_sre checks-scanports-pielinen_sre \
-        checks-utilization-replay_engine checks-channels-pielinen_sre checks-ir-pielinen_sre \
+        checks-scanen-pielinen_sre checks-utilization-replay_engine checks-channels-pielinen_sre checks-ir-pielinen_sre \
         checks-em-replay_engine checks-em-pielinen_sre checks-fillrules-pielinen_sre checks-bad-cases \
         checks-gating-replay_engine checks-gating-pielinen_sre checks-bad-gate_enable \
         checks-bad-dout_gate
@@ -60,8 +61,8 @@ endef
 RE_CHECKS  := checks-scan-replay_engine checks-utilization-replay_engine checks-em-replay_engine \
               checks-gating-replay_engine
 TOP_CHECKS := checks-scan-pielinen_sre checks-reset-pielinen_sre checks-flat-pielinen_sre \
-              checks-clocks-pielinen_sre checks-scanports-pielinen_sre checks-channels-pielinen_sre checks-ir-pielinen_sre \
-              checks-em-pielinen_sre checks-gating-pielinen_sre
+              checks-clocks-pielinen_sre checks-scanports-pielinen_sre checks-scanen-pielinen_sre \
+              checks-channels-pielinen_sre checks-ir-pielinen_sre checks-em-pielinen_sre checks-gating-pielinen_sre
 
 # $(call check_all,LEVEL,TARGETS) runs every check and fails if one did.
 define check_all
@@ -209,6 +210,12 @@ checks-clocks-pielinen_sre: flat-inputs
 checks-scanports-pielinen_sre: flat-inputs
 	$(call flat_check,scan_port_timing,scan_port_timing,scan_port_setup_slow.tsv scan_port_hold_fast.tsv,\
 	  $(CHECK_SHIFT_SDC))
+
+# scan_en in capture, where the tester switches it: setup and hold at
+# both corners, and every pin that it reaches timed
+checks-scanen-pielinen_sre: flat-inputs
+	$(call flat_check,scan_enable_timing,scan_enable_timing,scan_enable_slow.tsv scan_enable_fast.tsv,\
+	  $(CHECK_CAPTURE_SDC))
 
 # ----------------------------------------------------------------------
 # Utilization and channels
@@ -456,6 +463,11 @@ checks-bad-cases: $(CHECK_CELLS) checks-bad-gate_enable checks-bad-dout_gate
 	sed 's/-max 10.0 \[all_outputs\]/-max 39.0 [all_outputs]/' $(CHECK_SHIFT_SDC) > $(CASE_DIR)/scan_port_late/shift.sdc
 	$(call expect_fail,scan_port_late,$(CASE_MAKE) checks-scanports-pielinen_sre \
 	  CHECK_SHIFT_SDC=$(CASE_DIR)/scan_port_late/shift.sdc CHECK_OUT=$(CASE_DIR)/scan_port_late,scan_out\[[0-9]+\]/setup)
+	@mkdir -p $(CASE_DIR)/scan_enable_constant
+	sed '/^set_case_analysis 1 \[get_ports scan_mode\]/a set_case_analysis 0 [get_ports scan_en]' $(CHECK_CAPTURE_SDC) \
+	  > $(CASE_DIR)/scan_enable_constant/capture.sdc
+	$(call expect_fail,scan_enable_constant,$(CASE_MAKE) checks-scanen-pielinen_sre \
+	  CHECK_CAPTURE_SDC=$(CASE_DIR)/scan_enable_constant/capture.sdc CHECK_OUT=$(CASE_DIR)/scan_enable_constant,scan_en/setup)
 	$(call expect_fail,clock_no_tree,$(CASE_MAKE) checks-clocks-pielinen_sre CHECK_STAGE=3_2_place \
 	  CHECK_OUT=$(CASE_DIR)/clock_no_tree,tree/)
 

@@ -49,6 +49,9 @@ if {$::env(CHECK_TOP_SPEF) ne ""} {
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
+# Budgets that count from the mean clock arrival (the capture
+# constraints) need the tree to be known as built when they are read.
+set ::clock_tree_built $::env(CHECK_TREES)
 read_sdc $::env(SDC_FILE)
 if {$::env(CHECK_TREES)} {
   set_propagated_clock [all_clocks]
