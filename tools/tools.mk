@@ -57,9 +57,18 @@ endef
 # $(call sim_command,FILE_LIST,TOP,SEED) gives the command alone
 sim_command = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call sim_random_start_command,FILE_LIST,TOP,SEED,START_SEED,MODULE)
+# gives the command alone, which runs every instance of MODULE in two
+# states from random power-up values drawn from START_SEED
+sim_random_start_command = $(SIM) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(4) --two-state-module $(5)
+
 # $(call sim_activity_command,FILE_LIST,TOP,SEED,SAIF,SCOPE) gives the
 # command alone, which writes the toggle counts below SCOPE as SAIF
 sim_activity_command = $(SIM) sim -f $(1) --top $(2) --seed $(3) --activity $(4) --activity-scope $(5)
+
+# The simulator reports a failed assertion on a line of this form and
+# runs on, so a bench log is searched for it.
+SIM_ERROR_PATTERN := ^ERROR:
 
 # $(call sim_step,FILE_LIST,TOP,SEED)
 define sim_step
