@@ -590,46 +590,16 @@ module pielinen_sre_tb;
   // first rises.
   localparam int HANDSHAKE_CYCLES = 64;
 
-  // A lane clock that is stopped from power-up starts from an unknown lane
-  // state, which lasts until the synchronized request has put the lane side
-  // in reset, about 11 lane cycles in the worst case. The assertions are
-  // held off over the first 32 lane cycles after such a start.
-  localparam int LANE_START_CYCLES = 32;
-
-  int assertion_holds = 1;
-  bit lane_ran [4];
-
-  task automatic release_assertions();
-    assertion_holds--;
-    if (assertion_holds == 0) begin
-      $asserton;
-      $display("NOTE assertions on at cycle %0d", cycle);
-    end
-  endtask
-
-  task automatic start_lane(input int lane);
-    lane_stopped[lane] = 1'b0;
-    if (!lane_ran[lane]) begin
-      lane_ran[lane] = 1'b1;
-      assertion_holds++;
-      $assertoff;
-      fork
-        begin
-          int started = lane;
-          for (int edges = 0; edges < LANE_START_CYCLES; edges++) begin
-            @(posedge rx_clk[started]);
-          end
-          release_assertions();
-        end
-      join_none
-    end
-  endtask
-
+  // A lane clock that starts after this point finds the assertions on.
+  // Each lane FIFO check waits for the first clear of the pointers it
+  // reads, so a lane side that writes from power-up values before its
+  // reset request arrives is not judged.
   initial begin
     $assertoff;
     wait (checking);
     repeat (HANDSHAKE_CYCLES) @(posedge core_clk);
-    release_assertions();
+    $asserton;
+    $display("NOTE assertions on at cycle %0d", cycle);
   end
 
   // --------------------------------------------------------------------
@@ -950,19 +920,14 @@ module pielinen_sre_tb;
         end
         OP_RESET: core_reset(int'(extent), selector[0], value);
         OP_RX_STOP: lane_stopped[selector[1:0]] = 1'b1;
-        OP_RX_START: start_lane(int'(selector[1:0]));
+        OP_RX_START: lane_stopped[selector[1:0]] = 1'b0;
         OP_WAIT_LANE: wait_lane(int'(selector[1:0]), int'(extent), int'(value));
         OP_FRAMES: lane_frames[selector[1:0]] = value[0];
         OP_LANE: begin
           lane_phase[selector[1:0]] = real'(extent) / 1000.0;
           lane_offset[selector[1:0]] = int'(value);
         end
-        OP_GO: begin
-          for (int lane = 0; lane < 4; lane++) begin
-            lane_ran[lane] = !lane_stopped[lane] || scan_mode;
-          end
-          lanes_go = 1'b1;
-        end
+        OP_GO: lanes_go = 1'b1;
         OP_POLL: poll_lanes(value, selector[3:0]);
         OP_WAIT_PENDING: wait_pending(int'(selector));
         OP_FLOOD: flood_status(value);
