@@ -10,7 +10,8 @@ BENCH_PERIOD ?= 6.667
 
 BENCH_DIR    := build/bench
 BENCH_TOP    := pielinen_sre_tb
-BENCH_RUNS   := workload multipass config core_reset lane_reset rx_stop arm_sweep backpressure refused abort lane_fault scan_clock
+BENCH_RUNS   := workload multipass config core_reset lane_reset rx_stop arm_sweep backpressure refused abort lane_fault scan_clock \
+                start_in_reset
 SYNC_RUNS    := workload arm_sweep
 
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -51,9 +52,9 @@ define run_bench
 	  figure=$$(grep -h '^FIGURE' $(2)/$$run.log | tr '\n' ' '); \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(2)/$$run.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log; then \
-	    printf '%-14s PASS %6.1f s  %s\n' $$run $$seconds "$$figure"; \
+	    printf '%-15s PASS %6.1f s  %s\n' $$run $$seconds "$$figure"; \
 	  else \
-	    printf '%-14s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log)"; failed=1; \
+	    printf '%-15s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log)"; failed=1; \
 	  fi; \
 	done; exit $$failed
 endef

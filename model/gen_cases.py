@@ -207,8 +207,13 @@ class Case:
         self.sync()
         self.op(OP_POLL, in_reset, 0, self.block.status_word())
 
-    def reset(self, cycles, held=None):
+    def reset(self, cycles, held=None, discarded=None):
+        """A command held across the reset is accepted once cmd_ready rises. A discarded one is
+        offered in the first reset cycle, accepted there and dropped, so the model never sees it."""
         self.block.reset()
+        if discarded is not None:
+            self.op(OP_RESET, 2, cycles, discarded)
+            return
         self.op(OP_RESET, int(held is not None), cycles, held or 0)
         if held is not None:
             # The held command is decoded two cycles after the links leave
@@ -1270,9 +1275,53 @@ def run_scan_clock(streams):
     return case
 
 
+# Values for every register and seed that a START copies, none equal to
+# its reset value, so a copy taken from them shows in every READ.
+NEXT_TAPS = (0x5A7, 0x0C3, 0xF12, 0x2E4, 0x0B0, 0xE6D, 0x13F, 0xFA1, 0x062, 0xD48, 0x7C5, 0x81B, 0x35E, 0xC99)
+NEXT_LMS_STEP = 0x0003
+NEXT_ERR_LIMIT = 0x002C
+NEXT_SEEDS = (0x9A1E57, 0x3C7B26, 0xD40583, 0x62F914, 0x0E8DA2, 0xB7331C, 0x4526E9, 0xF0AB75)
+DISCARDED_SEED = 1
+
+
+def run_start_in_reset(streams):
+    case = Case("start_in_reset", streams)
+    case.poll()
+
+    # a pass whose copies the discarded START must not replace
+    case.arm()
+    case.capture()
+    case.start(0x0001, 0)
+    case.finish_pass()
+    case.command(model.read(model.PASS_COPY))
+
+    # next pass's values written while idle
+    for number, value in enumerate(NEXT_TAPS):
+        case.command(model.cfg_write(model.TAP_INIT + number, value))
+    case.command(model.cfg_write(model.LMS_STEP, NEXT_LMS_STEP))
+    case.command(model.cfg_write(model.ERR_LIMIT, NEXT_ERR_LIMIT))
+    for index, value in enumerate(NEXT_SEEDS):
+        case.command(model.seed_write(index, value))
+    case.command(model.read(model.TAP_INIT))
+    case.sync()
+
+    # START in cycle F of a one-cycle reset, copies read as cmd_ready rises
+    case.reset(1, discarded=model.start(0xFFFF, DISCARDED_SEED))
+    for address in (model.TAP_INIT, model.TAP_INIT + 4, model.TAP_INIT + 13, model.LMS_STEP, model.ERR_LIMIT,
+                    model.SEED_LOW, model.SEED_HIGH):
+        case.command(model.read(model.PASS_COPY | address))
+
+    # no pass was opened
+    case.poll()
+    case.wait(2000)
+    case.query()
+    case.end()
+    return case
+
+
 RUNS = (run_workload, run_multipass, run_config, run_core_reset, run_lane_reset, run_rx_stop,
         run_arm_sweep, run_backpressure, run_refused, run_abort, run_lane_fault,
-        run_scan_clock)
+        run_scan_clock, run_start_in_reset)
 
 
 # ----------------------------------------------------------------------

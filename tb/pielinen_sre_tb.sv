@@ -696,11 +696,29 @@ module pielinen_sre_tb;
     end
   endtask
 
-  task automatic core_reset(input int cycles, input bit hold, input logic [31:0] word);
+  // With in_first set, the word is offered for one cycle in cycle F, the
+  // cycle that begins with the first low sample of rst_n. cmd_ready is
+  // still high then, so the word is accepted, and the block must drop it.
+  task automatic core_reset(input int cycles, input bit hold, input logic [31:0] word, input bit in_first);
     int accepted_before;
     wait_fill();
     rst_n = 1'b0;
-    next_cycle(cycles);
+    if (in_first) begin
+      next_cycle();
+      accepted_before = commands_accepted;
+      cmd_valid = 1'b1;
+      cmd_data = word;
+      rst_n = cycles > 1 ? 1'b0 : 1'b1;
+      next_cycle();
+      if (commands_accepted == accepted_before) begin
+        fail($sformatf("command %08x offered in the first reset cycle not accepted", word));
+      end
+      cmd_valid = 1'b0;
+      cmd_data = idle_word();
+      next_cycle(cycles - 2);
+    end else begin
+      next_cycle(cycles);
+    end
     rst_n = 1'b1;
     if (cycles < 3) begin
       next_cycle(3 - cycles);
@@ -918,7 +936,7 @@ module pielinen_sre_tb;
           ready_mode = int'(selector);
           ready_parameter = value;
         end
-        OP_RESET: core_reset(int'(extent), selector[0], value);
+        OP_RESET: core_reset(int'(extent), selector[0], value, selector[1]);
         OP_RX_STOP: lane_stopped[selector[1:0]] = 1'b1;
         OP_RX_START: lane_stopped[selector[1:0]] = 1'b0;
         OP_WAIT_LANE: wait_lane(int'(selector[1:0]), int'(extent), int'(value));
