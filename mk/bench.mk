@@ -11,7 +11,7 @@ BENCH_PERIOD ?= 6.667
 BENCH_DIR    := build/bench
 BENCH_TOP    := pielinen_sre_tb
 BENCH_RUNS   := workload multipass config core_reset lane_reset rx_stop arm_sweep backpressure refused abort lane_fault scan_clock \
-                start_in_reset
+                start_in_reset late_lane_clock
 SYNC_RUNS    := workload arm_sweep
 
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \

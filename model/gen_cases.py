@@ -146,7 +146,8 @@ class Option:
 
 
 class Case:
-    def __init__(self, name, streams, kind=PERIODIC, phases=PHASES, deltas=DELTAS, stopped=(), scan=False):
+    def __init__(self, name, streams, kind=PERIODIC, phases=PHASES, deltas=DELTAS, stopped=(), scan=False,
+                 reset_cycles=24):
         self.name = name
         self.kind = kind
         self.length = STREAM_LENGTH[kind]
@@ -163,7 +164,7 @@ class Case:
         for lane in stopped:
             self.op(OP_RX_STOP, lane)
         self.op(OP_GO)
-        self.op(OP_RESET, 0, 24)
+        self.op(OP_RESET, 0, reset_cycles)
 
     # script
     def op(self, code, a8=0, a16=0, b=0):
@@ -1319,9 +1320,32 @@ def run_start_in_reset(streams):
     return case
 
 
+# Lane 1 clock starts this many cycles after the ARM, about 300 cycles
+# ahead of lane 0's first strobe.
+LATE_START_WAIT = 150
+
+
+def run_late_lane_clock(streams):
+    case = Case("late_lane_clock", streams, stopped=(1,), reset_cycles=4)
+
+    # lane 1 clock held low from power-up
+    stall_queries(case, 0x2)
+
+    # ARM before the clock starts, strobes after the lane's handshake
+    case.command(model.arm())
+    case.wait(LATE_START_WAIT)
+    case.op(OP_RX_START, 1)
+    case.poll(in_reset=0x2)
+    case.capture()
+    case.start(0x00F0, 0)
+    case.finish_pass()
+    case.end()
+    return case
+
+
 RUNS = (run_workload, run_multipass, run_config, run_core_reset, run_lane_reset, run_rx_stop,
         run_arm_sweep, run_backpressure, run_refused, run_abort, run_lane_fault,
-        run_scan_clock, run_start_in_reset)
+        run_scan_clock, run_start_in_reset, run_late_lane_clock)
 
 
 # ----------------------------------------------------------------------
