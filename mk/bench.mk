@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) 
 
 ## cases                     regenerate the testbench cases from the models
 ## bench                     every testbench run in Verilator
-## bench-four-state               every testbench run in the four-state simulator
+## bench-four-state          every testbench run in the four-state simulator
 ## bench-random-sync         workload and ARM sweep with the random-delay synchronizer
 
 # ----------------------------------------------------------------------
@@ -40,24 +40,40 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # ----------------------------------------------------------------------
-# Verilator
+# Run verdicts
 # ----------------------------------------------------------------------
+
+# A run passes when it exits with 0 and its last line is BENCH PASS. The
+# four-state simulator reports a failed assertion and runs on to BENCH
+# PASS, so only its exit status shows the failure.
+# bench_verdict(log), with the exit status in $$status
+define bench_verdict
+[ $$status -eq 0 ] \
+	  && [ "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(1) | tail -n 1)" = "BENCH PASS" ] \
+	  && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)
+endef
+
+# bench_failure(log), with the exit status in $$status
+bench_failure = $$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e '$(SIM_ERROR_PATTERN)' $(1) || echo "exit status $$status")
 
 # run_bench(binary, folder, runs)
 define run_bench
 	@failed=0; for run in $(3); do \
 	  start=$$(date +%s%N); \
-	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD) > $(2)/$$run.log 2>&1; \
+	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD) > $(2)/$$run.log 2>&1; status=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { print (end - start) / 1e9 }'); \
 	  figure=$$(grep -h '^FIGURE' $(2)/$$run.log | tr '\n' ' '); \
-	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(2)/$$run.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log; then \
+	  if $(call bench_verdict,$(2)/$$run.log); then \
 	    printf '%-15s PASS %6.1f s  %s\n' $$run $$seconds "$$figure"; \
 	  else \
-	    printf '%-15s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log)"; failed=1; \
+	    printf '%-15s FAIL %6.1f s  %s\n' $$run $$seconds "$(call bench_failure,$(2)/$$run.log)"; failed=1; \
 	  fi; \
 	done; exit $$failed
 endef
+
+# ----------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------
 
 $(BENCH_DIR)/verilator/Vpielinen_sre_tb: $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
 	@mkdir -p $(@D)
