@@ -13,6 +13,8 @@ BENCH_TOP    := pielinen_sre_tb
 BENCH_RUNS   := workload multipass config core_reset lane_reset rx_stop arm_sweep backpressure refused abort lane_fault scan_clock \
                 start_in_reset late_lane_clock
 SYNC_RUNS    := workload arm_sweep
+RANDOM_START_RUN   := late_lane_clock
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -25,12 +27,14 @@ VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) 
                    -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                    -DFUNCTIONAL --x-initial unique --x-assign unique -O2
 
-.PHONY: cases bench bench-four-state bench-random-sync
+.PHONY: cases bench bench-four-state bench-random-sync bench-random-start bench-random-start-four-state
 
 ## cases                     regenerate the testbench cases from the models
 ## bench                     every testbench run in Verilator
 ## bench-four-state          every testbench run in the four-state simulator
 ## bench-random-sync         workload and ARM sweep with the random-delay synchronizer
+## bench-random-start        late_lane_clock from 16 random power-up states in Verilator
+## bench-random-start-four-state  late_lane_clock from 16 random two-state starts, four-state simulator
 
 # ----------------------------------------------------------------------
 # Cases
@@ -71,6 +75,22 @@ define run_bench
 	done; exit $$failed
 endef
 
+# run_seeds(command, folder), with the seed in $$seed inside the command
+define run_seeds
+	@mkdir -p $(2); failed=0; for seed in $(RANDOM_START_SEEDS); do \
+	  log=$(2)/$(RANDOM_START_RUN)_seed$$seed.log; start=$$(date +%s%N); \
+	  $(1) +test=$(RANDOM_START_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { print (end - start) / 1e9 }'); \
+	  if $(call bench_verdict,$$log); then \
+	    printf '%s seed %-3s PASS %6.1f s\n' $(RANDOM_START_RUN) $$seed $$seconds; \
+	  else \
+	    printf '%s seed %-3s FAIL %6.1f s  %s\n' $(RANDOM_START_RUN) $$seed $$seconds "$(call bench_failure,$$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$(RANDOM_START_RUN): $$failed of $(words $(RANDOM_START_SEEDS)) random starts failed"; [ $$failed -eq 0 ]
+endef
+
 # ----------------------------------------------------------------------
 # Verilator
 # ----------------------------------------------------------------------
@@ -91,6 +111,11 @@ bench: $(BENCH_DIR)/verilator/Vpielinen_sre_tb
 bench-random-sync: $(BENCH_DIR)/random_sync/Vpielinen_sre_tb
 	$(call run_bench,$< +verilator+seed+$(BENCH_SEED),$(BENCH_DIR)/random_sync,$(SYNC_RUNS))
 
+# The bench is built with --x-initial unique, so with rand+reset+2 every
+# variable without an initial value starts from a value drawn from the seed.
+bench-random-start: $(BENCH_DIR)/verilator/Vpielinen_sre_tb
+	$(call run_seeds,$< +verilator+rand+reset+2 +verilator+seed+$$seed,$(BENCH_DIR)/random_start)
+
 # ----------------------------------------------------------------------
 # Four-state simulator
 # ----------------------------------------------------------------------
@@ -101,3 +126,6 @@ $(BENCH_DIR)/four_state/files.f: $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
 
 bench-four-state: $(BENCH_DIR)/four_state/files.f
 	$(call run_bench,$(call sim_command,$<,$(BENCH_TOP),$(BENCH_SEED)),$(BENCH_DIR)/four_state,$(BENCH_RUNS))
+
+bench-random-start-four-state: $(BENCH_DIR)/four_state/files.f
+	$(call run_seeds,$(call sim_random_start_command,$<,$(BENCH_TOP),$(BENCH_SEED),$$seed,pielinen_sre),$(BENCH_DIR)/random_start_four_state)
