@@ -127,6 +127,19 @@ extra_rules = false
 density = true
 
 # ----------------------------------------------------------------------
+# Second bench of the top
+# ----------------------------------------------------------------------
+# A bench takes at most twelve runs, and the design's bench holds twelve.
+# The runs of the first-cycle reset rule and the late lane clock start are
+# therefore a second bench of the same testbench, which coverage and the
+# mutants run, but not the bench check or a release.
+[[extra_bench]]
+top = "pielinen_sre_tb"
+files = ["tb/pielinen_sre_tb.sv"]
+plusargs = ["+test=start_in_reset", "+test=late_lane_clock"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
 [[coverage.exclude]]
