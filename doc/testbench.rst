@@ -127,12 +127,12 @@ again 64 cycles after ``cmd_ready`` first rises. Until then the FIFO
 pointers can hold power-up values, because the lane handshakes only
 start as the links leave reset, and a running lane finishes its
 handshake within the 64 cycles after which ``STATUS`` reports it as
-stopped. A lane clock that is stopped from power-up and started later
-(lane 3 in ``rx_stop``) runs from an unknown lane state until its
-synchronized reset request arrives, at most 11 lane cycles in the worst
-case seen from random starts. The assertions are held off over the first
-32 lane cycles after such a start. The testbench prints ``NOTE
-assertions on`` each time they return.
+stopped. The testbench prints ``NOTE assertions on`` when they return.
+A lane clock that is stopped from power-up and started later (lane 3 in
+``rx_stop``, lane 1 in ``late_lane_clock``) finds the assertions on. Its
+lane side runs from power-up values until the synchronized reset request
+arrives, so each FIFO check of the lane capture waits for the first
+clear of the pointers that it reads.
 
 4. Runs
 =======
@@ -141,59 +141,70 @@ The runs are listed below with the design review findings that they
 cover. Findings R8 and R10 are covered by the sign-off timing run, not
 by this testbench.
 
-================  ==================================================================================  ==============
-Run               Content                                                                             Findings
-================  ==================================================================================  ==============
-``workload``      Four lanes at different phases, then one 16-track pass with ``res_ready`` high.     throughput
-                  Prints ``FIGURE pass_cycles N`` and fails above 21,000 cycles.
-``multipass``     A 16-track pass, then retries of the six and three tracks with the most errors,     R5
-                  each with another seed. Seed and register writes during each pass apply only
-                  to the next pass. From the presentation of the second pass's last word,
-                  ``STATUS`` is accepted in six consecutive cycles, so ``PASS_DONE`` must follow
-                  the six answers.
-``config``        Non-default taps, ``LMS_STEP``, ``ERR_LIMIT`` and seeds, writes to unused           R5
-                  addresses, bits above each field, ``STATUS`` words in each state, writes
-                  accepted in the cycle before ``START``, an LMS step of 1, and two 4-track
-                  passes with loop gains of 1 (``KP_SHIFT`` 0), which drive the timing
-                  correction past both of its clamps in every engine.
-``core_reset``    ``rst_n`` for 3 cycles in mid-capture with ``START`` held across it (refused, 4),   R1, S4
-                  a one-cycle pulse in mid-pass with ``STATUS`` held across it, registers back at
-                  their reset values, then a pass under back-pressure.
-``lane_reset``    Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
-                  as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
-                  with ``ARM`` in the next cycle. Each mid-capture reset cuts a bank word in its
-                  first half, so both dropout flags of that word are set.
-``rx_stop``       Lane 3 clock starting after the reset, lane 0 clock stopped in idle and reset,      R1, R2, S5
-                  lane 2 and lane 3 clocks stopped in mid-capture (fault 2), ``STATUS`` accepted 51
-                  cycles after each ``LANE_RESET`` of a stopped lane (not yet stuck) and 73 after
-                  it (stuck), lane 1 clock stopped across a core reset with ``STATUS`` in every
-                  cycle across its 64-cycle stall limit, and lane 3 clock stopped four lane cycles
-                  after a ``LANE_RESET``, so that its lane side stays in reset across a core reset.
-``arm_sweep``     ``ARM`` at ten offsets across the strobe spread of four lanes about four cycles     R4
-                  apart. Every capture must take all lanes from one frame. The replayed tracks
-                  are chosen so that each engine reads banks that a full pass gives to others.
-``backpressure``  An 8-track pass with ``res_ready`` low for stretches of up to 2,048 cycles and a    R6, R7
-                  refused ``START`` during it, a 2-track pass with ``res_ready`` high a quarter
-                  of the time, and a 4-track pass whose result link stops as the tracks end,
-                  with an ``ABORT`` that meets one engine in its report and three idle.
-``refused``       Every refusal reason in order, ``NO_FRAME``, ``FRAME_WAIT`` copied at ``ARM``,      R6
-                  ``START`` while ``PASS_DONE`` waits at the result link, a strobe 4 cycles after
-                  the ``FRAME_WAIT`` limit (``NO_FRAME``), an aborted capture, and ``STATUS``
-                  commands with the result link stopped, then the ``READ`` checks of section 4.2.
-``abort``         ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
-                  an ``ARM`` after an aborted capture's ``CAPTURE_END`` was accepted while
-                  ``ABORT_DONE`` waits (refused, 7), commands while ``ABORT_DONE`` waits, a
-                  pass after the aborted one with taps 5 to 7 set, and the pass number counted
-                  round to 15 and back to 0 by one-track passes
-                  aborted 0 to 39 cycles after ``START``. The aborted pass has ``TAP_INIT[5]`` =
-                  0x800 and ``LMS_STEP`` 0 and stops at step 2,878, where tap 5 of every engine
-                  lies on its lower clamp with a negative step pending.
-``lane_fault``    Lanes 1 and 3 strobe 31 and 30 cycles early and lane 2 strobe 31 cycles late        S1
-                  (fault 1), their tracks replayed as dropout.
-``scan_clock``    ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
-                  sending one sample every core cycle. A capture and a pass must give the same
-                  results as in functional mode.
-================  ==================================================================================  ==============
+====================  ==================================================================================  ==============
+Run                   Content                                                                             Findings
+====================  ==================================================================================  ==============
+``workload``          Four lanes at different phases, then one 16-track pass with ``res_ready`` high.     throughput
+                      Prints ``FIGURE pass_cycles N`` and fails above 21,000 cycles.
+``multipass``         A 16-track pass, then retries of the six and three tracks with the most errors,     R5
+                      each with another seed. Seed and register writes during each pass apply only
+                      to the next pass. From the presentation of the second pass's last word,
+                      ``STATUS`` is accepted in six consecutive cycles, so ``PASS_DONE`` must follow
+                      the six answers.
+``config``            Non-default taps, ``LMS_STEP``, ``ERR_LIMIT`` and seeds, writes to unused           R5
+                      addresses, bits above each field, ``STATUS`` words in each state, writes
+                      accepted in the cycle before ``START``, an LMS step of 1, and two 4-track
+                      passes with loop gains of 1 (``KP_SHIFT`` 0), which drive the timing
+                      correction past both of its clamps in every engine.
+``core_reset``        ``rst_n`` for 3 cycles in mid-capture with ``START`` held across it (refused, 4),   R1, S4
+                      a one-cycle pulse in mid-pass with ``STATUS`` held across it, registers back at
+                      their reset values, then a pass under back-pressure.
+``lane_reset``        Each lane reset alone in mid-capture (fault 3, its words flagged), ``ARM`` as soon  R1, R3
+                      as the lane is out of reset, a lane reset in mid-pass, and a lane reset in idle
+                      with ``ARM`` in the next cycle. Each mid-capture reset cuts a bank word in its
+                      first half, so both dropout flags of that word are set.
+``rx_stop``           Lane 3 clock starting after the reset, lane 0 clock stopped in idle and reset,      R1, R2, S5
+                      lane 2 and lane 3 clocks stopped in mid-capture (fault 2), ``STATUS`` accepted 51
+                      cycles after each ``LANE_RESET`` of a stopped lane (not yet stuck) and 73 after
+                      it (stuck), lane 1 clock stopped across a core reset with ``STATUS`` in every
+                      cycle across its 64-cycle stall limit, and lane 3 clock stopped four lane cycles
+                      after a ``LANE_RESET``, so that its lane side stays in reset across a core reset.
+``arm_sweep``         ``ARM`` at ten offsets across the strobe spread of four lanes about four cycles     R4
+                      apart. Every capture must take all lanes from one frame. The replayed tracks
+                      are chosen so that each engine reads banks that a full pass gives to others.
+``backpressure``      An 8-track pass with ``res_ready`` low for stretches of up to 2,048 cycles and a    R6, R7
+                      refused ``START`` during it, a 2-track pass with ``res_ready`` high a quarter
+                      of the time, and a 4-track pass whose result link stops as the tracks end,
+                      with an ``ABORT`` that meets one engine in its report and three idle.
+``refused``           Every refusal reason in order, ``NO_FRAME``, ``FRAME_WAIT`` copied at ``ARM``,      R6
+                      ``START`` while ``PASS_DONE`` waits at the result link, a strobe 4 cycles after
+                      the ``FRAME_WAIT`` limit (``NO_FRAME``), an aborted capture, and ``STATUS``
+                      commands with the result link stopped, then the ``READ`` checks of section 4.2.
+``abort``             ``ABORT`` in idle, while waiting for the strobe, in capture and in a pass,          S1, S2
+                      an ``ARM`` after an aborted capture's ``CAPTURE_END`` was accepted while
+                      ``ABORT_DONE`` waits (refused, 7), commands while ``ABORT_DONE`` waits, a
+                      pass after the aborted one with taps 5 to 7 set, and the pass number counted
+                      round to 15 and back to 0 by one-track passes
+                      aborted 0 to 39 cycles after ``START``. The aborted pass has ``TAP_INIT[5]`` =
+                      0x800 and ``LMS_STEP`` 0 and stops at step 2,878, where tap 5 of every engine
+                      lies on its lower clamp with a negative step pending.
+``lane_fault``        Lanes 1 and 3 strobe 31 and 30 cycles early and lane 2 strobe 31 cycles late        S1
+                      (fault 1), their tracks replayed as dropout.
+``scan_clock``        ``scan_mode`` high and ``scan_en`` low from the start, lane clocks stopped, lanes   none
+                      sending one sample every core cycle. A capture and a pass must give the same
+                      results as in functional mode.
+``start_in_reset``    A one-track pass, then new values in every tap, ``LMS_STEP``, ``ERR_LIMIT`` and     G6
+                      seed, and a one-cycle core reset with ``START`` (seed 1, every track) offered
+                      in cycle F, where ``cmd_ready`` is still high. The ``READ`` commands after the
+                      reset must return the first pass's copies of taps 0, 4 and 13, ``LMS_STEP``,
+                      ``ERR_LIMIT`` and both seed halves. The block must stay idle with pass number
+                      0, and no word of the discarded pass may come.
+``late_lane_clock``   Lane 1 clock held low from power-up and a core reset of 4 cycles, ``STATUS``        S5
+                      before and after lane 1's stall limit, an ``ARM``, and the clock started 150
+                      cycles later, about 300 cycles ahead of the first strobe. The capture must be
+                      clean, and a pass over lane 1's four tracks must match, with the crossing
+                      assertions on from the clock's first edge.
+====================  ==================================================================================  ==============
 
 With the result link stopped, at least 3 and at most 8 ``STATUS``
 commands may be accepted before ``cmd_ready`` falls. The lower bound
@@ -393,6 +404,47 @@ are not checked. The order of the refusal against the engines' result
 words is not checked, because result words and status words are
 checked as separate streams.
 
+4.4 First reset cycle and late lane clock
+-----------------------------------------
+
+``start_in_reset`` uses a step of its own, listed below. The other runs
+use none of it. Cycle F is that of the interface datasheet, section 7.1.
+
+=====================  =====================================================================
+Step                   Action
+=====================  =====================================================================
+command in cycle F     drives ``rst_n`` low, offers the command for one cycle in cycle F and
+                       fails unless it is accepted there. The generator leaves the command
+                       out of the block model, so the expectations are those of a block that
+                       never decoded it.
+=====================  =====================================================================
+
+A stopped lane's FIFO pointers hold their power-up values. In the bench
+runs these are zero in Verilator and unknown in the four-state
+simulator, where the assertions do not judge them, so only a random
+start shows how the assertions treat a late lane clock.
+``late_lane_clock`` is therefore also run from 16 random starts in each
+simulator. The targets are listed below.
+
+====================================  ==============================================================
+Target                                Start
+====================================  ==============================================================
+``bench-random-start``                Verilator with ``+verilator+rand+reset+2`` and
+                                      ``+verilator+seed+N``, N = 1 to 16
+``bench-random-start-four-state``     ``pielinen_sre`` in two states from random values of seed N,
+                                      N = 1 to 16, the testbench in four states
+====================================  ==============================================================
+
+Each target fails if any start fails. One start takes about 0.3 s in
+Verilator and 0.5 s in the four-state simulator.
+
+Sign-off takes at most twelve runs in a bench, and the design's bench
+holds the twelve runs above ``start_in_reset``. The two runs are given
+to sign-off as a second bench of the same testbench in the top's
+sign-off configuration. Its coverage and mutant checks run that bench,
+but its bench and gate-level checks and a release do not. ``make bench``
+runs all fourteen.
+
 5. Crossing simulation
 ======================
 
@@ -560,16 +612,24 @@ File                Content
 ``words.hex``       expected result words
 ==================  =================================================================
 
-The make targets are listed below (``mk/bench.mk``).
+The make targets are listed below (``mk/bench.mk``). A run passes when
+the simulator exits with 0 and its last line is ``BENCH PASS``. The exit
+status is needed because the four-state simulator reports a failed
+assertion and runs on to the end.
 
-=======================  =================================================================
-Target                   Action
-=======================  =================================================================
-``cases``                regenerates ``tests/cases/`` (about a minute on 4 processes)
-``bench``                builds the testbench in Verilator and runs every run
-``bench-four-state``     runs every run in the four-state simulator
-``bench-random-sync``    runs ``workload`` and ``arm_sweep`` with the random-delay synchronizer
-=======================  =================================================================
+====================================  =================================================================
+Target                                Action
+====================================  =================================================================
+``cases``                             regenerates ``tests/cases/`` (about a minute on 4 processes)
+``bench``                             builds the testbench in Verilator and runs every run
+``bench-four-state``                  runs every run in the four-state simulator
+``bench-random-sync``                 runs ``workload`` and ``arm_sweep`` with the random-delay
+                                      synchronizer
+``bench-random-start``                runs ``late_lane_clock`` from 16 random starts in Verilator
+                                      (section 4.4)
+``bench-random-start-four-state``     runs ``late_lane_clock`` from 16 random starts in the
+                                      four-state simulator (section 4.4)
+====================================  =================================================================
 
 8. Partition testbench
 ======================
