@@ -343,7 +343,9 @@ time and which has room for one more load under the fanout limit of 8.
 The ``core_clk`` tree has a ``sg13g2_buf_16`` root and is built of
 ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone. Leaving out
 ``sg13g2_buf_4`` lowers the mean insertion of the core registers, and
-with it the clock of the port flops. A tap lands up to one tree level
+with it the clock of the port flops. Each buffer of the common trunk,
+which every sink lies below, is given the root's cell once the tree is
+built. A tap lands up to one tree level
 (up to 0.4 ns on the trunk) ahead of its target, so a port branch hung
 on the nearest tap came out either 0.545 ns ahead of the mean (layout
 T24), past the 0.5 ns bound, or too late for ``res_data`` (layout T26,

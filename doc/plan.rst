@@ -659,7 +659,11 @@ points. The bank clocks stay on an earlier tap than their registers.
 
 The tree is built of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone.
 Dropping ``sg13g2_buf_4`` lowers the mean insertion of the core
-registers. A tap lands up to one tree level (up to 0.4 ns on the trunk)
+registers. Every buffer of the common trunk, from the pin down to the
+first buffer that branches, is then given the root's ``sg13g2_buf_16``,
+because a ``sg13g2_buf_8`` there on a 0.17 pF net made every sink
+0.15 ns later and left the port flops no room between the 0.5 ns bound
+and the ``res_data`` budget. A tap lands up to one tree level (up to 0.4 ns on the trunk)
 ahead of its target, which put the port flops either too early for the
 0.5 ns bound (layout T24) or too late for ``res_data`` (layout T26).
 The port branch is therefore hung one level early and brought to the

@@ -56,6 +56,32 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -no_gate_clones
 global_connect
+
+# Every sink hangs below the tree's first buffers, down to the first one
+# that branches. The builder may size one of them for a lighter load
+# than its net ends with (a buf_8 on 0.17 pF cost every sink 0.15 ns),
+# and the port branch, which follows the core mean, then misses its
+# output budget. Each buffer on that common trunk gets the root's cell.
+set trunk_net [[$block findBTerm core_clk] getNet]
+set trunk_sized 0
+while {1} {
+  set loads [lmap iterm [$trunk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set output [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || $output eq ""} {
+    break
+  }
+  if {[[$buffer getMaster] getName] ne $cts_root_buffer} {
+    puts "clock: trunk buffer [$buffer getName] sized from [[$buffer getMaster] getName] to $cts_root_buffer"
+    $buffer swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+    incr trunk_sized
+  }
+  set trunk_net [$output getNet]
+}
+puts "clock: $trunk_sized trunk buffers sized, trunk ends at [$trunk_net getName]"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
