@@ -37,6 +37,7 @@ step "engine unit test"       make --no-print-directory test-engine
 step "top function sign-off"  signoff_only signoff/pielinen_sre.toml lock,design,bench,coverage,mutants build/ci/signoff-function-pielinen_sre
 step "partition function"     signoff_only signoff/replay_engine.toml lock,design,bench,coverage,mutants build/ci/signoff-function-replay_engine
 step "random-delay crossings" make --no-print-directory bench-random-sync
+step "random power-up start"  make --no-print-directory bench-random-start
 step "partition flow"         bash .ci/flow_check.sh
 
 # The top is placed on the placed partition's views, which is enough for

@@ -24,6 +24,12 @@ signoff_level() {
   tail -n 1 build/signoff-$level.log | grep -q '^SIGNOFF PASS'
 }
 
+# A level whose only failures stand in signoff/pending ends SIGNOFF OPEN:
+# it is not signed off, and the step is named as such.
+verdict_of() {
+  tail -n 1 build/signoff-$1.log 2>/dev/null | grep -o '^SIGNOFF [A-Z]*' || echo "SIGNOFF NONE"
+}
+
 # Partition first, since the top reads its views. Its sign-off and
 # checks run beside the top's layout, and the kit's fill rules beside
 # the top's sign-off, which reads the partition's report.
@@ -59,6 +65,7 @@ run "hand-off views"       make --no-print-directory handoff
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff: not signed off; failed steps: ${failed[*]}"
+  echo "signoff: replay_engine $(verdict_of replay_engine), pielinen_sre $(verdict_of pielinen_sre)"
   exit 1
 fi
 echo "signoff: every configuration gave SIGNOFF PASS and every own check passed"

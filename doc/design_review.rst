@@ -624,9 +624,11 @@ grade's section. L1 came from a trial of the locked testbench on the
 merged sources at the grade's period. After the RTL changes, one fresh
 reviewer read the requirements, the grade's plan and the updated
 interface, top units and engine datasheets, worked concrete cases
-through them, and reported the five findings G1 to G5. Each is listed
+through them, and reported the five findings G1 to G5. G6 to G8 were
+found after release 3.0: G6 by reading the RTL, G7 in two-state runs
+with random power-up values, G8 by reading the constraints. Each is listed
 below with the fix as built and the test or run that covers it. The
-locked top testbench runs its 12 runs with ``+period_ns=6.667``. The
+top testbench runs its 14 runs with ``+period_ns=6.667``. The
 assertions named below are active in every run of both testbenches, and
 each was seen to fail on a deliberately broken copy of the RTL.
 
@@ -798,16 +800,40 @@ each was seen to fail on a deliberately broken copy of the RTL.
        with the port flops at 2.323 ns against a mean of 2.758 ns at
        the tree (T24 had failed the 0.5 ns bound at 0.545 ns)
    * - G6
-     - Found by reading the RTL, not by the reviewer and not simulated:
-       a ``START`` accepted in the cycle F in which ``rst_n`` is first
-       sampled low is decoded in F+1, while the top is in reset, and the
-       scheduler's pass copy gate (enabled by ``start_command``) is not
-       held off by the reset, so the pass copies may load that
-       discarded command's values, which a ``READ`` after the reset
-       would show.
+     - A ``START`` accepted in the cycle F in which ``rst_n`` is first
+       sampled low is decoded in F+1, while the top is in reset. The
+       decoder's accept was not qualified by the reset, so the
+       scheduler's pass copy gate (enabled by ``start_command``) opened
+       and the pass copies, which have no reset, took the discarded
+       command's values.
+     - serious
+     - The decoder's accept is qualified by the core reset, so every
+       command accepted in F is dropped at decode, whatever its opcode
+       (interface datasheet, section 7.1).
+     - the top testbench's ``start_in_reset`` run (``READ`` 0x40 gave
+       0x05A7 before the change)
+   * - G7
+     - With a lane clock held low from power-up and started after the
+       reset, the lane writes with its power-up ``write_count`` and
+       ``write_gray`` before the core's reset request reaches it, and
+       ``write_gray_step`` or ``no_write_when_full`` in ``lane_capture``
+       fired in two-state runs with random power-up values. The
+       function is right.
      - minor
-     - None in this release: the RTL is frozen and the behaviour is
-       release 2.1's. The interface datasheet's statement that such a
-       command is discarded is open for the pass copies.
-     - not covered; a ``core_reset`` case with a ``START`` in F and a
-       ``READ`` of address 0x40 after the reset would show it
+     - Each FIFO assertion that reads a pointer waits, through a
+       simulation-only flag, for that pointer's first clear (the lane
+       reset or the read pointer clear).
+     - the top testbench's ``late_lane_clock`` run over 16 random
+       power-up states (``make bench-random-start``), 6 of 16 failed
+       before the change
+   * - G8
+     - ``scan_en`` was held by case analysis in every mode of the top,
+       so no run timed its paths to the flops' scan enables, the clock
+       gates' test enables and the partitions' ``scan_en`` pins, and the
+       integration datasheet gave the tester no window for it.
+     - serious
+     - The capture constraints time ``scan_en`` as a tester input in
+       the capture cycle's window (integration datasheet, section 8.3).
+     - sign-off's timing of the capture mode, and ``make
+       checks-scanen-pielinen_sre`` (setup and hold at both corners,
+       every end timed), which fails on the release 3.0 constraints

@@ -187,10 +187,16 @@ calls the helper.
 3.1 Outline
 -----------
 
-The outlines of release 3.0 are listed below. They were derived again
-after the grade's first two partition layouts (implementation plan,
-section 12.6), and they are the outline limits in sign-off. Partition
-run 17 is built on them.
+The delivered outlines are listed below. They are not the outlines
+fixed at the grade's RTL freeze, which are the sign-off limits:
+4014.24 x 1867.32 um (7,495,871 um2) for the block and 966.24 x
+703.08 um (679,345 um2) for the partition. The outline fixed at RTL
+freeze is not met, and the block is not signed off within it. The
+delivered partition is 26.46 um taller (+3.8% in area) and the block
++1.4%, because on the freeze outline the partition's final layout
+reads 62.2% utilization against the target of 58 +- 3 points
+(implementation plan, section 12.6). A chip floorplan must reserve the
+delivered outline.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
@@ -601,8 +607,8 @@ shift    every input but the clocks, ``scan_mode``,    ``core_clk``  0 / 10 ns
 shift    every output                                  ``core_clk``                  0 / 10 ns
 shift    ``laneN_data``, ``laneN_frame``               held at 0
 capture  ``laneN_data``, ``laneN_frame``               ``core_clk``  4.0 / 10 ns
-capture  other inputs but the clocks, ``scan_mode``    ``core_clk``  0 / 10 ns
-         and ``scan_en``
+capture  other inputs but the clocks and               ``core_clk``  0 / 10 ns
+         ``scan_mode``, ``scan_en`` included
 capture  every output                                  ``core_clk``                  8 / 10 ns
 =======  ============================================  ============  ==============  ==============
 
@@ -613,10 +619,12 @@ were 3.75 and 4.2 ns at 8.333 ns. Every lane crossing is bounded by
 
 In func ``scan_mode`` and ``scan_en`` are held at 0, in the layout flow
 as in sign-off, and the scan ports carry no transfer, so they have no
-budget beyond the clock edge. Only the shift mode budgets them. In
-shift ``scan_mode`` and ``scan_en`` are 1. In capture ``scan_mode`` is 1
-and ``scan_en`` 0. The capture budgets follow the tester's capture
-cycle (section 8.3). The tester holds the lane inputs for 4 ns after the
+budget beyond the clock edge. In shift ``scan_mode`` and ``scan_en`` are
+1, and the shift mode budgets ``scan_in`` and ``scan_out``. In capture
+``scan_mode`` is 1 and ``scan_en`` is a timed input like the others,
+because the tester switches it between the last shift edge and the
+capture edge and back (section 8.3). The capture budgets follow the
+tester's capture cycle. The tester holds the lane inputs for 4 ns after the
 capture edge, because the lane capture flops then run on the core tree
 and hold delay for a hold of 0 ns would break their functional setup.
 
@@ -740,7 +748,8 @@ The signals of the test procedure are listed below.
 Signal                  Shift         Capture       Note
 ======================  ============  ============  ============================================
 ``scan_mode``           1             1             held for the whole test
-``scan_en``             1             0
+``scan_en``             1             0             switched by the tester in the window of
+                                                    section 8.3
 ``core_clk``            40 ns         40 ns         clocks every domain in both
 ``laneN_data``,         0             driven        held at 0 in shift, held 4 ns after the
 ``laneN_frame``                                     capture edge
@@ -768,6 +777,8 @@ Event                           Time in the cycle                            Cap
 inputs change                   at the capture edge or later                 input ``-min 0``
 lane inputs change              4 ns after the capture edge or later         input ``-min 4.0``
 inputs stable                   10 ns after the capture edge                 input ``-max 10.0``
+``scan_en`` changes             from the last shift edge or the capture      input ``-min 0``,
+                                edge to 10 ns after it                       ``-max 10.0``
 output strobe window            30 ns to 32 ns, which is 10 ns to 8 ns       output ``-max 10.0``,
                                 before the next capture edge                 ``-min 8.0``
 capture pulse                   at the next capture edge, 40 ns
@@ -779,6 +790,12 @@ launching edge, so an output may change at once after that edge, and
 the outputs carry no hold delay for capture. A tester that strobes the
 outputs later than 8 ns before the capture edge, or at the edge itself,
 is outside these constraints.
+
+The tester switches ``scan_en`` to 0 within 10 ns of the last shift
+edge and back to 1 within 10 ns of the capture edge. The capture
+constraints time it from its pin to the scan enables of every flop, the
+test enables of the clock gates and the partitions' ``scan_en`` pins,
+with setup and hold at both corners.
 
 9. Fill and density
 ===================

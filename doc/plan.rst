@@ -745,8 +745,10 @@ top cells                23,119                        23,420 to 23,638 (ceiling
 =======================  ============================  ============================
 
 The top's count moves by about 200 cells with the partition timing
-views that it is synthesized against. Both outlines are the grade's
-outline limits in sign-off (704,911 and 7,602,088 um2).
+views that it is synthesized against. The outline limits in sign-off
+are those fixed at RTL freeze (679,345 and 7,495,871 um2), so both
+delivered outlines miss them, by 3.8% and 1.4%, and stand open in
+``signoff/pending``.
 
 Partition run 17 on the 191-row outline placed at +0.019 ns and read
 56.6% in the floorplan check. Its final layout read 59.55% in the

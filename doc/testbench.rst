@@ -199,7 +199,7 @@ Run                   Content                                                   
                       reset must return the first pass's copies of taps 0, 4 and 13, ``LMS_STEP``,
                       ``ERR_LIMIT`` and both seed halves. The block must stay idle with pass number
                       0, and no word of the discarded pass may come.
-``late_lane_clock``   Lane 1 clock held low from power-up and a core reset of 4 cycles, ``STATUS``        S5
+``late_lane_clock``   Lane 1 clock held low from power-up and a core reset of 4 cycles, ``STATUS``        S5, G7
                       before and after lane 1's stall limit, an ``ARM``, and the clock started 150
                       cycles later, about 300 cycles ahead of the first strobe. The capture must be
                       clean, and a pass over lane 1's four tracks must match, with the crossing
