@@ -719,9 +719,8 @@ each was seen to fail on a deliberately broken copy of the RTL.
      - minor
      - The partition's width is kept, so the die width and the pin
        positions stay (implementation plan, section 12.6).
-     - the grade's outline, derived again after the first partition
-       layouts (commits ``7b697a1`` and ``6872cd3``), die 4014.24 x
-       1893.78 um
+     - the outline fixed at the grade's RTL freeze (commit
+       ``c686fab``), die 4014.24 x 1867.32 um
    * - L1
      - With the timeout raised, the ``abort`` run at 6.667 ns received
        ``CMD_REFUSED`` reason 7 where its case expected the aborted

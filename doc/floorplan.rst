@@ -33,21 +33,16 @@ They are listed below with the heights of release 3.0.
 Band              Height      Contents
 ================  ==========  ================================================================================
 south band        181.44 um   pins, port flops, lane capture and FIFOs (west), command and result links (east)
-partition row     729.54 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
+partition row     703.08 um   ``u_engine0`` to ``u_engine3`` west to east, at the outline of their LEF
 crossbar band     170.10 um   packers, bank write control, crossbar and its pipeline registers
 bank row          784.48 um   16 banks turned by 90 degrees, in 8 facing pairs
 north margin      28.22 um    placement blockage
 ================  ==========  ================================================================================
 
-The die is 4014.24 x 1893.78 um (7,602,087 um2, about 2.12:1) for a
-partition of 966.24 x 729.54 um. The outline fixed at release 3.0's RTL
-freeze, with a partition of 966.24 x 703.08 um and a die 1867.32 um
-tall, was derived again after the first partition layout on it read
-62.2% in the utilization check. The next outline, with a partition of
-966.24 x 756.00 um and a die 1920.24 um tall, left the placed design at
-54.8% and failed the floorplan check, so the partition's height lies
-between the two (implementation plan, section 12.6). Up to release 2.1
-the partition was 966.24 x 718.20 um and the die 4014.24 x 1882.44 um.
+The die is 4014.24 x 1867.32 um (7,495,871 um2, about 2.15:1) for a
+partition of 966.24 x 703.08 um, the outlines fixed at the grade's RTL
+freeze (implementation plan, section 12.6). Up to release 2.1 the
+partition was 966.24 x 718.20 um and the die 4014.24 x 1882.44 um.
 
 The bands are stacked from their settings (180 um, the partition's
 height, 170 um, the bank's length and 25 um) and each edge is rounded up

@@ -27,36 +27,28 @@ so the outline follows the RTL when its cell count changes.
 2.1 Core area
 -------------
 
-The floorplan keeps a fixed outline of 191 rows of 1993 sites whatever
-the netlist's area, and prints beside it the core that the netlist at
-hand would give. The core is sized from the area that the cells will
-have once placed and in the final layout. Synthesis maps plain flops,
-and every flop is swapped for its scan twin before the outline is
-derived, so the netlist area already holds the scan cost (14.5 um^2 a
-flop, from 49.0 to 63.5 um^2). The layout then adds port buffers, fanout trees for the
-constant and scan enable nets, the clock tree, setup and hold repair,
-spare cells and antenna diodes. In the first layouts of release 3.0
-(partition runs 15 and 16) the synthesized area grew 5% to the placed
-design and 10.6% to the final layout. The placed design is checked at
-58 +- 2 points and the final layout at 58 +- 3 points, so the area is
-grown by 6.9%, between the two, before it is divided by the planned
-utilization. Up to release 2.1 the growth was 3%, which covers
-placement alone.
+The floorplan keeps the outline fixed at the grade's RTL freeze, 184
+rows of 1993 sites, whatever the netlist's area, and prints beside it
+the core that the netlist at hand would give. Synthesis maps plain
+flops, and every flop is swapped for its scan twin before the outline
+is derived, so the netlist area already holds the scan cost (14.5 um^2
+a flop, from 49.0 to 63.5 um^2). The area is grown by 3% for placement
+and divided by the planned utilization.
 
 The width of 1993 sites was derived at release 1.0 from the planned
 aspect ratio of 670 / 900 and is kept, so the die and its pins keep
-their width. The height of release 3.0 is derived below from the
-grade's first synthesis and its first two layouts.
+their width. The height is derived below from the grade's first
+synthesis.
 
 =============================  ===========================  ========================
 Quantity                       Rule                         Value
 =============================  ===========================  ========================
 netlist area with scan twins   sum of the cells' LEF areas  374,403 um^2
-growth                         6.9%, runs 15 and 16         25,834 um^2
+growth                         3%, placement                11,232 um^2
 utilization                    58%
-core area                      grown cell area / 0.58       690,063 um^2
+core area                      grown cell area / 0.58       664,889 um^2
 core width                     kept from release 1.0        1993 sites (956.64 um)
-core height                    area / width, rounded up     191 rows (721.98 um)
+core height                    area / width, rounded up     184 rows (695.52 um)
 =============================  ===========================  ========================
 
 The width is rounded to whole sites of 0.48 um and the height to whole
@@ -65,25 +57,29 @@ south and north edges and by ten sites (4.80 um) at the west and east
 edges, so the die is a whole number of tracks in both directions and
 its corner lies at the origin.
 
+The layout then adds port buffers, fanout trees for the constant and
+scan enable nets, the clock tree, setup and hold repair, spare cells
+and antenna diodes. The project checks the utilization of the placed
+design at 58 +- 2 points and of the final layout at 58 +- 3 points. On
+this outline the final layout holds 61% only because placement and
+repair give the slack beyond their targets back for area and the clock
+tree's leaf buffers are ``sg13g2_buf_2`` (sections 7 and 8). Partition run 23
+read 59.1% when placed and 60.89% at the final layout.
+
 2.2 Resulting outline
 ---------------------
 
-The fixed outline of release 3.0 is listed below.
+The fixed outline is listed below.
 
 ==============  ======================  ======================
 Item            Width                   Height
 ==============  ======================  ======================
-core            956.64 um (1993 sites)  721.98 um (191 rows)
-die             966.24 um               729.54 um
+core            956.64 um (1993 sites)  695.52 um (184 rows)
+die             966.24 um               703.08 um
 ==============  ======================  ======================
 
 Up to release 2.1 the core had 188 rows (710.64 um) and the die was
-718.20 um tall. The outline fixed at release 3.0's RTL freeze had
-184 rows (695.52 um) and was replaced after its first layout read 62.2%
-in the utilization check. The next outline, 198 rows (748.44 um) sized
-for the final layout alone, read 54.8% when placed and failed the
-floorplan check. Partition run 17 on the outline above read 56.6% when
-placed and 59.55% at the final layout.
+718.20 um tall.
 
 The plan assumed 17,000 cells and a partition of 900 x 670 um. The
 engine synthesizes to 22,791 cells at ``EQ_TAPS`` = 8 in release 3.0,
@@ -368,8 +364,10 @@ clock pin slew, typical        under 0.15 ns    sign-off limit
 With eight sinks a leaf, 2,985 sinks need at least 374 leaf buffers and
 four levels above them. The leaf clusters are also held to 60 um across,
 so the tree has about 540 leaves and nine levels across the 966 um die.
-The root is ``sg13g2_buf_16`` and the tree uses ``sg13g2_buf_4``,
-``_8`` and ``_16``. The skew bound of 0.15 ns keeps the tree builder from
+The root is ``sg13g2_buf_16``, the levels above the leaves use
+``sg13g2_buf_4``, ``_8`` and ``_16``, and the leaves are ``sg13g2_buf_2``,
+which drives eight sinks within 60 um and takes 5,600 um^2 less than the
+``sg13g2_buf_4`` that the builder picks. The skew bound of 0.15 ns keeps the tree builder from
 spending skew on timing, which would make the latency of a copy depend
 on its data paths. Sign-off read a mean insertion delay of 1.43 ns at the
 slow corner (0.91 ns at typical, 0.61 ns at fast) and a skew of
@@ -404,6 +402,9 @@ Once the tree stands, ``::clock_tree_built`` is set and the constraints
 are read again, so that the port budgets count from the mean arrival of
 the built tree. Setup and hold are then repaired in one pass over both
 corners (setup at slow, hold at fast) and the cells are legalized again.
+From placement to routing, placement and repair give the slack beyond
+their target back for area (``set_opt_config -spend_slack``), which
+keeps the final layout within its utilization target (section 2.1).
 
 =================  ==========  =====================================================
 Margin             Value       Reason

@@ -187,31 +187,20 @@ calls the helper.
 3.1 Outline
 -----------
 
-The delivered outlines are listed below. They are not the outlines
-fixed at the grade's RTL freeze, which are the sign-off limits:
-4014.24 x 1867.32 um (7,495,871 um2) for the block and 966.24 x
-703.08 um (679,345 um2) for the partition. The outline fixed at RTL
-freeze is not met, and the block is not signed off within it. The
-delivered partition is 26.46 um taller (+3.8% in area) and the block
-+1.4%, because on the freeze outline the partition's final layout
-reads 62.2% utilization against the target of 58 +- 3 points
-(implementation plan, section 12.6). A chip floorplan must reserve the
-delivered outline.
+The outlines are listed below. They are the outlines fixed at the
+grade's RTL freeze (implementation plan, section 12.6), and the outline
+limits in sign-off.
 
 =================  ===================  ==================  ============  ==============================
 Cell               Outline (um)         Area (um2)          Orientation   Signal pins
 =================  ===================  ==================  ============  ==============================
-``pielinen_sre``   4014.24 x 1893.78    7,602,087           R0            south edge, Metal2
-``replay_engine``  966.24 x 729.54      704,911             R0            south and north edges, Metal4
+``pielinen_sre``   4014.24 x 1867.32    7,495,871           R0            south edge, Metal2
+``replay_engine``  966.24 x 703.08      679,345             R0            south and north edges, Metal4
 =================  ===================  ==================  ============  ==============================
 
-Up to release 2.1 the outlines were fixed at RTL freeze, and every
-layout kept them, layout T23 and partition run 14 included:
-4014.24 x 1882.44 um (7,556,566 um2) for the block and 966.24 x
-718.20 um (693,954 um2) for the partition. Partition run 16 and layouts
-T26 and T27 were built on the previous outlines of release 3.0,
-4014.24 x 1920.24 um for the block and 966.24 x 756.00 um for the
-partition. The partition's width and pins and the block's width and
+Up to release 2.1 the outlines were 4014.24 x 1882.44 um
+(7,556,566 um2) for the block and 966.24 x 718.20 um (693,954 um2) for
+the partition. The partition's width and pins and the block's width and
 pins are the same in every outline.
 
 The block is placed in R0 with its pin edge toward the pad ring, since

@@ -693,70 +693,53 @@ The partition row sets the die width: 4 x 966.24 + 3 x 29.76 =
 width of 1993 sites (956.64 um of core, 966.24 um with its margins) is
 therefore kept, so the die stays 4,014.24 um wide and every pin keeps
 its position. The height is derived from the partition's synthesized
-cell area, grown to the placed and final layouts and taken at 58%
-utilization, and rounded up to whole rows of 3.78 um.
+cell area, grown for placement and taken at 58% utilization, and
+rounded up to whole rows of 3.78 um.
 
 The project checks the partition's utilization twice. The floorplan
 check of the placed design allows 58 +- 2 points, and the utilization
 check of the final layout allows 58 +- 3 points. Both must pass on the
-same outline.
+outline fixed at RTL freeze.
 
 The grade's first synthesis of the partition gave 22,791 cells with
 374,403 um2 of cell area, scan twins included. The outline fixed at RTL
-freeze (commit ``c686fab``) grew that area by 3% and took 184 rows
-(966.24 x 703.08 um). The 3% covers placement alone, and the first
-layout on that outline (partition run 15) grew 10.6% to the final
-layout with its clock tree, repairs, spare cells and antenna diodes. It
-read 62.2% in the utilization check, against 58 +- 3%.
+freeze (commit ``c686fab``) grows that area by 3% for placement:
 
-The outline was then derived from the final cell area of run 15
-(414,144 um2) alone, which gave 198 rows and a partition of 966.24 x
-756.00 um (commit ``7b697a1``). Partition run 16 on that outline read
-57.9% at the final layout, but its placed design had grown only 5% and
-read 54.8%, so the floorplan check failed.
+    374,403 x 1.03 / 0.58 = 664,889 um2
+    664,889 / 956.64 = 695.03 um, so 184 rows (695.52 um)
 
-The outline of the grade is therefore sized for a growth of 6.9%,
-between the 5% to the placed design and the 10.6% to the final layout
-(commit ``6872cd3``):
+The partition is 966.24 x 703.08 um (679,345 um2). The top's four bands
+of section 10 then give 181.44 + 703.08 + 170.10 + 784.48 + 28.22 =
+1,867.32 um, so the die is 4014.24 x 1867.32 um (7,495,871 um2).
 
-    374,403 x 1.069 / 0.58 = 690,063 um2
-    690,063 / 956.64 = 721.34 um, so 191 rows (721.98 um)
-
-With the measured growths, the placed check holds the core to at most
-374,403 x 1.05 / 0.56 = 702,006 um2 (194 rows) and the final check to
-at least 374,403 x 1.106 / 0.61 = 678,836 um2 (188 rows), so 191 rows
-lie in the middle of that range. The partition is 966.24 x 729.54 um
-(704,911 um2). The top's four bands of section 10 then give 181.44 +
-729.54 + 170.10 + 784.48 + 28.22 = 1,893.78 um. The figures are listed
-below.
+From the synthesized cells to the final layout the clock tree, setup and
+hold repair, spare cells and antenna diodes add about 8%, which leaves
+the final layout within 61% only if that growth is kept down. Two means
+do it. Placement and repair give the slack beyond their target back for
+area, and the partition's clock tree drives each leaf of eight sinks
+with ``sg13g2_buf_2``, which saves about 5,600 um2 against
+``sg13g2_buf_4``. Partition run 23 read 59.1% in the floorplan check
+and 60.89% in the utilization check of the final layout (405,157 um2 in
+25,943 cells), with +0.251 ns of setup and +0.059 ns of hold in the
+flow. The figures are listed below.
 
 =======================  ============================  ============================
-Figure                   Release 2.1                   Release 3.0
+Figure                   Release 2.1                   150 MHz grade
 =======================  ============================  ============================
-partition outline        966.24 x 718.20 um            966.24 x 729.54 um
-partition area           693,954 um2                   704,911 um2
-partition core rows      188                           191
-die outline              4014.24 x 1882.44 um          4014.24 x 1893.78 um
-die area                 7,556,566 um2                 7,602,087 um2
-aspect ratio             about 2.13:1                  about 2.12:1
+partition outline        966.24 x 718.20 um            966.24 x 703.08 um
+partition area           693,954 um2                   679,345 um2
+partition core rows      188                           184
+die outline              4014.24 x 1882.44 um          4014.24 x 1867.32 um
+die area                 7,556,566 um2                 7,495,871 um2
+aspect ratio             about 2.13:1                  about 2.15:1
 channels                 29.76 um                      29.76 um
 partition cells          23,831                        22,791 (ceiling 34,000)
 top cells                23,119                        23,420 to 23,638 (ceiling 30,000)
 =======================  ============================  ============================
 
 The top's count moves by about 200 cells with the partition timing
-views that it is synthesized against. The outline limits in sign-off
-are those fixed at RTL freeze (679,345 and 7,495,871 um2), so both
-delivered outlines miss them, by 3.8% and 1.4%, and stand open in
-``signoff/pending``.
-
-Partition run 17 on the 191-row outline placed at +0.019 ns and read
-56.6% in the floorplan check. Its final layout read 59.55% in the
-utilization check (411,321 um2 in 26,441 cells), with +0.161 ns of
-setup and +0.059 ns of hold in the flow. Sign-off of the 191-row
-layouts is taken by the release run. Run 16's sign-off on 198 rows
-passed in 27 checks, with 26.27 mW at the workload, +0.322 ns of setup
-and +0.088 ns of hold.
+views that it is synthesized against. Both outlines are the outline
+limits in sign-off.
 
 12.7 Power
 ----------

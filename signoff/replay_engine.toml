@@ -93,7 +93,6 @@ sources.VDD = [
   ["Metal5",   25.2, 599.13], ["Metal5",  226.8, 599.13], ["Metal5",  428.4, 599.13], ["Metal5",  630.0, 599.13], ["Metal5",  831.6, 599.13],
   ["Metal5",   25.2, 636.93], ["Metal5",  226.8, 636.93], ["Metal5",  428.4, 636.93], ["Metal5",  630.0, 636.93], ["Metal5",  831.6, 636.93],
   ["Metal5",   25.2, 674.73], ["Metal5",  226.8, 674.73], ["Metal5",  428.4, 674.73], ["Metal5",  630.0, 674.73], ["Metal5",  831.6, 674.73],
-  ["Metal5",   25.2, 712.53], ["Metal5",  226.8, 712.53], ["Metal5",  428.4, 712.53], ["Metal5",  630.0, 712.53], ["Metal5",  831.6, 712.53],
 ]
 sources.VSS = [
   ["Metal5",   25.2,  13.23], ["Metal5",  226.8,  13.23], ["Metal5",  428.4,  13.23], ["Metal5",  630.0,  13.23], ["Metal5",  831.6,  13.23],

@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_2_place
 
+# Placement and repair give the slack beyond their target back for area
+# at every stage, so that the outline fixed at RTL freeze keeps the
+# utilization target on the final layout. Without it the final layout
+# read 62.2% on that outline (partition run 15).
+set_opt_config -spend_slack 1
+
 # ----------------------------------------------------------------------
 # Port flops
 # ----------------------------------------------------------------------
@@ -24,11 +30,14 @@ check_placement
 # Clock tree
 # ----------------------------------------------------------------------
 # The fanout limit of 8 in Liberty binds the tree too, so no leaf buffer
-# drives more than 8 sinks. The skew bound keeps the builder from
+# drives more than 8 sinks. A leaf of 8 sinks within 60 um needs no more
+# than sg13g2_buf_2, which saves 5,600 um2 against the sg13g2_buf_4 that
+# the builder picks. The skew bound keeps the builder from
 # spending skew on timing, since the top balances four copies on the
 # latency of one.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 \
+  -sink_clustering_buffer sg13g2_buf_2
 global_connect
 
 # Port budgets count from the mean arrival of the built tree, so the

@@ -12,6 +12,7 @@ set step $::env(PLACE_STEP)
 # ----------------------------------------------------------------------
 if {$step eq "global"} {
   load_stage 2_2_pdn
+  set_opt_config -spend_slack 1
 
   global_placement -timing_driven -density 0.65 -random_seed 1
 
@@ -85,6 +86,7 @@ if {$step eq "global"} {
 # ----------------------------------------------------------------------
 if {$step eq "detail"} {
   load_stage 3_1_global_place
+  set_opt_config -spend_slack 1
 
   detailed_placement
   improve_placement

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 4_cts
+set_opt_config -spend_slack 1
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

@@ -19,20 +19,19 @@ set_thread_count 4
 # Floorplan
 # ----------------------------------------------------------------------
 set utilization  0.58
-
-# The project checks the partition's utilization twice: at placement
-# (58 +- 2 points) and on the final layout (58 +- 3). The grade's
-# 374,403 um2 of synthesized cells with scan twins grew 5% to the
-# placed design and 10.6% to the final one (runs 15 and 16), so the
-# core is sized for 6.9% between them: 690,063 um2 at 58%. On 184
-# rows the final layout read 62.2% and on 198 rows the placed design
-# 54.8%. The width of 1993 sites is kept, so the die keeps its width and
-# its pins, and the height is 191 rows (966.24 x 729.54 um).
-set growth       0.069
+set growth       0.03
 set core_margin  {3.78 3.78 4.80 4.80}
 
+# The outline is fixed at the 150 MHz grade's RTL freeze: its first
+# synthesis gave 374,403 um2 of cells with scan twins, which wants a
+# core of 664,889 um2 at 58% with the growth above. The width of 1993
+# sites is kept, so that the die and its pins keep their width, and the
+# height is 184 rows (966.24 x 703.08 um). The project checks the
+# utilization at placement (58 +- 2 points) and on the final layout
+# (58 +- 3), which the clock tree and the repairs hold to 61% only with
+# the slack beyond their targets given back for area (cts.tcl).
 set core_sites   1993
-set core_rows    191
+set core_rows    184
 
 set south_pins   {job_* out_* core_clk rst_n scan_*}
 set north_pins   {rd_*}
