@@ -304,23 +304,21 @@ The block has one supply, ``VDD`` at 1.20 V, and its ground ``VSS``.
 ``VDDARRAY!`` of the banks joins ``VDD`` inside the block. The chip's
 grid connects to the block's TopMetal2 straps, which run the full width
 of the block and end at its east and west edges. The straps of both
-levels are listed below (layout T23, partition run 14, as in T17 and
-run 10).
+levels are listed below (layout T31, partition run 23).
 
 ==================  =====  =========  =======  ========  ==================================
 Level               Net    Layer      Width    Pitch     Centres
 ==================  =====  =========  =======  ========  ==================================
 ``pielinen_sre``    VDD    TopMetal2  4.0 um   50.4 um   y = 37.8 to 1852.2 um, 37 straps
-``pielinen_sre``    VSS    TopMetal2  4.0 um   50.4 um   y = 12.6 to 1877.4 um, 38 straps
+``pielinen_sre``    VSS    TopMetal2  4.0 um   50.4 um   y = 12.6 to 1827.0 um, 37 straps
 ``pielinen_sre``    VDD    TopMetal1  4.0 um   50.4 um   x = 37.8 to 3969.0 um, 79 straps
 ``pielinen_sre``    VSS    TopMetal1  4.0 um   50.4 um   x = 12.6 to 3994.2 um, 80 straps
-``replay_engine``   VDD    Metal5     2.0 um   37.8 um   y = 32.13 to 712.53 um, 19 straps
+``replay_engine``   VDD    Metal5     2.0 um   37.8 um   y = 32.13 to 674.73 um, 18 straps
 ``replay_engine``   VSS    Metal5     2.0 um   37.8 um   y = 13.23 to 693.63 um, 19 straps
 ==================  =====  =========  =======  ========  ==================================
 
-On the 191-row outline of release 3.0 the partition's supply sources
-in the sign-off configuration end at the same heights, y = 712.53 um
-(VDD) and 693.63 um (VSS).
+The partition's supply sources in the sign-off configuration end at
+the same heights, y = 674.73 um (VDD) and 693.63 um (VSS).
 
 The TopMetal2 straps run east to west and the TopMetal1 straps north to
 south. The top reaches the partition's Metal5 straps from its TopMetal1

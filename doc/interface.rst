@@ -740,7 +740,9 @@ Release  Commit       Interface
                       of release 1.2
 2.1      --           ``ABORT`` in the abort state refused with reason 7 (section 3.3),
                       added by a metal-only ECO (ECO 2) on the routed top of 2.0
-3.0      --           150 MHz grade (sections 2.1 and 2.2), with the refusal of
+3.0      ``6872cd3``  150 MHz grade (sections 2.1 and 2.2), with the refusal of
                       section 3.3 as base function of the top's RTL and the
                       behaviour of release 2.1
+3.1      --           as release 3.0, and a command accepted in cycle F has no
+                      effect (section 7.1)
 =======  ===========  ==================================================================
