@@ -369,9 +369,9 @@ The root is ``sg13g2_buf_16``, the levels above the leaves use
 which drives eight sinks within 60 um and takes 5,600 um^2 less than the
 ``sg13g2_buf_4`` that the builder picks. The skew bound of 0.15 ns keeps the tree builder from
 spending skew on timing, which would make the latency of a copy depend
-on its data paths. Sign-off read a mean insertion delay of 1.43 ns at the
-slow corner (0.91 ns at typical, 0.61 ns at fast) and a skew of
-0.045 ns.
+on its data paths. Sign-off of partition run 23 read a mean insertion delay of 1.452 ns
+at the slow corner (0.919 ns at typical, 0.613 ns at fast) and a worst
+clock slew of 84 ps at typical.
 
 Global placement pulls the port flops toward the logic that they feed,
 and left most of them 50 to 950 um from their pins. Before the tree is

@@ -344,17 +344,17 @@ Level                Power         Current per rail   Run                       
 The block meets the goal of 121.5 mW in the top's sign-off. Release 1.2
 took 135.05 mW (layout E1f) and 26.11 mW in each partition (run 10).
 
-Release 3.0's goals at the workload are 166.4 mW for the block and
-30.7 mW for each partition (implementation plan, section 12.7). Its
-figures are listed below, from the release run's sign-off (layout T28
-with partition run 17): the top's own 44.56 mW with four times
-26.22 mW.
+The goals of the 150 MHz grade at the workload are 166.4 mW for the
+block and 30.7 mW for each partition (implementation plan, section
+12.7). The figures of release 3.1 are listed below, from its release
+run's sign-off (layout T31 with partition run 23): the top's own
+45.2 mW with four times 25.09 mW.
 
 ===================  ============  =================  ================================  ==========
 Level                Power         Current per rail   Run                               Goal
 ===================  ============  =================  ================================  ==========
-``pielinen_sre``     149.43 mW     124.5 mA           layout T28 on partition run 17    166.4 mW
-``replay_engine``    26.22 mW      21.8 mA            partition run 17                  30.7 mW
+``pielinen_sre``     145.6 mW      121.3 mA           layout T31 on partition run 23    166.4 mW
+``replay_engine``    25.09 mW      20.9 mA            partition run 23                  30.7 mW
 ===================  ============  =================  ================================  ==========
 
 Sign-off's macro share of the top (89.95 mW) holds the four partitions

@@ -6,7 +6,39 @@
 Pielinen-SRE release notes
 ==========================
 
-1. Release 3.0
+1. Release 3.1
+==============
+
+Release 3.1 lays out three repairs of release 3.0 at both levels, on
+the outlines fixed at the grade's RTL freeze, 966.24 x 703.08 um for the
+partition and 4014.24 x 1867.32 um for the block:
+
+- a command accepted in the first reset cycle F is dropped at decode,
+  so a ``START`` there no longer loads the pass copies (interface
+  datasheet, section 7.1);
+- the lane FIFO assertions hold when a lane clock starts after
+  power-up;
+- ``scan_en`` is timed in scan capture, and the tester switches it
+  within 10 ns of the last shift edge and of the capture edge
+  (integration datasheet, section 8.3).
+
+The partition meets the utilization target on the freeze outline
+because placement and repair give their spare slack back for area and
+its clock tree's leaves are ``sg13g2_buf_2`` (record "Release 3.1
+layouts"). The top's common clock trunk takes ``sg13g2_buf_16``.
+
+Release 3.1 is commit ``99ca1e4``. ``make signoff`` on a fresh clone of
+that commit, with an empty home folder and an empty ``build/``, gave
+SIGNOFF PASS at the partition (28 checks) and at the top (30) and wrote
+the hand-off views, 53 of 53 items (record "Release run of Pielinen-SRE
+3.1"). One own check failed: the top's setup with grounded fill, the
+project's estimate, reads -0.021 ns at ``cmd_ready`` and -0.007 ns at
+``res_data[19]``, so the block is not signed off and the item stands in
+``signoff/pending``. The block takes 145.6 mW at the workload and the
+partition 25.09 mW. Continuous integration on the same commit passed
+its 9 steps in 16 min 1 s.
+
+2. Release 3.0
 ==============
 
 Release 3.0 is a 150 MHz grade of the same block. The core clock runs
@@ -29,7 +61,7 @@ top (record "Release 3.0 layouts"). Continuous integration on commit
 its 8 steps in 19 min 51 s, run at the lowest priority beside the
 release run.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
 Release 2.1 changes the top's function by ECO 2, in the metal layers
@@ -89,7 +121,7 @@ patches are merged into ``rtl/`` and ``model/`` and its checks into
 targets, scripts and sign-off configuration are removed. Release 2.1 is
 rebuilt from its own commit (``git checkout a23c067; make signoff``).
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 is a new base layout of both levels that cuts the block's
@@ -224,7 +256,7 @@ sign-off ran the density rules. The figures with fill are the
 project's estimate with grounded fill (``make checks-fillmargin-LEVEL``),
 not sign-off's.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 adds the ``READ`` command to the command link: the firmware
@@ -282,7 +314,7 @@ logic, but sign-off's sample of 52 mutants held none of it. CI ran the
 ECO configuration's lock, design, bench, coverage and mutants beside the
 base top's, in 1,025 s on a clean checkout of ``ad2d67f``.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit ``28dc63a``. ``make signoff`` on a fresh clone of
@@ -329,7 +361,7 @@ sign-off as configured (over 10,000 cells); ``scripts/fill_rules.sh``
 runs the fill rules of both decks on the top's filled GDS in ``make
 signoff`` instead, and the partition's sign-off runs the extra rules.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit ``6fe85ea``. ``make signoff`` on a

@@ -314,3 +314,40 @@ T24 and T26 were followed by further runs in the same build folder, so
 only the figures noted from their logs are given. The top's hold up to
 ``5_1_grt`` is the functional mode's. The DRC column is the router's
 count after detailed routing.
+
+6. Release 3.1 runs
+===================
+
+The layouts of release 3.1 are listed below, as in section 5. Runs 18
+to 24 are partition trials on the outline fixed at RTL freeze (184
+rows), of which run 23 was kept; T29 and T30 are tops on the 191-row
+partition of run 17, and T31 the top on the freeze outline. The runs
+are described in the record "Release 3.1 layouts".
+
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+Run   Change              Stage        WNS (ns)  TNS       Hold      Overflow  DRC    Area (um^2)   Power (mW)
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+18    power recovery      6_final      +0.263    0.000     +0.078    --        --     415,919
+19    no netlist changes  6_final      +0.255    0.000     +0.073    --        --     413,357
+20    buf_2 leaves        6_final      +0.256    0.000     +0.066    --        --     410,575
+21    run 20, margin 0    6_final      +0.236    0.000     +0.078    --        --     412,872
+22    no setup at GR      6_final      +0.099    0.000     +0.060    --        --     409,398
+24    spend slack         6_final      +0.201    0.000     +0.073    --        --     410,795
+23    runs 20 and 24      3_2_place    -0.013    -0.099    +0.087    --        --     393,344
+23    runs 20 and 24      4_cts        +0.111    0.000     +0.061    --        --     404,029
+23    runs 20 and 24      6_final      +0.251    0.000     +0.059    --        --     405,168       25.09
+T29   three repairs       3_2_place    +0.438    0.000     -0.284    --        --     --
+T29   three repairs       5_2_route    -0.688    -1.310    +0.053    --        --     --
+T29   three repairs       6_final      +0.068    0.000     +0.112    --        --     849,463
+T30   trunk buf_16        6_final      +0.164    0.000     +0.110    --        --     859,262
+T31   freeze outline      3_2_place    -0.022    -0.022    -0.298    --        --     718,633
+T31   freeze outline      4_cts        +0.147    0.000     +0.080    --        --     810,716
+T31   freeze outline      5_1_grt      -0.101    -2.754    +0.080    --        --     839,017
+T31   freeze outline      5_2_route    -0.339    -7.672    +0.055    --        --     839,017
+T31   freeze outline      6_final      +0.022    0.000     +0.121    --        --     878,306       145.6
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+
+T31 and run 23 are the layouts of the release run, which rebuilt them
+with equal DEFs; their power is that run's sign-off. The overflow of the
+global routes and the router's DRC counts were not read from these runs;
+sign-off's DRC of T31 and run 23 found no marker.
