@@ -119,6 +119,15 @@ A pad buffer moves the port flops by about 0.1 ns, so the branch can
 land up to 0.08 ns past its target, and the outputs then keep only a
 few tens of picoseconds.
 
+The release run's estimate of setup with grounded fill then failed at
+two link outputs (record "Release run of Pielinen-SRE 3.1"), because
+fill adds 0.039 ns to each. A trial after the release (T32) kept the
+link output buffers at ``sg13g2_buf_16`` against the repairs, which had
+sized them down to ``sg13g2_buf_8``. Sign-off's slack, clocks and sdc
+groups passed with the outputs at +0.026 ns (``res_data[8]``), port skew
+0.465 ns and hold +0.061 ns, which leaves about -0.013 ns with fill, so
+the change was not taken into the release.
+
 4. scan_en in capture
 =====================
 
