@@ -368,9 +368,10 @@ track start waits 3 cycles more for its first two words (init 28 cycles
 after the first job word). While a track runs the engine takes one word
 every 10 cycles, and the four-word prefetch covers a round trip of
 about 25 cycles, so the longer link and the request every second cycle
-leave the sample rate unchanged. The next track's words are fetched
-while the running track finishes, so in a pass only the first track of
-each engine waits longer for its first words. The end pops of section 3
+leave the sample rate unchanged. The next track's words are requested
+once the running track has requested its last word, so in a pass only
+the first track of each engine, and a track that follows one whose phase
+lags, wait longer for their first words. The end pops of section 3
 follow the read link, so a track whose phase lags takes longer on the
 8-cycle link than in the unit testbench, also after an engine's first
 track. The top testbench's ``workload`` run measured

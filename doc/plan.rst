@@ -559,8 +559,8 @@ the 8-cycle link and the request every second cycle keep the engine's
 rate. The reader requests word 0 in the track start cycle and then one
 word every second cycle, so on the 5-cycle link its first two words
 arrive as they did in release 2.1. The 8-cycle link makes each track
-start wait 3 cycles more, but only the first track of each engine waits,
-since later tracks' words are fetched while a track runs. The top
+start wait 3 cycles more; which tracks of a pass wait is stated in the
+engine datasheet, section 11. The top
 testbench's ``workload`` run measured a 16-track pass of 20,627 cycles
 at 6.667 ns, against 20,624 in release 2.1. The engine unit testbench
 keeps its 5-cycle link, which stands in for the block's, and the top's
