@@ -436,6 +436,10 @@ checks-bad-cases: $(CHECK_CELLS) checks-bad-gate_enable checks-bad-dout_gate
 	  --out $(CASE_DIR)/spare_lost/replay_engine.v
 	$(call expect_fail,spare_lost,$(CASE_MAKE) checks-scan-replay_engine \
 	  CHECK_RE_NETLIST=$(CASE_DIR)/spare_lost/replay_engine.v CHECK_OUT=$(CASE_DIR)/spare_lost,spare_flops)
+	@$(CHECK_PYTHON) tests/cases/scan_faults.py mux_broken --netlist $(CHECK_TOP_NETLIST) \
+	  --out $(CASE_DIR)/scan_mux_broken/pielinen_sre.v
+	$(call expect_fail,scan_mux_broken,$(CASE_MAKE) checks-scan-pielinen_sre \
+	  CHECK_TOP_NETLIST=$(CASE_DIR)/scan_mux_broken/pielinen_sre.v CHECK_OUT=$(CASE_DIR)/scan_mux_broken,chain(8|9|10|11))
 
 	@$(CHECK_PYTHON) tests/cases/lost_reset.py --out $(CASE_DIR)/reset_lost/result_mux.sv
 	$(call expect_fail,reset_lost,$(CASE_MAKE) checks-reset-pielinen_sre CHECK_OUT=$(CASE_DIR)/reset_lost \

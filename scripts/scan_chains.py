@@ -16,6 +16,8 @@ from netlist import cell_directions, read_netlists
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$")
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
 SPARE = re.compile(r"^spare_\d+_\d+_\w+$")
+# A plain flop takes its scan input through a mux of this name suffix.
+SCAN_MUX = "__scan_mux"
 
 
 # ----------------------------------------------------------------------
@@ -85,6 +87,8 @@ class Design:
                         found.append(("block", instance, self.port_bit(cell, pin, offset), inverted))
                 elif pin == "SCD":
                     found.append(("flop", instance, None, inverted))
+                elif pin == "A1" and instance.name.endswith(SCAN_MUX):
+                    found.append(("flop", self.mux_flop(module_name, instance), None, inverted))
                 elif LOCKUP.match(cell) and pin == "D":
                     found.append(("lockup", instance, None, inverted))
                 elif cell == "assign" or PASS_THROUGH.match(cell):
@@ -93,6 +97,24 @@ class Design:
                         if self.direction(instance, output) == "output":
                             todo += [(net, flip) for net in bits]
         return found
+
+    def mux_flop(self, module_name, mux):
+        """The plain flop whose D pin its scan mux drives, through buffers."""
+        flop_name = mux.name[:-len(SCAN_MUX)]
+        todo, seen = list(mux.pins.get("X", [])), set()
+        while todo:
+            bit = todo.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for instance, pin, _ in self.loads[module_name].get(bit, []):
+                if pin == "D" and instance.name == flop_name:
+                    return instance
+                if PASS_THROUGH.match(instance.cell) and not instance.cell.startswith("sg13g2_inv"):
+                    for output, bits in instance.pins.items():
+                        if self.direction(instance, output) == "output":
+                            todo += bits
+        raise CheckError(f"scan mux {mux.name} does not drive the D pin of {flop_name}")
 
     def trace(self, module_name, start_bit, prefix, expected_end):
         """Flops from a scan input to the scan output that it reaches."""
@@ -141,10 +163,12 @@ class Design:
 
     def scan_flops(self, module_name, prefix=""):
         names = []
-        for instance in self.modules[module_name].instances:
+        instances = self.modules[module_name].instances
+        muxes = {instance.name[:-len(SCAN_MUX)] for instance in instances if instance.name.endswith(SCAN_MUX)}
+        for instance in instances:
             if instance.cell in self.modules:
                 names += self.scan_flops(instance.cell, f"{prefix}{instance.name}/")
-            elif "SCD" in instance.pins:
+            elif "SCD" in instance.pins or instance.name in muxes:
                 names.append(prefix + instance.name)
         return names
 

@@ -14,9 +14,10 @@ set ::scan_twins {
 # ----------------------------------------------------------------------
 # Replaces every flop by its scan twin, keeping its name and nets, and
 # ties the twin's scan enable to the enable port. Instances that match a
-# pattern of skip (synchronizer first stages) stay plain. It runs before
-# the grid, whose global connection then joins the twins' supply pins.
-proc scan_swap {enable_port {skip {}}} {
+# pattern of skip (synchronizer first stages) stay plain, as do those
+# named in plain, which get a scan mux instead. It runs before the grid,
+# whose global connection then joins the twins' supply pins.
+proc scan_swap {enable_port {skip {}} {plain {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable [[$block findBTerm $enable_port] getNet]
@@ -28,7 +29,7 @@ proc scan_swap {enable_port {skip {}}} {
       continue
     }
     set name [$inst getName]
-    set kept 0
+    set kept [expr {$name in $plain}]
     foreach pattern $skip {
       if {[string match $pattern $name]} {
         set kept 1
@@ -51,6 +52,46 @@ proc scan_swap {enable_port {skip {}}} {
     incr swapped
   }
   return $swapped
+}
+
+# Mux scan flops
+# A flop named in names keeps its plain cell, and a mux ahead of its D
+# pin takes the scan input (A1) while the enable is high. The plain
+# flop's clock-to-output is about 0.07 ns shorter at the slow corner
+# than its scan twin's, which the link outputs need.
+proc scan_mux_insert {names enable_port mux_cell} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  foreach name $names {
+    set flop [$block findInst $name]
+    if {$flop eq "NULL" || [$flop findITerm D] eq "NULL"} {
+      error "scan: no plain flop $name for a scan mux"
+    }
+    set data [$flop findITerm D]
+    set mux [odb::dbInst_create $block [$db findMaster $mux_cell] ${name}__scan_mux]
+    set net [odb::dbNet_create $block ${name}__scan_d]
+    [$mux findITerm A0] connect [$data getNet]
+    [$mux findITerm S] connect $enable
+    [$mux findITerm X] connect $net
+    $data disconnect
+    $data connect $net
+  }
+  return [llength $names]
+}
+
+# The pin that takes a flop's scan input: its own SCD, or A1 of the mux
+# ahead of a plain flop. Empty for a flop outside scan.
+proc scan_input {inst} {
+  set pin [$inst findITerm SCD]
+  if {$pin ne "NULL"} {
+    return $pin
+  }
+  set mux [[ord::get_db_block] findInst [$inst getName]__scan_mux]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm A1]
+  }
+  return ""
 }
 
 # ----------------------------------------------------------------------
@@ -90,7 +131,7 @@ proc scan_stitch_chain {flops in_port out_port buffer} {
 
   set previous [[$block findBTerm $in_port] getNet]
   foreach flop $flops {
-    [$flop findITerm SCD] connect $previous
+    [scan_input $flop] connect $previous
     set q [$flop findITerm Q]
     if {[$q getNet] eq "NULL"} {
       $q connect [odb::dbNet_create $block "[$flop getName]__scan_q"]
@@ -172,7 +213,7 @@ proc scan_tail {flops out_port fixed} {
 proc scan_stitch {chains in_base out_base columns buffer {fixed {}}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[scan_input $inst] ne ""} {
       lappend flops [list [lindex [$inst getLocation] 0] [$inst getName] $inst]
     }
   }

@@ -51,6 +51,87 @@ proc prune_clock_branch {net} {
   }
 }
 
+# Pad buffers in front of a branch root, from the tap to the root.
+proc clock_pads {root} {
+  set pads {}
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match port_clock_pad_* [$driver getName]]} {
+      break
+    }
+    set pads [linsert $pads 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pads
+}
+
+# Adds a pad buffer of buffer_cell right in front of root.
+proc add_clock_pad {root buffer_cell} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst port_clock_pad_$index] ne "NULL"} {
+    incr index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_clock_pad_$index]
+  set pad_net [odb::dbNet_create $block port_clock_pad_net_$index]
+  $pad_net setSigType CLOCK
+  set feed [[$root findITerm A] getNet]
+  [$root findITerm A] disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm X] connect $pad_net
+  [$root findITerm A] connect $pad_net
+  lassign [$root getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  return $pad
+}
+
+# Takes out the pad buffer right in front of root.
+proc remove_clock_pad {root} {
+  set pad [lindex [clock_pads $root] end]
+  set pad_net [[$pad findITerm X] getNet]
+  set feed [[$pad findITerm A] getNet]
+  [$root findITerm A] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  [$root findITerm A] connect $feed
+}
+
+# Sets the pads in front of root to count buffers, the first slow_count
+# of them of the slow cell.
+proc port_pad_configuration {root count slow_count} {
+  while {[llength [clock_pads $root]] < $count} {
+    add_clock_pad $root $::port_pad_buffer
+  }
+  while {[llength [clock_pads $root]] > $count} {
+    remove_clock_pad $root
+  }
+  set index 0
+  foreach pad [clock_pads $root] {
+    set cell [expr {$index < $slow_count ? $::port_pad_slow_buffer : $::port_pad_buffer}]
+    if {[[$pad getMaster] getName] ne $cell} {
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+    }
+    incr index
+  }
+}
+
+# Earliest late arrival over pins in one scene.
+proc min_arrival {pins scene} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival $pin $scene]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    error "no clock arrival at [llength $pins] pins"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
 # Mean late arrival over pins in one scene.
 proc mean_arrival {pins scene} {
   set times {}
@@ -166,6 +247,36 @@ proc link_port_registers {} {
     }
   }
   return [dict values $cells]
+}
+
+# Flops that drive the link outputs, found back from each output port
+# through buffers.
+proc link_launch_flops {} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name [link_port_names] {
+    set port [$block findBTerm $name]
+    if {[$port getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$port getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "link output $name has no driver"
+      }
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend flops $inst
+        break
+      }
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        error "link output $name is driven by [$inst getName], not by a flop"
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $flops
 }
 
 # Clock pins of the top's own core_clk registers, macros left out.

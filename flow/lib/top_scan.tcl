@@ -45,7 +45,7 @@ proc top_scan_stitch {first_chain chains columns buffer latch_cell tie_cell} {
     set lane_flops($lane) {}
   }
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[scan_input $inst] eq ""} {
       continue
     }
     set lane [clock_lane $inst]
@@ -73,8 +73,8 @@ proc top_scan_stitch {first_chain chains columns buffer latch_cell tie_cell} {
     if {[llength $lane_members] > 0} {
       set tail [lindex $members end]
       set head [lindex $lane_members 0]
-      set shifted [[$head findITerm SCD] getNet]
-      [$head findITerm SCD] disconnect
+      set shifted [[scan_input $head] getNet]
+      [scan_input $head] disconnect
 
       set latch [odb::dbInst_create $block [$db findMaster $latch_cell] "scan_lockup_$port"]
       set tie [odb::dbInst_create $block [$db findMaster $tie_cell] "scan_lockup_tie_$port"]
@@ -85,7 +85,7 @@ proc top_scan_stitch {first_chain chains columns buffer latch_cell tie_cell} {
       [$latch findITerm RESET_B] connect $tie_net
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm Q] connect $held
-      [$head findITerm SCD] connect $held
+      [scan_input $head] connect $held
       lassign [$tail getLocation] x y
       foreach cell [list $latch $tie] {
         $cell setLocation $x $y

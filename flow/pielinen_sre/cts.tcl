@@ -121,17 +121,7 @@ estimate_parasitics -placement
 set port_mean [mean_arrival $port_pins slow]
 set pads 0
 while {$port_mean < $port_target - $port_clock_tolerance && $pads < 12} {
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $port_pad_buffer] port_clock_pad_$pads]
-  set pad_net [odb::dbNet_create $block port_clock_pad_net_$pads]
-  $pad_net setSigType CLOCK
-  set feed [[$port_root findITerm A] getNet]
-  [$port_root findITerm A] disconnect
-  [$pad findITerm A] connect $feed
-  [$pad findITerm X] connect $pad_net
-  [$port_root findITerm A] connect $pad_net
-  lassign [$port_root getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
+  add_clock_pad $port_root $port_pad_buffer
   incr pads
   estimate_parasitics -placement
   set port_mean [mean_arrival $port_pins slow]
@@ -211,6 +201,73 @@ report_top_clocks $reports_dir/4_1_tree.clocks
 # ----------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------
+# Port branch trim
+# ----------------------------------------------------------------------
+# The repairs above move the core mean after the branch was hung (by
+# 0.054 ns on layout T31), and one pad moves the branch by about 0.1 ns,
+# so the earliest port flop could land anywhere in a window of 0.15 ns.
+# The pads are set last, by count and by cell: sg13g2_buf_4 adds about
+# 0.02 ns to a pad of sg13g2_buf_2. Each round predicts the port skew of
+# every choice from the step sizes, applies the nearest, and measures.
+estimate_parasitics -placement
+set core_mean [mean_arrival [core_register_pins] slow]
+set pad_step  $port_pad_delay
+set swap_step $port_swap_delay
+set trials {}
+for {set round 0} {$round < $port_trim_rounds} {incr round} {
+  set pads [clock_pads $port_root]
+  set count [llength $pads]
+  set slow_pads [llength [lsearch -all [lmap pad $pads {[$pad getMaster] getName}] $port_pad_slow_buffer]]
+  set skew [expr {$core_mean - [min_arrival $port_pins slow]}]
+  lappend trials [list [expr {abs($skew - $port_skew_goal)}] $count $slow_pads $skew]
+  puts [format "clock: trim round %d, %d pads (%d slow), port skew %.3f ns, goal %.3f ns" \
+    $round $count $slow_pads $skew $port_skew_goal]
+  if {abs($skew - $port_skew_goal) <= $port_trim_tolerance} {
+    break
+  }
+  set choice {}
+  for {set new_count [expr {max(1, $count - 2)}]} {$new_count <= $count + 2} {incr new_count} {
+    for {set new_slow 0} {$new_slow <= $new_count} {incr new_slow} {
+      set predicted [expr {$skew - ($new_count - $count) * $pad_step - ($new_slow - $slow_pads) * $swap_step}]
+      set error [expr {abs($predicted - $port_skew_goal)}]
+      if {$choice eq "" || $error < [lindex $choice 0] - 1e-9} {
+        set choice [list $error $new_count $new_slow]
+      }
+    }
+  }
+  lassign $choice error new_count new_slow
+  port_pad_configuration $port_root $new_count $new_slow
+  estimate_parasitics -placement
+
+  # A step measured on this layout replaces the library's estimate.
+  set later [expr {$skew - ($core_mean - [min_arrival $port_pins slow])}]
+  if {$new_count != $count && $new_slow == $slow_pads} {
+    set measured [expr {$later / ($new_count - $count)}]
+    if {$measured > 0.05} {
+      set pad_step $measured
+    }
+  } elseif {$new_count == $count && $new_slow != $slow_pads} {
+    set measured [expr {$later / ($new_slow - $slow_pads)}]
+    if {$measured > 0.005} {
+      set swap_step $measured
+    }
+  }
+}
+
+# The nearest measured choice stands.
+set best [lindex [lsort -real -index 0 $trials] 0]
+lassign $best error count slow_pads skew
+port_pad_configuration $port_root $count $slow_pads
+estimate_parasitics -placement
+set port_pins_min [min_arrival $port_pins slow]
+puts [format "clock: port branch trimmed to %d pads (%d of %s), earliest port flop %.3f ns, core mean %.3f ns, port skew %.3f ns" \
+  $count $slow_pads $port_pad_slow_buffer $port_pins_min $core_mean [expr {$core_mean - $port_pins_min}]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -14,8 +14,18 @@ link_design $design
 # ----------------------------------------------------------------------
 # The constraints are read after the swap, because the crossing
 # exceptions hold the flops that it replaces.
-set swapped [scan_swap scan_en $scan_skip]
+set launch_flops [link_launch_flops]
+set launch_names [lmap flop $launch_flops {$flop getName}]
+set swapped [scan_swap scan_en $scan_skip $launch_names]
 puts "scan: $swapped flops swapped to their scan twins"
+
+# The port flops are clocked no earlier than the port skew bound allows,
+# so the link outputs launch from plain flops, whose clock-to-output is
+# shorter, with a scan mux ahead of each.
+foreach flop $launch_flops {
+  $flop swapMaster [[ord::get_db] findMaster $link_launch_flop]
+}
+puts "scan: [scan_mux_insert $launch_names scan_en $scan_mux] link output flops with a scan mux"
 
 read_constraints $sdc_file
 set_kit_rc

@@ -74,6 +74,8 @@ set scan_columns     4
 set scan_buffer      sg13g2_buf_2
 set scan_lockup      sg13g2_dllrq_1
 set scan_tie         sg13g2_tiehi
+set scan_mux         sg13g2_mux2_1
+set link_launch_flop sg13g2_dfrbpq_2
 
 # ----------------------------------------------------------------------
 # Placement
@@ -91,12 +93,21 @@ set bank_clock_lead      1.0
 set port_clock_buffer    sg13g2_buf_8
 # The result link leaves 3.06 ns from the pin's clock edge to res_data,
 # and the port flop's clock-to-output with its buffer takes about
-# 0.6 ns, so the port flops must be clocked by about 2.32 ns with the 5%
-# late derate, and within 0.5 ns of the core registers' mean.
+# 0.5 ns, so the port flops must be clocked by about 2.4 ns with the 5%
+# late derate, and within 0.5 ns of the core registers' mean. The branch
+# is trimmed at the end of the tree stage to port_skew_goal. Sign-off
+# read the port skew 0.005 ns below the tree stage's figure on layout
+# T31 and 0.017 ns above it on T33, so the goal keeps 0.05 ns of room.
 set port_clock_lead      0.45
 set port_clock_early     0.35
 set port_clock_tolerance 0.02
 set port_pad_buffer      sg13g2_buf_2
+set port_pad_slow_buffer sg13g2_buf_4
+set port_pad_delay       0.105
+set port_swap_delay      0.022
+set port_skew_goal       0.45
+set port_trim_tolerance  0.008
+set port_trim_rounds     4
 set link_output_buffer   sg13g2_buf_16
 set clock_fanout         8
 set engine_clock_target  1.0

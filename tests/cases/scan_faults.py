@@ -10,6 +10,7 @@
 #   loose       the chain passes one functional flop by, which is left
 #               on no chain
 #   spare_lost  one spare flop is taken out of the netlist
+#   mux_broken  the scan input of one plain flop's scan mux is tied low
 
 import argparse
 import re
@@ -89,9 +90,23 @@ def spare_lost(text, args):
     return text[:start] + text[end:]
 
 
+def mux_broken(text, args):
+    match = re.search(r"\s(\\?\S+__scan_mux)\s*\(", text)
+    if not match:
+        sys.exit("case: the netlist holds no scan mux")
+    start, end = instance_span(text, match.start(1))
+    instance = text[start:end]
+    data = re.search(r"\.A1\(([^()]+)\)", instance)
+    if not data:
+        sys.exit(f"case: {match.group(1)} has no A1 connection")
+    print(f"case: scan input of {match.group(1)} tied low, was {data.group(1).strip()}")
+    changed = instance[:data.start(1)] + "1'b0" + instance[data.end(1):]
+    return text[:start] + changed + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["broken", "swapped", "reordered", "loose", "spare_lost"])
+    parser.add_argument("fault", choices=["broken", "swapped", "reordered", "loose", "spare_lost", "mux_broken"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--index", type=int, default=2000)
@@ -100,7 +115,7 @@ def main():
     args = parser.parse_args()
     text = Path(args.netlist).read_text()
     text = {"broken": broken, "swapped": swapped, "reordered": reordered, "loose": loose,
-            "spare_lost": spare_lost}[args.fault](text, args)
+            "spare_lost": spare_lost, "mux_broken": mux_broken}[args.fault](text, args)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
 
