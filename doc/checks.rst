@@ -54,7 +54,9 @@ progress can be followed. Every report then names the stage it read.
 
 The chains are traced in the final netlist of the level from each
 ``scan_in`` port, through buffers, inverter pairs, lockup latches and the
-engines' own chains, to a ``scan_out`` port. The netlist is then
+engines' own chains, to a ``scan_out`` port. A plain link output flop is
+reached through the A1 input of its scan mux (``FLOP__scan_mux``), and
+counts as a scan flop wherever such a mux stands. The netlist is then
 simulated with cell models generated from the kit's Liberty, with
 ``scan_en`` high and, at the top, ``scan_mode`` high. Each chain gets its
 own pseudo-random stream for twice the longest chain. Every bit must
@@ -356,6 +358,8 @@ Case                        Generator                          Fault and failing
                                                                ``trace/loose_flops``
 ``spare_lost``              ``scan_faults.py spare_lost``      one spare flop taken out of the partition's
                                                                netlist, ``trace/spare_flops``
+``scan_mux_broken``         ``scan_faults.py mux_broken``      the scan input of the first scan mux at the top
+                                                               tied low, ``trace/chainN`` of a top chain
 ``reset_lost``              ``lost_reset.py``                  no reset of the result stage count,
                                                                ``unknown_cycles``
 ``flat_slow_input``         ``slow_pin.py``                    12 delay cells behind ``job_valid`` of the

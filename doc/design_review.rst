@@ -789,15 +789,17 @@ each was seen to fail on a deliberately broken copy of the RTL.
        derate: 2.32 x 1.05 + 0.733 = 3.169 ns against 6.667 - 3.36 -
        0.25 = 3.057 ns at the outputs.
      - minor
-     - The link output buffers are ``sg13g2_buf_16``, which bring the
-       flop's clock to pin down to about 0.59 ns. The port branch is
-       hung one level early and brought to the core registers' mean
-       less 0.45 ns, so the port flops are clocked at about 2.32 ns
-       (2.323 x 1.05 + 0.59 = 3.03 ns) against a mean of about 2.76 ns
+     - The link output buffers are ``sg13g2_buf_16``, and the flops
+       that drive the link outputs are plain flops with a scan mux
+       ahead of D, which brings the flop's clock to pin down to about
+       0.51 ns. The port branch is hung one level early, brought to
+       the core registers' mean less 0.45 ns, and trimmed after repair
+       to a port skew of 0.45 ns by the count and cell of its pads
        (implementation plan, section 12.5).
-     - sign-off's port budget and clock checks on layout T27, passed
-       with the port flops at 2.323 ns against a mean of 2.758 ns at
-       the tree (T24 had failed the 0.5 ns bound at 0.545 ns)
+     - sign-off's slack, clocks and sdc groups on layout T34, passed
+       with the outputs at +0.296 ns and the earliest port flop at
+       2.128 ns against a mean of 2.589 ns (port skew 0.460 ns); the
+       fill margin estimate on T34, +0.271 ns at ``res_data[2]``
    * - G6
      - A ``START`` accepted in the cycle F in which ``rst_n`` is first
        sampled low is decoded in F+1, while the top is in reset. The

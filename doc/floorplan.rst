@@ -212,12 +212,16 @@ lanes                  6.5/2.0   setup 12.5 - 6.5 - 0.4 = 5.6 ns plus insertion
 
 The link and reset port flops stand on an early branch of the
 ``core_clk`` tree, clocked 0.45 ns ahead of the core registers' mean
-(section 10.1). Each output buffer of the result link is moved beside
-its flop after the tree and set to ``sg13g2_buf_16``, so the size-1 scan
-flop drives a few micrometres of wire and the buffer drives the long
-wire to the pin. The flop's clock to pin then takes about 0.59 ns, and
-the port flops must be clocked by about 2.32 ns for ``res_data`` to
-leave in time (implementation plan, section 12.5).
+(section 10.1). The 34 flops that drive ``cmd_ready``, ``res_valid`` and
+``res_data`` are plain ``sg13g2_dfrbpq_2`` with a scan mux ahead of D
+(section 9), because the plain flop's clock-to-output is about 0.07 ns
+shorter than its scan twin's at the slow corner. Each output buffer is
+moved beside its flop after the tree and set to ``sg13g2_buf_16``, so
+the flop drives a few micrometres of wire and the buffer drives the
+long wire to the pin. The flop's clock to pin then takes about 0.51 ns
+(layout T34: 0.349 ns in the flop and 0.160 ns in the buffer at
+sign-off), and the port flops must be clocked by about 2.4 ns for
+``res_data`` to leave in time (implementation plan, section 12.5).
 
 Up to release 2.1 the output buffers were set to ``sg13g2_buf_8``, and
 timing repair could size them down again. Layout T20 kept 15 of the 34
@@ -297,6 +301,12 @@ latch (``sg13g2_dllrq_1``), which holds the last core bit for half a
 clock. First synchronizer stages are not scan flops, so no chain ends on
 one.
 
+The flops that drive the link outputs keep their plain cell. Each takes
+its scan input through a ``sg13g2_mux2_1`` named after the flop
+(``FLOP__scan_mux``), whose select is ``scan_en``, and is stitched like
+any other scan flop. The chain trace of the scan check follows the mux
+from its A1 input to the flop's D pin.
+
 ``scan_en`` is held at 0 in the functional constraints and at 1 in the
 shift constraints, in the layout flow as in sign-off. Hold on the shift
 paths is repaired in the shift and capture modes, which the flow times
@@ -323,7 +333,8 @@ lane mux test inputs   off the tree while it is built, then hung on the tap wher
                        the core registers
 link and reset flops   one branch behind a buffer of their own, hung once the tree
                        stands one level ahead of the core registers' mean less
-                       0.45 ns, then brought to that target by pad buffers
+                       0.45 ns, brought to that target by pad buffers, and
+                       trimmed after repair to a port skew of 0.45 ns
 partition clock pins   on the tree, balanced by the builder against the insertion
                        of the partition's view
 =====================  ==============================================================
@@ -347,8 +358,21 @@ T24), past the 0.5 ns bound, or too late for ``res_data`` (layout T26,
 2.416 ns against a mean of 2.757 ns). The branch is therefore hung one
 level early, and ``sg13g2_buf_2`` pad buffers are then put in front of
 its root, one at a time, until its flops reach the target within
-0.02 ns. Layout T27 clocked the port flops at 2.323 ns against a core
-mean of 2.758 ns at the tree.
+0.02 ns.
+
+Timing repair after the tree moves the core mean (by 0.054 ns on layout
+T31), and a pad moves the branch by about 0.1 ns, so the branch is set
+again at the end of the tree stage. The pads are chosen by count and by
+cell, since an ``sg13g2_buf_4`` pad is slower than an ``sg13g2_buf_2``
+one (0.022 ns in the library at a light load, 0.029 ns measured on T34). Each round predicts the port skew of every choice
+of up to two pads more or fewer from these steps, applies the nearest,
+and measures. It stops within 0.008 ns of a port skew of 0.45 ns,
+measured from the core mean to the earliest port flop, or keeps the
+nearest choice measured. Sign-off read the port skew 0.005 ns below the
+tree stage's figure on T31 and 0.017 ns above it on T33, so the goal
+leaves 0.05 ns to the bound. Layout T34 trimmed three pads, two of them
+``sg13g2_buf_4``, from 0.501 to 0.444 ns at the tree, and sign-off read
+0.460 ns.
 
 10.2 Targets
 ------------
@@ -360,6 +384,7 @@ Group                          Insertion                    Spread
 =============================  ===========================  ================================
 partition flops (pin + view)   5.1 ns at most               0.8 ns at most over the four
 link and reset flops           core mean less 0.45 ns       within 0.5 ns of the core mean
+                               (earliest flop)
 bank clock pins                about 1.0 ns before DOUT
 rx_clk0 to rx_clk3 registers   2.7 ns at most               0.5 ns at most
 lane capture window            data minus clock             0.6 ns at most in each lane

@@ -471,12 +471,11 @@ Clock           Slow       Typical     Fast       Run          Release 1.2
 ``rx_clk3``     1.762 ns   1.117 ns    0.751 ns   layout T23   1.687 ns
 ==============  =========  ==========  =========  ===========  ===========
 
-The port flops of the links are clocked ahead of the mean, by 0.395 ns
-at most at the slow corner in layout T23 (sign-off's ``port_skew``,
-limit 0.5 ns). In release 3.0 the port branch is brought to the core
-registers' mean less 0.45 ns, and layout T27 clocked its flops at
-2.323 ns against a core mean of 2.758 ns at the tree (the flow's
-figures at the slow corner). The lane capture flops stay within
+The port flops of the links are clocked ahead of the mean (sign-off's
+``port_skew``, limit 0.5 ns). The port branch is trimmed to a port skew of 0.45 ns at
+the end of the tree stage, and sign-off read 0.460 ns on layout T34
+(earliest port flop at 2.128 ns against a core mean of 2.589 ns at the
+slow corner). The lane capture flops stay within
 0.052 ns of their lane clock's mean.
 
 Inside the partitions ``core_clk`` reaches the flops 1.514 ns after the

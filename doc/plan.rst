@@ -667,11 +667,16 @@ and the ``res_data`` budget. A tap lands up to one tree level (up to 0.4 ns on t
 ahead of its target, which put the port flops either too early for the
 0.5 ns bound (layout T24) or too late for ``res_data`` (layout T26).
 The port branch is therefore hung one level early and brought to the
-core registers' mean less 0.45 ns, within 0.02 ns, by ``sg13g2_buf_2``
-pad buffers in front of its root. The link output buffers are
-``sg13g2_buf_16``, which brings the flop's clock to pin down to about
-0.59 ns, so the port flops may be clocked by about 2.32 ns. Layout T27
-clocked them at 2.323 ns against a core mean of 2.758 ns at the tree.
+core registers' mean less 0.45 ns by pad buffers in front of its root.
+Repair then moves the core mean, so the pads are set again by count and
+by cell at the end of the tree stage, to a port skew of 0.45 ns within
+0.008 ns. The link output buffers are ``sg13g2_buf_16``, and the flops
+that drive the link outputs are plain flops with a scan mux ahead of D,
+whose clock-to-output is about 0.07 ns shorter than a scan flop's. The
+flop's clock to pin is then about 0.51 ns, so the port flops may be
+clocked by about 2.4 ns. Layout T34 clocked the earliest of them at
+2.128 ns against a core mean of 2.589 ns in sign-off, and the link
+outputs kept +0.296 ns.
 
 A clock gate's enable is captured at the gate's clock pin, which leads
 the gated flops by the gate and its own subtree (about 0.6 ns for 32

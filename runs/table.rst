@@ -351,3 +351,25 @@ T31 and run 23 are the layouts of the release run, which rebuilt them
 with equal DEFs; their power is that run's sign-off. The overflow of the
 global routes and the router's DRC counts were not read from these runs;
 sign-off's DRC of T31 and run 23 found no marker.
+
+7. Release 3.2 runs
+===================
+
+The layouts of release 3.2 are listed below, as in section 6. T33 and
+T34 are tops on the freeze outline with the partition of run 23, whose
+link outputs launch from plain flops with a scan mux and whose port
+branch is trimmed at the end of the tree stage. The runs are described
+in the record "Release 3.2 layouts".
+
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+Run   Change              Stage        WNS (ns)  TNS       Hold      Overflow  DRC    Area (um^2)   Power (mW)
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+T33   plain link flops    3_2_place    -0.282    -0.282    -0.294    --        --     719,125
+T33   plain link flops    4_cts        +0.189    0.000     +0.080    --        --     799,244
+T33   plain link flops    5_2_route    +0.083    0.000     +0.050    --        --     825,883
+T33   plain link flops    6_final      +0.315    0.000     +0.116    --        --     872,240
+T34   trim to 0.45        4_cts        +0.193    0.000     +0.080    --        --     799,249
+T34   trim to 0.45        5_1_grt      +0.138    0.000     +0.080    --        --     826,260
+T34   trim to 0.45        5_2_route    -0.092    -0.092    +0.041    --        --     826,260
+T34   trim to 0.45        6_final      +0.259    0.000     +0.122    --        --     875,169
+====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
