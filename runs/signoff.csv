@@ -1,19 +1,19 @@
 name,figure,value
 pielinen_sre,bench_pass_cycles,20627
-pielinen_sre,cell_area_um2,878288
+pielinen_sre,cell_area_um2,875150
 pielinen_sre,core_area_um2,7.49587e+06
 pielinen_sre,die_area_um2,7.49587e+06
 pielinen_sre,excepted_endpoints,2340
 pielinen_sre,exceptions,16
-pielinen_sre,hold_slack_ns,0.040203
+pielinen_sre,hold_slack_ns,0.086806
 pielinen_sre,max_delays_ns,6.5
 pielinen_sre,multicycles,3
 pielinen_sre,period_ns,6.667
-pielinen_sre,power_mw,145.601
-pielinen_sre,setup_slack_ns,0.018101
+pielinen_sre,power_mw,145.39
+pielinen_sre,setup_slack_ns,0.29621
 pielinen_sre,synth_cells,23459
-pielinen_sre,timed_endpoints,59963
-pielinen_sre,wire_length_um,4.74084e+06
+pielinen_sre,timed_endpoints,59827
+pielinen_sre,wire_length_um,4.81917e+06
 pielinen_sre_eco1,bench_pass_cycles,20624
 pielinen_sre_eco1,cell_area_um2,797857
 pielinen_sre_eco1,core_area_um2,7.55657e+06
