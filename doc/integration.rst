@@ -304,7 +304,8 @@ The block has one supply, ``VDD`` at 1.20 V, and its ground ``VSS``.
 ``VDDARRAY!`` of the banks joins ``VDD`` inside the block. The chip's
 grid connects to the block's TopMetal2 straps, which run the full width
 of the block and end at its east and west edges. The straps of both
-levels are listed below (layout T31, partition run 23).
+levels are listed below (layouts T31 and T34, whose straps are equal,
+and partition run 23).
 
 ==================  =====  =========  =======  ========  ==================================
 Level               Net    Layer      Width    Pitch     Centres
@@ -346,14 +347,14 @@ took 135.05 mW (layout E1f) and 26.11 mW in each partition (run 10).
 
 The goals of the 150 MHz grade at the workload are 166.4 mW for the
 block and 30.7 mW for each partition (implementation plan, section
-12.7). The figures of release 3.1 are listed below, from its release
-run's sign-off (layout T31 with partition run 23): the top's own
-45.2 mW with four times 25.09 mW.
+12.7). The figures of release 3.2 are listed below, from its release
+run's sign-off (layout T34 with partition run 23): the top's own
+45.0 mW with four times 25.09 mW.
 
 ===================  ============  =================  ================================  ==========
 Level                Power         Current per rail   Run                               Goal
 ===================  ============  =================  ================================  ==========
-``pielinen_sre``     145.6 mW      121.3 mA           layout T31 on partition run 23    166.4 mW
+``pielinen_sre``     145.4 mW      121.2 mA           layout T34 on partition run 23    166.4 mW
 ``replay_engine``    25.09 mW      20.9 mA            partition run 23                  30.7 mW
 ===================  ============  =================  ================================  ==========
 
@@ -464,19 +465,19 @@ in func. The chip balances its own clock trees against them.
 Clock           Slow       Typical     Fast       Run          Release 1.2
                                                                (T20), slow
 ==============  =========  ==========  =========  ===========  ===========
-``core_clk``    3.112 ns   2.032 ns    1.404 ns   layout T23   2.937 ns
-``rx_clk0``     1.048 ns   0.677 ns    0.464 ns   layout T23   1.257 ns
-``rx_clk1``     1.141 ns   0.738 ns    0.502 ns   layout T23   1.119 ns
-``rx_clk2``     1.344 ns   0.857 ns    0.578 ns   layout T23   1.450 ns
-``rx_clk3``     1.762 ns   1.117 ns    0.751 ns   layout T23   1.687 ns
+``core_clk``    2.589 ns   1.664 ns    1.135 ns   layout T34   2.937 ns
+``rx_clk0``     1.148 ns   0.733 ns    0.498 ns   layout T34   1.257 ns
+``rx_clk1``     1.073 ns   0.685 ns    0.463 ns   layout T34   1.119 ns
+``rx_clk2``     1.587 ns   1.030 ns    0.710 ns   layout T34   1.450 ns
+``rx_clk3``     1.471 ns   0.958 ns    0.660 ns   layout T34   1.687 ns
 ==============  =========  ==========  =========  ===========  ===========
 
 The port flops of the links are clocked ahead of the mean (sign-off's
-``port_skew``, limit 0.5 ns). The port branch is trimmed to a port skew of 0.45 ns at
-the end of the tree stage, and sign-off read 0.460 ns on layout T34
-(earliest port flop at 2.128 ns against a core mean of 2.589 ns at the
-slow corner). The lane capture flops stay within
-0.052 ns of their lane clock's mean.
+``port_skew``, limit 0.5 ns). The port branch is trimmed to a port skew
+of 0.45 ns at the end of the tree stage, and sign-off read 0.460 ns on
+layout T34 (earliest port flop at 2.128 ns against a core mean of
+2.589 ns at the slow corner). The lane capture flops stay within
+0.047 ns of their lane clock's mean.
 
 Inside the partitions ``core_clk`` reaches the flops 1.514 ns after the
 partition's clock pin at the slow corner on average, with a skew of

@@ -745,4 +745,5 @@ Release  Commit       Interface
                       behaviour of release 2.1
 3.1      --           as release 3.0, and a command accepted in cycle F has no
                       effect (section 7.1)
+3.2      ``abea3f8``  as release 3.1
 =======  ===========  ==================================================================

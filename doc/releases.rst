@@ -6,7 +6,34 @@
 Pielinen-SRE release notes
 ==========================
 
-1. Release 3.1
+1. Release 3.2
+==============
+
+Release 3.2 closes the top's setup with metal fill at the link outputs,
+which release 3.1 missed by 0.021 ns in the project's estimate, in a new
+top layout (T34) on the same outlines and with the same partition
+(record "Release 3.2 layouts"):
+
+- the 34 flops that drive ``cmd_ready``, ``res_valid`` and ``res_data``
+  are plain flops with a scan mux ahead of D, whose clock-to-output is
+  about 0.07 ns shorter than a scan flop's (floorplan datasheet,
+  section 9);
+- the port flops' clock branch is trimmed at the end of the tree stage
+  to a port skew of 0.45 ns (floorplan datasheet, section 10.1).
+
+The function and the interface are those of release 3.1.
+
+Release 3.2 is commit ``abea3f8``. ``make signoff`` on a fresh clone of
+that commit, with an empty home folder and an empty ``build/``, gave
+SIGNOFF PASS at the partition (29 checks) and at the top (31), the
+record check included, every own check passed and the hand-off views
+were written, 53 of 53 items (record "Release run of Pielinen-SRE
+3.2"). The link outputs keep +0.296 ns in sign-off and +0.271 ns in the
+estimate with fill, and the block takes 145.4 mW at the workload.
+Continuous integration on the same commit passed its 9 steps in
+15 min 48 s.
+
+2. Release 3.1
 ==============
 
 Release 3.1 lays out three repairs of release 3.0 at both levels, on
@@ -38,7 +65,7 @@ project's estimate, reads -0.021 ns at ``cmd_ready`` and -0.007 ns at
 partition 25.09 mW. Continuous integration on the same commit passed
 its 9 steps in 16 min 1 s.
 
-2. Release 3.0
+3. Release 3.0
 ==============
 
 Release 3.0 is a 150 MHz grade of the same block. The core clock runs
@@ -61,7 +88,7 @@ top (record "Release 3.0 layouts"). Continuous integration on commit
 its 8 steps in 19 min 51 s, run at the lowest priority beside the
 release run.
 
-3. Release 2.1
+4. Release 2.1
 ==============
 
 Release 2.1 changes the top's function by ECO 2, in the metal layers
@@ -121,7 +148,7 @@ patches are merged into ``rtl/`` and ``model/`` and its checks into
 targets, scripts and sign-off configuration are removed. Release 2.1 is
 rebuilt from its own commit (``git checkout a23c067; make signoff``).
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
 Release 2.0 is a new base layout of both levels that cuts the block's
@@ -205,7 +232,7 @@ seeded draws miss the mutant bar, and their survivors stand for the
 next testbench (record "Mutant draws with other seeds on release
 2.0"). Timing with fill remains the project's estimate.
 
-3.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the figures
@@ -256,7 +283,7 @@ sign-off ran the density rules. The figures with fill are the
 project's estimate with grounded fill (``make checks-fillmargin-LEVEL``),
 not sign-off's.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 adds the ``READ`` command to the command link: the firmware
@@ -314,7 +341,7 @@ logic, but sign-off's sample of 52 mutants held none of it. CI ran the
 ECO configuration's lock, design, bench, coverage and mutants beside the
 base top's, in 1,025 s on a clean checkout of ``ad2d67f``.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit ``28dc63a``. ``make signoff`` on a fresh clone of
@@ -361,7 +388,7 @@ sign-off as configured (over 10,000 cells); ``scripts/fill_rules.sh``
 runs the fill rules of both decks on the top's filled GDS in ``make
 signoff`` instead, and the partition's sign-off runs the extra rules.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit ``6fe85ea``. ``make signoff`` on a

@@ -371,5 +371,10 @@ T33   plain link flops    6_final      +0.315    0.000     +0.116    --        -
 T34   trim to 0.45        4_cts        +0.193    0.000     +0.080    --        --     799,249
 T34   trim to 0.45        5_1_grt      +0.138    0.000     +0.080    --        --     826,260
 T34   trim to 0.45        5_2_route    -0.092    -0.092    +0.041    --        --     826,260
-T34   trim to 0.45        6_final      +0.259    0.000     +0.122    --        --     875,169
+T34   trim to 0.45        6_final      +0.259    0.000     +0.122    --        --     875,169       145.4
 ====  ==================  ===========  ========  ========  ========  ========  =====  ============  ==========
+
+T34 is the layout of the release run of 3.2, which rebuilt it with an
+equal DEF; its power is that run's sign-off. The overflow of the global
+routes and the router's DRC counts were not read from these runs;
+sign-off's DRC of T34 found no marker.
