@@ -104,7 +104,7 @@ foreach bank $banks {
 # ----------------------------------------------------------------------
 # The branch is hung ahead of the mean arrival of the core registers by
 # port_clock_lead. Sign-off holds every port register within 0.5 ns of
-# that mean, and res_data must leave the port flops by about 2.32 ns, so
+# that mean, and res_data must leave the port flops by about 2.4 ns, so
 # the window is narrow. A tap lands up to one tree level (up to 0.4 ns
 # on the trunk) ahead of its target, so the branch is hung a level early
 # and brought to the target by pad buffers in front of its root.
